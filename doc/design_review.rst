@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the requirements and the plan and worked
+concrete cases through it. The first round gave R1 to R12, the second S1 to S4. Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's
+runs (``+test=NAME``) and the protocol models of :doc:`models`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 27 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Port 0 streams hits to bank 1 while a fill in bank 2 answers a port-0 waiter. Both bank outputs hold a result
+       for port 0 in one cycle, and the return port has no back-pressure, so a descriptor is lost.
+     - Issue matching gives each port one operation a cycle. A fill answer holds its bank and the ports it answers.
+     - ``directed_a`` (hits on one port while fills answer waiters on it, every tag answered once); pipeline model
+   * - R2
+     - high
+     - A lookup refused by a full miss buffer two cycles after issue is lost, because the skid register already holds
+       a newer lookup.
+     - An outstanding queue per port keeps every issued lookup until its verdict, and refusals replay from it.
+     - ``directed_a`` (17 distinct misses with credits withheld, nine waiters on one descriptor)
+   * - R3
+     - high
+     - A scrub and a fill read and write one set. The tag macro has no bit mask, so the later write puts back a
+       stale word and a tag names the wrong data.
+     - Every read-modify-write holds its bank from the read to the write.
+     - ``directed_b`` (a scrub and fills on one set); pipeline model
+   * - R4
+     - high
+     - A draw's last retirement and a publish in one cycle leave the region live on a draw that never retires. A
+       begin on a slot that retires in that cycle is dropped, and a begin with no consumers never leaves flight.
+     - Retirements act first in a cycle. A begin on a busy slot waits. Zero consumers leave the slot idle.
+     - ``directed_b`` (same-cycle retire with begin and with publish); message and pipeline models
+   * - R5
+     - high
+     - The driver writes generation 6 over the copy that generation 4 still uses, and a miss of generation 4 is
+       filled with generation 6's data.
+     - A prepare command completes only when the previous generation has cleared, and the driver writes the spare
+       copy after it.
+     - every run: the hub model flags a fill read from an overwritten copy; message model
+   * - R6
+     - high
+     - The hub's first credits arrive during our reset and are lost. A fill from before a core reset lands in a new
+       entry with the same id.
+     - The credit count resets to 16 and the hub's link side shares ``core_rst_n``. Extra credits and fills for
+       ids without a request are dropped and counted.
+     - ``core_reset`` (core reset alone with misses outstanding, then a lookup in the first cycle after it);
+       ``regs`` (dropped counts)
+   * - R7
+     - high
+     - A core reset alone, after an odd number of register accesses, leaves the bridge's toggles out of step, so a
+       write is replayed and the next access completes on a stale acknowledge.
+     - A four-phase handshake whose idle state is its reset state. Each reset reaches the other domain and holds
+       both halves. ERROR while the core is in reset.
+     - ``core_reset`` and ``fab_reset`` (each reset alone in the middle of a register access, then an access in the
+       first cycle after it)
+   * - R8
+     - high
+     - The macro band draws about 2.7 W/mm2, and one feed point a bump reads about 4% of drop against 3%.
+     - Bumps fed over their 16 um pad footprint, M8 and M9 widened over the macro band.
+     - sign-off power and IR on the first routed layout (not yet run)
+   * - R9
+     - high
+     - The budgets left out the 5% derate and the skew and had no 900 MHz column; at 900 MHz the crossbar was 86 to
+       124 ps short.
+     - Budgets restated at both clocks, every stage sized for 900 MHz.
+     - placed timing at both periods (runs table)
+   * - R10
+     - medium
+     - A scrubber that wins over lookups cut the rate to three a cycle when heap writes are frequent.
+     - The scrubber takes idle tag cycles and at least one slot in 16.
+     - ``workload`` (conflict-free rate and the whole-run rate with fills and heap writes)
+   * - R11
+     - medium
+     - About 1,500 wires cross the middle of the block against about 1,130 free M6 tracks with stock straps.
+     - A layer plan per bus, sparse M6 straps over the SRAMs, soft blockages under the buses.
+     - congestion map of the placed trial (runs table)
+   * - R12
+     - medium
+     - A fill to a set whose two ways are pinned has no victim. A fill with ``fill_err`` would be installed.
+     - Such a fill installs nothing and answers its waiters; so do fills with ``fill_err``, with a key already
+       present, or with a generation in scrub or older.
+     - ``directed_b`` (each case)
+   * - S1
+     - high
+     - A request dequeued before a core reset is still in L2. After the reset its id is reused for another key, and
+       the late response is installed under that key.
+     - The hub discards the responses of every request dequeued before a core reset (integration notes).
+     - ``core_reset`` (the hub model discards them, and a reused id is answered correctly)
+   * - S2
+     - high
+     - A core reset alone leaves generations and draw counts out of step with the driver and the command processor,
+       so a new draw's count is decremented by an old draw's retirements.
+     - Reset values are specified, and the command processor, clients and driver restart with the core.
+     - ``core_reset``
+   * - S3
+     - medium
+     - With all entries busy and four ports missing every cycle, a plain priority encoder gives every freed entry to
+       port 0, and port 3's miss is refused forever.
+     - The next freed entry is reserved for the port refused first, ties rotated.
+     - ``directed_c`` (four sustained miss streams, each refusal answered within a bound); pipeline model
+   * - S4
+     - medium
+     - Victim choice needs the resident ways' regions from the generation table, a round trip of about 400 um inside
+       the tag read cycle.
+     - A fill holds its bank for three slots: read, check register, then check, victim choice and write.
+     - ``directed_b`` (back-to-back fills to one bank with lookups to the set); placed timing of the fill path
