@@ -105,7 +105,7 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - medium
      - With all entries busy and four ports missing every cycle, a plain priority encoder gives every freed entry to
        port 0, and port 3's miss is refused forever.
-     - The next freed entry is reserved for the port refused first, ties rotated.
+     - Ports refused for want of an entry take turns for freed entries (a reservation handed on).
      - ``directed_c`` (four sustained miss streams, each refusal answered within a bound); pipeline model
    * - S4
      - medium

@@ -77,6 +77,16 @@ the previous generation is readable only for the draws that were in flight at th
 Every draw slot must be retired as many times as it has consumers, and a begin for a slot waits until its previous
 draw has retired.
 
+The protocol models showed that the cache's readability rule depends on two more rules for the command processor
+and its consumers:
+
+#. A draw's lookups start only after its begin has completed, that is after ``ntc_cmd_ready`` has risen again
+   following the begin's transfer.
+#. A consumer sends the last retirement of a draw only after every lookup of that draw has been answered on
+   ``ret<p>``. Otherwise a draw still in flight can lose the generation it reads.
+
+The driver sends the publish only after its write of the spare copy has reached memory.
+
 Hand-off views
 --------------
 

@@ -97,13 +97,15 @@ Misses and fills
 A lookup that misses goes to the miss buffer, which holds up to 16 keys {index, generation}, each with up to eight
 waiting lookups. A second lookup of a key that is already waiting joins it and no second request is sent. A miss
 that finds the buffer full, or its key's waiter list full, is refused and replayed by its port until it is
-accepted, so it only waits longer. When misses from several ports wait for a free entry, the next entry that is
-freed is kept for the port that was refused first (ties are rotated), so every refused lookup is accepted after a
-bounded number of fills.
+accepted, so it only waits longer. When misses from several ports wait for a free entry, the ports take turns: the
+port whose turn it is keeps the next freed entry until it takes an entry or has no refused lookup left, and the turn
+then passes to the next port with a refused lookup. Every refused lookup is therefore accepted after a bounded number
+of fills.
 
 Each new key sends one request on ``miss_valid``/``miss_req``, whose id is the buffer entry. A request is sent only
 with a credit. The credit count is 16 after reset, falls by one per request and rises by one per ``miss_credit``
-pulse. Pulses that would raise it above 16 are dropped and counted in ``DROPPED_CREDITS``. The order in which
+pulse. Pulses that would raise it above 16 are dropped and counted in ``DROPPED_CREDITS``. A pulse in a cycle in
+which a request leaves is counted after that request, so it is kept even when the count was 16. The order in which
 waiting keys are sent is free. ``miss_req`` holds its value between requests.
 
 The hub answers every request with one fill carrying the request's id, in any order. A fill whose id has no request
@@ -184,7 +186,7 @@ Requests that meet
      - Each reads and writes the tag word with no other operation on the bank in between, so neither loses the
        other's write.
    * - Several refused misses
-     - Served in the order in which their ports were first refused, ties rotated, as above.
+     - The ports take turns for freed entries, as above.
 
 Registers
 ---------

@@ -112,10 +112,12 @@ free entry, and up to four entries can be taken in one cycle. A miss is refused 
 entry's eight waiters are taken, or when its entry is being freed by a fill in that cycle. An entry taken in one
 cycle matches in the next. This loop can't be pipelined, and it is the block's hardest path.
 
-When a miss is refused for want of an entry and no entry is reserved, its port reserves the next free entry. While
-the reservation stands, other ports can't take the last free entry. It is released when the reserving port has no
-refused lookup left. Without it, a port whose misses arrive in the same cycles as a lower-numbered port's could be
-refused for as long as the other port keeps missing.
+Ports refused for want of an entry take turns for the entries that fills free. The port whose turn it is holds a
+reservation: while it stands, its miss is served first and the other ports leave one free entry. The turn passes to
+the next port with a refused lookup when the holder takes an entry or has no refused lookup left. Without turns, a
+port whose misses arrive in the same cycles as a lower-numbered port's could be refused for as long as the other
+port keeps missing, and a single reservation that stays with its holder while it has any refused lookup starves the
+others just as well.
 
 The credit link sends one request a cycle for an entry that has not been sent, round robin, while it holds a credit.
 It holds 16 credits after reset because the hub's request queue holds 16.
@@ -157,6 +159,26 @@ Retirements use their own channel, so a waiting command never blocks the retirem
 A lookup is readable when its generation is the current one, or the previous one while the region is live and the
 lookup's draw is in the mask. Checking the draw matters: a draw that began after the publish was recorded against the
 new generation, and a lookup of the old one from it would read a copy that the driver may already be rewriting.
+
+
+Rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models (:doc:`models`) settled these points, and the RTL follows them.
+
+#. Every resident way, miss entry and fill holds the region's current generation or the one before, because a
+   publish waits for state none. The 8-bit generation therefore never aliases, and every generation compare is
+   modulo 256.
+#. A fill with ``fill_err`` skips the tag read-modify-write and goes straight to its answers. Any other fill holds
+   its bank for all three slots and writes the tag word only when it chose a victim.
+#. A port with a refused lookup issues no new lookup until every refused lookup has been issued again.
+#. When misses of one cycle compete for the last free entry and no reservation decides, the lower-numbered bank
+   wins.
+#. A fill answer slot answers at most one waiter of each port, and holds its bank and every port that it answers.
+#. Pinning is not needed for correct data, because the prepare fence keeps the previous generation's copy intact
+   until the region's state is none. An evicted entry of the previous generation is fetched again with the right
+   data, so a second miss request for such a key is legal. Pinning keeps the hit rate of the draws that still read
+   the previous generation.
 
 Resets
 ------
