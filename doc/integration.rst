@@ -50,7 +50,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous active-low inputs. Each takes effect two cycles of its clock after
-the pin changes, in both directions.
+the pin changes, in both directions. Each must be held low for at least three cycles of both clocks (7.5 ns), so
+that its synchronizer in the other domain sees it.
 
 The hub's link side must be reset with ``core_rst_n``. Our credit count restarts at 16 and the hub's request queue
 must restart empty. Beyond the queue, the hub must discard the response of every request that it dequeued before a

@@ -142,7 +142,9 @@ The command channel carries, in order:
    * - 2 publish
      - region in the low bits
      - Waits until the region's state is none, then adds one to the region's generation, copies the draws in
-       flight into the region's mask, and makes the region live (or scrub, when no draw is in flight).
+       flight into the region's mask, and makes the region live. With no draw in flight before that cycle's
+       retirements the region goes to scrub at once. With every draw retiring in that cycle it is live with an
+       empty mask for one cycle and then goes to scrub.
    * - 3
      - any
      - Accepted with no effect

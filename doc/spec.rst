@@ -147,8 +147,10 @@ consumer count. The rules are:
 #. A retirement decrements the count. At zero the slot leaves flight and its bit is cleared in every region's mask.
    Retirements of a cycle act before a begin or a publish of the same cycle reads the in-flight mask.
 #. A prepare waits until its region's state is none.
-#. A publish also waits for state none, then increments the generation and copies the in-flight mask into the
-   region's mask. The region becomes live, or scrub when that mask is empty.
+#. A publish also waits for state none, then increments the generation and copies the in-flight mask, less that
+   cycle's retirements, into the region's mask. The region becomes live, or scrub when no draw was in flight. The
+   state is decided before that cycle's retirements to keep the notice pins' path short, so a region whose last draw
+   retires in the publish cycle is live with an empty mask for one cycle before it enters scrub.
 #. A live region whose mask empties enters scrub. The scrubber invalidates the region's entries whose generation
    is not the current one, in all 128 sets of all four banks, and sets the state to none.
 #. Superseded entries of a live region are pinned and never chosen as victims.
@@ -331,4 +333,4 @@ Size
 ----
 
 ``NUM_REGIONS`` moves the size most: it sets the rows of the generation table and the width of its nine read ports.
-64 regions are planned and 32 to 128 accepted. Throughput does not depend on it.
+64 regions are planned and 32 to 128 accepted, and it must be a power of two. Throughput does not depend on it.
