@@ -1,0 +1,149 @@
+# dsc flow: tool commands, from synthesis to global placement and its checks
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/dsc/config.mk
+
+SYNTH = gatesyn
+PNR = laypnr
+OPENROAD = openroad
+EQCHECK = eqcheck
+SIGNOFF = signoff
+PYTHON = python3
+
+BUILD = build/$(DESIGN_NAME)
+export RESULTS_DIR = $(BUILD)/results
+export REPORTS_DIR = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+SYNTH_DIR = $(BUILD)/synth
+
+# RTL from design.json, or RTL_FILES on the command line
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL: design.json lists no files and RTL_FILES is not given)
+endif
+
+ifeq ($(OUTLINE),derived)
+include $(BUILD)/outline.mk
+endif
+
+# laypnr and openroad warnings that mean a constraint matched nothing or was dropped
+SDC_FAULTS = STA-0363|STA-0366|STA-0367|STA-0368|STA-0391|STA-0471|not found|does nothing
+# gatesyn's warning for an SDC line that it could not run
+SYNTH_SDC_FAULTS = SDC-002
+
+.PHONY: synth floorplan place place-reports outline check-floorplan eqcheck early ci test-check-floorplan image clean-flow
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/dsc/config.mk
+	@mkdir -p $(SYNTH_DIR) $(LOGS) $(REPORTS_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	TOP=$(DESIGN_NAME) THREADS=$(NUM_CORES) SDC=$(SDC_FILE) \
+	    $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.f > $(LOGS)/1_synth.log 2>&1 \
+	    || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	! grep -E '$(SYNTH_SDC_FAULTS)' $(LOGS)/1_synth.log
+	$(PYTHON) flow/lib/cell_counts.py $(SYNTH_DIR)/$(DESIGN_NAME).v $(SLVT_TARGET_PCT) | tee $(REPORTS_DIR)/1_synth_cells.rpt
+
+# Floorplan: outline, SRAMs, pins, taps, grid, scan flops
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/lib/setup.tcl flow/lib/scan_swap.tcl \
+    flow/dsc/step_floorplan.tcl flow/dsc/floorplan.tcl flow/dsc/pins.tcl flow/dsc/pdn.tcl $(if $(filter derived,$(OUTLINE)),$(BUILD)/outline.mk)
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
+	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= \
+	    $(PNR) -exit flow/dsc/step_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	    || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/2_floorplan.log
+
+# Outline for UTILIZATION, from the cells, taps and SRAMs of a floorplan at the trial size
+outline: $(BUILD)/outline.mk
+	cat $<
+
+$(BUILD)/outline.mk: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/dsc/outline.tcl flow/dsc/floorplan.tcl flow/dsc/config.mk
+	@mkdir -p $(BUILD)/outline $(LOGS)
+	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= RESULTS_DIR=$(BUILD)/outline \
+	    DIE_WIDTH=$(TRIAL_DIE_WIDTH) DIE_HEIGHT=$(TRIAL_DIE_HEIGHT) \
+	    $(PNR) -exit flow/dsc/step_floorplan.tcl > $(LOGS)/2_outline_floorplan.log 2>&1 \
+	    || (tail -20 $(LOGS)/2_outline_floorplan.log; exit 1)
+	ODB_FILE=$(BUILD)/outline/2_floorplan.odb OUTLINE_FILE=$@ \
+	    $(PNR) -exit flow/dsc/outline.tcl > $(LOGS)/2_outline.log 2>&1 || (tail -20 $(LOGS)/2_outline.log; exit 1)
+	grep -A14 '^outline' $(LOGS)/2_outline.log
+
+# Global placement and scan chains
+place: $(RESULTS_DIR)/3_place.odb
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/dsc/step_place.tcl flow/dsc/place.tcl flow/lib/scan_stitch.tcl
+	ODB_FILE=$< $(PNR) -exit flow/dsc/step_place.tcl > $(LOGS)/3_place.log 2>&1 \
+	    || (tail -20 $(LOGS)/3_place.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log
+
+# Placed timing at both periods, congestion and a picture
+place-reports: $(RESULTS_DIR)/3_place.odb
+	ODB_FILE=$< PERIOD=$(PERIOD) $(PNR) -exit flow/lib/report_place.tcl > $(LOGS)/3_report_$(PERIOD).log 2>&1 \
+	    || (tail -20 $(LOGS)/3_report_$(PERIOD).log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_report_$(PERIOD).log
+	ODB_FILE=$< PERIOD=$(ECO_PERIOD) $(PNR) -exit flow/lib/report_place.tcl > $(LOGS)/3_report_$(ECO_PERIOD).log 2>&1 \
+	    || (tail -20 $(LOGS)/3_report_$(ECO_PERIOD).log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_report_$(ECO_PERIOD).log
+	ODB_FILE=$< $(PNR) -exit flow/dsc/congestion.tcl > $(LOGS)/3_congestion.log 2>&1 \
+	    || (tail -20 $(LOGS)/3_congestion.log; exit 1)
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/3_congestion.log > $(REPORTS_DIR)/3_place_congestion.rpt
+	cat $(REPORTS_DIR)/3_place_congestion_region.rpt >> $(REPORTS_DIR)/3_place_congestion.rpt
+	$(PYTHON) flow/lib/cell_counts.py $(RESULTS_DIR)/3_place.v $(SLVT_TARGET_PCT) > $(REPORTS_DIR)/3_place_cells.rpt
+	cat $(REPORTS_DIR)/3_place_cells.rpt $(REPORTS_DIR)/3_place_$(PERIOD).summary.rpt $(REPORTS_DIR)/3_place_$(ECO_PERIOD).summary.rpt \
+	    $(REPORTS_DIR)/3_place_congestion.rpt
+	$(MAKE) -f tools/flow.mk image DEF_FILE=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(abspath $(RESULTS_DIR))/3_place.png
+
+image:
+	DEF_FILE=$(DEF_FILE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.25 \
+	    $(OPENROAD) -no_init -exit flow/lib/image.tcl > $(LOGS)/image.log 2>&1 || (tail -5 $(LOGS)/image.log; exit 1)
+
+# Floorplan and scan targets on the placed design
+CHECK_ODB ?= $(RESULTS_DIR)/3_place.odb
+check-floorplan: $(CHECK_ODB)
+	ODB_FILE=$(CHECK_ODB) CHECK_DEF= $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|SKIP|check)' $(LOGS)/check_floorplan.log; exit $$status
+
+# The check must fail on a DEF with SRAM A of bank 2 turned to R0.
+test-check-floorplan: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/cases/flip_macro.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/flipped_macro.def
+	ODB_FILE= CHECK_DEF=$(BUILD)/tests/flipped_macro.def \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^FAIL' $(LOGS)/test_check_floorplan.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a flipped SRAM"; exit 1; fi; \
+	    grep -q '^FAIL macro orientation' $(LOGS)/test_check_floorplan.log \
+	    || (echo "check-floorplan failed for another reason"; exit 1)
+	@echo "check-floorplan fails on the flipped SRAM, as expected"
+
+# Equivalence of the placed netlist with the RTL, scan held off
+EQ_DIR = $(BUILD)/eqcheck
+eqcheck: $(RESULTS_DIR)/3_place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	    --remove-port scan_out \
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
+	    || (tail -20 $(LOGS)/eqcheck_ref.log; exit 1)
+	$(PYTHON) tools/remove_ports.py $(RESULTS_DIR)/3_place.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(PYTHON) tools/eqcheck_job.py $(EQ_DIR)/findings.txt > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+
+# Constraints and taps of the placed DEF against the sign-off limits
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+early: $(RESULTS_DIR)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def > $(LOGS)/early.log 2>&1; \
+	    status=$$?; tail -25 $(LOGS)/early.log; exit $$status
+
+# Synthesis to global placement, then the checks that CI holds
+ci: place-reports
+	$(MAKE) -f tools/flow.mk check-floorplan
+	$(MAKE) -f tools/flow.mk test-check-floorplan
+	$(MAKE) -f tools/flow.mk eqcheck
+	$(MAKE) -f tools/flow.mk early
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/eqcheck $(BUILD)/tests \
+	    $(BUILD)/outline $(BUILD)/outline.mk
