@@ -1,0 +1,22 @@
+# Descriptor cache: checks, protocol models and the layout flow
+
+.DEFAULT_GOAL := test
+
+include tools/flow.mk
+
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test function-checks signoff
+
+# What CI runs on every landing
+test: function-checks
+	$(MAKE) ci
+
+# Lock, design, bench and mutants need only the sources
+function-checks:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# The whole sign-off on the routed layout
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -1,0 +1,368 @@
+# Floorplan and scan targets on a placed database (ODB_FILE) or DEF (CHECK_DEF)
+
+if {$::env(CHECK_DEF) ne ""} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+    set source $::env(CHECK_DEF)
+} else {
+    read_db $::env(ODB_FILE)
+    set source $::env(ODB_FILE)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set failures 0
+
+proc verdict {name faults {figure ""}} {
+    global failures
+    if {[llength $faults]} {
+        incr failures
+        puts "FAIL $name: [join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? " and [expr {[llength $faults] - 10}] more" : ""}]"
+    } else {
+        puts "PASS $name$figure"
+    }
+}
+
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# Utilization: cells, taps and SRAMs over the core
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+# The trial outline comes before the netlist, so it is not held to the target.
+set faults {}
+if {$::env(OUTLINE) eq "trial"} {
+    puts [format "SKIP utilization: %.1f%% on the trial outline, which is not sized from the netlist (OUTLINE=derived sizes it)" $utilization]
+} else {
+    if {abs($utilization - $::env(UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
+        lappend faults [format "%.1f%% against %s%% +- %s" $utilization $::env(UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
+    }
+    verdict utilization $faults [format " (%.1f%%)" $utilization]
+}
+
+# SRAMs: count, die, grid, overlap, north edge, bank order
+set faults {}
+set grid [$tech getManufacturingGrid]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set m4_pitch [[$tech findLayer M4] getPitchY]
+set expected {fakeram_256x128 8 fakeram7_128x64 4}
+set counted {}
+foreach inst $macros {
+    dict incr counted [[$inst getMaster] getName]
+}
+foreach {master count} $expected {
+    if {![dict exists $counted $master] || [dict get $counted $master] != $count} {
+        lappend faults "[expr {[dict exists $counted $master] ? [dict get $counted $master] : 0}] of $master, not $count"
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend faults "$name lies outside the die"
+    }
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$x % $grid || $y % $grid || $x % $site_width || $y % $m4_pitch} {
+        lappend faults "$name at ([um $x], [um $y]) is off the site or M4 track grid"
+    }
+    if {[$box yMax] != [$die yMax]} {
+        lappend faults "$name is not flush with the north edge"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
+        lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < $name} continue
+        set them [$other getBBox]
+        if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+            lappend faults "$name overlaps [$other getName]"
+        }
+    }
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+    foreach inst $macros {
+        if {[regexp "^u_bank${bank}\[./\](u_data_a|u_data_b|u_tag)\[./\]" [$inst getName] -> role]} {
+            set place($bank,$role) [[$inst getBBox] xMin]
+        }
+    }
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+    foreach role {u_data_a u_data_b u_tag} {
+        if {![info exists place($bank,$role)]} {
+            lappend faults "no SRAM u_bank$bank/$role"
+        }
+    }
+    if {[info exists place($bank,u_data_a)] && [info exists place($bank,u_tag)] && [info exists place($bank,u_data_b)]} {
+        if {!($place($bank,u_data_a) < $place($bank,u_tag) && $place($bank,u_tag) < $place($bank,u_data_b))} {
+            lappend faults "bank $bank is not data A, tag, data B from west to east"
+        }
+        if {$bank > 0 && [info exists place([expr {$bank - 1}],u_data_b)] && $place([expr {$bank - 1}],u_data_b) > $place($bank,u_data_a)} {
+            lappend faults "bank $bank lies west of bank [expr {$bank - 1}]"
+        }
+    }
+}
+verdict "macro placement" $faults " ([llength $macros] SRAMs)"
+
+# SRAM orientation: data A mirrored (pins east), data B and tag upright (pins west)
+set faults {}
+foreach inst $macros {
+    set wanted [expr {[regexp {[./]u_data_a[./]} [$inst getName]] ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $wanted} {
+        lappend faults "[$inst getName] is [$inst getOrient], not $wanted"
+    }
+}
+verdict "macro orientation" $faults
+
+# Keep-outs: a halo on every SRAM, and no row inside one
+set faults {}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst $macros {
+    set margins [$inst getHalo]
+    if {$margins eq "NULL" || [$margins xMin] < $halo || [$margins yMin] < $halo || [$margins xMax] < $halo || [$margins yMax] < $halo} {
+        lappend faults "[$inst getName] has no halo of $::env(MACRO_HALO) um"
+        continue
+    }
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set piece [$row getBBox]
+        if {[$piece xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$piece xMax] &&
+            [$piece yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$piece yMax]} {
+            lappend faults "row [$row getName] enters the halo of [$inst getName]"
+        }
+    }
+}
+
+# South strip: a partial blockage at the strip's density, and the placed cells within it
+set strip_blockage ""
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        set strip_blockage $blockage
+    }
+}
+set figure ""
+if {$strip_blockage eq "" || [$strip_blockage getMaxDensity] > $::env(STRIP_DENSITY)} {
+    lappend faults "no partial blockage of $::env(STRIP_DENSITY)% over the south strip"
+} else {
+    set area [[$strip_blockage getBBox] getBox]
+    set cells 0.0
+    set rows 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+            set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+            set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
+        }
+    }
+    set density [expr {100 * $cells / $rows}]
+    set figure [format " (strip %.1f%% full)" $density]
+    if {$density > $::env(STRIP_DENSITY)} {
+        lappend faults [format "the south strip is %.1f%% full" $density]
+    }
+}
+verdict "keep-outs" $faults $figure
+
+# Supplies: every cell's supply pins on VDD or VSS, and each grid whole
+set faults {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+        }
+    }
+}
+# Cells are not on their rows yet after global placement, so the grid is checked as at the floorplan.
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning -dont_require_terminals} message]} {
+        lappend faults "$net grid: $message"
+    }
+}
+
+# Each SRAM's M4 supply pins take vias from the M5 straps.
+foreach net {VDD VSS} {
+    set vias {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [$box getTechVia] ne "NULL" && [[[$box getTechVia] getBottomLayer] getName] eq "M4"} {
+                lappend vias $box
+            } elseif {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
+                lappend vias $box
+            }
+        }
+    }
+    foreach inst $macros {
+        set outline [$inst getBBox]
+        set count 0
+        foreach via $vias {
+            if {[$via xMin] >= [$outline xMin] && [$via xMax] <= [$outline xMax] &&
+                [$via yMin] >= [$outline yMin] && [$via yMax] <= [$outline yMax]} {
+                incr count
+            }
+        }
+        if {!$count} {
+            lappend faults "[$inst getName] has no via to its $net pins"
+        }
+    }
+}
+verdict "supply pins" $faults
+
+# Pins: sides, the hub's order on the south edge, layers
+set ::pin_order_only 1
+source [file dirname [info script]]/dsc/pins.tcl
+set faults {}
+set south_pins {}
+set layer_faults {}
+set min_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend faults "$name has no pin"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set level [[$box getTechLayer] getRoutingLevel]
+    if {$level < $min_level || $level > $max_level} {
+        lappend layer_faults "$name on [[$box getTechLayer] getName]"
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] == [$die yMin]} {
+        lappend south_pins [list $x $name]
+        if {$name ni $south} {
+            lappend faults "$name is on the south edge"
+        }
+    } elseif {[$box yMax] == [$die yMax]} {
+        if {$name in $south} {
+            lappend faults "$name is not on the south edge"
+        }
+        if {$name eq "core_clk" && abs($x - ([$die xMin] + [$die xMax]) / 2) > $dbu} {
+            lappend faults "core_clk is [um [expr {abs($x - ([$die xMin] + [$die xMax]) / 2)}]] um from the middle of the north edge"
+        }
+    } else {
+        lappend faults "$name is on the west or east edge"
+    }
+}
+set placed_order [lmap item [lsort -integer -index 0 $south_pins] { lindex $item 1 }]
+if {$placed_order ne $south} {
+    foreach wanted $south placed $placed_order {
+        if {$wanted ne $placed} {
+            lappend faults "south edge has $placed where the hub order has $wanted"
+            break
+        }
+    }
+}
+verdict "pin sides and order" $faults " ([llength $south_pins] on the south edge)"
+
+# Routing layers: signals on M2 to M7, the grid up to M9
+set faults $layer_faults
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+    lappend faults "the flow routes on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+set top_supply [[$tech findLayer $::env(TOP_SUPPLY_LAYER)] getRoutingLevel]
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_supply} {
+                lappend faults "[$net getName] has a wire on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+verdict "routing layers" $faults
+
+# Scan: every flop on one of the chains, chains balanced
+set faults {}
+set scan_flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        dict set scan_flops [$inst getName] 0
+    } elseif {[regexp {^DFF} $master]} {
+        incr plain_flops
+    }
+}
+if {$plain_flops} {
+    lappend faults "$plain_flops flops have no scan"
+}
+set lengths {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        lappend faults "chain $chain has no scan ports"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    while {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] < 0} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [dict exists $scan_flops [$inst getName]]} {
+                set next [[$inst findITerm QN] getNet]
+                dict incr scan_flops [$inst getName]
+                incr length
+                break
+            }
+            if {$pin eq "D" && [string match {D[LH]L*} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Q] getNet]
+                break
+            }
+        }
+        if {$next eq "" || $next eq "NULL" || $length > [dict size $scan_flops]} {
+            lappend faults "chain $chain breaks after $length flops"
+            break
+        }
+        set net $next
+    }
+    lappend lengths $length
+}
+set loose [llength [lmap {name count} $scan_flops { if {$count != 1} { set name } else continue }]]
+if {$loose} {
+    lappend faults "$loose scan flops are on no chain or on several"
+}
+if {[llength $lengths] != $::env(SCAN_CHAINS)} {
+    lappend faults "[llength $lengths] chains, not $::env(SCAN_CHAINS)"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.01 * [tcl::mathfunc::max {*}$lengths]} {
+    lappend faults "chains of $lengths flops differ by more than 1%"
+}
+verdict "scan chains" $faults " ([llength $lengths] chains of [join [lsort -integer -unique $lengths] { to }] flops)"
+
+puts "check of $source: $failures failed"
+if {$failures} {
+    exit 1
+}

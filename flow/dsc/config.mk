@@ -1,0 +1,64 @@
+# dsc layout settings, by stage
+
+export DESIGN_NAME = dsc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES = 8
+
+# Libraries: slow corner, three thresholds, SRAMs last
+VT_LIST = R L SL
+LIB_VT = RVT LVT SLVT
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export LIB_FILES = $(foreach vt,$(LIB_VT),\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Constraints
+export SDC_FILE = constraints/dsc_func.sdc
+export PERIOD = 1149.4
+export ECO_PERIOD = 1111.1
+
+# Synthesis
+# SLVT is held well under the 35% cap so that the clock raise has room to swap cells.
+export SLVT_TARGET_PCT = 20
+export LEAK_PRICE = 0.04
+
+# Floorplan
+# Trial outline. With OUTLINE=derived the flow sizes it for UTILIZATION from the netlist, and
+# with OUTLINE=frozen it takes DIE_WIDTH and DIE_HEIGHT as set here at RTL freeze.
+export OUTLINE ?= trial
+TRIAL_DIE_WIDTH = 290
+TRIAL_DIE_HEIGHT = 145
+export DIE_WIDTH = $(TRIAL_DIE_WIDTH)
+export DIE_HEIGHT = $(TRIAL_DIE_HEIGHT)
+export UTILIZATION = 52
+export UTILIZATION_TOLERANCE = 2
+export PLACE_SITE = asap7sc7p5t
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export BANK_CHANNEL = 30
+export MACRO_HALO = 2
+export STRIP_DENSITY = 60
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export TOP_SUPPLY_LAYER = M9
+
+# Cells that layout may not add
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* SDF* ICG*
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_BAND = 5
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R

@@ -1,0 +1,241 @@
+# Scan chains by location, in vertical slices of equal count
+# The fab_clk flops lead one chain and hand over through a latch on fab_clk, which keeps half a
+# cycle of hold between the two trees.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+set reset_ports {core_rst_n fab_rst_n}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc input_port_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    return ""
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set port [input_port_of $net]
+        if {$port ne ""} {
+            return $port
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc net_or_new {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Flops and their clocks
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set domain $inst [clock_source [[$inst findITerm CLK] getNet]]
+    }
+}
+
+# Flops and ports that feed a net, through buffers and inverters and up to one gate of logic
+proc sources_of {net gates} {
+    global domain
+    set port [input_port_of $net]
+    if {$port ne ""} {
+        return [list port $port]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[dict exists $domain $inst]} {
+        return [list flop $inst]
+    }
+    set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    if {!$buffer && $gates == 0} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[sources_of [$iterm getNet] [expr {$buffer ? $gates : $gates - 1}]]
+        }
+    }
+    return $found
+}
+
+# A flop whose data comes from the other clock or from an asynchronous reset is a first stage.
+proc first_stage {inst} {
+    global domain reset_ports
+    set own [dict get $domain $inst]
+    foreach {kind source} [sources_of [[$inst findITerm D] getNet] 1] {
+        if {$kind eq "port" && $source in $reset_ports} {
+            return 1
+        }
+        if {$kind eq "flop" && [dict get $domain $source] ne $own} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A chain may end on a flop that is no first stage and drives no port.
+proc can_end {inst} {
+    set out [[$inst findITerm QN] getNet]
+    expr {![first_stage $inst] && ($out eq "NULL" || [llength [$out getBTerms]] == 0)}
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Walks flops in bands of rows, west to east in even bands and back in odd ones.
+proc snake {insts} {
+    global band
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+set core_flops {}
+set fab_flops {}
+dict for {inst source} $domain {
+    switch -- $source {
+        core_clk { lappend core_flops $inst }
+        fab_clk { lappend fab_flops $inst }
+        default { error "flop [$inst getName] has no clock from a port" }
+    }
+}
+
+# Slices
+set total [expr {[llength $core_flops] + [llength $fab_flops]}]
+set die_width [[$block getDieArea] dx]
+set fab_x 0
+foreach inst $fab_flops {
+    set fab_x [expr {$fab_x + [lindex [centre $inst] 0]}]
+}
+set fab_chain [expr {[llength $fab_flops] ? min($chain_count - 1, int($fab_x / [llength $fab_flops] * $chain_count / $die_width)) : -1}]
+
+set by_x [lmap item [lsort -integer -index 0 [lmap inst $core_flops { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {($total * ($chain + 1)) / $chain_count - ($total * $chain) / $chain_count}]
+    if {$chain == $fab_chain} {
+        set length [expr {$length - [llength $fab_flops]}]
+    }
+    set members($chain) [snake [lrange $by_x $start [expr {$start + $length - 1}]]]
+    set start [expr {$start + $length}]
+}
+
+# Stitching
+set latch_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "chain\tlength\tfirst\tlast"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order $members($chain)
+
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && ![can_end [lindex $order $last]]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "chain $chain has no flop that may end it"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $previous
+    }
+
+    set length [llength $order]
+    if {$chain == $fab_chain} {
+        foreach inst [snake $fab_flops] {
+            [$inst findITerm SI] connect $previous
+            set previous [net_or_new [$inst findITerm QN] "[$inst getName]_scan"]
+        }
+        set lockup [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+        [$lockup findITerm D] connect $previous
+        [$lockup findITerm CLK] connect [[$inst findITerm CLK] getNet]
+        $lockup setLocation {*}[centre $inst]
+        $lockup setPlacementStatus PLACED
+        set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+        [$lockup findITerm Q] connect $previous
+        incr length [llength $fab_flops]
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [net_or_new [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+
+    # scan_out leaves its tie cell for the chain's last flop.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+        $scan_out disconnect
+        if {[llength [$tied getBTerms]] == 0} {
+            set driver [driver_of $tied]
+            if {$driver ne "" && [llength [$tied getITerms]] == 1} {
+                odb::dbInst_destroy [$driver getInst]
+            }
+            if {[llength [$tied getITerms]] == 0} {
+                odb::dbNet_destroy $tied
+            }
+        }
+    }
+    $scan_out connect $previous
+
+    set first [expr {$chain == $fab_chain ? [lindex [snake $fab_flops] 0] : [lindex $order 0]}]
+    puts $report "$chain\t$length\t[$first getName]\t[[lindex $order end] getName]"
+    lappend lengths $length
+}
+close $report
+
+# The lockup latches join the supplies.
+global_connect
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts "scan: $chain_count chains of $shortest to $longest flops, fab_clk flops lead chain $fab_chain"
+if {($longest - $shortest) > 0.01 * $longest} {
+    error "scan chains differ by more than 1%"
+}
