@@ -111,5 +111,6 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - medium
      - Victim choice needs the resident ways' regions from the generation table, a round trip of about 400 um inside
        the tag read cycle.
-     - A fill holds its bank for three slots: read, check register, then check, victim choice and write.
+     - A fill holds its bank for three slots: the read; the check register, with the resident ways' table entries
+       registered beside the fill engine; then the pinned check, victim choice and write.
      - ``directed_b`` (back-to-back fills to one bank with lookups to the set); placed timing of the fill path

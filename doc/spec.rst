@@ -90,11 +90,13 @@ Bank operations
 The tag SRAM has no bit mask, so every tag write rewrites both ways, and every read-modify-write holds its bank
 from the read to the write.
 
-A fill takes three slots of its bank. The first reads the set. In the second the tag word is registered in the bank.
-In the third the regions of the two resident ways are read from the generation table, the pinned and key-present
-checks and the victim choice are made, and the tag word and both data SRAMs are written. The fill's own readability
-is read from the table in the same slot, so the install decision uses the state at the write. A scrub takes two
-slots, a read and a write.
+A fill takes three slots of its bank. The first reads the set. In the second the tag word is registered in the bank,
+and the regions of the two resident ways go straight from the tag SRAM output to the generation table, whose
+generation and state for them are registered beside the fill engine. In the third the pinned and key-present checks
+and the victim choice are made, and the tag word and both data SRAMs are written. The fill's own readability is read
+from the table in the third slot, so the install decision uses the state at the write. The resident ways' state is
+one cycle older, which can only keep a way pinned that a publish in that cycle has just released, or release one
+that it has just pinned. Neither can return wrong data (rule 6 below). A scrub takes two slots, a read and a write.
 
 The tag word holds way 1 in bits [63:32] and way 0 in [31:0]. Each way has the stored tag (index[21:9]) in [12:0],
 the generation in [20:13], a valid bit in [21] and even parity over [21:0] in [22]. A way whose parity fails is
@@ -309,16 +311,21 @@ clock-to-output (218 ps) and setup (50 ps) carry 10% and count as 240 and 55 ps.
    * - Crossbar, bank output register to return register, up to 340 um (after 40 ps skew and 55 ps setup)
      - 971 ps
      - 936 ps
-   * - Fill slot C: way regions to the generation table, pinned check, victim and tag write (after 40 ps skew and
-       55 ps SRAM setup)
+   * - Fill check slot: tag SRAM output to the generation table and the registers beside the fill engine (after 240 ps
+       SRAM output, 40 ps skew and a flop's setup of about 25 ps)
+     - 771 ps
+     - 736 ps
+   * - Fill write slot: those registers to the bank, pinned check, victim choice and tag write (after 55 ps SRAM
+       setup and 40 ps skew)
      - 971 ps
      - 936 ps
 
 For example, the tag path at 870 MHz leaves 1149.4 - 34.5 - 240 - 55 - 40 = 779.9 ps, and 779.9 / 1.05 = 743 ps.
 A port budget of 40% leaves 60% of the period inside: 0.6 x 1149.4 - 34.5 = 655.1 ps, or 624 ps after the derate.
 
-The fill's third slot starts from the check register inside the bank, so it has a whole cycle for a round trip to
-the generation table of up to about 400 um, a 64:1 read, an 8-bit compare and the victim choice. The miss buffer's
+The fill's table lookup was first placed in its third slot, starting from the check register in the bank. Placed at
+870 MHz, that round trip of up to 400 um through a 64:1 read, the compare, the victim choice and the write missed by
+217 ps (run P1 in the runs table), so it was split across the second and third slots. The miss buffer's
 compare, merge and allocate loop is the one path that can't be pipelined. The generation table's 64:1 reads in
 cycle 1 are the second risk.
 
