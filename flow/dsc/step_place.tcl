@@ -5,6 +5,14 @@ source $here/../lib/setup.tcl
 source $here/place.tcl
 source $here/../lib/scan_stitch.tcl
 
+# The strip's partial blockage has done its work in global placement. The legalizer would count it as
+# a full blockage, so it goes before the first legalization.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # The chains add nets across the placement, so buffer again, then repair setup on the placed netlist
 estimate_parasitics -placement
 repair_design
