@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := test
 
 include tools/flow.mk
+include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
@@ -11,6 +12,7 @@ SIGNOFF_JOBS ?= 8
 
 # What CI runs on every landing
 test: function-checks
+	$(MAKE) reset-check test-reset-check
 	$(MAKE) ci
 
 # Lock, design, bench and mutants need only the sources
