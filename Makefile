@@ -8,7 +8,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test function-checks signoff
+.PHONY: test function-checks signoff doc-picture
 
 # What CI runs on every landing
 test: function-checks
@@ -22,3 +22,8 @@ function-checks:
 # The whole sign-off on the routed layout
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Small picture of the layout for the README, from the flow's full-size one (ImageMagick)
+LAYOUT_IMAGE ?= $(RESULTS_DIR)/3_place.png
+doc-picture:
+	convert $(LAYOUT_IMAGE) -resize 800x -colors 32 PNG8:doc/dsc_layout.png

@@ -263,7 +263,9 @@ reset with ``core_rst_n`` (see the integration notes). The register bridge keeps
 a fabric reset; a core reset clears the counters and ``SCRATCH``.
 
 A fabric reset alone resets the AHB-Lite slave and drops a register access in progress. A write in progress is then
-either done or not done. The cache keeps running and its registers keep their values.
+either done or not done. The cache keeps running and its registers keep their values. ``ahb_hreadyout`` is low while
+the slave is in reset, until two ``fab_clk`` cycles after ``fab_rst_n`` rises, so a transfer that the master starts
+in that window waits and is then performed.
 
 While the core domain is in reset, as seen through its synchronizer in the fabric domain, every AHB-Lite transfer
 gets an ERROR response. That window starts at most two ``fab_clk`` cycles after the core reset takes effect and
