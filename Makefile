@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 include tools/sim.mk
+include model/model.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
