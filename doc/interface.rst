@@ -99,8 +99,8 @@ waiting lookups. A second lookup of a key that is already waiting joins it and n
 that finds the buffer full, or its key's waiter list full, is refused and replayed by its port until it is
 accepted, so it only waits longer. When misses from several ports wait for a free entry, the ports take turns: the
 port whose turn it is keeps the next freed entry until it takes an entry or has no refused lookup left, and the turn
-then passes to the next port with a refused lookup. Every refused lookup is therefore accepted after a bounded number
-of fills.
+then passes to the next port with a refused lookup. Within a port, refused lookups are replayed oldest first. Every
+refused lookup is therefore accepted after a bounded number of fills.
 
 Each new key sends one request on ``miss_valid``/``miss_req``, whose id is the buffer entry. A request is sent only
 with a credit. The credit count is 16 after reset, falls by one per request and rises by one per ``miss_credit``

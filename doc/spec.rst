@@ -175,7 +175,9 @@ The protocol models (:doc:`models`) settled these points, and the RTL follows th
    modulo 256.
 #. A fill with ``fill_err`` skips the tag read-modify-write and goes straight to its answers. Any other fill holds
    its bank for all three slots and writes the tag word only when it chose a victim.
-#. A port with a refused lookup issues no new lookup until every refused lookup has been issued again.
+#. A port with a refused lookup issues no new lookup until every refused lookup has been issued again. Its refused
+   lookups are replayed oldest first. The models left that order free, and the testbench then saw a lookup overtaken
+   by younger ones of its own port for over 700 cycles.
 #. When misses of one cycle compete for the last free entry and no reservation decides, the lower-numbered bank
    wins.
 #. A fill answer slot answers at most one waiter of each port, and holds its bank and every port that it answers.
