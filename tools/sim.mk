@@ -23,3 +23,43 @@ test-reset-check: $(SIM_DIR)/reset_check.f
 	    grep -q '^RESET CHECK FAIL' $(SIM_DIR)/reset_check_bad.log \
 	    || (echo "the reset check passed a design that was never reset"; exit 1)
 	@echo "the reset check fails without a reset, as expected"
+
+# Scan shift through every chain of the stitched netlist. The kit gives cell models for its RVT cells only,
+# so copies renamed for the LVT and SLVT cells are made under build/ at run time.
+SCAN_NETLIST ?= $(RESULTS_DIR)/3_place.v
+SCAN_CHAINS_FILE ?= $(RESULTS_DIR)/scan_chains.txt
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: scan-check test-scan-check
+
+$(SIM_DIR)/cells/done: $(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)/cells
+	for model in $(CELL_MODELS); do \
+	    base=$$(basename $$model .v); \
+	    cp $$model $(SIM_DIR)/cells/$$base.v; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SIM_DIR)/cells/$${base}_L.v; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SIM_DIR)/cells/$${base}_SL.v; \
+	done
+	printf 'module %s;\nendmodule\n' TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL \
+	    > $(SIM_DIR)/cells/taps.v
+	touch $@
+
+$(SIM_DIR)/scan_check.f: $(SIM_DIR)/cells/done $(SCAN_NETLIST)
+	printf '%s\n' $(SCAN_NETLIST) rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x128.sv \
+	    $(SIM_DIR)/cells/*.v tb/dsc_scan_tb.sv > $@
+
+scan-check: $(SIM_DIR)/scan_check.f
+	$(POPPY) sim -f $< --top dsc_scan_tb -nospecify --seed 1 \
+	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$2}' $(SCAN_CHAINS_FILE)) > $(SIM_DIR)/scan_check.log 2>&1; \
+	    status=$$?; grep -E '^chain|SCAN CHECK' $(SIM_DIR)/scan_check.log; \
+	    [ $$status -eq 0 ] && grep -q '^SCAN CHECK PASS' $(SIM_DIR)/scan_check.log
+
+# With chain 0 said to be one flop longer than it is, the check must fail.
+test-scan-check: $(SIM_DIR)/scan_check.f
+	$(POPPY) sim -f $< --top dsc_scan_tb -nospecify --seed 1 \
+	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$2 + ($$1 == 0)}' $(SCAN_CHAINS_FILE)) \
+	    > $(SIM_DIR)/scan_check_bad.log 2>&1; \
+	    grep -E '^chain 0|SCAN CHECK' $(SIM_DIR)/scan_check_bad.log; \
+	    grep -q '^SCAN CHECK FAIL' $(SIM_DIR)/scan_check_bad.log \
+	    || (echo "the scan check passed a wrong chain length"; exit 1)
+	@echo "the scan check fails on a wrong chain length, as expected"
