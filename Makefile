@@ -15,6 +15,7 @@ SIGNOFF_JOBS ?= 8
 test: function-checks
 	$(MAKE) reset-check test-reset-check
 	$(MAKE) ci
+	$(MAKE) scan-check test-scan-check
 
 # Lock, design, bench and mutants need only the sources
 function-checks:
