@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Build the testbench and run every run of design.json in Verilator, Poppy or both:
+# tools/run_bench.sh [verilator|poppy|all] [name-filter]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+simulators=${1:-all}
+filter=${2:-}
+build=${BENCH_BUILD:-build/bench}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+mkdir -p "$build"
+
+# Runs and the first clock's period, as sign-off takes them
+mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# RTL, the kit's clock-gate cell, the SRAM models, then the bench
+python3 - > "$build/files.f" <<PY
+import json
+design = json.load(open("design.json"))
+for name in design["files"]:
+    print(name)
+print("$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+print("rtl/models/fakeram7_128x64.sv")
+print("rtl/models/fakeram_256x128.sv")
+for folder in design["bench"]["inc"]:
+    print("+incdir+" + folder)
+for name in design["bench"]["files"]:
+    print(name)
+PY
+
+run_name() {
+  echo "$1" | sed 's/^+//; s/ +/,/g'
+}
+
+summary=()
+failed=0
+
+record() {
+  local simulator=$1 name=$2 seconds=$3 log=$4
+  local verdict
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+  if [[ $verdict != "BENCH PASS" ]] || grep -qE '^BENCH FAIL|^%Error|^ERROR|Assertion failed' "$log"; then
+    failed=1
+  fi
+  summary+=("$(printf '%-10s %-24s %7.2f s  %s' "$simulator" "$name" "$seconds" "${verdict:-no verdict}")")
+}
+
+if [[ $simulators == all || $simulators == verilator ]]; then
+  echo "building with verilator"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dsc_tb \
+    -Mdir "$build/verilator" -j 8 -f "$build/files.f" > "$build/verilator_build.log" 2>&1 \
+    || { tail -20 "$build/verilator_build.log"; exit 1; }
+  for plusargs in "${runs[@]}"; do
+    name=$(run_name "$plusargs")
+    [[ -n $filter && $name != *$filter* ]] && continue
+    log="$build/verilator_${name//[=,]/_}.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$build/verilator/Vdsc_tb" $plusargs +period_ns=$period > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    record verilator "$name" "$seconds" "$log"
+    grep -E '^FIGURE' "$log" | sed "s/^/  $name: /" || true
+  done
+fi
+
+if [[ $simulators == all || $simulators == poppy ]]; then
+  for plusargs in "${runs[@]}"; do
+    name=$(run_name "$plusargs")
+    [[ -n $filter && $name != *$filter* ]] && continue
+    log="$build/poppy_${name//[=,]/_}.log"
+    seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    poppy sim -f "$build/files.f" --top dsc_tb --seed "${seed:-1}" $plusargs +period_ns=$period \
+      > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    record poppy "$name" "$seconds" "$log"
+  done
+fi
+
+printf '%s\n' "${summary[@]}"
+exit $failed
