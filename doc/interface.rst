@@ -27,7 +27,8 @@ Ports
      - Asynchronous active-low resets of the two domains
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in/out
-     - Scan enable and the eight chains; ``scan_en`` is low in functional mode
+     - Scan enable and the eight chains; ``scan_en`` is low in functional mode, where ``scan_out`` shows the chains'
+       last flops and has no meaning (it is zero in the RTL, before the chains are stitched)
    * - ``lkp<p>_valid``, ``lkp<p>_ready``, ``lkp<p>_req[39:0]``
      - in/out/in
      - Lookup request of port p (0 to 3)
@@ -66,7 +67,7 @@ Fields
    * - bank, set, stored tag
      - index[1:0], index[8:2], index[21:9]
    * - region
-     - the top log2(``NUM_REGIONS``) bits of the index (index[21:16] for 64 regions)
+     - the top log2(``NUM_REGIONS``) bits of the index (index[21:17] for the 32 regions of this block)
 
 Lookups and answers
 -------------------
@@ -99,8 +100,10 @@ waiting lookups. A second lookup of a key that is already waiting joins it and n
 that finds the buffer full, or its key's waiter list full, is refused and replayed by its port until it is
 accepted, so it only waits longer. When misses from several ports wait for a free entry, the ports take turns: the
 port whose turn it is keeps the next freed entry until it takes an entry or has no refused lookup left, and the turn
-then passes to the next port with a refused lookup. Within a port, refused lookups are replayed oldest first. Every
-refused lookup is therefore accepted after a bounded number of fills.
+then passes to the next port with a refused lookup. Within a port, refused lookups are replayed oldest first. Each
+port's refused lookups are therefore served after a bounded number of fills. A younger lookup of the same port that
+is issued while an older one's replay is in flight can still take an entry before it, so the bound for one lookup
+is not guaranteed (see the open items in the README).
 
 Each new key sends one request on ``miss_valid``/``miss_req``, whose id is the buffer entry. A request is sent only
 with a credit. The credit count is 16 after reset, falls by one per request and rises by one per ``miss_credit``

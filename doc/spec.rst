@@ -176,7 +176,9 @@ The protocol models (:doc:`models`) settled these points, and the RTL follows th
 #. A fill with ``fill_err`` skips the tag read-modify-write and goes straight to its answers. Any other fill holds
    its bank for all three slots and writes the tag word only when it chose a victim.
 #. A port with a refused lookup issues no new lookup until every refused lookup has been issued again. Its refused
-   lookups are replayed oldest first. The models left that order free, and the testbench then saw a lookup overtaken
+   lookups are replayed oldest first. A new lookup issued while a replay is in flight can still take an entry before
+   the replay, so a single lookup has no proved bound. Blocking new lookups until every refused one is accepted
+   would stall the port's hits while the miss buffer is full, and was not taken. The models left that order free, and the testbench then saw a lookup overtaken
    by younger ones of its own port for over 700 cycles.
 #. When misses of one cycle compete for the last free entry and no reservation decides, the lower-numbered bank
    wins.

@@ -1,0 +1,58 @@
+Verification and sign-off
+=========================
+
+The block is signed off by the installed ``signoff`` command with ``signoff/dsc.toml``, which includes the
+specification's locked limits. Only a whole run that ends in ``SIGNOFF PASS`` signs it off. What the command does not
+judge is covered by a few scripts of our own, listed below. Every miss of either stands in ``signoff/pending`` or
+``tb/pending`` with its figure.
+
+Testbench
+---------
+
+The self-checking testbench (``tb/dsc_tb.sv``) was written from :doc:`interface` by an engineer who did not write
+the RTL. It drives the four lookup ports, a hub model with a 16-deep request queue and fills in any order, a command
+processor and driver model, and an AHB-Lite master. Its reference model predicts every answer, register and
+counter. The hub model reads the driver's two heap copies when it serves a request and flags a fill read from a copy
+that the driver has overwritten (R5).
+
+The runs are named in ``design.json``. The workload run prints the throughput and latency figures and gives the
+activity for the power check. The directed runs cover the review findings and the protocol models' cases, as
+:doc:`design_review` and :doc:`models` name them.
+
+Our own checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - What it does
+     - Shown to fail on
+   * - Four-state reset check (``make reset-check``)
+     - Holds both resets, releases them, and fails on any unknown control output through the tag initialization,
+       in the four-state simulator
+     - a run that never asserts the resets (``make test-reset-check``)
+   * - Scan shift check (``make scan-check``)
+     - Shifts a pseudo-random stream through each of the eight chains of the stitched netlist at 10 ns, with both
+       clocks in phase, and compares each output with its input one chain length later
+     - chain 0 given one flop too many (``make test-scan-check``)
+   * - Floorplan check (``make check-floorplan``)
+     - Holds the placed design and the flow's settings to utilization, keep-outs, pin sides and order, macro
+       orientation, scan chains and routing layers
+     - a DEF with one data SRAM flipped (``make test-check-floorplan``)
+   * - SLVT share
+     - Counts the cells of each threshold in a netlist and fails above 35% of the cells
+     - (not yet shown to fail)
+   * - Protocol models (``make model``)
+     - Two Murphi models of the protocol, outside CI
+     - each review fix switched off (``make model-faults``)
+
+CI
+--
+
+CI runs ``make test`` on every landing: lock, design, bench and mutants through the sign-off command, the reset
+check and its failing twin, synthesis to global placement with timing at both periods, the floorplan check and its
+failing twin, equivalence of the placed netlist with the RTL, the early sign-off check on the placed DEF, and the scan
+shift check and its failing twin. Coverage joins it at RTL freeze. The whole sign-off (``make signoff``) runs
+outside CI.
