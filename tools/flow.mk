@@ -31,7 +31,8 @@ SDC_FAULTS = STA-0363|STA-0366|STA-0367|STA-0368|STA-0391|STA-0471|not found|doe
 # gatesyn's warning for an SDC line that it could not run
 SYNTH_SDC_FAULTS = SDC-002
 
-.PHONY: synth floorplan place place-reports outline check-floorplan eqcheck early ci test-check-floorplan image clean-flow
+.PHONY: synth floorplan place place-reports outline check-floorplan eqcheck early ci test-check-floorplan image clean-flow \
+    cts global-route route finish gds final-image handoff
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -78,6 +79,84 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl fl
 	    || (tail -20 $(LOGS)/3_place.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log
 
+# Clock trees, then setup and hold repair at the slow and fast corners in both modes
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/port_buffers.tcl \
+    flow/lib/modes.tcl flow/dsc/step_cts.tcl flow/dsc/cts.tcl $(SHIFT_SDC_FILE)
+	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_cts.tcl > $(LOGS)/4_cts.log 2>&1 \
+	    || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/4_cts.log
+	cat $(REPORTS_DIR)/4_cts.summary.rpt
+
+# Global route and repair on its estimates; it stops on overflow
+global-route: $(RESULTS_DIR)/5_1_grt.odb
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_grt.tcl
+	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_grt.tcl > $(LOGS)/5_1_grt.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/5_1_grt.log
+	cat $(REPORTS_DIR)/5_1_grt.summary.rpt
+
+# Detailed route
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_route.tcl
+	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/5_2_route.log
+	cat $(REPORTS_DIR)/5_2_route.summary.rpt
+
+# Fillers, supplies, the router's rule check and the final database
+finish: $(RESULTS_DIR)/6_final.odb
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_finish.tcl
+	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_finish.tcl > $(LOGS)/6_finish.log 2>&1 \
+	    || (tail -20 $(LOGS)/6_finish.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/6_finish.log
+	$(PYTHON) flow/lib/cell_counts.py $(RESULTS_DIR)/6_final.v $(SLVT_TARGET_PCT) > $(REPORTS_DIR)/6_final_cells.rpt
+	cat $(REPORTS_DIR)/6_final_cells.rpt $(REPORTS_DIR)/6_final.summary.rpt
+	grep 'router rule check' $(LOGS)/6_finish.log
+
+# GDS: the final DEF with the kit's cell layouts; the SRAMs have none and stay as their LEF pins
+KLAYOUT = klayout
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/lib/gds_merge.py
+	$(KLAYOUT) -zz -r flow/lib/gds_merge.py -rd design_def=$(RESULTS_DIR)/6_final.def \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(CELL_GDS)" \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(DESIGN_NAME) -rd allow_empty='fakeram.*' \
+	    -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1)
+	tail -3 $(LOGS)/6_gds.log
+
+# Picture of the routed layout, small enough for the README
+final-image: $(RESULTS_DIR)/6_final.odb
+	$(MAKE) -f tools/flow.mk image DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(abspath $(RESULTS_DIR))/6_final.png \
+	    IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION)
+	ls -l $(RESULTS_DIR)/6_final.png
+
+# Hand-off views: GDS, abstract, Liberty at three corners, netlist, SPEF and each mode's SDC
+HANDOFF = $(BUILD)/handoff
+
+# One session for each corner and mode: corner, mode, its libraries, its SDC
+define handoff_session
+	ODB_FILE=$(RESULTS_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
+	    LIB_FILES="$(3)" SDC_FILE=$(4) \
+	    $(PNR) -exit flow/lib/handoff.tcl > $(LOGS)/7_handoff_$(2)_$(1).log 2>&1 \
+	    || (tail -20 $(LOGS)/7_handoff_$(2)_$(1).log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/7_handoff_$(2)_$(1).log
+endef
+
+handoff: $(RESULTS_DIR)/6_final.gds flow/lib/handoff.tcl flow/lib/setup.tcl
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	$(call handoff_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE))
+	$(call handoff_session,typical,func,$(TYPICAL_LIB_FILES),$(SDC_FILE))
+	$(call handoff_session,fast,func,$(FAST_LIB_FILES),$(SDC_FILE))
+	$(call handoff_session,slow,shift,$(SLOW_LIB_FILES),$(SHIFT_SDC_FILE))
+	ls -l $(HANDOFF)
+
 # Placed timing at both periods, congestion and a picture
 place-reports: $(RESULTS_DIR)/3_place.odb
 	ODB_FILE=$< PERIOD=$(PERIOD) $(PNR) -exit flow/lib/report_place.tcl > $(LOGS)/3_report_$(PERIOD).log 2>&1 \
@@ -95,8 +174,9 @@ place-reports: $(RESULTS_DIR)/3_place.odb
 	    $(REPORTS_DIR)/3_place_congestion.rpt
 	$(MAKE) -f tools/flow.mk image DEF_FILE=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(abspath $(RESULTS_DIR))/3_place.png
 
+IMAGE_RESOLUTION ?= 0.25
 image:
-	DEF_FILE=$(DEF_FILE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.25 \
+	DEF_FILE=$(DEF_FILE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	    $(OPENROAD) -no_init -exit flow/lib/image.tcl > $(LOGS)/image.log 2>&1 || (tail -5 $(LOGS)/image.log; exit 1)
 
 # Floorplan and scan targets on the placed design
@@ -146,4 +226,4 @@ ci: place-reports
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/eqcheck $(BUILD)/tests \
-	    $(BUILD)/outline $(BUILD)/outline.mk
+	    $(BUILD)/outline $(BUILD)/outline.mk $(BUILD)/handoff
