@@ -21,8 +21,9 @@ test: function-checks
 function-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The whole sign-off on the routed layout
-signoff:
+# The layout to GDS, the hand-off views, the whole sign-off run and our own checks of the final netlist
+signoff: gds handoff
+	$(MAKE) scan-check test-scan-check SCAN_NETLIST=$(RESULTS_DIR)/6_final.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Small picture of the layout for the README, from the flow's full-size one (ImageMagick)

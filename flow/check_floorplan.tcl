@@ -151,7 +151,9 @@ foreach inst $macros {
     }
 }
 
-# South strip: a partial blockage at the strip's density, and the placed cells within it
+# South strip: the partial blockage at the strip's density while it stands, and the placed cells within
+# the strip. Placement removes the blockage before legalization, so a placed design is judged by its cells
+# under the SRAM row.
 set strip_blockage ""
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
@@ -159,10 +161,31 @@ foreach blockage [$block getBlockages] {
     }
 }
 set figure ""
-if {$strip_blockage eq "" || [$strip_blockage getMaxDensity] > $::env(STRIP_DENSITY)} {
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        set placed 1
+        break
+    }
+}
+if {$strip_blockage ne ""} {
+    set area [[$strip_blockage getBBox] getBox]
+} else {
+    set macro_bottom [[$block getDieArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set area [odb::Rect]
+    set core [$block getCoreArea]
+    $area init [$core xMin] [$core yMin] [$core xMax] $macro_bottom
+}
+if {$strip_blockage ne "" && [$strip_blockage getMaxDensity] > $::env(STRIP_DENSITY)} {
+    lappend faults "the south strip's partial blockage allows more than $::env(STRIP_DENSITY)%"
+} elseif {$strip_blockage eq "" && !$placed} {
     lappend faults "no partial blockage of $::env(STRIP_DENSITY)% over the south strip"
 } else {
-    set area [[$strip_blockage getBBox] getBox]
     set cells 0.0
     set rows 0.0
     foreach inst [$block getInsts] {
@@ -317,6 +340,44 @@ foreach inst [$block getInsts] {
 if {$plain_flops} {
     lappend faults "$plain_flops flops have no scan"
 }
+# The next stage of a chain from a net: the scan flop whose SI it reaches, the lockup latch, or the chain's
+# scan_out, looking through the buffers and inverters that repairs put on the chain's nets.
+proc chain_step {net chain scan_flops} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                return [list out "" ""]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SI" && [dict exists $scan_flops [$inst getName]]} {
+                return [list flop [$inst getName] [[$inst findITerm QN] getNet]]
+            }
+            if {$pin eq "D" && [string match {D[LH]L*} $master]} {
+                return [list latch [$inst getName] [[$inst findITerm Q] getNet]]
+            }
+            if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend pending $out
+                }
+            }
+        }
+    }
+    return [list "" "" ""]
+}
+
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -327,23 +388,16 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     set net [$scan_in getNet]
     set length 0
-    while {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] < 0} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" && [dict exists $scan_flops [$inst getName]]} {
-                set next [[$inst findITerm QN] getNet]
-                dict incr scan_flops [$inst getName]
-                incr length
-                break
-            }
-            if {$pin eq "D" && [string match {D[LH]L*} [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm Q] getNet]
-                break
-            }
+    while {1} {
+        lassign [chain_step $net $chain $scan_flops] kind inst next
+        if {$kind eq "out"} {
+            break
         }
-        if {$next eq "" || $next eq "NULL" || $length > [dict size $scan_flops]} {
+        if {$kind eq "flop"} {
+            dict incr scan_flops $inst
+            incr length
+        }
+        if {$kind eq "" || $next eq "NULL" || $length > [dict size $scan_flops]} {
             lappend faults "chain $chain breaks after $length flops"
             break
         }

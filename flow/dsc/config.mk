@@ -18,9 +18,14 @@ export LIB_FILES = $(foreach vt,$(LIB_VT),\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The SRAMs have one typical view, which every corner takes.
+export SLOW_LIB_FILES = $(LIB_FILES)
+export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 
 # Constraints
 export SDC_FILE = constraints/dsc_func.sdc
+export SHIFT_SDC_FILE = constraints/dsc_shift.sdc
 export PERIOD = 1149.4
 export ECO_PERIOD = 1111.1
 
@@ -62,3 +67,32 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_BAND = 5
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+
+# Clock tree
+# The tree's estimates take M5, where its wires will run, in place of the platform's mean of all layers.
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Sign-off holds registers on port paths to within 5% of the period of the mean arrival, so the tree may not
+# spend skew on data paths.
+export CTS_MAX_SKEW = 40
+# Shift mode times the two clocks together, so fab_clk is delayed until it is no earlier than
+# core_clk at either corner.
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 0
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Signals use M2 to M7 and the crossbar crosses the SRAM band on M6, where the straps are sparse.
+# M2 keeps a quarter of its tracks back for pin access in the rows. With the same share on M4 to M7
+# the return buses overflowed along the south edge, where they turn into the hub's pin order, so the
+# upper layers keep back a tenth.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.25 M3 0.15 M4-M7 0.10
+# Each threshold's rows take fillers of their own implant.
+export FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+    $(cell)_ASAP7_75t_$(vt)))
+
+# Pictures
+export FINAL_IMAGE_RESOLUTION = 0.7

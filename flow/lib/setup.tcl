@@ -11,8 +11,18 @@ foreach lef $::env(SC_LEF) {
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# With CORNERS set, the slow libraries time setup and the fast ones hold, in one session.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # Design

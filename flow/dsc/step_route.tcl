@@ -1,0 +1,21 @@
+# Detailed route step
+
+set here [file dirname [info script]]
+set ::clock_tree_built 1
+source $here/../lib/setup.tcl
+set_propagated_clock [all_clocks]
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -verbose 1
+
+check_antennas
+
+# The database and DEF go out before extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
+
+source $here/../lib/modes.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# The reference pins of the port budgets are chosen again on the extracted clock tree.
+source $here/../lib/modes.tcl
+set stage 5_2_route
+source $here/../lib/report_stage.tcl
