@@ -32,13 +32,14 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - A scrub and a fill read and write one set. The tag macro has no bit mask, so the later write puts back a
        stale word and a tag names the wrong data.
      - Every read-modify-write holds its bank from the read to the write.
-     - ``directed_b`` (a scrub and fills on one set); pipeline model
+     - ``directed_b`` (a scrub and fills on one set) and ``directed_d`` (the same in every bank); pipeline model
    * - R4
      - high
      - A draw's last retirement and a publish in one cycle leave the region live on a draw that never retires. A
        begin on a slot that retires in that cycle is dropped, and a begin with no consumers never leaves flight.
      - Retirements act first in a cycle. A begin on a busy slot waits. Zero consumers leave the slot idle.
-     - ``directed_b`` (same-cycle retire with begin and with publish); message and pipeline models
+     - ``directed_a`` (same-cycle retirement with a begin and with a publish, a waiting begin, zero consumers);
+       message and pipeline models
    * - R5
      - high
      - The driver writes generation 6 over the copy that generation 4 still uses, and a miss of generation 4 is
@@ -66,13 +67,13 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - high
      - The macro band draws about 2.7 W/mm2, and one feed point a bump reads about 4% of drop against 3%.
      - Bumps fed over their 16 um pad footprint, M8 and M9 widened over the macro band.
-     - sign-off power and IR on the first routed layout (not yet run)
+     - sign-off power and IR on the routed layout (runs S1 and S2 in the runs table)
    * - R9
      - high
      - The budgets left out the 5% derate and the skew and had no 900 MHz column; at 900 MHz the crossbar was 86 to
        124 ps short.
      - Budgets restated at both clocks, every stage sized for 900 MHz.
-     - placed timing at both periods (runs table)
+     - placed timing at both periods (runs P3 and P4), sign-off timing of the routed layout (run S1)
    * - R10
      - medium
      - A scrubber that wins over lookups cut the rate to three a cycle when heap writes are frequent.
@@ -82,13 +83,13 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - medium
      - About 1,500 wires cross the middle of the block against about 1,130 free M6 tracks with stock straps.
      - A layer plan per bus, sparse M6 straps over the SRAMs, soft blockages under the buses.
-     - congestion map of the placed trial (runs table)
+     - congestion of the placed trial (run P3) and of the first global route (run R1)
    * - R12
      - medium
      - A fill to a set whose two ways are pinned has no victim. A fill with ``fill_err`` would be installed.
      - Such a fill installs nothing and answers its waiters; so do fills with ``fill_err``, with a key already
        present, or with a generation in scrub or older.
-     - ``directed_b`` (each case)
+     - ``directed_b`` (each case) and ``directed_d`` (both ways pinned in every bank, with their hits checked)
    * - S1
      - high
      - A request dequeued before a core reset is still in L2. After the reset its id is reused for another key, and
@@ -106,11 +107,13 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - With all entries busy and four ports missing every cycle, a plain priority encoder gives every freed entry to
        port 0, and port 3's miss is refused forever.
      - Ports refused for want of an entry take turns for freed entries (a reservation handed on).
-     - ``directed_c`` (four sustained miss streams, each refusal answered within a bound); pipeline model
+     - ``directed_c`` (four sustained miss streams, every lookup answered within 1,068 cycles); pipeline model.
+       Open: a younger lookup of the same port can still take an entry first, so the bound is not proved
    * - S4
      - medium
      - Victim choice needs the resident ways' regions from the generation table, a round trip of about 400 um inside
        the tag read cycle.
      - A fill holds its bank for three slots: the read; the check register, with the resident ways' table entries
        registered beside the fill engine; then the pinned check, victim choice and write.
-     - ``directed_b`` (back-to-back fills to one bank with lookups to the set); placed timing of the fill path
+     - ``directed_c`` (back-to-back fills to one bank beside lookups of the same sets); placed timing of the fill
+       path (runs P1 to P3)

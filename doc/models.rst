@@ -215,8 +215,9 @@ Findings
    the reservation across every freed entry. The model keeps a switch
    (``RESERVATION`` 2) that hands the reservation to the next port with
    a refused lookup once its holder allocates, and this is proposed for
-   the specification. This stays open until a longer run or the
-   testbench case 11 settles it.
+   the specification. The RTL takes that rule, and testbench case 11
+   saw at most three allocations to other ports while port 3 held a
+   refused lookup. No proof covers it.
 
 Rules for the specification
 ---------------------------
@@ -306,3 +307,7 @@ of its own index and generation or with ``ret_err``.
     hold generation g-1 entries. A ``fill`` of a generation g key of that
     set answers its waiters and installs nothing, and the g-1 entries
     still hit for draw 1.
+
+The testbench runs cases 1, 2 and 6 in ``directed_a``, 4 and 10 in ``directed_b``, 11 in ``directed_c``, and
+3, 5, 7, 8, 9 and 12 in ``directed_d``. Case 11 runs with credits flowing rather than withheld, so that every
+allocation shows at the ports as a request.

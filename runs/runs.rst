@@ -70,8 +70,60 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 0
      - --
      - 22,740
+   * - R1
+     - 64 regions, first clock tree, a quarter of every layer kept back
+     - global route, stopped on overflow
+     - +7.0 (global route)
+     - 0
+     - n/a
+     - +10.0
+     - 1,691 tracks on 1,654 edges
+     - --
+     - 59,337 cells
+   * - R2
+     - as R1, M2 0.25, M3 0.15, M4 to M7 0.10 kept back
+     - detailed route
+     - +41.9
+     - 0
+     - n/a
+     - +7.8
+     - 0
+     - 0
+     - 59,265 cells
+   * - R4
+     - 32 regions, fillers for each threshold
+     - GDS
+     - +24.4
+     - 0
+     - n/a
+     - +3.5
+     - 0
+     - 0
+     - 54,205 cells, 7,755 cell area
+   * - R5
+     - port buffers, one clock buffer per SRAM, fab_clk delay chain
+     - GDS
+     - +48.2
+     - 0
+     - n/a
+     - +9.1
+     - 0
+     - 0
+     - 49,885 cells, 7,392 cell area
+   * - R7
+     - 85cf8e0 scripts before their last cts.tcl edit; hold repair in both modes at SS and FF
+     - GDS, hand-off views, whole sign-off (S1)
+     - +53.1 (sign-off)
+     - 0
+     - +30.2 (flow)
+     - +4.5 at FF (sign-off)
+     - 1 edge
+     - 0
+     - 51,706 cells, 7,542 cell area, 49.0%
 
-Hold is not repaired before the clock tree, so the placed hold figures are only a record. P4a and P4b were built
+Hold is not repaired before the clock tree, so the placed hold figures are only a record. Routed runs (R) give the
+flow's extracted timing after detailed routing unless marked as the sign-off command's. R3 and R6 were intermediate
+layouts between the rows shown, recorded in :doc:`r1_route`. P4a and P4b were built
 from a copy of the top with the parameter's default changed, since the testbench and the flow take the top as it
 stands.
 
@@ -83,3 +135,5 @@ Records
    p1_fill_write_slot
    p3_repair_after_stitch
    p4_num_regions
+   r1_route
+   s1_first_signoff
