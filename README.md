@@ -6,35 +6,47 @@ an epoch tracker that decide which heap generations are still readable, and an A
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and then to be taken to 900 MHz by
 timing ECO on the routed database.
 
-![Placed layout, run P3](doc/dsc_layout.png)
+![Placement of layout R7](doc/dsc_layout.png)
 
 The SRAMs stand in one row on the north edge, banks 0 to 3 from west to east, with each bank's logic in the channel
 between its two data SRAMs. The south strip holds the ports, the crossbar and the miss and fill logic under the hub's
-pins. The picture is the placement of run P3 on the trial outline.
+pins. The picture is the placement of layout R7 (32 regions) on the trial outline, before the clock tree.
 
 ## Status
 
-The design is **not signed off**. The RTL, the protocol models and the testbench are complete, and the flow reaches
-global placement with setup repair on the designed floorplan. The clock tree, routing, GDS and the first whole
-sign-off run are in progress, and the 900 MHz ECO has not started. The figures below come from the commits and runs
-named in each row. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. The RTL, the protocol models and the testbench are complete, and the flow takes
+the block through clock tree, routing and GDS to the hand-off views on the trial outline (289.98 by 144.72 um).
+The first whole sign-off run (S1) passed every layout, timing and deck check and failed on the bench's check of
+`scan_out` in the netlist, the unlisted crossings, one unread input and the missing record, and so gave no power or
+IR figure. Those causes are fixed in the sources. The outline from 52% utilization is not frozen yet, so RTL freeze
+is not declared, and the 900 MHz ECO has not started. The figures below come from the commits and runs named in
+each row. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, commit 50a899f |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, commit 50a899f |
-| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,205 | bench `test=workload`, commit 50a899f |
-| Setup at 870 MHz (1.1494 ns), SS, OCV | WNS at least 0 | +16.3 ps placed, ideal clocks | run P3, commit 0c3d7af |
-| Setup at 900 MHz (1.1111 ns), SS, OCV | WNS at least 0 after the ECO | -14.8 ps placed, ideal clocks | run P3, commit 0c3d7af |
-| Hold at SS and FF | WNS at least 0 | not yet timed with a clock tree | |
-| Placed cells | about 48,000 | 48,619 with taps, 44,048 without, at 32 regions | run P4a, commit 0c3d7af |
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, commit c15e57b |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, commit c15e57b |
+| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,230 | bench `test=workload`, commit c15e57b |
+| Setup at 870 MHz (1.1494 ns), SS, OCV, extracted | WNS at least 0 | +53.1 ps | sign-off run S1 on layout R7 |
+| Hold at SS, TT and FF, both modes | WNS at least 0 | +4.5 ps (FF) | sign-off run S1 on layout R7 |
+| Setup at 900 MHz (1.1111 ns), SS | WNS at least 0 after the ECO | +30.2 ps (the flow's extracted timing, not sign-off) | layout R7 |
+| Clock skew at the registers | within the sign-off limits | 39 ps, latency 297 ps | sign-off run S1 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off run S1 |
+| Placed cells | about 48,000 | 51,706 routed (44,048 placed before the clock tree and hold repair) | run R7 and run P4a |
 | SLVT share | at most 35% of cells | 6.7% placed | run P4a, commit 0c3d7af |
-| Utilization | 52%, fixing the outline | 47.2% on the trial outline at 32 regions | run P4a, commit 0c3d7af |
-| Static IR drop per rail | at most 3% | not yet run | |
-| DRC, LVS, antennas | no error beyond a stock block's | not yet run | |
+| Utilization | 52%, fixing the outline | 49.0% on the trial outline | sign-off run S1 |
+| Static IR drop per rail | at most 3% | no figure yet: S1's power check could not run | |
+| Mutants | at least 85% and 70% caught | 28 of 30 and 19 of 20 | sign-off `--only mutants` after commit c15e57b |
+| Coverage | 90% of lines and branches | 100% of both, one exclusion | sign-off run S1 |
 
-Everything the sign-off command judges is open until its first whole run. The hit latency and both lookup rates
-are the only figures that a sign-off run (`--only bench`) has already measured.
+Open items, with their cause:
+
+- Static IR drop and power have no sign-off figure until a whole run passes the netlist simulation.
+- Hold at FF is thin (+4.5 ps) and costs about 6,000 hold buffers, which take the routed design 3,700 cells over
+  the planned 48,000.
+- A refused lookup can be passed by younger lookups of its own port whose replays are in flight, so the per-lookup
+  bound of review case S3 rests on the bench (1,068 cycles over twelve seeds), not on a proof.
+- The outline is still the trial one. The outline for 52% utilization, and with it RTL freeze, comes next.
 
 ## Layout of the repository
 
