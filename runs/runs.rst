@@ -112,7 +112,7 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 49,885 cells, 7,392 cell area
    * - R7
      - 85cf8e0 scripts before their last cts.tcl edit; hold repair in both modes at SS and FF
-     - GDS, hand-off views, whole sign-off (S1)
+     - GDS, hand-off views, whole sign-off (S1, and S2 after the bench fix: only IR fails)
      - +53.1 (sign-off)
      - 0
      - +30.2 (flow)
@@ -137,3 +137,4 @@ Records
    p4_num_regions
    r1_route
    s1_first_signoff
+   s2_signoff
