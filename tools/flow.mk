@@ -79,41 +79,41 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl fl
 	    || (tail -20 $(LOGS)/3_place.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log
 
+# A layout step on both corners in laypnr, stopping on a constraint that matches nothing: $(1) is the step's
+# script in flow/dsc, $(2) the name of its log
+define layout_step
+ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+    || (tail -20 $(LOGS)/$(2).log; exit 1)
+! grep -E '$(SDC_FAULTS)' $(LOGS)/$(2).log
+endef
+
 # Clock trees, then setup and hold repair at the slow and fast corners in both modes
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/port_buffers.tcl \
     flow/lib/modes.tcl flow/dsc/step_cts.tcl flow/dsc/cts.tcl $(SHIFT_SDC_FILE)
-	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_cts.tcl > $(LOGS)/4_cts.log 2>&1 \
-	    || (tail -20 $(LOGS)/4_cts.log; exit 1)
-	! grep -E '$(SDC_FAULTS)' $(LOGS)/4_cts.log
+	$(call layout_step,cts,4_cts)
 	cat $(REPORTS_DIR)/4_cts.summary.rpt
 
 # Global route and repair on its estimates; it stops on overflow
 global-route: $(RESULTS_DIR)/5_1_grt.odb
 
 $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_grt.tcl
-	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_grt.tcl > $(LOGS)/5_1_grt.log 2>&1 \
-	    || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
-	! grep -E '$(SDC_FAULTS)' $(LOGS)/5_1_grt.log
+	$(call layout_step,grt,5_1_grt)
 	cat $(REPORTS_DIR)/5_1_grt.summary.rpt
 
 # Detailed route
 route: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_route.tcl
-	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_route.tcl > $(LOGS)/5_2_route.log 2>&1 \
-	    || (tail -20 $(LOGS)/5_2_route.log; exit 1)
-	! grep -E '$(SDC_FAULTS)' $(LOGS)/5_2_route.log
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/dsc/step_route.tcl
+	$(call layout_step,route,5_2_route)
 	cat $(REPORTS_DIR)/5_2_route.summary.rpt
 
 # Fillers, supplies, the router's rule check and the final database
 finish: $(RESULTS_DIR)/6_final.odb
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_finish.tcl
-	ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_finish.tcl > $(LOGS)/6_finish.log 2>&1 \
-	    || (tail -20 $(LOGS)/6_finish.log; exit 1)
-	! grep -E '$(SDC_FAULTS)' $(LOGS)/6_finish.log
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/dsc/step_finish.tcl
+	$(call layout_step,finish,6_finish)
 	$(PYTHON) flow/lib/cell_counts.py $(RESULTS_DIR)/6_final.v $(SLVT_TARGET_PCT) > $(REPORTS_DIR)/6_final_cells.rpt
 	cat $(REPORTS_DIR)/6_final_cells.rpt $(REPORTS_DIR)/6_final.summary.rpt
 	grep 'router rule check' $(LOGS)/6_finish.log
