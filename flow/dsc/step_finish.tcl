@@ -21,10 +21,6 @@ write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 
-source $here/../lib/modes.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-# The reference pins of the port budgets are chosen again on the extracted clock tree.
-source $here/../lib/modes.tcl
 set stage 6_final
-source $here/../lib/report_stage.tcl
+source $here/../lib/report_extracted.tcl
 puts "6_final: $markers router rule markers"

@@ -13,9 +13,5 @@ check_antennas
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def
 
-source $here/../lib/modes.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-# The reference pins of the port budgets are chosen again on the extracted clock tree.
-source $here/../lib/modes.tcl
 set stage 5_2_route
-source $here/../lib/report_stage.tcl
+source $here/../lib/report_extracted.tcl

@@ -1,0 +1,8 @@
+# Timing of a routed stage on extracted wires, reported under the name in $stage
+
+set lib_dir [file dirname [info script]]
+source $lib_dir/modes.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# The reference pins of the port budgets are chosen again on the extracted clock tree.
+source $lib_dir/modes.tcl
+source $lib_dir/report_stage.tcl
