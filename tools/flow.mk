@@ -22,10 +22,6 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL: design.json lists no files and RTL_FILES is not given)
 endif
 
-ifeq ($(OUTLINE),derived)
-include $(BUILD)/outline.mk
-endif
-
 # laypnr and openroad warnings that mean a constraint matched nothing or was dropped
 SDC_FAULTS = STA-0363|STA-0366|STA-0367|STA-0368|STA-0391|STA-0471|not found|does nothing
 # gatesyn's warning for an SDC line that it could not run
@@ -50,26 +46,19 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/dsc
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/lib/setup.tcl flow/lib/scan_swap.tcl \
-    flow/dsc/step_floorplan.tcl flow/dsc/floorplan.tcl flow/dsc/pins.tcl flow/dsc/pdn.tcl $(if $(filter derived,$(OUTLINE)),$(BUILD)/outline.mk)
+    flow/dsc/step_floorplan.tcl flow/dsc/floorplan.tcl flow/dsc/pins.tcl flow/dsc/pdn.tcl
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= \
 	    $(PNR) -exit flow/dsc/step_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 	    || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/2_floorplan.log
 
-# Outline for UTILIZATION, from the cells, taps and SRAMs of a floorplan at the trial size
-outline: $(BUILD)/outline.mk
-	cat $<
-
-$(BUILD)/outline.mk: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/dsc/outline.tcl flow/dsc/floorplan.tcl flow/dsc/config.mk
-	@mkdir -p $(BUILD)/outline $(LOGS)
-	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= RESULTS_DIR=$(BUILD)/outline \
-	    DIE_WIDTH=$(TRIAL_DIE_WIDTH) DIE_HEIGHT=$(TRIAL_DIE_HEIGHT) \
-	    $(PNR) -exit flow/dsc/step_floorplan.tcl > $(LOGS)/2_outline_floorplan.log 2>&1 \
-	    || (tail -20 $(LOGS)/2_outline_floorplan.log; exit 1)
-	ODB_FILE=$(BUILD)/outline/2_floorplan.odb OUTLINE_FILE=$@ \
-	    $(PNR) -exit flow/dsc/outline.tcl > $(LOGS)/2_outline.log 2>&1 || (tail -20 $(LOGS)/2_outline.log; exit 1)
-	grep -A14 '^outline' $(LOGS)/2_outline.log
+# Outline for UTILIZATION from the cells, taps and SRAMs of a routed layout
+OUTLINE_ODB ?= $(RESULTS_DIR)/6_final.odb
+outline:
+	ODB_FILE=$(OUTLINE_ODB) $(PNR) -exit flow/dsc/outline.tcl > $(LOGS)/outline.log 2>&1 \
+	    || (tail -20 $(LOGS)/outline.log; exit 1)
+	grep -A12 '^outline' $(LOGS)/outline.log
 
 # Global placement and scan chains
 place: $(RESULTS_DIR)/3_place.odb
@@ -226,4 +215,4 @@ ci: place-reports
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/eqcheck $(BUILD)/tests \
-	    $(BUILD)/outline $(BUILD)/outline.mk $(BUILD)/handoff
+	    $(BUILD)/handoff

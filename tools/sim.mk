@@ -25,7 +25,8 @@ test-reset-check: $(SIM_DIR)/reset_check.f
 	@echo "the reset check fails without a reset, as expected"
 
 # Scan shift through every chain of the stitched netlist. The kit gives cell models for its RVT cells only,
-# so copies renamed for the LVT and SLVT cells are made under build/ at run time.
+# so copies renamed for the LVT and SLVT cells are made under build/ at run time, and taps, fillers and
+# decaps of the final netlist become empty modules.
 SCAN_NETLIST ?= $(RESULTS_DIR)/3_place.v
 SCAN_CHAINS_FILE ?= $(RESULTS_DIR)/scan_chains.txt
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
@@ -40,8 +41,8 @@ $(SIM_DIR)/cells/done: $(CELL_MODELS)
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SIM_DIR)/cells/$${base}_L.v; \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SIM_DIR)/cells/$${base}_SL.v; \
 	done
-	printf 'module %s;\nendmodule\n' TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL \
-	    > $(SIM_DIR)/cells/taps.v
+	printf 'module %s;\nendmodule\n' $(foreach vt,R L SL,$(foreach cell,TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+	    $(cell)_ASAP7_75t_$(vt))) > $(SIM_DIR)/cells/taps.v
 	touch $@
 
 $(SIM_DIR)/scan_check.f: $(SIM_DIR)/cells/done $(SCAN_NETLIST)
