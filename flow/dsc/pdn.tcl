@@ -9,15 +9,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# SRAM band
+# SRAM band and the tag row at its top
 set band_bottom [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set tag_bottom $band_bottom
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
         set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+    }
+    if {[$master getName] eq "fakeram7_128x64"} {
+        set tag_bottom [expr {min($tag_bottom, [[$inst getBBox] yMin] / double($dbu))}]
     }
 }
 set pitch 5.4
 set strip_straps [expr {int(floor($band_bottom / $pitch))}]
+set tag_first [expr {int(ceil(($tag_bottom - $::env(MACRO_HALO) - 0.513) / $pitch))}]
+set data_straps [expr {($tag_first - $strip_straps) / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE
 
@@ -27,12 +34,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 and M6 straps
 # M5 runs over the whole block and meets the rails and the SRAMs' M4 supply pins.
-# M6 is dense over the logic strip and four times sparser over the SRAMs, where the crossbar runs on it.
+# M6 is dense over the logic strip and half as dense over the data SRAMs, where the crossbar runs on it.
+# Over the tag row it is dense again: each tag SRAM draws about 4.5 mW in the workload, and with M6 at the
+# data SRAMs' pitch its current ran up to 20 um along the thin M5 straps, which gave most of the IR drop.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513 \
     -number_of_straps $strip_straps
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {4 * $pitch}] \
-    -offset [expr {$strip_straps * $pitch + 0.513}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {2 * $pitch}] \
+    -offset [expr {$strip_straps * $pitch + 0.513}] -number_of_straps $data_straps
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch \
+    -offset [expr {$tag_first * $pitch + 0.513}]
 
 # M7 posts under the mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
