@@ -244,6 +244,28 @@ to east: port 1, port 3, miss and fill, port 0, port 2. Within a port segment th
 return data bits follow in ascending order. That is 1,523 pins: four port segments of 306 pins, 36 miss pins and 263
 fill pins. The notices, the AHB-Lite slave, the clocks, the resets and scan use the north edge.
 
+The outline is set from 52% utilization of the routed layout, counting cells, taps and SRAMs over the core. The
+trial layout R7, on 289.98 by 144.72 um, routed with 7,541.9 um2 of cells, 133.3 um2 of taps and 12,680.4 um2 of
+SRAMs. Taps grow with the core, so they count as a share of it (0.32%), and the core must be
+(7,541.9 + 12,680.4) / (0.52 - 0.0032) = 39,130 um2. A 2:1 core of that area would be 279.7 um wide, less than the
+bank row needs (four banks of 63.44 um, the 20 um bridge gap and two side gaps of at least twice the 2 um halo, 281.8
+um), so the bank row sets the width. The core stands 0.54 um inside the die on the south, west and east sides, and the
+height is rounded up to 2.16 um, eight rows. That gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 282.852 by 140.400 um, 39,712.4 um2 (aspect 2.01)
+   * - Core
+     - 281.772 by 139.860 um, 39,408.6 um2
+   * - Strip under the SRAMs
+     - 51.9 um deep
+
+``make outline`` repeats the derivation from any routed layout.
+
 The twelve macros stand in one row along the north edge, flush with it, banks 0 to 3 from west to east. The macros'
 pins are horizontal M4 stubs on one vertical edge, so in each bank data SRAM A is flipped (FN) to face east and data
 SRAM B (N) faces west, across a channel about 30 um wide. The tag SRAM (N) sits at the top of that channel, and the
@@ -264,11 +286,18 @@ Power grid
 
 M1 and M2 follow the rows. M5 and M6 straps reach down to the rows and to the macros' M4 supply pins, and M8 and M9
 form the upper mesh. Signals stay on M2 to M7. The chip's power bumps land on M9 over the block on a 50 um pitch for
-each rail, and the IR check is fed at those bump sites, each over its 16 um pad footprint on the M9 straps.
+each rail, VDD at 25 um from the block's south-west corner in both directions and VSS half a pitch further in both.
+The IR check is fed at those bump sites, each over its 16 um pad footprint on the M9 straps. A bump whose centre lies
+over the block counts, also where its pad reaches past the edge. ``make power-sources`` writes the feed points from
+the floorplan, and ``make signoff`` fails if the committed ones differ from those of the final layout.
 
-The macros draw 56 mW (eight at 6 mW and four at 2 mW). Over a macro band of about 290 by 84 um that is
-2.3 W/mm2, and about 2.7 W/mm2 with the bank logic beneath. Fed at a single point a bump, such a band reads about 4%
-of drop against the 3% limit, so M8 and M9 are widened over the macro band and every bump is fed over its pad.
+The macros were planned at 56 mW (eight at 6 mW and four at 2 mW). Over a macro band of about 283 by 84 um that
+is 2.3 W/mm2, and about 2.7 W/mm2 with the bank logic beneath. In the workload they draw more, 86 mW at TT (8.6 mW
+for each data SRAM and 4.5 mW for each tag SRAM), so the tag SRAMs at the top of the bank channels draw the most
+current for their area. M8 is wider and denser over the macro band (2 um straps on a 6.48 um pitch, against 1.6 um on 10.8 um over the strip). M6 is dense over the strip,
+half as dense over the data SRAMs, where the crossbar runs on it, and dense again over the tag row. With M6 as
+sparse over the tags as over the data SRAMs, a tag's current ran up to 20 um along the 0.12 um M5 straps, and the
+drop reached 4.0% on VSS (sign-off run S2).
 
 Clocks
 ------
@@ -277,6 +306,10 @@ One clock tree serves ``core_clk`` from a pin at the middle of the north edge. T
 rather than on a separate macro tree, so that the macros and the flops that talk to them are balanced. Register groups
 with a common enable are gated through ``dsc_clock_gate``, whose test enable is ``scan_en``. ``fab_clk`` has its own
 small tree near the register bridge.
+
+The budgets below allow 40 ps of skew, so the tree of each functional clock must hold the spread of arrivals over
+its registers and SRAM clock pins within 40 ps at SS, and its insertion delay within 350 ps, which the integration
+notes give to the chip's clock plan. ``make flat-timing`` measures both on the final netlist and its parasitics.
 
 Scan
 ----

@@ -47,16 +47,11 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
-# The trial outline comes before the netlist, so it is not held to the target.
 set faults {}
-if {$::env(OUTLINE) eq "trial"} {
-    puts [format "SKIP utilization: %.1f%% on the trial outline, which is not sized from the netlist (OUTLINE=derived sizes it)" $utilization]
-} else {
-    if {abs($utilization - $::env(UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
-        lappend faults [format "%.1f%% against %s%% +- %s" $utilization $::env(UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
-    }
-    verdict utilization $faults [format " (%.1f%%)" $utilization]
+if {abs($utilization - $::env(UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
+    lappend faults [format "%.1f%% against %s%% +- %s" $utilization $::env(UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
 }
+verdict utilization $faults [format " (%.1f%%)" $utilization]
 
 # SRAMs: count, die, grid, overlap, north edge, bank order
 set faults {}
@@ -153,7 +148,7 @@ foreach inst $macros {
 
 # South strip: the partial blockage at the strip's density while it stands, and the placed cells within
 # the strip. Placement removes the blockage before legalization, so a placed design is judged by its cells
-# under the SRAM row.
+# under the SRAM row, fillers and decaps left out.
 set strip_blockage ""
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
@@ -190,7 +185,7 @@ if {$strip_blockage ne "" && [$strip_blockage getMaxDensity] > $::env(STRIP_DENS
     set rows 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced]} continue
+        if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
         lassign [$inst getLocation] x y
         if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
             set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -35,13 +35,9 @@ export SLVT_TARGET_PCT = 20
 export LEAK_PRICE = 0.04
 
 # Floorplan
-# Trial outline. With OUTLINE=derived the flow sizes it for UTILIZATION from the netlist, and
-# with OUTLINE=frozen it takes DIE_WIDTH and DIE_HEIGHT as set here at RTL freeze.
-export OUTLINE ?= trial
-TRIAL_DIE_WIDTH = 290
-TRIAL_DIE_HEIGHT = 145
-export DIE_WIDTH = $(TRIAL_DIE_WIDTH)
-export DIE_HEIGHT = $(TRIAL_DIE_HEIGHT)
+# Outline frozen at RTL freeze for 52% utilization of the routed layout (make outline derives it).
+export DIE_WIDTH = 282.852
+export DIE_HEIGHT = 140.400
 export UTILIZATION = 52
 export UTILIZATION_TOLERANCE = 2
 export PLACE_SITE = asap7sc7p5t

@@ -1,4 +1,4 @@
-# Outline for the target utilization, from the cells, taps and SRAMs of a floorplan
+# Outline for the target utilization, from the cells, taps and SRAMs of a routed layout
 
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
@@ -9,6 +9,7 @@ set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -51,9 +52,3 @@ puts [format "  strip      %.1f um under the SRAMs" $strip]
 if {$strip < 50} {
     puts "warning: the strip under the SRAMs is under 50 um deep"
 }
-
-set out [open $::env(OUTLINE_FILE) w]
-puts $out "# Written by flow/dsc/outline.tcl from [file tail $::env(ODB_FILE)]"
-puts $out [format "export DIE_WIDTH = %.3f" $width]
-puts $out [format "export DIE_HEIGHT = %.3f" $height]
-close $out
