@@ -46,6 +46,15 @@ our registers, so they stay right when the clock moves to 900 MHz.
      - 50% of ``fab_clk``
      - BUFx2 driver, 8 fF
 
+Clocks and power
+----------------
+
+The chip's clock plan can count on an insertion delay of at most 350 ps from the ``core_clk`` and ``fab_clk`` pins
+to our registers and SRAMs at SS, and the final figures of each corner are in the run records. The block is fed from
+the chip's bumps on M9, on a 50 um pitch for each rail, with the VDD bump grid 25 um in from the block's south-west
+corner in both directions and the VSS grid offset from it by half a pitch in both directions. The static drop inside
+the block is signed off against 3% with that feed, so a bump map that lies otherwise must be checked again.
+
 Resets
 ------
 

@@ -3,7 +3,8 @@
 
 Each supply's bumps stand on a 50 um pitch over the block, VSS offset by half a pitch in both
 directions. A bump feeds the grid through its 16 um pad, so each one becomes points every 2 um
-along the M9 straps of its net that run under the pad.
+along the M9 straps of its net that run under the pad. A bump whose centre lies over the block
+counts, also where its pad reaches past the block's edge.
 
     python3 flow/dsc/ir_sources.py build/dsc/results/3_place.def > fragment.toml
 """
@@ -46,16 +47,17 @@ def main():
         points = []
         bumps = 0
         y = y_min + y_offset
-        while y <= y_max - PAD / 2:
+        while y <= y_max:
             x = x_min + x_offset
-            while x <= x_max - PAD / 2:
-                under = [s for s in straps[net] if abs(s[0] - x) <= PAD / 2 and s[1] <= y - PAD / 2 and s[2] >= y + PAD / 2]
+            while x <= x_max:
+                under = [s for s in straps[net] if abs(s[0] - x) <= PAD / 2 and s[1] <= y - PAD / 2 and s[2] >= min(y + PAD / 2, y_max)]
                 if not under:
                     sys.exit(f"the {net} bump at ({x:.1f}, {y:.1f}) has no M9 strap under its pad")
-                for strap_x, _, _ in under:
+                for strap_x, strap_bottom, strap_top in under:
                     step = -PAD / 2
                     while step <= PAD / 2:
-                        points.append(f'["M9", {strap_x:.3f}, {y + step:.3f}]')
+                        if strap_bottom <= y + step <= strap_top:
+                            points.append(f'["M9", {strap_x:.3f}, {y + step:.3f}]')
                         step += STEP
                 bumps += 1
                 x += BUMP_PITCH
