@@ -4,12 +4,14 @@
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/timing.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks signoff doc-picture
+.PHONY: test function-checks signoff own-checks power-sources check-power-sources test-check-power-sources doc-picture
 
 # What CI runs on every landing
 test: function-checks
@@ -17,14 +19,47 @@ test: function-checks
 	$(MAKE) ci
 	$(MAKE) scan-check test-scan-check
 
-# Lock, design, bench and mutants need only the sources
+# Lock, design, bench, mutants and coverage need only the sources
 function-checks:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The layout to GDS, the hand-off views, the whole sign-off run and our own checks of the final netlist
+# The layout to GDS, the hand-off views, our own checks and the whole sign-off run. Every check runs even
+# when an earlier one fails, and the target fails if any of them did.
 signoff: gds handoff
-	$(MAKE) scan-check test-scan-check SCAN_NETLIST=$(RESULTS_DIR)/6_final.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	exit $$status
+
+OWN_CHECKS = check-power-sources test-check-power-sources check-floorplan test-check-floorplan \
+    scan-check test-scan-check reset-check test-reset-check flat-timing test-flat-timing
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check CHECK_ODB=$(RESULTS_DIR)/6_final.odb SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
+	        || { status=1; echo "FAIL $$check"; }; \
+	done; \
+	exit $$status
+
+# Bump feed of the IR check: bumps on a 50 um pitch for each rail, each fed over its 16 um pad on the M9
+# straps under it. The file is generated from the floorplan and committed.
+POWER_SOURCES ?= signoff/$(DESIGN_NAME)_power.toml
+power-sources: $(RESULTS_DIR)/2_floorplan.odb
+	$(PYTHON) flow/dsc/ir_sources.py $(RESULTS_DIR)/2_floorplan.def > signoff/$(DESIGN_NAME)_power.toml
+
+check-power-sources: $(RESULTS_DIR)/6_final.odb
+	$(PYTHON) flow/dsc/ir_sources.py $(RESULTS_DIR)/6_final.def > $(BUILD)/power_sources.toml
+	diff -q $(POWER_SOURCES) $(BUILD)/power_sources.toml \
+	    || (echo "the committed bump feed is not the one that the final layout's M9 straps give"; exit 1)
+	grep '^# V' $(POWER_SOURCES)
+
+# With one bump fewer in the committed feed, the check must fail.
+test-check-power-sources: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(BUILD)/tests
+	sed '/^sources.VSS/{n;d}' $(POWER_SOURCES) > $(BUILD)/tests/power_sources_short.toml
+	if $(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(BUILD)/tests/power_sources_short.toml; then \
+	    echo "check-power-sources passed a feed with a point missing"; exit 1; fi
+	@echo "check-power-sources fails on a feed with a point missing, as expected"
 
 # Small picture of the layout for the README, from the flow's full-size one (ImageMagick)
 LAYOUT_IMAGE ?= $(RESULTS_DIR)/3_place.png
