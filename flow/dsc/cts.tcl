@@ -59,10 +59,13 @@ proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, of the same cell as the leaf buffer
-# nearest that pin and fed from the same net, so it is clocked with the registers around it. The
-# clock pins sit at the top of the macros, above the rows of the bank channel, and hung straight on
-# a leaf net they slowed its edges past the slew limit.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the leaf
+# buffer nearest that pin, so it is clocked with the registers around it. The clock pins sit at the top
+# of the macros, above the rows of the bank channel, and hung straight on a leaf net they slowed its
+# edges past the slew limit. The buffer is the strongest cell of the tree, because an SRAM's clock pin
+# takes 25 fF: behind a buffer of the leaf's size the SRAMs were clocked up to 17 ps after the latest
+# register (layout R8).
+set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set leaves [leaf_nets [[$block findBTerm core_clk] getNet]]
 if {![llength $leaves]} {
     error "core_clk has no leaf nets after clock_tree_synthesis"
@@ -83,7 +86,7 @@ foreach pin $sram_clocks {
     set leaf_buffer [[$best getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
     set name [regsub -all {[.]} [[$pin getInst] getName] _]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$name]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
     set clock_net [odb::dbNet_create $block clknet_sram_$name]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $parent

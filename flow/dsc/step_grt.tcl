@@ -29,6 +29,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold buffers that land far from their loads can break the slew limit (520 ps on layout R8), so the
+# design is repaired once more after them.
+repair_design
 detailed_placement
 global_route -end_incremental
 
