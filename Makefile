@@ -11,10 +11,12 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks signoff own-checks power-sources check-power-sources test-check-power-sources doc-picture
+.PHONY: test function-checks signoff own-checks power-sources check-power-sources test-check-power-sources \
+    slvt-check test-slvt-check doc-picture
 
 # What CI runs on every landing
 test: function-checks
+	$(MAKE) test-slvt-check
 	$(MAKE) reset-check test-reset-check
 	$(MAKE) ci
 	$(MAKE) scan-check test-scan-check
@@ -23,15 +25,15 @@ test: function-checks
 function-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The layout to GDS, the hand-off views, our own checks and the whole sign-off run. Every check runs even
-# when an earlier one fails, and the target fails if any of them did.
+# The layout to GDS, the hand-off views, our own checks and the whole sign-off run, whose figures go to
+# runs/signoff.csv. Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: gds handoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record || status=1; \
 	exit $$status
 
-OWN_CHECKS = check-power-sources test-check-power-sources check-floorplan test-check-floorplan \
+OWN_CHECKS = slvt-check test-slvt-check check-power-sources test-check-power-sources check-floorplan test-check-floorplan \
     scan-check test-scan-check reset-check test-reset-check flat-timing test-flat-timing
 own-checks:
 	status=0; \
@@ -40,6 +42,16 @@ own-checks:
 	        || { status=1; echo "FAIL $$check"; }; \
 	done; \
 	exit $$status
+
+# SLVT share of the final netlist against the 35% cap
+slvt-check: $(RESULTS_DIR)/6_final.odb
+	$(PYTHON) flow/lib/cell_counts.py $(RESULTS_DIR)/6_final.v $(SLVT_TARGET_PCT)
+
+# A netlist with three of its five cells in SLVT must fail.
+test-slvt-check:
+	if $(PYTHON) flow/lib/cell_counts.py tests/cases/slvt_heavy.v $(SLVT_TARGET_PCT); then \
+	    echo "the SLVT check passed a netlist at 60% SLVT"; exit 1; fi
+	@echo "the SLVT check fails at 60% SLVT, as expected"
 
 # Bump feed of the IR check: bumps on a 50 um pitch for each rail, each fed over its 16 um pad on the M9
 # straps under it. The file is generated from the floorplan and committed.

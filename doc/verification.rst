@@ -38,21 +38,35 @@ Our own checks
        clocks in phase, and compares each output with its input one chain length later
      - chain 0 given one flop too many (``make test-scan-check``)
    * - Floorplan check (``make check-floorplan``)
-     - Holds the placed design and the flow's settings to utilization, keep-outs, pin sides and order, macro
-       orientation, scan chains and routing layers
+     - Holds the placed design (in CI) and the final one (in ``make signoff``) and the flow's settings to
+       utilization (52% with three points either way), keep-outs, pin sides and order, macro orientation, scan
+       chains and routing layers
      - a DEF with one data SRAM flipped (``make test-check-floorplan``)
-   * - SLVT share
-     - Counts the cells of each threshold in a netlist and fails above 35% of the cells
-     - (not yet shown to fail)
+   * - SLVT share (``make slvt-check``)
+     - Counts the cells of each threshold in the final netlist and fails above 35% of the cells
+     - a five-cell netlist with three SLVT cells (``make test-slvt-check``)
+   * - Bump feed (``make check-power-sources``)
+     - Generates the IR check's feed points from the final layout (bumps on a 50 um pitch for each rail, each over
+       its 16 um pad on the M9 straps) and fails if the committed ones differ or a bump has no strap under its pad
+     - the committed feed with one point taken out (``make test-check-power-sources``)
+   * - Flat timing (``make flat-timing``)
+     - Times the hand-off netlist with its SPEF alone, one session for each corner and mode, and holds setup and
+       hold to zero, and the skew and insertion delay of each functional clock at SS to 40 ps and 350 ps
+     - the slow functional session at a 900 ps period (``make test-flat-timing``)
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
 
+The block is flat, so flat timing covers one level. It runs in the layout tool's timer on the same netlist and
+parasitics as the hand-off views, so it shows what the chip will see when it reads them.
+
 CI
 --
 
-CI runs ``make test`` on every landing: lock, design, bench and mutants through the sign-off command, the reset
-check and its failing twin, synthesis to global placement with timing at both periods, the floorplan check and its
-failing twin, equivalence of the placed netlist with the RTL, the early sign-off check on the placed DEF, and the scan
-shift check and its failing twin. Coverage joins it at RTL freeze. The whole sign-off (``make signoff``) runs
-outside CI.
+CI runs ``make test`` on every landing: lock, design, bench, mutants and coverage through the sign-off command,
+the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with timing at
+both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL, the early
+sign-off check on the placed DEF, and the scan shift check and its failing twin. Coverage joined at RTL freeze.
+``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
+check above on the final database with its failing twin, and then the whole sign-off command. Every check runs even
+when an earlier one fails.
