@@ -66,8 +66,10 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
    * - R8
      - high
      - The macro band draws about 2.7 W/mm2, and one feed point a bump reads about 4% of drop against 3%.
-     - Bumps fed over their 16 um pad footprint, M8 and M9 widened over the macro band.
-     - sign-off power and IR on the routed layout (runs S1 and S2 in the runs table)
+     - Bumps fed over their 16 um pad footprint, M8 widened over the macro band. In the workload the tag SRAMs
+       draw 4.5 mW each, and S2 still read 4.03%, so M6 is dense again over the tag row and half as sparse over
+       the data SRAMs.
+     - sign-off power and IR on the routed layout (runs S1 and S2 failed, S3 and S4 on the frozen outline)
    * - R9
      - high
      - The budgets left out the 5% derate and the skew and had no 900 MHz column; at 900 MHz the crossbar was 86 to
@@ -82,8 +84,10 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
    * - R11
      - medium
      - About 1,500 wires cross the middle of the block against about 1,130 free M6 tracks with stock straps.
-     - A layer plan per bus, sparse M6 straps over the SRAMs, soft blockages under the buses.
-     - congestion of the placed trial (run P3) and of the first global route (run R1)
+     - A layer plan per bus, sparse M6 straps over the data SRAMs (half the strip's density since R8), soft
+       blockages under the buses.
+     - congestion of the placed trial (run P3), of the first global route (run R1) and of R8 on the frozen
+       outline
    * - R12
      - medium
      - A fill to a set whose two ways are pinned has no victim. A fill with ``fill_err`` would be installed.

@@ -3,7 +3,8 @@ Runs
 
 Every run of the flow that decided something. Timing is at SS with OCV derates and the clock uncertainty of the
 functional constraints. Placed runs use ideal clocks and placement parasitics. "Area" is the design area reported
-after placement (cells, taps and SRAMs), on the trial outline of 289.98 by 144.72 um unless noted. Overflow is the
+after placement (cells, taps and SRAMs), on the trial outline of 289.98 by 144.72 um up to R7 and on the frozen outline
+of 282.852 by 140.4 um from R8. Overflow is the
 global-route estimate's, DRC the router's checker. A dash is a stage the run did not reach.
 
 .. list-table::
@@ -120,6 +121,56 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 1 edge
      - 0
      - 51,706 cells, 7,542 cell area, 49.0%
+   * - R8
+     - afda650 to 04b8941: frozen outline 282.852 by 140.4 um, M6 dense over the tag row
+     - GDS, hand-off views, whole sign-off S3 (slew and the run record fail)
+     - +33.0 (sign-off)
+     - 0
+     - n/a
+     - +8.1 at FF (sign-off)
+     - 6 edges
+     - 0
+     - 53,744 cells, 7,646 cell area, 52.0%
+   * - R9
+     - as R8, SRAM clock buffers BUFx12f
+     - GDS, hand-off views, flat timing
+     - +57.9
+     - 0
+     - n/a
+     - +9.4
+     - n/a
+     - 0
+     - 53,496 cells, 7,652 cell area
+   * - R10
+     - as R9, SRAM clock buffers beside their leaf buffers
+     - GDS, hand-off views, flat timing
+     - +33.8
+     - 0
+     - n/a
+     - +9.1
+     - n/a
+     - 0
+     - 53,693 cells, 7,657 cell area
+   * - R11
+     - 0c681cd: as R9, repair_design after hold repair
+     - GDS, hand-off views, flat timing, whole sign-off S4 from a clean checkout
+     - +55.3
+     - 0
+     - +38.2 (flat timing)
+     - +9.2
+     - 4 edges
+     - 0
+     - 53,543 cells, 7,653 cell area
+   * - R12
+     - as R11, tree skew bound 30 ps
+     - GDS, hand-off views, flat timing (fab_clk insertion over 350 ps)
+     - +42.5
+     - 0
+     - n/a
+     - +5.0
+     - n/a
+     - 0
+     - 54,361 cells, 7,752 cell area
 
 Hold is not repaired before the clock tree, so the placed hold figures are only a record. Routed runs (R) give the
 flow's extracted timing after detailed routing unless marked as the sign-off command's. R3 and R6 were intermediate
@@ -138,3 +189,5 @@ Records
    r1_route
    s1_first_signoff
    s2_signoff
+   r8_frozen_outline
+   s4_signoff

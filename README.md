@@ -6,50 +6,57 @@ an epoch tracker that decide which heap generations are still readable, and an A
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and then to be taken to 900 MHz by
 timing ECO on the routed database.
 
-![Placement of layout R7](doc/dsc_layout.png)
+![Placement of layout R11](doc/dsc_layout.png)
 
 The SRAMs stand in one row on the north edge, banks 0 to 3 from west to east, with each bank's logic in the channel
 between its two data SRAMs. The south strip holds the ports, the crossbar and the miss and fill logic under the hub's
-pins. The picture is the placement of layout R7 (32 regions) on the trial outline, before the clock tree.
+pins. The picture is the placement of layout R11 on the frozen outline, before the clock tree.
 
 ## Status
 
-The design is **not signed off**. The RTL, the protocol models and the testbench are complete, and the flow takes
-the block through clock tree, routing and GDS to the hand-off views on the trial outline (289.98 by 144.72 um).
-The second whole sign-off run (S2) passed 27 checks, among them timing in both modes at SS, TT and FF, DRC, LVS,
-the netlist simulations, power, coverage and mutants, and failed only the static IR drop, which stands in
-`signoff/pending` (3.38% on VDD and 4.03% on VSS against 3%). The outline from 52% utilization is not frozen yet,
-so RTL freeze is not declared, and the 900 MHz ECO has not started. The figures below come from the commits and
-runs named in each row. Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures of S2 in
-[runs/signoff.csv](runs/signoff.csv).
+The design is **not signed off**. RTL freeze is declared: the RTL is that of commit c15e57b, unchanged since, and
+after the freeze an RTL change needs a reason from a report, a review or a failing test. The outline is frozen at
+282.852 by 140.400 um (39,712 um2; core 281.772 by 139.860 um), which 52% utilization gives from the routed area of
+the trial layout. The derivation is in the specification (Floorplan).
+
+`make signoff` has run whole from a clean checkout. Its last complete run, S4 on layout R11 (commit 0c681cd),
+passed every design check of the sign-off command, timing in both modes at SS, TT and FF, IR drop, DRC and LVS among
+them, and failed only its run record, which still held the trial outline's areas (since rewritten, commit db4e8cf).
+Of our own checks, flat timing fails on core_clk skew (45.9 ps against the 40 ps budget), which stands in
+`signoff/pending`. The 900 MHz ECO has not started, though R11 already meets 1.1111 ns in flat timing. Runs are
+recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, commit c15e57b |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, commit c15e57b |
-| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,230 | bench `test=workload`, commit c15e57b |
-| Setup at 870 MHz (1.1494 ns), SS, OCV, extracted | WNS at least 0 | +53.1 ps | sign-off run S2 on layout R7 |
-| Hold at SS, TT and FF, both modes | WNS at least 0 | +4.5 ps (FF) | sign-off run S2 on layout R7 |
-| Setup at 900 MHz (1.1111 ns), SS | WNS at least 0 after the ECO | +30.2 ps (the flow's extracted timing, not sign-off) | layout R7 |
-| Clock skew at the registers | within the sign-off limits | 39 ps, latency 297 ps | sign-off run S2 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off run S2 |
-| Placed cells | about 48,000 | 51,706 routed (44,048 placed before the clock tree and hold repair) | run R7 and run P4a |
-| SLVT share | at most 35% of cells | 6.7% placed | run P4a, commit 0c3d7af |
-| Utilization | 52%, fixing the outline | 49.0% on the trial outline | sign-off run S2 |
-| Static IR drop per rail | at most 3% | **3.38% VDD, 4.03% VSS: open** | sign-off run S2 |
-| Power in the workload at TT | recorded | 96.9 mW, 86.1 mW of it in the SRAMs | sign-off run S2 |
-| Mutants | at least 85% and 70% caught | 28 of 30 and 19 of 20 | sign-off run S2 |
-| Coverage | 90% of lines and branches | 100% of both, one exclusion | sign-off run S2 |
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, sign-off run S4 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, sign-off run S4 |
+| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,230 | bench `test=workload`, sign-off run S4 |
+| Setup at 870 MHz (1.1494 ns), SS, OCV, extracted | WNS at least 0 | +58.1 ps | sign-off run S4, layout R11 |
+| Hold at SS, TT and FF, both modes | WNS at least 0 | +8.4 ps (FF) | sign-off run S4, layout R11 |
+| Setup at 900 MHz (1.1111 ns), SS | WNS at least 0 after the ECO | +38.2 ps (flat timing, not sign-off) | layout R11 |
+| Clock skew over registers and SRAMs, SS | at most 40 ps | **45.9 ps: open** | flat timing, S4, layout R11 |
+| Clock insertion delay, SS | at most 350 ps | 287.1 ps (core_clk), 278.3 ps (fab_clk) | flat timing, S4, layout R11 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off run S4 |
+| Placed cells | about 48,000 | 48,244 placed with taps (43,793 without); 53,543 routed | layout R11 |
+| SLVT share | at most 35% of cells | 9.5% routed | layout R11 (`make slvt-check`) |
+| Utilization | 52%, fixing the outline | 52.0% | sign-off run S4 |
+| Static IR drop per rail | at most 3% | 1.38% VDD, 1.96% VSS | sign-off run S4 |
+| Power in the workload at TT | recorded | 96.9 mW, 86.1 mW of it in the SRAMs | sign-off run S4 |
+| Mutants | at least 85% and 70% caught | 28 of 30 and 19 of 20 | sign-off run S4 |
+| Coverage | 90% of lines and branches | 100% of both, one exclusion | sign-off run S4, and CI |
 
 Open items, with their cause:
 
-- Static IR drop misses 3% at the tag SRAMs by the north edge, where no VSS bump lies within 45 um (run S2, R8's
-  case). The mesh over the macro band and the feed come next, with the outline.
-- Hold at FF is thin (+4.5 ps) and costs about 6,000 hold buffers, which take the routed design 3,700 cells over
-  the planned 48,000.
+- core_clk skew over registers and SRAM clock pins is 45.9 ps at SS against the 40 ps that the budgets allow. The
+  registers spread over 39.5 ps and the SRAM clocks arrive up to 6.3 ps after the latest register (R11). Timing still
+  passes at every corner.
+- Hold buffers take the routed design to 53,543 cells, about 5,500 over the planned 48,000 (hold at FF +8.4 ps).
 - A refused lookup can be passed by younger lookups of its own port whose replays are in flight, so the per-lookup
   bound of review case S3 rests on the bench (1,068 cycles over twelve seeds), not on a proof.
-- The outline is still the trial one. The outline for 52% utilization, and with it RTL freeze, comes next.
+- Three mutants survive that the bench judges unobservable at the ports (listed in the sign-off report).
+- The equivalence check takes X in the reference as don't-care, because removing the scan outputs leaves a constant
+  X there.
+- The SRAM timing and power views are typical only, so their paths and the IR figures are estimates.
 
 ## Layout of the repository
 
@@ -76,7 +83,9 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, design, bench and mutants through the sign-off command, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist, and the early sign-off check |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist, the early sign-off check, and the scan shift check and its failing twin |
 | `make model` | Both protocol models, about five minutes; `make model-faults` shows each fault caught |
 | `make place-reports` | The flow to global placement, with timing at both periods, congestion and a picture |
-| `make signoff` | The whole sign-off run on the routed layout |
+| `make signoff` | From the checkout to GDS and the hand-off views, our own checks on the final layout with their failing twins, and the whole sign-off run, about an hour with six cores |
+| `make outline` | The outline that 52% utilization gives from a routed layout (`OUTLINE_ODB`) |
+| `make power-sources` | The IR check's bump feed points for `signoff/dsc_power.toml`, from the floorplan |
