@@ -153,11 +153,11 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 53,693 cells, 7,657 cell area
    * - R11
      - 0c681cd: as R9, repair_design after hold repair
-     - GDS, hand-off views, flat timing, whole sign-off S4 from a clean checkout
-     - +55.3
+     - GDS, hand-off views, flat timing, whole sign-off S4 and S5 from clean checkouts (S5: SIGNOFF PASS, flat timing skew fails)
+     - +58.1 (sign-off)
      - 0
      - +38.2 (flat timing)
-     - +9.2
+     - +8.4 at FF (sign-off)
      - 4 edges
      - 0
      - 53,543 cells, 7,653 cell area

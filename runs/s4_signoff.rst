@@ -29,7 +29,30 @@ S4 (commit 0c681cd, layout R11) passed every design check, and failed only the r
     SIGNOFF FAIL dsc (not signed off): 27 passed; failed: record
 
 A partial run with ``--record`` on S4's layout wrote the new areas and wire length (commit db4e8cf), and
-``make signoff`` now records every whole run.
+``make signoff`` now records every whole run. S5 ran ``make signoff`` again from a clean checkout of db4e8cf, whose
+layout scripts are those of 0c681cd, and rebuilt R11 with the same figures. The sign-off command passed::
+
+    SIGNOFF PASS dsc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Our own checks all passed but flat timing, which failed on core_clk skew (45.9 ps against 40 ps) and stands in
+``signoff/pending``. ``make signoff`` therefore ended with an error, and the block is not signed off. S5 took
+58 minutes in all.
+
+Worst slack of S5 by mode and corner (TNS is 0 in every one)::
+
+    setup/func/SS    0.058095 ns (at least 0), ntc_done_draw[0] to u_epoch.count_q[17]$_SDFFE_PP0P_/D
+    hold/func/SS     0.024965 ns (at least 0), u_bank1.b_set[0]$_DFF_P_/QN to u_miss_buffer.g_store[10].index_q[20]$_DFF_P_/SI
+    setup/func/TT    0.18245 ns (at least 0), ntc_done_draw[0] to u_epoch.count_q[17]$_SDFFE_PP0P_/D
+    hold/func/TT     0.016183 ns (at least 0), u_bank0.b_gen[4]$_DFF_P_/QN to u_bank0.b_gen[3]$_DFF_P_/SI
+    setup/func/FF    0.24626 ns (at least 0), ntc_done_draw[1] to u_epoch.count_q[17]$_SDFFE_PP0P_/D
+    hold/func/FF     0.008384 ns (at least 0), g_port[2].u_port.stage[27]$_DFF_P_/QN to g_port[2].u_port.g_entry[0].entry_q[27]
+    setup/shift/SS   4.0847 ns (at least 0), ahb_haddr[1] to u_ahb_slave.write_q$_DFFE_PP_/D
+    hold/shift/SS    0.024965 ns (at least 0), u_bank1.b_set[0]$_DFF_P_/QN to u_miss_buffer.g_store[10].index_q[20]$_DFF_P_/SI
+    setup/shift/TT   4.291 ns (at least 0), ahb_haddr[1] to u_ahb_slave.write_q$_DFFE_PP_/D
+    hold/shift/TT    0.016183 ns (at least 0), u_bank0.b_gen[4]$_DFF_P_/QN to u_bank0.b_gen[3]$_DFF_P_/SI
+    setup/shift/FF   4.4057 ns (at least 0), ahb_haddr[1] to u_ahb_slave.write_q$_DFFE_PP_/D
+    hold/shift/FF    0.008384 ns (at least 0), g_port[2].u_port.stage[27]$_DFF_P_/QN to g_port[2].u_port.g_entry[0].entry_q[27]
+    total            96.93 mW on the run test=workload, mode func, corner TT
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +60,7 @@ A partial run with ``--record`` on S4's layout wrote the new areas and wire leng
    * - Figure
      - S2 (R7, trial outline)
      - S3 (R8)
-     - S4 (R11)
+     - S4 and S5 (R11)
    * - Setup slack, func, SS / TT / FF
      - +53.1 / +186.1 / +247.6 ps
      - +33.0 / +174.3 / +240.4 ps

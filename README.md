@@ -19,31 +19,32 @@ after the freeze an RTL change needs a reason from a report, a review or a faili
 282.852 by 140.400 um (39,712 um2; core 281.772 by 139.860 um), which 52% utilization gives from the routed area of
 the trial layout. The derivation is in the specification (Floorplan).
 
-`make signoff` has run whole from a clean checkout. Its last complete run, S4 on layout R11 (commit 0c681cd),
-passed every design check of the sign-off command, timing in both modes at SS, TT and FF, IR drop, DRC and LVS among
-them, and failed only its run record, which still held the trial outline's areas (since rewritten, commit db4e8cf).
-Of our own checks, flat timing fails on core_clk skew (45.9 ps against the 40 ps budget), which stands in
-`signoff/pending`. The 900 MHz ECO has not started, though R11 already meets 1.1111 ns in flat timing. Runs are
-recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in [runs/signoff.csv](runs/signoff.csv).
+`make signoff` has run whole from a clean checkout. Its last run, S5 on layout R11 (commit db4e8cf, layout scripts
+of 0c681cd), ended the sign-off command in `SIGNOFF PASS` with 27 checks passed: timing in both modes at SS, TT and
+FF, IR drop, DRC, LVS, the netlist simulations, coverage and mutants among them. Our own flat timing check failed on
+core_clk skew (45.9 ps against the 40 ps budget), which stands in `signoff/pending` after three attempts, so the
+block is not signed off. Every other own check passed. The 900 MHz ECO has not started, though R11 already meets
+1.1111 ns in flat timing. Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of S5 in
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, sign-off run S4 |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, sign-off run S4 |
-| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,230 | bench `test=workload`, sign-off run S4 |
-| Setup at 870 MHz (1.1494 ns), SS, OCV, extracted | WNS at least 0 | +58.1 ps | sign-off run S4, layout R11 |
-| Hold at SS, TT and FF, both modes | WNS at least 0 | +8.4 ps (FF) | sign-off run S4, layout R11 |
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, sign-off run S5 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, sign-off run S5 |
+| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,230 | bench `test=workload`, sign-off run S5 |
+| Setup at 870 MHz (1.1494 ns), SS, OCV, extracted | WNS at least 0 | +58.1 ps | sign-off run S5, layout R11 |
+| Hold at SS, TT and FF, both modes | WNS at least 0 | +8.4 ps (FF) | sign-off run S5, layout R11 |
 | Setup at 900 MHz (1.1111 ns), SS | WNS at least 0 after the ECO | +38.2 ps (flat timing, not sign-off) | layout R11 |
-| Clock skew over registers and SRAMs, SS | at most 40 ps | **45.9 ps: open** | flat timing, S4, layout R11 |
-| Clock insertion delay, SS | at most 350 ps | 287.1 ps (core_clk), 278.3 ps (fab_clk) | flat timing, S4, layout R11 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off run S4 |
+| Clock skew over registers and SRAMs, SS | at most 40 ps | **45.9 ps: open** | flat timing, S5, layout R11 |
+| Clock insertion delay, SS | at most 350 ps | 287.1 ps (core_clk), 278.3 ps (fab_clk) | flat timing, S5, layout R11 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off run S5 |
 | Placed cells | about 48,000 | 48,244 placed with taps (43,793 without); 53,543 routed | layout R11 |
 | SLVT share | at most 35% of cells | 9.5% routed | layout R11 (`make slvt-check`) |
-| Utilization | 52%, fixing the outline | 52.0% | sign-off run S4 |
-| Static IR drop per rail | at most 3% | 1.38% VDD, 1.96% VSS | sign-off run S4 |
-| Power in the workload at TT | recorded | 96.9 mW, 86.1 mW of it in the SRAMs | sign-off run S4 |
-| Mutants | at least 85% and 70% caught | 28 of 30 and 19 of 20 | sign-off run S4 |
-| Coverage | 90% of lines and branches | 100% of both, one exclusion | sign-off run S4, and CI |
+| Utilization | 52%, fixing the outline | 52.0% | sign-off run S5 |
+| Static IR drop per rail | at most 3% | 1.38% VDD, 1.96% VSS | sign-off run S5 |
+| Power in the workload at TT | recorded | 96.9 mW, 86.1 mW of it in the SRAMs | sign-off run S5 |
+| Mutants | at least 85% and 70% caught | 28 of 30 and 19 of 20 | sign-off run S5 |
+| Coverage | 90% of lines and branches | 100% of both, one exclusion | sign-off run S5, and CI |
 
 Open items, with their cause:
 
@@ -70,6 +71,7 @@ Open items, with their cause:
 | `signoff/` | Sign-off configuration with the locked limits, and the bump feed points |
 | `doc/` | Specification, interface, integration notes, protocol models, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `tests/cases/` | Bad inputs that our own checks must fail on |
 | `tools/` | Everything that names the team's tools; see [tools/README.rst](tools/README.rst) |
 
 ## Tools
