@@ -39,8 +39,8 @@ Our own checks
      - chain 0 given one flop too many (``make test-scan-check``)
    * - Floorplan check (``make check-floorplan``)
      - Holds the placed design (in CI) and the final one (in ``make signoff``) and the flow's settings to
-       utilization (52% with three points either way), keep-outs, pin sides and order, macro orientation, scan
-       chains and routing layers
+       utilization (52% within two points once routed, and down to 48% before the clock tree and hold buffers),
+       keep-outs, pin sides and order, macro orientation, scan chains and routing layers
      - a DEF with one data SRAM flipped (``make test-check-floorplan``)
    * - SLVT share (``make slvt-check``)
      - Counts the cells of each threshold in the final netlist and fails above 35% of the cells

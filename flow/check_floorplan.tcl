@@ -47,11 +47,20 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
-set faults {}
-if {abs($utilization - $::env(UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
-    lappend faults [format "%.1f%% against %s%% +- %s" $utilization $::env(UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
 }
-verdict utilization $faults [format " (%.1f%%)" $utilization]
+set lowest [expr {$::env(UTILIZATION) - $::env(UTILIZATION_TOLERANCE) - ($routed ? 0 : $::env(UTILIZATION_GROWTH))}]
+set highest [expr {$::env(UTILIZATION) + $::env(UTILIZATION_TOLERANCE)}]
+set faults {}
+if {$utilization < $lowest || $utilization > $highest} {
+    lappend faults [format "%.1f%% against %s%% to %s%%%s" $utilization $lowest $highest [expr {$routed ? "" : " before routing"}]]
+}
+verdict utilization $faults [format " (%.1f%%%s)" $utilization [expr {$routed ? "" : ", not yet routed"}]]
 
 # SRAMs: count, die, grid, overlap, north edge, bank order
 set faults {}

@@ -39,9 +39,10 @@ export LEAK_PRICE = 0.04
 export DIE_WIDTH = 282.852
 export DIE_HEIGHT = 140.400
 export UTILIZATION = 52
-# The floorplan check also judges the placed design, which has no clock tree or hold buffers yet. They add about
-# two points (layout R8: 49.8% placed, 51.9% routed), so the check allows three either side of the target.
-export UTILIZATION_TOLERANCE = 3
+export UTILIZATION_TOLERANCE = 2
+# The clock tree, hold buffers and repair add about two points after placement (layout R8: 49.8% placed,
+# 51.9% routed), so the floorplan check lowers its bound by that much on a design not yet routed.
+export UTILIZATION_GROWTH = 2
 export PLACE_SITE = asap7sc7p5t
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

@@ -6,7 +6,7 @@ directions. A bump feeds the grid through its 16 um pad, so each one becomes poi
 along the M9 straps of its net that run under the pad. A bump whose centre lies over the block
 counts, also where its pad reaches past the block's edge.
 
-    python3 flow/dsc/ir_sources.py build/dsc/results/3_place.def > fragment.toml
+    python3 flow/dsc/ir_sources.py build/dsc/results/2_floorplan.def > signoff/dsc_power.toml
 """
 import re
 import sys
