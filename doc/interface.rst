@@ -99,11 +99,10 @@ A lookup that misses goes to the miss buffer, which holds up to 16 keys {index, 
 waiting lookups. A second lookup of a key that is already waiting joins it and no second request is sent. A miss
 that finds the buffer full, or its key's waiter list full, is refused and replayed by its port until it is
 accepted, so it only waits longer. When misses from several ports wait for a free entry, the ports take turns: the
-port whose turn it is keeps the next freed entry until it takes an entry or has no refused lookup left, and the turn
-then passes to the next port with a refused lookup. Within a port, refused lookups are replayed oldest first. Each
-port's refused lookups are therefore served after a bounded number of fills. A younger lookup of the same port that
-is issued while an older one's replay is in flight can still take an entry before it, so the bound for one lookup
-is not guaranteed (see the open items in the README).
+port whose turn it is keeps the next freed entry for its oldest refused lookup, and the turn passes to the next port
+with a refused lookup once that lookup is accepted. Within a port, refused lookups are replayed oldest first, and a
+younger lookup never takes the kept entry. While a lookup is the oldest refused one of its port, at most three kept
+entries go to other ports before it is accepted.
 
 Each new key sends one request on ``miss_valid``/``miss_req``, whose id is the buffer entry. A request is sent only
 with a credit. The credit count is 16 after reset, falls by one per request and rises by one per ``miss_credit``

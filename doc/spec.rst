@@ -114,12 +114,15 @@ free entry, and up to four entries can be taken in one cycle. A miss is refused 
 entry's eight waiters are taken, or when its entry is being freed by a fill in that cycle. An entry taken in one
 cycle matches in the next. This loop can't be pipelined, and it is the block's hardest path.
 
-Ports refused for want of an entry take turns for the entries that fills free. The port whose turn it is holds a
-reservation: while it stands, its miss is served first and the other ports leave one free entry. The turn passes to
-the next port with a refused lookup when the holder takes an entry or has no refused lookup left. Without turns, a
+Ports with refused lookups take turns for the entries that fills free. The port whose turn it is holds a
+reservation for its oldest refused lookup, its head. While the reservation stands, the head's replay is served
+first and every other miss, younger lookups of the same port included, leaves one free entry. The turn passes to the
+next port with a refused lookup once the head is accepted, whether it takes an entry or joins a waiting key. A head
+therefore waits for at most three other ports' turns, and each turn ends with the next freed entry and the holder's
+replay. The bound is stated with the other timing bounds below and proved in the pipeline model. Without turns, a
 port whose misses arrive in the same cycles as a lower-numbered port's could be refused for as long as the other
-port keeps missing, and a single reservation that stays with its holder while it has any refused lookup starves the
-others just as well.
+port keeps missing. A reservation that any lookup of the holder's port could use let a younger lookup take the entry
+while the oldest one's replay was on its way, so one lookup had no bound.
 
 The credit link sends one request a cycle for an entry that has not been sent, round robin, while it holds a credit.
 It holds 16 credits after reset because the hub's request queue holds 16.
@@ -176,10 +179,10 @@ The protocol models (:doc:`models`) settled these points, and the RTL follows th
 #. A fill with ``fill_err`` skips the tag read-modify-write and goes straight to its answers. Any other fill holds
    its bank for all three slots and writes the tag word only when it chose a victim.
 #. A port with a refused lookup issues no new lookup until every refused lookup has been issued again. Its refused
-   lookups are replayed oldest first. A new lookup issued while a replay is in flight can still take an entry before
-   the replay, so a single lookup has no proved bound. Blocking new lookups until every refused one is accepted
-   would stall the port's hits while the miss buffer is full, and was not taken. The models left that order free, and the testbench then saw a lookup overtaken
-   by younger ones of its own port for over 700 cycles.
+   lookups are replayed oldest first, and only the reservation holder's head may take the reserved entry. While a
+   lookup is its port's head, at most three reserved entries go to other ports before it is accepted, and after it
+   the port's next refused lookup becomes the head. A lookup behind two older refused lookups of its port (the
+   outstanding queue holds three) is therefore accepted before more than nine reserved entries go to other ports.
 #. When misses of one cycle compete for the last free entry and no reservation decides, the lower-numbered bank
    wins.
 #. A fill answer slot answers at most one waiter of each port, and holds its bank and every port that it answers.
