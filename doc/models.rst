@@ -53,8 +53,9 @@ The model has two ports, two banks of one set and two ways, two keys
 generations modulo 2. It contains the tag and data arrays, the NRU bit
 of each set, the generation table with its command register, the port
 stage register, the outstanding lookups of each port (two tags a port)
-with their replays, the miss buffer (two entries, waiters by port and
-tag) with the reservation of a freed entry, the credit link, the
+with their replays in the order of their first refusal, the miss buffer
+(two entries, waiters by port and tag) with the turns for its last free
+entry, the credit link, the
 two-entry fill queue, the fill engine with its three-cycle tag read,
 check and write hold followed by its answer slots, the scrubber with its
 two-cycle read and write hold, and issue matching with one operation per
@@ -69,6 +70,16 @@ retirement). A run is bounded to three lookups and two publishes, which
 is the smallest size at which a hit, a fill answer and a merge meet on
 one port.
 
+The oldest refused lookup of a port is its head. A port with a head
+holds the turn or waits for it, and the holder's head alone may take
+the last free entry (the kept entry). The turn passes round robin to
+the next port with a head once the holder's head is accepted, by taking
+an entry, by joining a waiting key or by a hit on its replay. Three
+lookups are too few for a head to be passed over twice, so the same
+model also runs at a refusal size, with one miss entry, one credit, five
+lookups and no publish. With one entry every fill frees the kept entry.
+The make variable ``MODEL_REFUSAL`` holds that size.
+
 Checks:
 
 * ownership: each waiter is registered exactly once (miss entry, fill
@@ -80,17 +91,19 @@ Checks:
   generation's data
 * order: the mask names only a draw in flight, two miss entries never
   share a key, and no previous-generation way is left after a scrub
-* starvation: the number of entries allocated to other ports while a
-  port holds a refused lookup stays within a bound (3 in the default
-  size)
+* starvation: while a lookup is its port's head, at most one kept
+  entry for each other port (PORTS-1) goes to another port before the
+  head is accepted
 
 Runs
 ----
 
-Both clean runs pass. The figures are from ``make model`` with the
-models as committed, which runs ``rumur --threads 4 --pack-state off``
-and the compiled verifier for each model. All eight fault copies fail
-as expected in ``make model-faults``, which takes about two minutes.
+All three clean runs pass. The figures are from one run of
+``make model model-faults`` with the models as committed, which runs
+``rumur --threads 4 --pack-state off`` and the compiled verifier for
+each model. All nine fault copies fail as expected in
+``make model-faults``, which takes about three minutes. The
+whole run takes about ten minutes.
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +118,23 @@ as expected in ``make model-faults``, which takes about two minutes.
        generations mod 4
      - 9,475,224
      - 47,779,032
-     - 177 s, about 110 s of it the liveness pass
+     - 148 s, about 90 s of it the liveness pass
    * - pipeline
      - 2 ports, 2 banks x 1 set x 2 ways, 2 entries, 2 tags a port,
        3 lookups, 2 publishes, generations mod 2
-     - 5,475,838
-     - 19,315,751
-     - 134 s
+     - 5,835,946
+     - 20,295,020
+     - 145 s
+   * - pipeline, refusal size
+     - as above with 1 entry, 1 credit, 5 lookups, no publish
+     - 2,782,388
+     - 18,976,532
+     - 97 s
 
 ``make model-faults`` builds one copy of a model for each fault switch,
 set to 1, and expects the checker to report an error. Every switch is 0
-in the committed models.
+in the committed models. The checker runs on four threads, so the
+number of states to an error changes a little from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -127,35 +146,40 @@ in the committed models.
    * - messages, ``FAULT_STALE_MASK``
      - publish copies the in-flight mask before a retirement of the same cycle
      - invariant "mask names only draws in flight"
-     - 1,738
+     - 535
    * - messages, ``FAULT_EARLY_WRITE``
      - driver writes the spare copy as soon as it sends the prepare
      - invariant "resident data matches its generation"
-     - 26,078
+     - 8,766
    * - messages, ``FAULT_RETIRE_IN_COMMANDS``
      - retirements queue behind commands
      - deadlock
-     - 7,042
+     - 7,384
    * - messages, ``FAULT_BYPASS``
      - a command overtakes a waiting one
      - "begin handled out of channel order"
-     - 230
+     - 568
    * - pipeline, ``FAULT_STALE_MASK``
      - as above, at the clock edge
      - invariant "mask names only a draw in flight"
-     - 433
+     - 15,022
    * - pipeline, ``FAULT_FILL_NO_HOLD``
      - the fill engine holds its bank only in its issue cycle
      - "scrub tag write would lose another write to its set"
-     - 241,239
+     - 37,509
    * - pipeline, ``FAULT_ANSWER_NO_PORT_HOLD``
      - a fill answer slot holds its bank but not its ports
      - "two results reach one return register in one cycle"
-     - 138,542
+     - 310,682
    * - pipeline, ``FAULT_MERGE_RELEASED``
      - a miss merges into the entry released in the same cycle
      - invariant "every waiting lookup is registered exactly once"
-     - 37,140
+     - 30,813
+   * - pipeline at the refusal size, ``FAULT_PORT_RESERVATION``
+     - any lookup of the holder's port may take the kept entry, and the
+       turn passes on any allocation by that port
+     - invariant "a head waits for at most one kept entry per other port"
+     - 1,660,317
 
 What the models leave out
 -------------------------
@@ -170,7 +194,8 @@ The pipeline model was cut to stay under five minutes. Three lookups and
 two publishes a run: four lookups took over five minutes (11.7 million
 states before the limit). It has no liveness property, because rumur's
 liveness pass alone ran past the limit, so lookups that wait forever are
-caught only by the starvation bound. Two tags a port never fill the
+caught only by the starvation bound, and that bound is checked only
+with two ports and up to five lookups. Two tags a port never fill the
 three-entry outstanding queue, so ``lkp_ready`` timing and the input
 skid register are left to the testbench. A lookup enters the port stage
 register when it is empty. The data SRAM read is folded into the tag
@@ -204,20 +229,28 @@ Findings
    consumer sent its last retirement with a lookup still outstanding,
    the message model found an in-flight draw whose generation was no
    longer readable.
-6. Starvation of a refused miss is not decided. In a
-   separate run (``ENTRIES`` 1, ``CREDITS`` 1, ``LOOKUP_BUDGET`` 5,
-   ``PUBLISH_BUDGET`` 0, under two minutes each) a refused lookup saw up to two allocations by the other port
-   with no reservation, with the reservation as decided, and with the
-   reservation handed on; the bound of two held in all three, and a
-   bound of one failed in all three. Runs long enough to tell the modes
-   apart exceed five minutes. By reasoning, the decided rule can still
-   starve a port: a port that always has a second refused lookup keeps
-   the reservation across every freed entry. The model keeps a switch
-   (``RESERVATION`` 2) that hands the reservation to the next port with
-   a refused lookup once its holder allocates, and this is proposed for
-   the specification. The RTL takes that rule, and testbench case 11
-   saw at most three allocations to other ports while port 3 held a
-   refused lookup. No proof covers it.
+6. Starvation of a refused miss is bounded when the turn serves one
+   lookup, the port's head, and passes on once that lookup is accepted
+   (``RESERVATION`` 3, the committed setting). At the refusal size the
+   pipeline model passes with at most one kept entry going to the other
+   port while a head waits (2,782,388 states, 97 s). With six lookups it
+   passes as well (5,792,900 states, 59,454,188 rules fired, 350 s),
+   which is kept out of ``make model`` for its time.
+   ``FAULT_PORT_RESERVATION`` restores the previous rule, and the check
+   then fails at the refusal size (1,660,317 states). In its trace port 1
+   gets the turn while its head's replay is on its way, a younger lookup
+   of port 1 takes the kept entry, the turn passes to port 0, and port
+   0 takes the next kept entry as well. With four lookups the fault copy
+   passes (795,580 states), and three lookups can't pass a head over
+   twice, so five is the smallest size that shows the fault. A head
+   refused because its key's entry is being freed must take a turn too.
+   When the model gave turns only to lookups refused for want of an
+   entry, the clean model failed the check with four lookups (211,616
+   states), because such a head held no reservation. The model has two
+   ports, so the check is PORTS-1 = 1. The block's bound of three for
+   four ports rests on the same argument and is not run. With two tags a
+   port no lookup waits behind two older refused ones, so the bound of
+   nine for such a lookup is not run either.
 
 Rules for the specification
 ---------------------------
@@ -243,8 +276,9 @@ Rules for the specification
    issue cycle after the scrub's own. A lookup issued in the next cycle
    reads the written tag word.
 7. A port with a refused lookup issues no new lookup until every refused
-   lookup has been issued again. Among its own refused lookups the order
-   is free.
+   lookup has been issued again. Its refused lookups are replayed in the
+   order of their first refusal, the head first, and only the turn
+   holder's head may take the kept entry.
 8. When misses of one cycle compete for the last free entry and no
    reservation decides, the lower-numbered bank wins.
 9. A fill answer slot answers at most one waiter of each port, the

@@ -12,19 +12,20 @@ const
   CREDITS: 2;
   FILL_QUEUE: 2;
   GENS: 2;
-  STARVE_LIMIT: 3;
   LOOKUP_BUDGET: 3;
   PUBLISH_BUDGET: 2;
 
   -- reservation of a freed miss entry: 0 none, 1 held by a port until it
-  -- has no refused lookup, 2 handed to the next refused port on use
-  RESERVATION: 1;
+  -- has no refused lookup, 2 handed to the next refused port on use,
+  -- 3 held for the port's oldest refused lookup and handed on once it is accepted
+  RESERVATION: 3;
 
   -- fault switches, 0 in the clean model
   FAULT_STALE_MASK: 0;
   FAULT_FILL_NO_HOLD: 0;
   FAULT_ANSWER_NO_PORT_HOLD: 0;
   FAULT_MERGE_RELEASED: 0;
+  FAULT_PORT_RESERVATION: 0;
 
 type
   port_t: 0..PORTS-1;
@@ -40,7 +41,7 @@ type
   gen_t: 0..GENS-1;
   queue_t: 0..FILL_QUEUE-1;
   queue_count_t: 0..FILL_QUEUE;
-  starve_t: 0..STARVE_LIMIT+1;
+  kept_count_t: 0..PORTS;
 
   region_state_t: enum { NONE, LIVE, SCRUB };
   phase_t: enum { FREE, STAGED, ISSUED, REFUSED, WAITING };
@@ -130,6 +131,7 @@ var
   -- ports
   lookups: array [port_t] of array [tag_t] of lookup_r;
   staged: array [port_t] of tag_opt_t;
+  refusals: array [port_t] of array [tag_t] of tag_opt_t;
   round_robin: port_t;
 
   -- banks
@@ -145,7 +147,7 @@ var
   reserve_turn: port_t;
   credits: credit_t;
   at_hub: array [entry_t] of boolean;
-  starve: array [port_t] of starve_t;
+  kept_to_others: array [port_t] of kept_count_t;
 
   -- fill path and scrubber
   fill_queue: array [queue_t] of fill_r;
@@ -174,6 +176,43 @@ begin
     end;
   end;
   return false;
+end;
+
+-- refused lookups of a port in the order of their first refusal, the head first
+procedure join_refusals(p: port_t; t: tag_t);
+var placed: boolean;
+begin
+  placed := false;
+  for i: tag_t do
+    if !placed & (refusals[p][i] = t | refusals[p][i] = TAGS) then
+      if refusals[p][i] = TAGS & i = 0 then
+        kept_to_others[p] := 0;
+      end;
+      refusals[p][i] := t;
+      placed := true;
+    end;
+  end;
+end;
+
+procedure leave_refusals(p: port_t; t: tag_t);
+var found: boolean;
+begin
+  found := false;
+  for i: tag_t do
+    if refusals[p][i] = t then
+      found := true;
+      if i = 0 then
+        kept_to_others[p] := 0;
+      end;
+    end;
+    if found then
+      if i < TAGS - 1 then
+        refusals[p][i] := refusals[p][i + 1];
+      else
+        refusals[p][i] := TAGS;
+      end;
+    end;
+  end;
 end;
 
 function free_entries(): 0..ENTRIES;
@@ -222,6 +261,7 @@ begin
     assert lookups[p][t].phase = WAITING "fill answer to a lookup that is not waiting";
   else
     assert lookups[p][t].phase = ISSUED "hit to a lookup that is not issued";
+    leave_refusals(p, t);
   end;
   if !err then
     assert d.key = lookups[p][t].key & d.gen = lookups[p][t].gen
@@ -262,6 +302,8 @@ var released: 0..ENTRIES;
 var free_count: 0..ENTRIES;
 var allocated_by: array [port_t] of boolean;
 var refused_now: array [port_t] of boolean;
+var head_before: array [port_t] of tag_opt_t;
+var head_only: boolean;
 var blocked: array [bank_t] of boolean;
 var word: word_t;
 var w: way_opt_t;
@@ -279,6 +321,11 @@ var any_waiter: boolean;
 var all_done: boolean;
 var readable: boolean;
 begin
+  for q: port_t do
+    head_before[q] := refusals[q][0];
+  end;
+  head_only := RESERVATION = 3 & FAULT_PORT_RESERVATION = 0;
+
   -- return registers
   for q: port_t do
     hits[q] := 0;
@@ -341,15 +388,18 @@ begin
           matched := true;
           if e = released & FAULT_MERGE_RELEASED = 0 then
             lookups[p][t].phase := REFUSED;
+            join_refusals(p, t);
           else
             entries[e].waiters[p][t] := true;
             lookups[p][t].phase := WAITING;
+            leave_refusals(p, t);
           end;
         end;
       end;
       if !matched then
         e_new := ENTRIES;
-        if free_count >= 2 | (free_count = 1 & (RESERVATION = 0 | reserved = PORTS | reserved = p)) then
+        if free_count >= 2 | (free_count = 1 & (RESERVATION = 0 | reserved = PORTS
+             | (reserved = p & (!head_only | refusals[p][0] = t)))) then
           for e: entry_t do
             if e_new = ENTRIES & !entries[e].valid & e != released then
               e_new := e;
@@ -365,10 +415,21 @@ begin
           clear_waiters(entries[e_new].waiters);
           entries[e_new].waiters[p][t] := true;
           lookups[p][t].phase := WAITING;
+          leave_refusals(p, t);
+
+          -- last free entry, counted against the other ports' heads
+          if free_count = 1 then
+            for r: port_t do
+              if r != p & refusals[r][0] != TAGS & kept_to_others[r] < PORTS then
+                kept_to_others[r] := kept_to_others[r] + 1;
+              end;
+            end;
+          end;
           free_count := free_count - 1;
           allocated_by[p] := true;
         else
           lookups[p][t].phase := REFUSED;
+          join_refusals(p, t);
           refused_now[p] := true;
         end;
       end;
@@ -379,8 +440,27 @@ begin
     entries[released].valid := false;
   end;
 
+  -- turn passes once the holder's head is accepted, then goes round to
+  -- the next port with a head
+  if RESERVATION = 3 & reserved != PORTS then
+    if refusals[reserved][0] != head_before[reserved]
+       | (FAULT_PORT_RESERVATION = 1 & allocated_by[reserved]) then
+      reserve_turn := (reserved + 1) % PORTS;
+      reserved := PORTS;
+    end;
+  end;
+  if RESERVATION = 3 & reserved = PORTS then
+    for i: port_t do
+      p := (reserve_turn + i) % PORTS;
+      if reserved = PORTS & refusals[p][0] != TAGS then
+        reserved := p;
+        reserve_turn := (p + 1) % PORTS;
+      end;
+    end;
+  end;
+
   -- reservation taken by a refused port, ties rotate
-  if RESERVATION != 0 & reserved = PORTS then
+  if (RESERVATION = 1 | RESERVATION = 2) & reserved = PORTS then
     for i: port_t do
       p := (reserve_turn + i) % PORTS;
       if reserved = PORTS & refused_now[p] then
@@ -403,19 +483,6 @@ begin
       for i: 1..PORTS do
         if reserved = PORTS & has_refused((p + i) % PORTS) then
           reserved := (p + i) % PORTS;
-        end;
-      end;
-    end;
-  end;
-
-  -- starvation count: allocations by other ports while a port has a refused lookup
-  for q: port_t do
-    if !has_refused(q) then
-      starve[q] := 0;
-    else
-      for r: port_t do
-        if r != q & allocated_by[r] & starve[q] <= STARVE_LIMIT then
-          starve[q] := starve[q] + 1;
         end;
       end;
     end;
@@ -592,9 +659,11 @@ begin
       p := (round_robin + i) % PORTS;
       t := TAGS;
       if pass = 0 then
-        for tt: tag_t do
-          if t = TAGS & lookups[p][tt].phase = REFUSED then
-            t := tt;
+        for j: tag_t do
+          if t = TAGS & refusals[p][j] != TAGS then
+            if lookups[p][refusals[p][j]].phase = REFUSED then
+              t := refusals[p][j];
+            end;
           end;
         end;
       elsif !has_refused(p) then
@@ -751,7 +820,10 @@ begin
       lookups[p][t].phase := FREE;
     end;
     staged[p] := TAGS;
-    starve[p] := 0;
+    for t: tag_t do
+      refusals[p][t] := TAGS;
+    end;
+    kept_to_others[p] := 0;
   end;
   round_robin := 0;
   for b: bank_t do
@@ -811,5 +883,5 @@ invariant "no previous generation resident after scrub"
 invariant "mask names only a draw in flight"
   mask -> in_flight;
 
-invariant "refused miss served within a bounded number of allocations"
-  forall p: port_t do starve[p] <= STARVE_LIMIT endforall;
+invariant "a head waits for at most one kept entry per other port"
+  forall p: port_t do kept_to_others[p] <= PORTS - 1 endforall;

@@ -5,10 +5,15 @@ MODEL_THREADS ?= 4
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
-MODEL_NAMES := messages pipeline
+# The refusal size runs the pipeline model with one miss entry, so that every
+# fill frees the kept entry, and with enough lookups for a head to be passed over.
+MODEL_REFUSAL ?= ENTRIES=1 CREDITS=1 LOOKUP_BUDGET=5 PUBLISH_BUDGET=0
+
+MODEL_NAMES := messages pipeline pipeline_refusal
 MODEL_FAULTS := messages:STALE_MASK messages:EARLY_WRITE messages:RETIRE_IN_COMMANDS \
 	messages:BYPASS pipeline:STALE_MASK pipeline:FILL_NO_HOLD \
-	pipeline:ANSWER_NO_PORT_HOLD pipeline:MERGE_RELEASED
+	pipeline:ANSWER_NO_PORT_HOLD pipeline:MERGE_RELEASED \
+	pipeline_refusal:PORT_RESERVATION
 
 .PHONY: model model-faults
 
@@ -20,10 +25,14 @@ $(MODEL_BUILD)/%.m: model/dsc_%.m
 	mkdir -p $(@D)
 	cp $< $@
 
+$(MODEL_BUILD)/pipeline_refusal.m: model/dsc_pipeline.m model/model.mk
+	mkdir -p $(@D)
+	sed $(foreach s,$(MODEL_REFUSAL),-e 's/^\(  $(word 1,$(subst =, ,$(s))):\) [0-9]*;/\1 $(word 2,$(subst =, ,$(s)));/') $< > $@
+	$(foreach s,$(MODEL_REFUSAL),grep -q '^  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));' $@ &&) true
+
 # A fault copy sets one switch constant to 1
 define model_fault
-$(MODEL_BUILD)/$(1)_$(2).m: model/dsc_$(1).m
-	mkdir -p $$(@D)
+$(MODEL_BUILD)/$(1)_$(2).m: $(MODEL_BUILD)/$(1).m
 	sed 's/^\(  FAULT_$(2):\) 0;/\1 1;/' $$< > $$@
 	grep -q '^  FAULT_$(2): 1;' $$@
 endef
