@@ -1,18 +1,43 @@
 #!/usr/bin/env python3
-"""eqcheck job for the placed netlist against the RTL reference; prints YAML."""
+"""eqcheck job file, printed as YAML."""
+import argparse
 import os
-import sys
 
-findings = open(sys.argv[1]).read().split() if os.path.exists(sys.argv[1]) else []
+parser = argparse.ArgumentParser()
+parser.add_argument("--golden", default="in/ref.v")
+parser.add_argument("--candidate", default="in/net.v")
+parser.add_argument("--boxes", default="in/ref.v.boxes")
+parser.add_argument("--hints", default="in/stages")
+parser.add_argument("--mode", choices=["replace", "reset"], default="replace")
+parser.add_argument("--reset", default="core_rst_n=0 fab_rst_n=0")
+parser.add_argument("--reset-cycles", type=int, default=4)
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--budget", type=int, default=1200)
+arguments = parser.parse_args()
+
 libraries = os.environ["LIB_FILES"].split()
+top = os.environ["DESIGN_NAME"]
 lines = [
     "input_paths:",
-    "  - ['in/ref.v', 'in/ref.v.boxes']",
-    "  - ['in/net.v', 'in/ref.v.boxes']",
-    f"verilog_design1_top: '{os.environ['DESIGN_NAME']}'",
-    f"verilog_design2_top: '{os.environ['DESIGN_NAME']}'",
-    "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libraries) + "]",
-    "mode: replace",
+    f"  - ['{arguments.golden}', '{arguments.boxes}']",
+    f"  - ['{arguments.candidate}', '{arguments.boxes}']",
+    f"verilog_design1_top: '{top}'",
+    f"verilog_design2_top: '{top}'",
+    "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries) + "]",
+]
+
+# Mode
+# A layout netlist is proved for every power-up. A mutant is judged from the reset, as the testbench
+# sees it, so that a register which differs only where the outputs never read it is no difference.
+lines.append(f"mode: {arguments.mode}")
+if arguments.mode == "reset":
+    levels = dict(pair.split("=") for pair in arguments.reset.split())
+    lines.append("reset: {" + ", ".join(f"{name}: {level}" for name, level in levels.items()) + "}")
+    lines.append(f"reset_cycles: {arguments.reset_cycles}")
+
+# An x of the reference is never a don't-care, whatever its findings name: the netlist has to agree
+# for every value of it. The x that gatesyn writes are the open defaults of if/else chains.
+lines += [
     "golden_x: free",
     "coarse_cells: true",
     "clock: ['core_clk', 'fab_clk']",
@@ -20,11 +45,12 @@ lines = [
     "control_rule: off",
     # Scan is held off; the shift itself is tested by simulation.
     "constants: {scan_en: 0}",
-    "hints: ['in/stages']",
-    "budget_wall_s: 1200",
-    "threads: 8",
+]
+if arguments.hints:
+    lines.append(f"hints: ['{arguments.hints}']")
+lines += [
+    f"budget_wall_s: {arguments.budget}",
+    f"threads: {arguments.threads}",
     "report_json: report.json",
 ]
-if any(kind in findings for kind in ("x", "undriven", "full_case", "parallel_case")):
-    lines[lines.index("golden_x: free")] = "golden_x: dont_care"
 print("\n".join(lines))

@@ -125,25 +125,29 @@ final-image: $(RESULTS_DIR)/6_final.odb
 	    IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION)
 	ls -l $(RESULTS_DIR)/6_final.png
 
-# Hand-off views: GDS, abstract, Liberty at three corners, netlist, SPEF and each mode's SDC
+# Hand-off views: GDS, abstract, Liberty at three corners, netlist, a SPEF for each corner and each mode's
+# SDC, for the database in BUILD at the clock PERIOD
 HANDOFF = $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
 
 # One session for each corner and mode: corner, mode, its libraries, its SDC
 define handoff_session
 	ODB_FILE=$(RESULTS_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
-	    LIB_FILES="$(3)" SDC_FILE=$(4) \
-	    $(PNR) -exit flow/lib/handoff.tcl > $(LOGS)/7_handoff_$(2)_$(1).log 2>&1 \
+	    LIB_FILES="$(3)" SDC_FILE=$(4) PERIOD=$(PERIOD) NUM_CORES=$(HANDOFF_THREADS) \
+	    $(PNR) -threads $(HANDOFF_THREADS) -exit flow/lib/handoff.tcl > $(LOGS)/7_handoff_$(2)_$(1).log 2>&1 \
 	    || (tail -20 $(LOGS)/7_handoff_$(2)_$(1).log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/7_handoff_$(2)_$(1).log
 endef
 
-handoff: $(RESULTS_DIR)/6_final.gds flow/lib/handoff.tcl flow/lib/setup.tcl
-	@mkdir -p $(HANDOFF)
+# The shift session reads the slow SPEF, so it runs after the slow functional one.
+handoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.odb flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/setup.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
 	$(call handoff_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE))
 	$(call handoff_session,typical,func,$(TYPICAL_LIB_FILES),$(SDC_FILE))
 	$(call handoff_session,fast,func,$(FAST_LIB_FILES),$(SDC_FILE))
 	$(call handoff_session,slow,shift,$(SLOW_LIB_FILES),$(SHIFT_SDC_FILE))
+	grep -H 'create_clock -name core_clk' $(HANDOFF)/$(DESIGN_NAME)_func.sdc
 	ls -l $(HANDOFF)
 
 # Placed timing at both periods, congestion and a picture
@@ -188,17 +192,74 @@ test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 
 # Equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR = $(BUILD)/eqcheck
+EQ_THREADS ?= $(NUM_CORES)
+EQ_BUDGET ?= 1200
+MUTANT_BUDGET ?= 1200
+# The RTL ties the scan outputs to 0 and the chains drive them after stitching, so both sides lose them.
+SCAN_OUTPUTS = scan_out
+
+.PHONY: test-eqcheck mutant-eqcheck
+
+# Reference of the RTL in $(1)/in: $(2) the sources, $(3) more options
+define eq_reference
+$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) $(3) \
+    -o $(1)/in/ref.v --findings $(1)/findings.txt $(2) > $(1)/ref.log 2>&1 \
+    || (tail -20 $(1)/ref.log; exit 1)
+endef
+
+# eqcheck refuses a path through a symbolic link, so it runs in the real path of $(1).
+define eq_run
+cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+    status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+endef
+
 eqcheck: $(RESULTS_DIR)/3_place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-	    --remove-port scan_out \
-	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
-	    || (tail -20 $(LOGS)/eqcheck_ref.log; exit 1)
-	$(PYTHON) tools/remove_ports.py $(RESULTS_DIR)/3_place.v $(EQ_DIR)/in/net.v scan_out
+	$(call eq_reference,$(EQ_DIR),$(RTL_FILES),$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)))
+	$(PYTHON) tools/remove_ports.py $(RESULTS_DIR)/3_place.v $(EQ_DIR)/in/net.v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	$(PYTHON) tools/eqcheck_job.py $(EQ_DIR)/findings.txt > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; tail -5 eqcheck.log; exit $$status
+	$(PYTHON) tools/eqcheck_job.py --threads $(EQ_THREADS) --budget $(EQ_BUDGET) > $(EQ_DIR)/job.yaml
+	$(call eq_run,$(EQ_DIR))
+
+# The job must find a difference in a copy of the netlist with one AND2 at an output turned into an OR2.
+# Exit 1 is the only good end, since 2 to 5 mean no answer or a refused input.
+EQ_TEST_DIR = $(EQ_DIR)_swapped
+test-eqcheck: $(RESULTS_DIR)/3_place.odb
+	rm -rf $(EQ_TEST_DIR) && mkdir -p $(EQ_TEST_DIR)/in
+	$(call eq_reference,$(EQ_TEST_DIR),$(RTL_FILES),$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)))
+	$(PYTHON) tests/cases/swap_gate.py $(RESULTS_DIR)/3_place.v $(EQ_TEST_DIR)/swapped.v $(SCAN_OUTPUTS) \
+	    > $(EQ_TEST_DIR)/swapped.txt && cat $(EQ_TEST_DIR)/swapped.txt
+	$(PYTHON) tools/remove_ports.py $(EQ_TEST_DIR)/swapped.v $(EQ_TEST_DIR)/in/net.v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQ_TEST_DIR)/in/stages
+	$(PYTHON) tools/eqcheck_job.py --threads $(EQ_THREADS) --budget $(EQ_BUDGET) > $(EQ_TEST_DIR)/job.yaml
+	($(call eq_run,$(EQ_TEST_DIR))); status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "eqcheck ended with $$status on the swapped gate, not 1"; exit 1; fi; \
+	    port=$$(awk '{print $$NF}' $(EQ_TEST_DIR)/swapped.txt); \
+	    grep -q "Found difference for PO: $$port" $(EQ_TEST_DIR)/eqcheck.log \
+	    || (echo "eqcheck found no difference at $$port"; exit 1)
+	@echo "eqcheck finds the swapped gate, as expected"
+
+# A mutated copy of the RTL against the RTL, for a surviving mutant: MUTANT_PATCH is a patch on the
+# sources (paths as in the repository, -p1). Exit 0 proves the mutant equal and exit 1 shows a
+# difference at the outputs after reset; anything else fails.
+# eqcheck takes no reference as the candidate, so the mutant is synthesized at the lowest effort with
+# every register kept. The synthesis proves its own steps, so a difference is the mutant's.
+MUTANT_PATCH ?=
+MUTANT_DIR = $(EQ_DIR)_mutant
+mutant-eqcheck:
+	test -f "$(MUTANT_PATCH)" || (echo "MUTANT_PATCH names no patch file"; exit 1)
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/in/stages $(MUTANT_DIR)/source
+	cp --parents $(RTL_FILES) $(MUTANT_DIR)/source/
+	patch -d $(MUTANT_DIR)/source -p1 --no-backup-if-mismatch < $(MUTANT_PATCH)
+	$(call eq_reference,$(MUTANT_DIR),$(RTL_FILES))
+	cd $(MUTANT_DIR)/source && $(SYNTH) --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
+	    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
+	$(PYTHON) tools/eqcheck_job.py --mode reset --threads $(EQ_THREADS) --budget $(MUTANT_BUDGET) > $(MUTANT_DIR)/job.yaml
+	($(call eq_run,$(MUTANT_DIR))); status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "the mutant is equal to the RTL"; \
+	    elif [ $$status -eq 1 ]; then echo "the mutant differs from the RTL"; \
+	    else echo "no verdict on the mutant (eqcheck exit $$status)"; exit 1; fi
 
 # Constraints and taps of the placed DEF against the sign-off limits
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -211,8 +272,9 @@ ci: place-reports
 	$(MAKE) -f tools/flow.mk check-floorplan
 	$(MAKE) -f tools/flow.mk test-check-floorplan
 	$(MAKE) -f tools/flow.mk eqcheck
+	$(MAKE) -f tools/flow.mk test-eqcheck
 	$(MAKE) -f tools/flow.mk early
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/eqcheck $(BUILD)/tests \
+	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/eqcheck* $(BUILD)/tests \
 	    $(BUILD)/handoff

@@ -7,13 +7,13 @@ CLOCK_INSERTION_LIMIT_PS ?= 350
 FLAT_TIMING_TEST_PERIOD ?= 900
 FLAT_TIMING_SESSIONS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 
-.PHONY: flat-timing test-flat-timing
+.PHONY: flat-timing test-flat-timing handoff-arcs
 
 # One session: corner, mode, its libraries, its SDC, the period, the output folder. A session that fails,
 # or leaves a constraint fault in its log, is written to the folder's failures file, and the others still run.
 define flat_timing_session
 	@echo "flat timing, $(2) mode at the $(1) corner: $(6)/$(2)_$(1).log"
-	@NETLIST=$(HANDOFF)/$(DESIGN_NAME).v SPEF_FILE=$(HANDOFF)/$(DESIGN_NAME).spef \
+	@NETLIST=$(HANDOFF)/$(DESIGN_NAME).v SPEF_FILE=$(HANDOFF)/$(DESIGN_NAME)_$(1).spef \
 	    FLAT_CORNER=$(1) FLAT_MODE=$(2) LIB_FILES="$(3)" SDC_FILE=$(4) PERIOD=$(5) REPORT_FILE=$(6)/$(2)_$(1).rpt \
 	    CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
 	    $(PNR) -threads $(FLAT_TIMING_THREADS) -exit flow/lib/flat_timing.tcl > $(6)/$(2)_$(1).log 2>&1; \
@@ -51,3 +51,19 @@ test-flat-timing:
 	@grep -q '^FAIL setup func slow' $(FLAT_TIMING_TEST_DIR)/func_slow.rpt 2>/dev/null \
 	    || (echo "flat timing failed at $(FLAT_TIMING_TEST_PERIOD) ps, but not on setup"; exit 1)
 	@echo "flat timing fails setup at a $(FLAT_TIMING_TEST_PERIOD) ps period, as expected"
+
+# Port arcs of the slow timing model against flat timing of the same netlist and SPEF, as a table
+HANDOFF_ARCS ?= lkp0_valid:setup lkp1_req[39]:hold fill_data[0]:setup fill_valid:hold \
+    ret0_valid:clock_to_out_max miss_valid:clock_to_out_min
+ARCS_NAME = $(FLAT_TIMING_DIR)/arcs_func_slow
+handoff-arcs:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	NETLIST=$(HANDOFF)/$(DESIGN_NAME).v SPEF_FILE=$(HANDOFF)/$(DESIGN_NAME)_slow.spef LIB_FILES="$(SLOW_LIB_FILES)" \
+	    SDC_FILE=$(SDC_FILE) PERIOD=$(PERIOD) HANDOFF_ARCS="$(HANDOFF_ARCS)" ARCS_FILE=$(ARCS_NAME).txt \
+	    $(PNR) -threads $(FLAT_TIMING_THREADS) -exit flow/lib/handoff_arcs.tcl > $(ARCS_NAME).log 2>&1 \
+	    || (tail -20 $(ARCS_NAME).log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(ARCS_NAME).log
+	$(PYTHON) flow/lib/liberty_arcs.py --period $(PERIOD) $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	    $(ARCS_NAME).txt > $(ARCS_NAME).rpt || (cat $(ARCS_NAME).rpt; exit 1)
+	@echo "slow timing model of $(HANDOFF) against flat timing at $(PERIOD) ps:"
+	@cat $(ARCS_NAME).rpt
