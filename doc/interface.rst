@@ -257,7 +257,8 @@ Both resets are synchronized by two flops in their own domain, and every registe
 asserting and releasing a reset each take effect two cycles after the pin changes.
 
 A core reset returns every region to generation 0 and state none with an empty mask, every draw slot to idle, the
-credit count to 16, and empties the miss buffer and fill queue. After its release the cache spends 128 cycles
+credit count to 16, and empties the miss buffer, the ports' outstanding lookups, the turn for free entries and the
+fill queue. After its release the cache spends 128 cycles
 invalidating the tags. Until then ``lkp<p>_ready``, ``fill_ready``, ``ntc_cmd_ready`` and ``ntc_done_ready`` are
 low and ``ret<p>_valid`` and ``miss_valid`` are low. Lookups, fills and commands transferred in the two cycles
 before the reset takes effect are lost, which is why the hub, the command processor and the lookup clients are

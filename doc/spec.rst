@@ -114,12 +114,18 @@ free entry, and up to four entries can be taken in one cycle. A miss is refused 
 entry's eight waiters are taken, or when its entry is being freed by a fill in that cycle. An entry taken in one
 cycle matches in the next. This loop can't be pipelined, and it is the block's hardest path.
 
-Ports with refused lookups take turns for the entries that fills free. The port whose turn it is holds a
-reservation for its oldest refused lookup, its head. While the reservation stands, the head's replay is served
-first and every other miss, younger lookups of the same port included, leaves one free entry. The turn passes to the
-next port with a refused lookup once the head is accepted, whether it takes an entry or joins a waiting key. A head
-therefore waits for at most three other ports' turns, and each turn ends with the next freed entry and the holder's
-replay. The bound is stated with the other timing bounds below and proved in the pipeline model. Without turns, a
+Ports with refused lookups take turns for the entries that fills free. A port's head is its oldest refused lookup.
+It stays the head while its replay is on its way, until it is accepted by taking an entry, by joining a waiting key
+or by a hit in its bank on the replay. Each refusal gives one replay. The port whose turn it is holds a reservation
+for its head: while it stands, the head's replay is served first and every other miss, younger lookups of the same
+port included, leaves one free entry. The turn passes one cycle after the head is accepted, and in that cycle the
+kept entry stays kept. It goes to the next port with a head in port order after the holder, and to port 0 first
+after reset. A freed entry can be taken from the cycle after its fill starts. At each bank replays go ahead of new
+lookups and take turns among the ports, so the holder's replay reaches the miss buffer a few cycles after its
+refusal. A head therefore waits for at most three other ports' turns. A turn normally ends with the next freed
+entry and the holder's replay, but a head refused because its key's eight waiter places are taken keeps the turn,
+and one free entry idle, until that key's fill answers. The bound is stated with the decided points below and is
+proved in the pipeline model for two ports. Without turns, a
 port whose misses arrive in the same cycles as a lower-numbered port's could be refused for as long as the other
 port keeps missing. A reservation that any lookup of the holder's port could use let a younger lookup take the entry
 while the oldest one's replay was on its way, so one lookup had no bound.
