@@ -1,0 +1,90 @@
+# Timing ECO at the raised clock, in rounds on a copy of the frozen routed database
+
+FROZEN_BUILD ?= build/$(DESIGN_NAME)
+ECO_BUILD ?= build/$(DESIGN_NAME)_eco900
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_CONFIG = signoff/$(DESIGN_NAME)_eco900.toml
+
+# Rounds are numbered from 1 without gaps. Each starts from the one before, and round 1 from the copy.
+ECO_ROUNDS ?= 1 2
+ECO_LAST = $(lastword $(ECO_ROUNDS))
+ECO_BUDGET_PCT = 4
+ECO_SLVT_CAP_PCT = 35
+ECO_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+ECO_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
+
+.PHONY: eco eco-checks eco-eqcheck eco-signoff
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+# Copy of the frozen database
+$(ECO_RESULTS)/eco_0.odb: $(FROZEN_BUILD)/results/6_final.odb
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/eco_* $(ECO_REPORTS)/eco_*
+	cp $(FROZEN_BUILD)/results/6_final.def $(ECO_RESULTS)/eco_0.def
+	cp $(FROZEN_BUILD)/results/6_final.v $(ECO_RESULTS)/eco_0.v
+	cp $(FROZEN_BUILD)/results/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $< $@
+
+# One round: $(1) its number, $(2) the number of the round before
+define eco_round
+$(ECO_RESULTS)/eco_$(1).odb: $(ECO_RESULTS)/eco_$(2).odb flow/eco/round.tcl flow/lib/setup.tcl flow/lib/modes.tcl \
+    flow/lib/report_stage.tcl
+	ODB_FILE=$$< ECO_ROUND=$(1) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CORNERS='slow fast' \
+	    PERIOD=$(ECO_PERIOD) ECO_BUDGET_PCT=$(ECO_BUDGET_PCT) ECO_SLVT_CAP_PCT=$(ECO_SLVT_CAP_PCT) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(PNR) -exit flow/eco/round.tcl > $(ECO_LOGS)/eco_$(1).log 2>&1 \
+	    || (tail -20 $(ECO_LOGS)/eco_$(1).log; rm -f $$@; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(ECO_LOGS)/eco_$(1).log
+	cat $(ECO_REPORTS)/eco_$(1).budget.rpt
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(word $(round),0 $(ECO_ROUNDS)))))
+
+# The last round becomes the ECO's final database. Inside the ECO's own build (below) this is the flow's
+# final step, which is taken as it stands.
+ifneq ($(abspath $(ECO_RESULTS)),$(abspath $(RESULTS_DIR)))
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_$(ECO_LAST).odb
+	cp $(ECO_RESULTS)/eco_$(ECO_LAST).def $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/eco_$(ECO_LAST).v $(ECO_RESULTS)/6_final.v
+	cp $< $@
+	rm -f $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) flow/lib/cell_counts.py $(ECO_RESULTS)/6_final.v $(ECO_SLVT_CAP_PCT) > $(ECO_REPORTS)/6_final_cells.rpt
+	cat $(ECO_REPORTS)/eco_*.budget.rpt $(ECO_REPORTS)/6_final_cells.rpt
+endif
+
+# The flow's own targets on the ECO database: make eco-gds, eco-handoff, eco-flat-timing and so on. The ECO
+# build holds no earlier stages, so its final database is taken as it stands (make -o), and the rule above
+# removes the GDS whenever it writes a new one.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) PERIOD=$(ECO_PERIOD) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+    CHECK_ODB=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SIM_DIR=$(ECO_BUILD)/sim \
+    -o $(ECO_RESULTS)/6_final.odb
+eco-%: eco
+	$(ECO_MAKE) $*
+
+ECO_CHECKS = slvt-check check-power-sources check-floorplan scan-check reset-check flat-timing
+eco-checks: eco
+	$(ECO_MAKE) gds handoff
+	status=0; \
+	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
+	exit $$status
+
+# Equivalence of a round's netlist with the RTL, scan held off, as the flow's check does for placement
+ECO_EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
+eco-eqcheck:
+	test -f $(ECO_EQ_NETLIST)
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	    -o $(ECO_EQ_DIR)/in/ref.v --findings $(ECO_EQ_DIR)/findings.txt $(RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(ECO_EQ_DIR)/ref.log; exit 1)
+	$(PYTHON) tools/remove_ports.py $(ECO_EQ_NETLIST) $(ECO_EQ_DIR)/in/net.v scan_out
+	cp -r $(FROZEN_BUILD)/synth/stages $(ECO_EQ_DIR)/in/stages
+	$(PYTHON) tools/eqcheck_job.py --threads $(NUM_CORES) > $(ECO_EQ_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+
+# Sign-off of the ECO under its own configuration
+eco-signoff: eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) -j $(SIGNOFF_FULL_JOBS)
