@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/sim.mk
 include tools/timing.mk
+include tools/eco.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
