@@ -17,7 +17,171 @@ that the driver has overwritten (R5).
 
 The runs are named in ``design.json``. The workload run prints the throughput and latency figures and gives the
 activity for the power check. The directed runs cover the review findings and the protocol models' cases, as
-:doc:`design_review` and :doc:`models` name them.
+:doc:`design_review` and :doc:`models` name them. Every run prints the longest wait of a lookup from its transfer
+to its answer. The figures below are from the RTL with the head reservation, in the simulator that the sign-off
+command uses. The longest wait from a lookup's first refusal to its acceptance comes from the turn probe (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 10 13 13
+
+   * - Run
+     - Traffic and checks
+     - Cycles
+     - Transfer to answer
+     - Refusal to acceptance
+   * - ``workload``
+     - Hit window on four ports and four banks (lookup rate and hit latency), then mixed misses, fills, heap
+       writes and retirements
+     - 18,339
+     - 497
+     - 87
+   * - ``random`` seed 1
+     - Random lookups, draws and heap writes on four hot regions, with register traffic beside them
+     - 17,944
+     - 562
+     - 85
+   * - ``random`` seed 2
+     - The same on eight regions with more sets and tag variants
+     - 18,598
+     - 491
+     - 82
+   * - ``core_reset``
+     - Core resets under traffic, with the hub discarding requests that were dequeued before them (S1, S2)
+     - 7,131
+     - 400
+     - 121
+   * - ``fab_reset``
+     - Fabric resets during register accesses while the cache runs
+     - 3,211
+     - 334
+     - 71
+   * - ``regs``
+     - Every register, error responses and the drop counters
+     - 70,718
+     - 78
+     - none refused
+   * - ``directed_a``
+     - Hits beside fill answers (R1), a full miss buffer, withheld credits and full waiter lists (R2), epochs (R4)
+     - 5,885
+     - 241
+     - 140
+   * - ``directed_b``
+     - Scrubs beside fills, fills that install nothing, scrubs under load
+     - 16,444
+     - 620
+     - 92
+   * - ``directed_c``
+     - Four sustained miss streams, the turn order with fills let go one at a time (model case 11), and
+       back-to-back fills to one bank (S4)
+     - 9,783
+     - 668
+     - 248
+   * - ``directed_d``
+     - Pinned ways, replacement order, full waiter lists, misses that meet, unsent fills, a scrub that meets a
+       fill, command order
+     - 20,335
+     - 466
+     - 78
+   * - ``generations``
+     - Publishes over all regions and 260 on one region, with scrubs
+     - 226,181
+     - 329
+     - 82
+
+The eleven runs take 14 to 16 s together in the sign-off command's bench check.
+
+Turn order of refused lookups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification bounds how long a refused lookup can wait for a miss buffer entry. While a lookup is its port's
+head (its oldest refused lookup), at most three kept entries go to other ports before it is accepted, and a lookup
+behind two older refused lookups of its port sees at most nine. We check this at the pins in ``directed_c`` and
+inside the design with a probe in every run.
+
+At the pins, ``directed_c`` fills all 16 entries from four miss streams, one port to a bank, holds the fills, and
+then lets them go one at a time, each after the previous one's miss request. Every freed entry is then a kept
+entry, and the key of the request that follows shows which lookup took it. The run fails when an entry goes to a
+lookup while an older lookup of the same port still waits, when a port's oldest waiting lookup sees a fourth entry
+go to other ports, or when one of its first three waiting lookups sees more than three entries go to other ports for
+itself and for each older one.
+
+The probe (``tb/dsc_turn_probe.sv``) is bound into the design by ``tb/dsc_turn_probe_bind.sv``. It follows every
+slot of each outstanding queue, takes the oldest lookup that has been refused and not yet accepted as the port's
+head, and counts the entries that the reservation holder's head takes while other ports have heads. It fails the
+run with an assertion at a fourth such entry for one head, at more than three for each older refused lookup of the
+same port, when the kept entry goes to a lookup that is not the holder's head, and when the ports' own head or the
+reservation disagrees with the head that it found. ``+turn_bound=N`` sets the bound in place of three. The probe
+reaches inside the design, which the sign-off command does not allow in its bench (the design check fails on a
+hierarchical name or a ``bind`` into ``dut``, and the bench also runs on netlists). It is therefore left out of
+``design.json`` and is run by hand, with the bench's files and the bind file, outside CI. In all eleven runs the
+heads saw at most three kept entries go to other ports and the refused lookups at most nine.
+
+The miss streams of ``directed_c`` have a hub delay of 150 to 250 cycles, so the count bound also gives a bound in
+cycles, which the run asserts on every lookup from transfer to answer:
+
+#. A busy entry is freed within 362 cycles. Its request leaves within 16 cycles, waits at most 16 in the hub's
+   queue and then the largest delay of 250, and at most 16 fills of 5 cycles each go before it.
+#. A turn ends within 452 cycles: 362 for the next freed entry, and 90 for the holder's replay to reach the miss
+   buffer, because fills can hold its bank for 16 fills. Each stream has its own bank, so no other port's replay
+   stands in its way.
+#. A new lookup has at most five older lookups of its port ahead of it (three outstanding, the stage register and
+   the input queue). Each of the six waits at most three turns of other ports as the head, so the lookup takes its
+   entry within 24 turns and is answered after its own fill, within 24 x 452 + 362 + 10 = 11,220 cycles.
+
+The bound charges every turn a whole round trip, so it is loose. The run measured 668 cycles from transfer to
+answer and 444 cycles from transfer to the miss request. The earlier bound of 1,068 cycles assumed that no younger
+lookup of the port takes an entry first, which the RTL before the head reservation did not keep.
+
+Both checks were seen to fail once. We copied the RTL of the previous revision, whose reservation served any
+lookup of the holder's port, under the build folder and bound the probe into it without the head comparison,
+because that RTL has no head. The probe failed ``directed_c`` early in the miss streams:
+
+.. code-block:: text
+
+   turn probe: port 1 slot 2 took the kept entry, but its head is slot 1
+
+With the run let go on, a head saw up to 30 kept entries go to other ports, and every run that refuses a lookup
+(all but ``regs``) failed. The pin-level check failed the same ``directed_c`` run with 25 errors, the first of
+them:
+
+.. code-block:: text
+
+   port 1: an entry went to a lookup behind 2 older waiting lookups of its port
+
+On the current RTL, ``+turn_bound=2`` fails ``directed_c`` in the miss streams when the head of port 1 sees a third
+kept entry go to other ports.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+On the RTL with the head reservation, the sign-off command's mutant check caught 29 of 30 mutants over all modules
+(one more was proved equivalent and replaced) and 19 of 20 in control logic, against bars of 85% and 70%. Before the
+change it caught 28 of 30 and 19 of 20 (sign-off run S5). The mutant that survived there in the old allocation
+verdict (``refused_for_entry``) went with that logic. The two that survive also survived before the change, and
+neither changes an output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 26
+     - ``rtl/dsc_port.sv`` line 214, ``!replay`` stuck at 1 in the enable of ``g_entry[1].u_gate_entry``
+     - In a replay cycle the stage lookup is also written into the free slot that the next new lookup would take.
+       A slot's entry is read only while the slot is refused, and a free slot is taken only by a new lookup's
+       issue, which writes the entry again in the same cycle. Only the clock gate's activity changes.
+   * - 99
+     - ``rtl/dsc_issue.sv`` line 155, ``fill_grant && !fill_req_answer`` stuck at 1 in the load of ``cont_key``
+       and ``cont_gen``
+     - The registers then follow the fill engine's key and generation in every cycle. The engine holds both from
+       the fill's release to its last answer, so the check and write slots, the only fill slots that read them,
+       see the same values. A scrub's write slot does not use the key.
+
+Both are left to the equivalence check. Coverage is 785 of 785 lines and 289 of 289 branches, with the one
+exclusion in ``dsc_fill`` that ``signoff/dsc.toml`` gives.
 
 Our own checks
 --------------
@@ -53,6 +217,10 @@ Our own checks
      - Times the hand-off netlist with its SPEF alone, one session for each corner and mode, and holds setup and
        hold to zero, and the skew and insertion delay of each functional clock at SS to 40 ps and 350 ps
      - the slow functional session at a 900 ps period (``make test-flat-timing``)
+   * - Turn probe (the bench with ``tb/dsc_turn_probe_bind.sv``, run by hand)
+     - Follows each port's head inside the design in every run, and fails past three kept entries to other ports
+       for one head, past three for each older refused lookup, or when the kept entry goes to another lookup
+     - the RTL before the head reservation, and ``+turn_bound=2`` on the current RTL
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
