@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan and worked
-concrete cases through it. The first round gave R1 to R12, the second S1 to S4. Each row gives the failing case,
+concrete cases through it. The first round gave R1 to R12, the second S1 to S4. After RTL freeze, the changed reservation rule for S3 was
+reviewed with only the requirements and the changed plan as input, which gave T1 to T8. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's
 runs (``+test=NAME``) and the protocol models of :doc:`models`.
 
@@ -110,9 +111,11 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - medium
      - With all entries busy and four ports missing every cycle, a plain priority encoder gives every freed entry to
        port 0, and port 3's miss is refused forever.
-     - Ports refused for want of an entry take turns for freed entries (a reservation handed on).
-     - ``directed_c`` (four sustained miss streams, every lookup answered within 1,068 cycles); pipeline model.
-       Open: a younger lookup of the same port can still take an entry first, so the bound is not proved
+     - Ports with refused lookups take turns for freed entries, and the turn holder's entry is kept for its oldest
+       refused lookup alone (changed after RTL freeze; reviewed again as T1 to T8).
+     - ``directed_c`` (four sustained miss streams and the turn order with fills let go one at a time, kept entries
+       per head checked at the ports, longest answer 668 cycles against a derived bound of 11,220); the turn probe;
+       the pipeline model's age counter (proved for two ports)
    * - S4
      - medium
      - Victim choice needs the resident ways' regions from the generation table, a round trip of about 400 um inside
@@ -121,3 +124,48 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
        registered beside the fill engine; then the pinned check, victim choice and write.
      - ``directed_c`` (back-to-back fills to one bank beside lookups of the same sets); placed timing of the fill
        path (runs P1 to P3)
+   * - T1
+     - high
+     - A head refused while its key's fill starts hits on its replay, and a turn that ends only on a miss-buffer accept
+       never ends.
+     - The head is accepted by a hit on its replay too, and the port reports it.
+     - the turn probe; ``directed_c``
+   * - T2
+     - high
+     - The head is not defined while its replay is in flight, so its replay could lose the kept entry, or a second
+       copy could be replayed.
+     - A head stays the head until accepted, and each refusal gives one replay.
+     - RTL assertions in the port; the turn probe compares its own head with the port's
+   * - T3
+     - high
+     - Nothing gives the holder's replay priority at its bank, so another port's replays could keep it out.
+     - Replays go ahead of new lookups at each bank and take turns among ports (stated in the plan).
+     - ``directed_c``; the turn probe's count of kept entries per head
+   * - T4
+     - medium
+     - A head refused for a full waiter list keeps the turn and one idle entry until the key's fill answers.
+     - Accepted and stated in the plan; the bound counts turns, not cycles.
+     - ``directed_a`` and ``directed_d`` (full waiter lists) under the turn probe
+   * - T5
+     - medium
+     - The order of turns and the first holder were not given, and the bound of three needs port order after the
+       holder.
+     - Port order after the holder, port 0 first after reset.
+     - the pipeline model; the turn probe
+   * - T6
+     - medium
+     - Two same-cycle outcomes were open: the kept entry in the cycle the head is accepted, and an entry freed by a
+       fill in the same cycle.
+     - The turn passes one cycle after the accept with the entry still kept, and a freed entry can be taken from
+       the next cycle.
+     - the turn probe
+   * - T7
+     - medium
+     - "No new lookup while refused ones await replay" could be read as a limit on ``lkp<p>_ready``.
+     - The rule is about issue to the banks. Ready falls only when the queues are full, as the interface states.
+     - ``directed_c``; ``random``
+   * - T8
+     - low
+     - A core reset did not say that the turn is cleared.
+     - The interface lists the turn and the outstanding lookups among the state a core reset clears.
+     - ``core_reset``

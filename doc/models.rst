@@ -251,6 +251,11 @@ Findings
    four ports rests on the same argument and is not run. With two tags a
    port no lookup waits behind two older refused ones, so the bound of
    nine for such a lookup is not run either.
+   The model orders a port's refused lookups by their first refusal,
+   and the RTL by their age in the outstanding queue. A port issues its
+   lookups in queue order and every miss reaches the miss buffer the same
+   number of cycles after issue, so the two orders agree. This is argued,
+   not run, and the testbench's turn probe follows the RTL's order.
 
 Rules for the specification
 ---------------------------
