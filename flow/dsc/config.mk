@@ -75,13 +75,26 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # Sign-off holds registers on port paths to within 5% of the period of the mean arrival, so the tree may not
 # spend skew on data paths.
 export CTS_MAX_SKEW = 40
+# Tree buffers whose leaves all arrive more than the band before or after the middle of the registers'
+# spread move one threshold a round, in the order from fastest to slowest.
+export CLOCK_TRIM_ORDER = SL L R
+export CLOCK_TRIM_BAND = 5
+export CLOCK_TRIM_ROUNDS = 6
+# Free tree buffers tried as each SRAM's feed
+export CLOCK_SRAM_CANDIDATES = 8
 # Shift mode times the two clocks together, so fab_clk is delayed until it is no earlier than
-# core_clk at either corner.
+# core_clk at either corner. The chain's last buffer is trimmed with one of the faster cells.
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 0
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
-export SETUP_SLACK_MARGIN = 0
+# Setup repair aims 30 ps above zero so that the clock raise starts with room (layout R14: 48,375 cells
+# against 49,182 at zero, with the same final slack).
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
+# Hold buffers may not take a path's setup slack below 40 ps, the 38.3 ps that the clock raise takes from
+# every path and a little more.
+export HOLD_SETUP_MARGIN = 40
 
 # Routing
 # Signals use M2 to M7 and the crossbar crosses the SRAM band on M6, where the straps are sparse.

@@ -19,8 +19,10 @@ repair_antennas
 check_antennas
 
 # Repair on the routed estimates
+source $here/../lib/modes.tcl
 estimate_parasitics -global_routing
-# The reference pins of the port budgets are chosen again on the routed clock tree.
+# The reference pins of the port budgets are chosen again on the routed clock tree, with wires in
+# the shift scenes too.
 source $here/../lib/modes.tcl
 set stage 5_1_grt_before_repair
 source $here/../lib/report_stage.tcl
@@ -28,7 +30,10 @@ source $here/../lib/report_stage.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+set_dont_use $delay_cells
 # Hold buffers that land far from their loads can break the slew limit (520 ps on layout R8), so the
 # design is repaired once more after them.
 repair_design

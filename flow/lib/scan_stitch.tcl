@@ -60,6 +60,220 @@ proc net_or_new {iterm name} {
     return $net
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Chains by leaf of the built clock tree
+# Once the tree is built, a shift hop between flops on two leaves carries the skew between them and
+# needed a hold buffer in three cases of five (layout R11), while a hop within a leaf almost never did.
+# The chains keep their flops, lockup latch and last flop, and each part is walked again leaf by leaf.
+# Buffers and inverter pairs that placement put on the old hops are taken out.
+proc scan_next {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match SDFH* $master] && $pin eq "SI") || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc distance {inst point} {
+    lassign [centre $inst] x y
+    expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+# Nearest flop first, from point
+proc nearest_walk {insts point} {
+    set order {}
+    while {[llength $insts]} {
+        set best 0
+        set best_distance [distance [lindex $insts 0] $point]
+        for {set index 1} {$index < [llength $insts]} {incr index} {
+            set d [distance [lindex $insts $index] $point]
+            if {$d < $best_distance} {
+                set best $index
+                set best_distance $d
+            }
+        }
+        set inst [lindex $insts $best]
+        set insts [lreplace $insts $best $best]
+        lappend order $inst
+        set point [centre $inst]
+    }
+    return $order
+}
+
+# Leaf by leaf, each entered at its flop nearest to where the last one ended; last_leaf goes last.
+proc leaf_walk {insts point last_leaf} {
+    set leaves [dict create]
+    foreach inst $insts {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set order {}
+    while {[dict size $leaves]} {
+        set best ""
+        foreach {leaf members} $leaves {
+            if {$leaf eq $last_leaf && [dict size $leaves] > 1} continue
+            foreach inst $members {
+                set d [distance $inst $point]
+                if {$best eq "" || $d < $best_distance} {
+                    set best $leaf
+                    set best_distance $d
+                }
+            }
+        }
+        set walk [nearest_walk [dict get $leaves $best] $point]
+        dict unset leaves $best
+        lappend order {*}$walk
+        set point [centre [lindex $walk end]]
+    }
+    return $order
+}
+
+proc hop_counts {parts} {
+    set cross 0
+    set length 0
+    foreach part $parts {
+        for {set index 1} {$index < [llength $part]} {incr index} {
+            set from [lindex $part [expr {$index - 1}]]
+            set to [lindex $part $index]
+            if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+                incr cross
+            }
+            incr length [distance $to [centre $from]]
+        }
+    }
+    list $cross $length
+}
+
+proc order_chains_by_leaf {} {
+    global block dbu chain_count
+    set before {}
+    set after {}
+    set freed {}
+    set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+    puts $report "chain\tlength\tfirst\tlast"
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        # Flops in chain order, split at the lockup latch
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set parts {}
+        set part {}
+        set latch ""
+        while 1 {
+            set next [scan_next $net]
+            if {$next eq ""} {
+                error "scan chain $chain breaks after net [$net getName]"
+            }
+            if {[string match *dbBTerm* $next]} break
+            set inst [$next getInst]
+            if {[string match scan_lockup_* [$inst getName]]} {
+                lappend parts $part
+                set part {}
+                set latch $inst
+                set net [[$inst findITerm Q] getNet]
+                continue
+            }
+            lappend part $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+        lappend parts $part
+        lappend before {*}[hop_counts $parts]
+
+        # New order: a part before the latch ends on the latch's leaf, the last part on its own last flop
+        set new_parts {}
+        set final [expr {[llength $parts] - 1}]
+        for {set index 0} {$index <= $final} {incr index} {
+            set part [lindex $parts $index]
+            set first_si [[lindex $part 0] findITerm SI]
+            set point [centre [lindex $part 0]]
+            if {$index == $final} {
+                set last [lindex $part end]
+                set order [leaf_walk [lrange $part 0 end-1] $point [[$last findITerm CLK] getNet]]
+                lappend order $last
+            } else {
+                set order [leaf_walk $part $point [[$latch findITerm CLK] getNet]]
+            }
+            lappend new_parts $order
+
+            # Rewiring from the part's entry net
+            set previous [$first_si getNet]
+            foreach inst $order {
+                set si [$inst findITerm SI]
+                if {[$si getNet] ne $previous} {
+                    lappend freed [$si getNet]
+                    $si disconnect
+                    $si connect $previous
+                }
+                set previous [net_or_new [$inst findITerm QN] "[$inst getName]_scan"]
+            }
+            if {$index < $final} {
+                set d [$latch findITerm D]
+                if {[$d getNet] ne $previous} {
+                    lappend freed [$d getNet]
+                    $d disconnect
+                    $d connect $previous
+                }
+            }
+        }
+        lappend after {*}[hop_counts $new_parts]
+
+        set flops [concat {*}$new_parts]
+        puts $report "$chain\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
+    }
+    close $report
+
+    # Buffers left driving nothing
+    set removed 0
+    set freed [lsort -unique $freed]
+    while {[llength $freed]} {
+        set net [lindex $freed 0]
+        set freed [lrange $freed 1 end]
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend freed $input
+        incr removed
+    }
+
+    set cross_before 0
+    set cross_after 0
+    set length_before 0
+    set length_after 0
+    foreach {cross length} $before { incr cross_before $cross; incr length_before $length }
+    foreach {cross length} $after { incr cross_after $cross; incr length_after $length }
+    puts [format "scan by leaf: hops between leaves %d before, %d after; hop length %.0f um before, %.0f um after; %d buffers removed" \
+        $cross_before $cross_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $removed]
+}
+
+if {[info exists scan_order] && $scan_order eq "leaf"} {
+    order_chains_by_leaf
+    return
+}
+
 # Flops and their clocks
 set domain [dict create]
 foreach inst [$block getInsts] {
@@ -115,11 +329,6 @@ proc first_stage {inst} {
 proc can_end {inst} {
     set out [[$inst findITerm QN] getNet]
     expr {![first_stage $inst] && ($out eq "NULL" || [llength [$out getBTerms]] == 0)}
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Walks flops in bands of rows, west to east in even bands and back in odd ones.
