@@ -15,7 +15,7 @@ ECO_SLVT_CAP_PCT = 35
 ECO_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
 ECO_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
 
-.PHONY: eco eco-checks eco-eqcheck eco-signoff
+.PHONY: eco eco-checks eco-eqcheck eco-signoff eco-frozen test-eco-frozen
 
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -68,7 +68,31 @@ eco-checks: eco
 	$(ECO_MAKE) gds handoff
 	status=0; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
+	for check in eco-frozen test-eco-frozen eco-eqcheck; do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
 	exit $$status
+
+# The rounds' lists of touched cells against the database. With no cell touched, the ECO database must be the
+# frozen one line for line, and with cells touched it must differ. The sign-off command's frozen check stops
+# when the two are the same ("frozen.start is the final layout itself"), so in that case this stands in for it.
+ECO_FROZEN_DEF ?= $(FROZEN_BUILD)/results/6_final.def
+eco-frozen: eco
+	touched=$$(cat $(foreach round,$(ECO_ROUNDS),$(ECO_REPORTS)/eco_$(round).touched.tsv) | grep -vc '^#'); \
+	if cmp -s $(ECO_FROZEN_DEF) $(ECO_RESULTS)/6_final.def; then \
+	    [ $$touched -eq 0 ] || { echo "FAIL eco-frozen: $$touched cells listed as touched, but the database is the frozen one"; exit 1; }; \
+	    echo "PASS eco-frozen: no cell touched, and the ECO database is the frozen one"; \
+	else \
+	    [ $$touched -gt 0 ] || { echo "FAIL eco-frozen: no cell listed as touched, but the database differs from the frozen one"; exit 1; }; \
+	    echo "PASS eco-frozen: $$touched cells listed as touched, and the sign-off command's frozen check judges them"; \
+	fi
+
+# With one placement changed in the frozen copy, the check must fail.
+test-eco-frozen: eco
+	@mkdir -p $(ECO_BUILD)/tests
+	awk '!done && /\+ PLACED \(/ {sub(/\( [0-9]+ /, "( 0 "); done = 1} {print}' $(ECO_FROZEN_DEF) > $(ECO_BUILD)/tests/moved_cell.def
+	! cmp -s $(ECO_FROZEN_DEF) $(ECO_BUILD)/tests/moved_cell.def
+	if $(MAKE) --no-print-directory eco-frozen ECO_FROZEN_DEF=$(ECO_BUILD)/tests/moved_cell.def; then \
+	    echo "eco-frozen passed a database that differs from its frozen copy"; exit 1; fi
+	@echo "eco-frozen fails on a moved cell, as expected"
 
 # Equivalence of a round's netlist with the RTL, scan held off, as the flow's check does for placement
 ECO_EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
@@ -85,6 +109,11 @@ eco-eqcheck:
 	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
 
-# Sign-off of the ECO under its own configuration
-eco-signoff: eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) -j $(SIGNOFF_FULL_JOBS)
+# Sign-off of the ECO under its own configuration, whose figures go to runs/signoff.csv. The sign-off run
+# goes on when one of our checks fails, and the target then fails.
+eco-signoff: eco
+	status=0; \
+	$(MAKE) eco-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) -j $(SIGNOFF_FULL_JOBS) --record \
+	    || status=1; \
+	exit $$status
