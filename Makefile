@@ -27,11 +27,16 @@ function-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The layout to GDS, the hand-off views, our own checks and the whole sign-off run, whose figures go to
-# runs/signoff.csv. Every check runs even when an earlier one fails, and the target fails if any of them did.
+# runs/signoff.csv, then the same for the 900 MHz ECO on a copy of the final database. The two sign-off runs
+# overlap, the first one's report going to $(BUILD)/signoff.log. Every check runs even when an earlier one
+# fails, and the target fails if any of them did.
 signoff: gds handoff
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) eco-signoff || status=1; \
+	wait $$run || status=1; \
+	cat $(BUILD)/signoff.log; \
 	exit $$status
 
 OWN_CHECKS = slvt-check test-slvt-check check-power-sources test-check-power-sources check-floorplan test-check-floorplan \
