@@ -8,6 +8,7 @@ proc is_buffer {iterm} {
 }
 
 set buffered {}
+set port_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fab_clk}} continue
@@ -23,11 +24,16 @@ foreach bterm [$block getBTerms] {
     set name [regsub -all {[][]} [$bterm getName] _]
     lappend buffered [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
         -buffer_name port_buffer_$name -net_name port_net_$name]
+    lappend port_nets [$bterm getNet]
 }
 
-# Later repairs would take the buffers out again.
+# Later repairs would take the buffers out again, or hang logic on the port's side of one: setup repair
+# with a 30 ps margin put two gates on ntc_done_draw[3] beside its buffer (layout R14).
 if {[llength $buffered]} {
     set_dont_touch $buffered
+    foreach net $port_nets {
+        $net setDoNotTouch 1
+    }
 }
 global_connect
 puts "port buffers: [llength $buffered] inserted"
