@@ -8,6 +8,11 @@ parser.add_argument("--golden", default="in/ref.v")
 parser.add_argument("--candidate", default="in/net.v")
 parser.add_argument("--boxes", default="in/ref.v.boxes")
 parser.add_argument("--hints", default="in/stages")
+parser.add_argument("--top", default=os.environ.get("DESIGN_NAME"))
+parser.add_argument("--clocks", default="core_clk fab_clk")
+parser.add_argument("--constants", default="scan_en=0")
+parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE",
+                    help="a further key of the job, as eqcheck reads it")
 parser.add_argument("--mode", choices=["replace", "reset"], default="replace")
 parser.add_argument("--reset", default="core_rst_n=0 fab_rst_n=0")
 parser.add_argument("--reset-cycles", type=int, default=4)
@@ -16,11 +21,12 @@ parser.add_argument("--budget", type=int, default=1200)
 arguments = parser.parse_args()
 
 libraries = os.environ["LIB_FILES"].split()
-top = os.environ["DESIGN_NAME"]
+top = arguments.top
+boxes = f", '{arguments.boxes}'" if arguments.boxes else ""
 lines = [
     "input_paths:",
-    f"  - ['{arguments.golden}', '{arguments.boxes}']",
-    f"  - ['{arguments.candidate}', '{arguments.boxes}']",
+    f"  - ['{arguments.golden}'{boxes}]",
+    f"  - ['{arguments.candidate}'{boxes}]",
     f"verilog_design1_top: '{top}'",
     f"verilog_design2_top: '{top}'",
     "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries) + "]",
@@ -40,12 +46,14 @@ if arguments.mode == "reset":
 lines += [
     "golden_x: free",
     "coarse_cells: true",
-    "clock: ['core_clk', 'fab_clk']",
+    "clock: [" + ", ".join(f"'{clock}'" for clock in arguments.clocks.split()) + "]",
     # Two clocks: glitches and crossings are left to the crossing check.
     "control_rule: off",
-    # Scan is held off; the shift itself is tested by simulation.
-    "constants: {scan_en: 0}",
 ]
+# Scan is held off; the shift itself is tested by simulation.
+constants = dict(pair.split("=") for pair in arguments.constants.split())
+if constants:
+    lines.append("constants: {" + ", ".join(f"{name}: {level}" for name, level in constants.items()) + "}")
 if arguments.hints:
     lines.append(f"hints: ['{arguments.hints}']")
 lines += [
@@ -53,4 +61,5 @@ lines += [
     f"threads: {arguments.threads}",
     "report_json: report.json",
 ]
+lines += [": ".join(pair.split("=", 1)) for pair in arguments.set]
 print("\n".join(lines))

@@ -244,18 +244,34 @@ test-eqcheck: $(RESULTS_DIR)/3_place.odb
 # difference at the outputs after reset; anything else fails.
 # eqcheck takes no reference as the candidate, so the mutant is synthesized at the lowest effort with
 # every register kept. The synthesis proves its own steps, so a difference is the mutant's.
+# MUTANT_TOP can name the mutated module alone, with its parameters as in the design (MUTANT_PARAMS).
+# Its inputs are then free, so a pass also holds in the top, while a difference may be one that the top
+# never drives. MUTANT_BOXES names modules that both sides keep as black boxes, with their inputs compared
+# and their outputs free, so that a pass also holds with the modules in place.
 MUTANT_PATCH ?=
-MUTANT_DIR = $(EQ_DIR)_mutant
+MUTANT_TOP ?= $(DESIGN_NAME)
+MUTANT_PARAMS ?=
+MUTANT_CLOCKS ?= core_clk fab_clk
+MUTANT_RESET ?= core_rst_n=0 fab_rst_n=0
+MUTANT_CONSTANTS ?= scan_en=0
+MUTANT_BOXES ?=
+MUTANT_JOB_OPTIONS ?=
+MUTANT_DIR = $(EQ_DIR)_mutant_$(basename $(notdir $(MUTANT_PATCH)))_$(MUTANT_TOP)
 mutant-eqcheck:
 	test -f "$(MUTANT_PATCH)" || (echo "MUTANT_PATCH names no patch file"; exit 1)
 	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/in/stages $(MUTANT_DIR)/source
 	cp --parents $(RTL_FILES) $(MUTANT_DIR)/source/
 	patch -d $(MUTANT_DIR)/source -p1 --no-backup-if-mismatch < $(MUTANT_PATCH)
-	$(call eq_reference,$(MUTANT_DIR),$(RTL_FILES))
-	cd $(MUTANT_DIR)/source && $(SYNTH) --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) $(if $(MUTANT_BOXES),--boxes-by-parameters) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	    -o $(MUTANT_DIR)/in/ref.v --findings $(MUTANT_DIR)/findings.txt $(RTL_FILES) > $(MUTANT_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(MUTANT_DIR)/ref.log; exit 1)
+	cd $(MUTANT_DIR)/source && $(SYNTH) --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) $(if $(MUTANT_BOXES),--boxes-by-parameters) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
 	    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
 	    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
-	$(PYTHON) tools/eqcheck_job.py --mode reset --threads $(EQ_THREADS) --budget $(MUTANT_BUDGET) > $(MUTANT_DIR)/job.yaml
+	boxes=$$(test -e $(MUTANT_DIR)/in/ref.v.boxes || echo '--boxes='); \
+	$(PYTHON) tools/eqcheck_job.py --mode reset --top $(MUTANT_TOP) --clocks "$(MUTANT_CLOCKS)" $$boxes \
+	    --reset "$(MUTANT_RESET)" --constants "$(MUTANT_CONSTANTS)" --threads $(EQ_THREADS) \
+	    --budget $(MUTANT_BUDGET) $(MUTANT_JOB_OPTIONS) > $(MUTANT_DIR)/job.yaml
 	($(call eq_run,$(MUTANT_DIR))); status=$$?; \
 	    if [ $$status -eq 0 ]; then echo "the mutant is equal to the RTL"; \
 	    elif [ $$status -eq 1 ]; then echo "the mutant differs from the RTL"; \

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Build the testbench and run every run of design.json in Verilator, Poppy or both:
 # tools/run_bench.sh [verilator|poppy|all] [name-filter]
+# Settings from the environment: BENCH_BUILD, BENCH_JOBS, BENCH_STEP (all, build or run), BENCH_EXTRA_FILES
+# and BENCH_PLUSARGS (added to every run).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,6 +10,10 @@ cd "$root"
 simulators=${1:-all}
 filter=${2:-}
 build=${BENCH_BUILD:-build/bench}
+jobs=${BENCH_JOBS:-8}
+step=${BENCH_STEP:-all}
+read -r -a extra_files <<< "${BENCH_EXTRA_FILES:-}"
+read -r -a extra_plusargs <<< "${BENCH_PLUSARGS:-}"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$build"
 
@@ -29,6 +35,7 @@ for folder in design["bench"]["inc"]:
 for name in design["bench"]["files"]:
     print(name)
 PY
+[[ ${#extra_files[@]} -gt 0 ]] && printf '%s\n' "${extra_files[@]}" >> "$build/files.f"
 
 run_name() {
   echo "$1" | sed 's/^+//; s/ +/,/g'
@@ -47,18 +54,22 @@ record() {
   summary+=("$(printf '%-10s %-24s %7.2f s  %s' "$simulator" "$name" "$seconds" "${verdict:-no verdict}")")
 }
 
-if [[ $simulators == all || $simulators == verilator ]]; then
+if [[ $simulators == all || $simulators == verilator ]] && [[ $step != run ]]; then
   echo "building with verilator"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dsc_tb \
-    -Mdir "$build/verilator" -j 8 -f "$build/files.f" > "$build/verilator_build.log" 2>&1 \
+    -Mdir "$build/verilator" -j "$jobs" -f "$build/files.f" > "$build/verilator_build.log" 2>&1 \
     || { tail -20 "$build/verilator_build.log"; exit 1; }
+fi
+[[ $step == build ]] && exit 0
+
+if [[ $simulators == all || $simulators == verilator ]]; then
   for plusargs in "${runs[@]}"; do
     name=$(run_name "$plusargs")
     [[ -n $filter && $name != *$filter* ]] && continue
     log="$build/verilator_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    "$build/verilator/Vdsc_tb" $plusargs +period_ns=$period > "$log" 2>&1 || true
+    "$build/verilator/Vdsc_tb" $plusargs "${extra_plusargs[@]}" +period_ns=$period > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     record verilator "$name" "$seconds" "$log"
     grep -E '^FIGURE' "$log" | sed "s/^/  $name: /" || true
@@ -73,7 +84,7 @@ if [[ $simulators == all || $simulators == poppy ]]; then
     seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    poppy sim -f "$build/files.f" --top dsc_tb --seed "${seed:-1}" $plusargs +period_ns=$period \
+    poppy sim -f "$build/files.f" --top dsc_tb --seed "${seed:-1}" $plusargs "${extra_plusargs[@]}" +period_ns=$period \
       > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     record poppy "$name" "$seconds" "$log"

@@ -64,3 +64,33 @@ test-scan-check: $(SIM_DIR)/scan_check.f
 	    grep -q '^SCAN CHECK FAIL' $(SIM_DIR)/scan_check_bad.log \
 	    || (echo "the scan check passed a wrong chain length"; exit 1)
 	@echo "the scan check fails on a wrong chain length, as expected"
+
+# Turn probe: every bench run with the probe bound into the design. It reaches inside the design, which the
+# sign-off bench may not, so it runs here. Both targets share one Verilator build.
+TURN_PROBE_DIR = $(SIM_DIR)/turn_probe
+TURN_PROBE_JOBS ?= 4
+TURN_PROBE_BIN = $(TURN_PROBE_DIR)/verilator/Vdsc_tb
+TURN_PROBE_BENCH = BENCH_BUILD=$(TURN_PROBE_DIR) BENCH_JOBS=$(TURN_PROBE_JOBS) \
+    BENCH_EXTRA_FILES=tb/dsc_turn_probe_bind.sv tools/run_bench.sh verilator
+
+.PHONY: turn-probe test-turn-probe
+
+$(TURN_PROBE_BIN): design.json $(RTL_FILES) $(wildcard tb/*.sv) tools/run_bench.sh
+	BENCH_STEP=build $(TURN_PROBE_BENCH)
+	touch $@
+
+turn-probe: $(TURN_PROBE_BIN)
+	rm -f $(TURN_PROBE_DIR)/verilator_*.log
+	BENCH_STEP=run $(TURN_PROBE_BENCH); status=$$?; \
+	    grep -H 'turn probe: longest wait' $(TURN_PROBE_DIR)/verilator_*.log | sed 's|.*/verilator_||; s|\.log:turn probe:|:|'; \
+	    if grep -H 'Error.*turn probe' $(TURN_PROBE_DIR)/verilator_*.log; then status=1; fi; \
+	    exit $$status
+
+# With the bound tightened to 2, directed_c must end in a probe error.
+test-turn-probe: $(TURN_PROBE_BIN)
+	rm -f $(TURN_PROBE_DIR)/verilator_*.log
+	BENCH_STEP=run BENCH_PLUSARGS=+turn_bound=2 $(TURN_PROBE_BENCH) directed_c || true
+	grep -H 'turn probe: longest wait' $(TURN_PROBE_DIR)/verilator_*.log | sed 's|.*/verilator_||; s|\.log:turn probe:|:|'
+	grep 'Error.*turn probe' $(TURN_PROBE_DIR)/verilator_test_directed_c.log \
+	    || (echo "the turn probe passed directed_c at a bound of 2"; exit 1)
+	@echo "the turn probe fails directed_c at a bound of 2, as expected"
