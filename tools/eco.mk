@@ -12,8 +12,9 @@ ECO_ROUNDS ?= 1 2
 ECO_LAST = $(lastword $(ECO_ROUNDS))
 ECO_BUDGET_PCT = 4
 ECO_SLVT_CAP_PCT = 35
-ECO_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
-ECO_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
+# A round repairs only what misses at the raised clock, so a database that meets it stays as it is.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
 
 .PHONY: eco eco-checks eco-eqcheck eco-signoff eco-frozen test-eco-frozen
 
