@@ -6,7 +6,8 @@ descriptor by heap index and by the heap generation they were recorded against. 
 through a crossbar. Each bank holds 128 sets of two ways, so the cache holds 1,024 descriptors of 256 bits (32 KB).
 Misses merge in a 16-entry miss buffer and go to the L2 hub over a credit link. A generation table and an epoch
 tracker decide which cached generations are still readable. The block is one flat level in ASAP7, closed at
-870 MHz and then taken to 900 MHz by timing ECO on the routed database.
+870 MHz and then taken to 900 MHz by timing ECO on the routed database. The 870 MHz database is frozen at commit
+4678177 (RTL and layout scripts, layout R15), and the ECO works on a copy of it.
 
 What is seen at the pins and registers is in :doc:`interface`. The rules that the chip around the block must keep
 are in :doc:`integration`. The protocol models are described in :doc:`models`, and the review findings and their
@@ -320,10 +321,25 @@ The budgets below allow 40 ps of skew, so the tree of each functional clock must
 its registers and SRAM clock pins within 40 ps at SS, and its insertion delay within 350 ps, which the integration
 notes give to the chip's clock plan. ``make flat-timing`` measures both on the final netlist and its parasitics.
 
+The tree builder balances branches behind clock gates coarsely. On layout R11 the registers behind the small gates
+were clocked up to 30 ps before the free registers in the bridge gap, and one buffer stage is 25 to 30 ps at SS, so
+we even the branches out by moving whole branches between thresholds instead (SL, L, R), a few ps a step, until
+every branch lies within 5 ps of the middle of the register spread. Each SRAM has a BUFx12f at its clock pin, fed
+from beside the free-clock buffer whose arrival puts the SRAM 5 ps before the latest register. The SRAM paths carry
+the SRAMs' 50 ps of hold delay, so they bind setup when the SRAMs are clocked early. In shift mode both clocks are
+timed together, so ``fab_clk`` starts with a chain of buffers that brings its mean arrival up to core_clk's at
+both corners, its last buffer trimmed to the faster cell that lands closest. Layout R15 has 24.4 ps of skew at SS
+and 269.2 ps (core_clk) and 275.8 ps (fab_clk) of insertion delay (run record "R13 to R15").
+
+The scan chains are re-ordered by leaf buffer once the tree is built, so that a shift hop rarely joins two branches
+of the tree. Hold repair alone may use the kit's RVT delay cells, and it may not take a path's setup slack below
+40 ps, which keeps room for the 38.3 ps that the clock raise takes.
+
 Scan
 ----
 
-Every flop is scanned into eight chains, balanced to within 1% and stitched by location after global placement. The
+Every flop is scanned into eight chains, balanced to within 1% and stitched by location after global placement,
+then re-ordered by the clock tree's leaf buffers. The
 fabric-domain flops sit at the head of one chain, followed by a lockup latch. No chain ends on a synchronizer's first
 stage. In ``shift`` both clock pins run at 10 ns in phase from the tester.
 
