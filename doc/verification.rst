@@ -114,7 +114,8 @@ same port, when the kept entry goes to a lookup that is not the holder's head, a
 reservation disagrees with the head that it found. ``+turn_bound=N`` sets the bound in place of three. The probe
 reaches inside the design, which the sign-off command does not allow in its bench (the design check fails on a
 hierarchical name or a ``bind`` into ``dut``, and the bench also runs on netlists). It is therefore left out of
-``design.json`` and is run by hand, with the bench's files and the bind file, outside CI. In all eleven runs the
+``design.json`` and runs as our own check, ``make turn-probe``, outside CI, because building the bench with it takes
+about nine minutes. In all eleven runs the
 heads saw at most three kept entries go to other ports and the refused lookups at most nine.
 
 The miss streams of ``directed_c`` have a hub delay of 150 to 250 cycles, so the count bound also gives a bound in
@@ -180,7 +181,10 @@ neither changes an output:
        the fill's release to its last answer, so the check and write slots, the only fill slots that read them,
        see the same values. A scrub's write slot does not use the key.
 
-Both are left to the equivalence check. Coverage is 785 of 785 lines and 289 of 289 branches, with the one
+Each mutant is kept as a patch in ``tests/mutants`` so that the equivalence check can compare the mutated RTL with the
+original. Neither comparison reached a verdict: for 26 three tries within 45 minutes and for 99 three within 49
+minutes ended without an answer, with the modules that the mutation does not reach as black boxes. Both stand in
+``tb/pending`` with their figures. Coverage is 785 of 785 lines and 289 of 289 branches, with the one
 exclusion in ``dsc_fill`` that ``signoff/dsc.toml`` gives.
 
 Our own checks
@@ -217,10 +221,19 @@ Our own checks
      - Times the hand-off netlist with its SPEF alone, one session for each corner and mode, and holds setup and
        hold to zero, and the skew and insertion delay of each functional clock at SS to 40 ps and 350 ps
      - the slow functional session at a 900 ps period (``make test-flat-timing``)
-   * - Turn probe (the bench with ``tb/dsc_turn_probe_bind.sv``, run by hand)
+   * - Turn probe (``make turn-probe``)
      - Follows each port's head inside the design in every run, and fails past three kept entries to other ports
        for one head, past three for each older refused lookup, or when the kept entry goes to another lookup
-     - the RTL before the head reservation, and ``+turn_bound=2`` on the current RTL
+     - the RTL before the head reservation, and ``+turn_bound=2`` on the current RTL (``make test-turn-probe``)
+   * - Equivalence of the placed netlist (in CI)
+     - Proves the placed netlist equal to the RTL with scan held off, the scan output removed from both sides and
+       X in the reference kept strict
+     - a copy of the netlist with one AND2 at an output turned into an OR2, in CI
+   * - ECO touched cells (``make eco-frozen``)
+     - With no cell listed as touched by any ECO round, the ECO database must be the frozen one line for line, and
+       with cells touched it must differ. It stands in for the sign-off command's frozen check, which stops when
+       the two are the same
+     - a frozen copy with one placement moved (``make test-eco-frozen``)
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
@@ -233,8 +246,11 @@ CI
 
 CI runs ``make test`` on every landing: lock, design, bench, mutants and coverage through the sign-off command,
 the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with timing at
-both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL, the early
-sign-off check on the placed DEF, and the scan shift check and its failing twin. Coverage joined at RTL freeze.
+both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL and its
+failing twin, the early sign-off check on the placed DEF, and the scan shift check and its failing twin. Coverage joined at RTL freeze.
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
-check above on the final database with its failing twin, and then the whole sign-off command. Every check runs even
-when an earlier one fails.
+check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
+final database for the 900 MHz ECO, runs the ECO rounds, builds the ECO's GDS and hand-off views, runs the SLVT,
+bump feed, floorplan, scan, reset and flat timing checks on it at 1.1111 ns with the touched-cell check and the
+equivalence of its netlist, and the sign-off command under the ECO's own configuration. Every check runs even when
+an earlier one fails.
