@@ -122,7 +122,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/lib/gds_merge.py
 # Picture of the routed layout, small enough for the README
 final-image: $(RESULTS_DIR)/6_final.odb
 	$(MAKE) -f tools/flow.mk image DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(abspath $(RESULTS_DIR))/6_final.png \
-	    IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION)
+	    IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION) IMAGE_HIDDEN_LAYERS="$(FINAL_IMAGE_HIDDEN_LAYERS)"
 	ls -l $(RESULTS_DIR)/6_final.png
 
 # Hand-off views: GDS, abstract, Liberty at three corners, netlist, a SPEF for each corner and each mode's
@@ -170,6 +170,7 @@ place-reports: $(RESULTS_DIR)/3_place.odb
 IMAGE_RESOLUTION ?= 0.25
 image:
 	DEF_FILE=$(DEF_FILE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	    IMAGE_HIDDEN_LAYERS="$(IMAGE_HIDDEN_LAYERS)" \
 	    $(OPENROAD) -no_init -exit flow/lib/image.tcl > $(LOGS)/image.log 2>&1 || (tail -5 $(LOGS)/image.log; exit 1)
 
 # Floorplan and scan targets on the placed design
