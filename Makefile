@@ -79,7 +79,8 @@ test-check-power-sources: $(RESULTS_DIR)/6_final.odb
 	    echo "check-power-sources passed a feed with a point missing"; exit 1; fi
 	@echo "check-power-sources fails on a feed with a point missing, as expected"
 
-# Small picture of the layout for the README, from the flow's full-size one (ImageMagick)
-LAYOUT_IMAGE ?= $(RESULTS_DIR)/3_place.png
+# Small picture of the routed 900 MHz layout for the README, from a full-size one drawn without the upper routing
+# layers, which hide the SRAMs (ImageMagick)
 doc-picture:
-	convert $(LAYOUT_IMAGE) -resize 800x -colors 32 PNG8:doc/dsc_layout.png
+	$(MAKE) eco-final-image FINAL_IMAGE_RESOLUTION=0.35 FINAL_IMAGE_HIDDEN_LAYERS="M4 V4 M5 V5 M6 V6 M7"
+	convert $(ECO_RESULTS)/6_final.png -resize 800x -colors 32 PNG8:doc/dsc_layout.png
