@@ -4,7 +4,7 @@ Verification and sign-off
 The block is signed off by the installed ``signoff`` command with ``signoff/dsc.toml``, which includes the
 specification's locked limits. Only a whole run that ends in ``SIGNOFF PASS`` signs it off. What the command does not
 judge is covered by a few scripts of our own, listed below. Every miss of either stands in ``signoff/pending`` or
-``tb/pending`` with its figure.
+``signoff/pending`` with its figure.
 
 Testbench
 ---------
@@ -184,7 +184,7 @@ neither changes an output:
 Each mutant is kept as a patch in ``tests/mutants`` so that the equivalence check can compare the mutated RTL with the
 original. Neither comparison reached a verdict: for 26 three tries within 45 minutes and for 99 three within 49
 minutes ended without an answer, with the modules that the mutation does not reach as black boxes. Both stand in
-``tb/pending`` with their figures. Coverage is 785 of 785 lines and 289 of 289 branches, with the one
+``signoff/pending`` with their figures. Coverage is 785 of 785 lines and 289 of 289 branches, with the one
 exclusion in ``dsc_fill`` that ``signoff/dsc.toml`` gives.
 
 Our own checks

@@ -345,7 +345,8 @@ if {$plain_flops} {
     lappend faults "$plain_flops flops have no scan"
 }
 # The next stage of a chain from a net: the scan flop whose SI it reaches, the lockup latch, or the chain's
-# scan_out, looking through the buffers and inverters that repairs put on the chain's nets.
+# scan_out, looking through the buffers, inverters and delay cells that repairs put on the chain's nets. Repair also
+# uses the clock inverters (CKINVDCx16 on layout R15).
 proc chain_step {net chain scan_flops} {
     set pending [list $net]
     set seen {}
@@ -371,7 +372,7 @@ proc chain_step {net chain scan_flops} {
             if {$pin eq "D" && [string match {D[LH]L*} $master]} {
                 return [list latch [$inst getName] [[$inst findITerm Q] getNet]]
             }
-            if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            if {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
                     lappend pending $out
