@@ -20,6 +20,11 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 # Signals route on M2 to M7, so the grid above them stays as it is.
 layers = ["M8", "V8", "M9"]
 
+# Power comes from the workload run at the raised clock. The bench takes the first +period_ns it is given, and
+# the sign-off command appends the design's own period after this one.
+[power]
+workload = "test=workload +period_ns=1.1111"
+
 # Modes
 [[mode]]
 name = "func"
