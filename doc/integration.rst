@@ -1,7 +1,12 @@
 Integration notes
 =================
 
-These are the rules that the front end around ``dsc`` must keep, and what the top level gets from us.
+``dsc`` is one flat block of 282.852 by 140.4 um with its 12 SRAMs in a row along the north edge. The chip gets it
+as two databases of one layout. The 870 MHz database is layout R15, built from the RTL and layout scripts of commit
+4678177 with ``core_clk`` at 1149.4 ps, and it is frozen. The 900 MHz database is made from a copy of it by
+``make eco`` and is timed with ``core_clk`` at 1111.1 ps. An ECO may only resize cells, swap their threshold, move
+them or add buffers, so the ports, pins, outline, logic, clock tree and the grid on M8 and M9 are those of R15 in
+both databases. ``fab_clk`` runs at 2500 ps in both. What follows holds for both unless a table tells them apart.
 
 Hub edge
 --------
@@ -21,39 +26,186 @@ The pin script (``flow/dsc/pins.tcl``) is the only place that writes this order.
 the AHB-Lite slave, the clocks, resets and scan pins are on the north edge. ``core_clk`` enters at the middle of that
 edge.
 
-Port budgets
-------------
+Clocks
+------
+
+The chip's clock plan can count on at most 350 ps of insertion delay from the ``core_clk`` and ``fab_clk`` pins to
+our registers and SRAM clock pins at SS, and on at most 40 ps of skew among them. ``core_clk`` reaches 9,196 clock
+pins, 12 of them SRAMs, and ``fab_clk`` 85 registers. The figures below come from flat timing of the hand-off
+netlist with its SPEF in functional mode. Shift mode gives the same figures. Skew is the spread between the earliest
+and the latest arrival.
+
+.. list-table:: Clock insertion delay and skew, layout R15 (commit 4678177)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest arrival (ps)
+     - Latest arrival (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 244.8
+     - 269.2
+     - 24.4
+   * - ``core_clk``
+     - TT
+     - 178.1
+     - 198.5
+     - 20.4
+   * - ``core_clk``
+     - FF
+     - 139.3
+     - 166.4
+     - 27.1
+   * - ``fab_clk``
+     - SS
+     - 271.1
+     - 275.8
+     - 4.7
+   * - ``fab_clk``
+     - TT
+     - 197.0
+     - 200.6
+     - 3.6
+   * - ``fab_clk``
+     - FF
+     - 153.3
+     - 156.3
+     - 3.0
+
+A clean checkout of the same RTL and layout scripts rebuilt R15 line for line (sign-off run S8), and its flat
+timing gave the same figures. The 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps gives
+them too (E1 and S8).
+
+Port timing
+-----------
 
 Inputs and outputs are constrained as shares of the period of their clock, counted from the mean clock arrival at
-our registers, so they stay right when the clock moves to 900 MHz.
+our registers, so the same constraints serve both periods. The outside share is what the chip may spend before an
+input reaches our pin, or after an output leaves it. Every input is driven by a BUFx2 in the constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Outside share
-     - Driver and load
+     - At 1149.4 ps
+     - At 1111.1 ps
+     - Output load
    * - Lookups in, descriptors out
      - 40% of ``core_clk``
-     - BUFx2 driver, 4 fF
+     - 459.8 ps
+     - 444.4 ps
+     - 4 fF
    * - Miss requests out, fills in
      - 45% of ``core_clk``
-     - BUFx2 driver, 4 fF
+     - 517.2 ps
+     - 500.0 ps
+     - 4 fF
    * - Command and retire notices
      - 55% of ``core_clk``
-     - BUFx2 driver, 8 fF
+     - 632.2 ps
+     - 611.1 ps
+     - 8 fF
    * - AHB-Lite
      - 50% of ``fab_clk``
-     - BUFx2 driver, 8 fF
+     - 1250 ps
+     - 1250 ps
+     - 8 fF
 
-Clocks and power
-----------------
+Inside the block, setup and hold are checked with the clock uncertainty below and 5% OCV on cells and wires. The
+SRAMs carry 10% because they have a typical view only.
 
-The chip's clock plan can count on an insertion delay of at most 350 ps from the ``core_clk`` and ``fab_clk`` pins
-to our registers and SRAMs at SS, and the final figures of each corner are in the run records. The block is fed from
-the chip's bumps on M9, on a 50 um pitch for each rail, with the VDD bump grid 25 um in from the block's south-west
-corner in both directions and the VSS grid offset from it by half a pitch in both directions. The static drop inside
-the block is signed off against 3% with that feed, so a bump map that lies otherwise must be checked again.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk`` at 1149.4 ps
+     - 34.5 ps (3% of the period)
+     - 8 ps
+   * - ``core_clk`` at 1111.1 ps
+     - 33.4 ps (3% of the period)
+     - 8 ps
+   * - ``fab_clk``
+     - 75 ps
+     - 8 ps
+
+The Liberty models are written at the period of their database. Their setup and hold checks include the 5% OCV
+derate but no clock uncertainty, and their clock-to-output arcs carry no derate. The chip must therefore add its own
+uncertainty and derate when it times the model.
+
+``make handoff-arcs`` (and ``make eco-handoff-arcs``) sets six port arcs of the SS model beside flat timing of the
+same netlist and SPEF. Both databases give the same table, since their layout is the same and the arcs don't depend
+on the period (run S8). The model differs from flat timing by at most 7.1 ps, and it reads the clock-to-output of
+``miss_valid`` early by that much, so a hold check at the chip against the model has 7 ps in hand.
+
+.. list-table:: SS model against flat timing, layout R15 (run S8)
+   :header-rows: 1
+
+   * - Arc (worst edge)
+     - Model (ps)
+     - Flat timing (ps)
+     - Difference (ps)
+   * - ``lkp0_valid`` setup, fall
+     - 146.9
+     - 142.9
+     - +4.1
+   * - ``lkp1_req[39]`` hold, rise
+     - 147.4
+     - 147.4
+     - 0.0
+   * - ``fill_data[0]`` setup, fall
+     - -28.2
+     - -28.2
+     - 0.0
+   * - ``fill_valid`` hold, fall
+     - 130.7
+     - 130.7
+     - 0.0
+   * - ``ret0_valid`` clock to output, max, rise
+     - 386.5
+     - 389.8
+     - -3.3
+   * - ``miss_valid`` clock to output, min, fall
+     - 357.3
+     - 364.4
+     - -7.1
+
+Power
+-----
+
+The block is fed from the chip's bumps on M9, on a 50 um pitch for each rail. The VDD bump grid starts 25 um in from
+the block's south-west corner in both directions, and the VSS grid is offset from it by half a pitch in both
+directions. The static drop inside the block is signed off against 3% with that feed, so a bump map that lies
+otherwise must be checked again.
+
+.. list-table:: Static IR drop inside the block in the workload at TT, against 3% of 0.7 V
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Left for the chip
+     - Run
+   * - VDD
+     - 1.38% (9.66 mV)
+     - 1.62% (11.3 mV)
+     - S8, layout R15
+   * - VSS
+     - 1.96% (13.7 mV)
+     - 1.04% (7.3 mV)
+     - S8, layout R15
+
+The drops of the chip's grid and of ours add up, so the chip's grid and package may drop at most what the table
+leaves at our bumps. The worst drops lie at the tag SRAMs of banks 1 (VDD) and 0 (VSS), which draw the most current
+for their area.
+
+In the workload of the testbench (``test=workload``, functional mode, TT, ``core_clk`` at 1.15 ns), the block draws
+96.8 mW, and 86.1 mW of that is in the SRAMs (S8, layout R15). Both figures are estimates, because the SRAMs'
+power comes from their typical view alone. The 900 MHz database has no power figure of its own yet, since the
+workload still runs ``core_clk`` at 1.15 ns.
 
 Resets
 ------
@@ -62,44 +214,116 @@ Resets
 the pin changes, in both directions. Each must be held low for at least three cycles of both clocks (7.5 ns), so
 that its synchronizer in the other domain sees it.
 
-The hub's link side must be reset with ``core_rst_n``. Our credit count restarts at 16 and the hub's request queue
-must restart empty. Beyond the queue, the hub must discard the response of every request that it dequeued before a
-core reset, including reads still in L2. Miss ids are reused after the reset, and a late response with a reused id
-would be installed under the new key. The block can't tell the two apart.
+The hub's link side must be reset with ``core_rst_n``. Our credit count restarts at 16, so the hub's request queue
+must restart empty. The hub must also discard the response of every request that it dequeued before a core reset,
+including reads still in L2. Miss ids are reused after the reset, and the block can't tell a late response with a
+reused id from a new one, so it would install the old data under the new key.
 
 The command processor, the lookup clients and the driver restart with the core. A core reset returns every region
-to generation 0 with no readable previous generation and every draw slot to idle, so the driver reloads each region's
-copy for generation 0 (copy 0), the command processor discards retirements of draws begun before the reset, and the
-clients discard lookups in flight. Lookups, fills and commands transferred in the two cycles before the reset takes
-effect are lost.
+to generation 0 with no readable previous generation and every draw slot to idle. The driver therefore reloads each
+region's copy 0, the command processor discards retirements of draws begun before the reset, and the clients discard
+lookups in flight. Lookups, fills and commands transferred in the two cycles before the reset takes effect are lost.
 
-A fabric reset alone leaves the cache running. A register access in progress is dropped.
+A fabric reset alone leaves the cache running and drops a register access in progress.
 
 Driver rules
 ------------
 
-To write a new generation of region r, the driver sends a prepare for r, waits until the command channel accepts
-the next command (the prepare has then completed), writes the spare copy (the one selected by the low bit of the
-next generation), and then sends a publish for r. A lookup transferred after the publish completes sees the new
-generation. A draw records the generation current at its begin, and its lookups name its own draw slot, because
-the previous generation is readable only for the draws that were in flight at the publish.
+To write a new generation of region r, the driver works in four steps:
+
+#. It sends a prepare for r.
+#. It waits until the command channel accepts the next command, since the prepare has then completed.
+#. It writes the spare copy, the one selected by the low bit of the next generation, and waits until that write has
+   reached memory.
+#. It sends a publish for r.
+
+A lookup transferred after the publish completes sees the new generation. The previous generation stays readable
+only for the draws that were in flight at the publish, so a draw records the generation current at its begin and
+its lookups name its own draw slot.
 
 Every draw slot must be retired as many times as it has consumers, and a begin for a slot waits until its previous
-draw has retired.
-
-The protocol models showed that the cache's readability rule depends on two more rules for the command processor
-and its consumers:
+draw has retired. The protocol models showed that the readability rule also needs two rules from the command
+processor and its consumers:
 
 #. A draw's lookups start only after its begin has completed, that is after ``ntc_cmd_ready`` has risen again
    following the begin's transfer.
 #. A consumer sends the last retirement of a draw only after every lookup of that draw has been answered on
    ``ret<p>``. Otherwise a draw still in flight can lose the generation it reads.
 
-The driver sends the publish only after its write of the spare copy has reached memory.
+The 900 MHz ECO
+---------------
+
+The ECO works in rounds on a copy of R15, each round starting from the one before. A round times both modes at SS
+and FF with ``core_clk`` at 1111.1 ps and repairs only what misses there, by resizing cells, swapping their
+threshold, moving them or adding buffers. All rounds together may touch at most 4% of the frozen database's standard
+cells, counted without taps, fillers, decaps and SRAMs, which is 1,947 of R15's 48,691. A cell touched in several
+rounds counts once, and the SLVT share must stay under 35%.
+
+R15 already meets the raised clock, so neither round of run E1 found anything to repair:
+
+.. list-table:: ECO rounds of E1 on R15 (commit 4678177)
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before
+     - Hold at FF before
+     - Cells touched
+     - Cells in all rounds
+     - SLVT share
+   * - 1
+     - +24.4 ps
+     - +10.4 ps
+     - 0
+     - 0 of 1,947
+     - 9.6%
+   * - 2
+     - +24.4 ps
+     - +10.4 ps
+     - 0
+     - 0 of 1,947
+     - 9.6%
+
+The 900 MHz database is therefore the layout of R15 line for line, and only its constraints and hand-off views
+differ. Flat timing of its hand-off netlist and SPEF at 1111.1 ps gives +26.3, +157.8 and +223.9 ps of setup and
++29.6, +18.4 and +10.4 ps of hold at SS, TT and FF (E1). The slack before each round is the flow's extracted
+timing, and flat timing of the hand-off views differs from it by a few ps.
+
+Figures that are estimates
+--------------------------
+
+The SRAMs (``fakeram7_128x64`` and ``fakeram_256x128``) have a typical view only, which every corner uses with twice
+the cells' derate. Every figure that rests on them is an estimate:
+
+- setup and hold of paths that start or end at an SRAM, at every corner, and the port arcs that pass through one
+- the SRAM clock pins' share of the insertion delay and skew, whose load comes from the typical view
+- the SRAMs' power, which comes from the typical view at every corner, and with it the total power and the static
+  IR drop
 
 Hand-off views
 --------------
 
-The block is delivered as GDS, LEF, Liberty at the slow, typical and fast corners, the routed netlist, SPEF and the
-SDC of each mode. The Liberty is written from an SDC without the input driving cells, so that the top counts its own
-drivers once.
+``make handoff`` writes the views of the 870 MHz database to ``build/dsc/handoff``, and ``make eco-handoff`` those
+of the 900 MHz database to ``build/dsc_eco900/handoff``. Both write the same set of files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dsc.gds``
+     - Layout with the standard cells merged in. The two SRAM cells are empty, because the kit has no layout for
+       them, so the chip must merge its own.
+   * - ``dsc.lef``
+     - Abstract with the signal and supply pins and the blockages
+   * - ``dsc.v``
+     - Routed netlist
+   * - ``dsc_slow.lib``, ``dsc_typical.lib``, ``dsc_fast.lib``
+     - Timing models at SS, TT and FF, functional mode
+   * - ``dsc_slow.spef``, ``dsc_typical.spef``, ``dsc_fast.spef``
+     - Parasitics of each corner
+   * - ``dsc_func.sdc``, ``dsc_shift.sdc``
+     - Constraints of each mode, with this layout's reference pins for the port delays
+
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction under each corner's name.
+Each timing model is written in a session of its own corner, from the functional constraints without
+``set_driving_cell``, because the chip counts its own drivers.
