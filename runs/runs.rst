@@ -171,6 +171,47 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - n/a
      - 0
      - 54,361 cells, 7,752 cell area
+   * - R13
+     - 97f7d75
+     - as R12's flow with the RTL of 36d7050, the tree built from its sinks, scan chains by leaf, delay cells for
+       hold, both setup margins at 0
+     - +44.6
+     - 0
+     - n/a
+     - +10.5
+     - 0
+     - 0
+     - 49,182 cells, 7,287 cell area
+   * - R14
+     - 97f7d75
+     - as R13 with a setup margin of 30 ps and hold buffers kept off paths under 40 ps of setup slack
+     - +47.9
+     - 0
+     - +31.7
+     - +10.7
+     - 0
+     - 0
+     - 48,375 cells, 7,223 cell area
+   * - R15
+     - 4678177
+     - as R14 with the port side of each buffered net kept from repair; the frozen 870 MHz database
+     - +40.5
+     - 0
+     - +24.4
+     - +10.4
+     - 0
+     - 0
+     - 48,691 cells, 7,224 cell area
+   * - E1
+     - a0e1699
+     - the 900 MHz ECO on a copy of R15: two rounds, neither needed a change
+     - n/a
+     - n/a
+     - +24.4
+     - +10.4
+     - 0
+     - 0
+     - 48,691 cells, 0 touched
 
 Hold is not repaired before the clock tree, so the placed hold figures are only a record. Routed runs (R) give the
 flow's extracted timing after detailed routing unless marked as the sign-off command's. R3 and R6 were intermediate
@@ -191,3 +232,6 @@ Records
    s2_signoff
    r8_frozen_outline
    s4_signoff
+   r13_clock_hold
+   e1_eco900
+   s8_signoff
