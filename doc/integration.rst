@@ -204,8 +204,9 @@ for their area.
 
 In the workload of the testbench (``test=workload``, functional mode, TT, ``core_clk`` at 1.15 ns), the block draws
 96.8 mW, and 86.1 mW of that is in the SRAMs (S8, layout R15). Both figures are estimates, because the SRAMs'
-power comes from their typical view alone. The 900 MHz database has no power figure of its own yet, since the
-workload still runs ``core_clk`` at 1.15 ns.
+power comes from their typical view alone. At 1111.1 ps the same workload draws 98.1 mW, 87.1 mW
+of it in the SRAMs, and the drop is 1.40% on VDD (9.82 mV) and 1.99% on VSS (13.9 mV), which leaves the chip 1.60%
+and 1.01% (S9, the 900 MHz database).
 
 Resets
 ------

@@ -80,6 +80,15 @@ the rounds repair setup up to the flow's 30 ps margin, and they touched 14 cells
 That is padding, so the rounds now repair only misses. A trial sign-off of R14 at 1.1111 ns found one port whose
 buffer had logic beside it (see the record of R13 to R15), which R15 mends.
 
+Sign-off
+--------
+
+Release run S9 ran the sign-off command on the ECO database under its own configuration at 1.1111 ns. 28 checks
+passed and the frozen check stayed open (below), so the database is not signed off. It gives setup +27.5, +157.9
+and +223.2 ps and hold +27.8, +18.1 and +10.2 ps at SS, TT and FF, 98.1 mW in the workload, and 1.40% and 1.99% of
+static drop. The workload runs at 1.1111 ns for that power, which
+S8's first try at the ECO's sign-off had missed.
+
 What failed or was not run
 --------------------------
 

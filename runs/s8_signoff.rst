@@ -92,3 +92,39 @@ DEFs are the same:
    93e680177aabc2ec81a9bffbe81ac093864f76ba6c1d44a741593d5972d66eef  6_final.def
 
 The build-only clone took 7 min 49 s from synthesis to the final database.
+
+S9, the release run
+-------------------
+
+S9 (commit 29fe688) is the release run. It rebuilt R15 with the same checksums as above, passed every own check on
+both databases, and ran the ECO, whose two rounds needed no change, so the ECO's DEF is the frozen one. The sign-off
+command gave::
+
+    SIGNOFF OPEN dsc_eco900 (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The open item is the frozen check on an ECO database equal to its start, listed with a 'tool:' reason. The ECO's
+sign-off at 1.1111 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz database, S9
+   * - Setup at SS, TT, FF (functional mode)
+     - +27.5, +157.9, +223.2 ps
+   * - Hold at SS, TT, FF (worse of the two modes)
+     - +27.8, +18.1, +10.2 ps
+   * - Static IR drop, VDD and VSS
+     - 1.40% and 1.99%
+   * - Power in the workload at TT, of it SRAMs
+     - 98.1 and 87.1 mW
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+   * - Router violations, DRC, LVS
+     - 0, pass, pass
+
+The 870 MHz configuration ended as in S8, and ``make signoff`` exited 0 after 72 minutes::
+
+    SIGNOFF PASS dsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both sign-off runs renewed their figures in ``runs/signoff.csv`` (``--record``).

@@ -1,18 +1,35 @@
 name,figure,value
-dsc,bench_cycles,18470
+dsc,bench_cycles,18339
 dsc,bench_lookups_per_kcycle,4000
-dsc,bench_lookups_per_kcycle_all,1230
+dsc,bench_lookups_per_kcycle_all,1205
 dsc,bench_max_hit_latency,6
-dsc,cell_area_um2,7653.29
+dsc,cell_area_um2,7224
 dsc,core_area_um2,39332.6
 dsc,die_area_um2,39712.4
 dsc,excepted_endpoints,170
 dsc,exceptions,10
-dsc,hold_slack_ns,0.008384
+dsc,hold_slack_ns,0.010211
 dsc,max_delays_ns,6.1494
 dsc,period_ns,1.1494
-dsc,power_mw,96.9325
-dsc,setup_slack_ns,0.058095
-dsc,synth_cells,38027
-dsc,timed_endpoints,42432
-dsc,wire_length_um,762644
+dsc,power_mw,96.7619
+dsc,setup_slack_ns,0.043674
+dsc,synth_cells,38153
+dsc,timed_endpoints,42504
+dsc,wire_length_um,745897
+dsc_eco900,bench_cycles,18339
+dsc_eco900,bench_lookups_per_kcycle,4000
+dsc_eco900,bench_lookups_per_kcycle_all,1205
+dsc_eco900,bench_max_hit_latency,6
+dsc_eco900,cell_area_um2,7224
+dsc_eco900,core_area_um2,39332.6
+dsc_eco900,die_area_um2,39712.4
+dsc_eco900,excepted_endpoints,170
+dsc_eco900,exceptions,10
+dsc_eco900,hold_slack_ns,0.010211
+dsc_eco900,max_delays_ns,6.1111
+dsc_eco900,period_ns,1.1111
+dsc_eco900,power_mw,98.0744
+dsc_eco900,setup_slack_ns,0.027539
+dsc_eco900,synth_cells,38153
+dsc_eco900,timed_endpoints,42504
+dsc_eco900,wire_length_um,745897

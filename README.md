@@ -3,75 +3,97 @@
 `dsc` is the descriptor cache of one shader-engine front end: four lookup ports, four banks of 128 sets of two
 ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to the L2 hub, a generation table and
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
-clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and then to be taken to 900 MHz by
-timing ECO on the routed database.
+clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
+the routed database.
 
-![Placement of layout R11](doc/dsc_layout.png)
+![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
 
-The SRAMs stand in one row on the north edge, banks 0 to 3 from west to east, with each bank's logic in the channel
-between its two data SRAMs. The south strip holds the ports, the crossbar and the miss and fill logic under the hub's
-pins. The picture is the placement of layout R11 on the frozen outline, before the clock tree.
+The SRAMs stand in one row on the north edge, banks 0 to 3 from west to east, with each bank's tag SRAM and logic
+in the channel between its two data SRAMs. The south strip holds the ports, the crossbar and the miss and fill logic
+under the hub's pins. The picture is the routed 900 MHz database without its upper routing layers (M4 to M7), made
+by `make doc-picture`.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared: the RTL is that of commit c15e57b, unchanged since, and
-after the freeze an RTL change needs a reason from a report, a review or a failing test. The outline is frozen at
-282.852 by 140.400 um (39,712 um2; core 281.772 by 139.860 um), which 52% utilization gives from the routed area of
-the trial layout. The derivation is in the specification (Floorplan).
+The 870 MHz database (layout R15, RTL and layout scripts of commit 4678177) is **signed off**: sign-off run S8,
+`make signoff` in a fresh clone of commit 143311e, ended the sign-off command in `SIGNOFF PASS dsc` with 28 checks
+passed, and every own check passed. The 900 MHz database (the ECO's copy of R15, run E1)
+is **not signed off**: in release run S9 (`make signoff` in a fresh clone of commit 29fe688) its own configuration
+ended in `SIGNOFF OPEN dsc_eco900` with 28 checks passed and one open. The open item is the command's frozen check,
+which stops when the ECO database equals its start; no ECO round needed a change, because R15 already meets
+1.1111 ns. Our own touched-cell check stands in for it, and every own check passed on both databases. S9 rebuilt
+R15 line for line and signed the 870 MHz database off again.
 
-`make signoff` has run whole from a clean checkout. Its last run, S5 on layout R11 (commit db4e8cf, layout scripts
-of 0c681cd), ended the sign-off command in `SIGNOFF PASS` with 27 checks passed: timing in both modes at SS, TT and
-FF, IR drop, DRC, LVS, the netlist simulations, coverage and mutants among them. Our own flat timing check failed on
-core_clk skew (45.9 ps against the 40 ps budget), which stands in `signoff/pending` after three attempts, so the
-block is not signed off. Every other own check passed. The 900 MHz ECO has not started, though R11 already meets
-1.1111 ns in flat timing. Runs are recorded in [runs/runs.rst](runs/runs.rst), and the figures of S5 in
-[runs/signoff.csv](runs/signoff.csv).
+RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3. The outline is
+frozen at 282.852 by 140.400 um (39,712 um2), which 52% utilization gave from the trial layout's routed area; the
+derivation is in the specification (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the
+sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | bench `test=workload`, sign-off run S5 |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | bench `test=workload`, sign-off run S5 |
-| Lookup rate over the whole workload, with fills and heap writes | recorded, no limit | 1,230 | bench `test=workload`, sign-off run S5 |
-| Setup at 870 MHz (1.1494 ns), SS, OCV, extracted | WNS at least 0 | +58.1 ps | sign-off run S5, layout R11 |
-| Hold at SS, TT and FF, both modes | WNS at least 0 | +8.4 ps (FF) | sign-off run S5, layout R11 |
-| Setup at 900 MHz (1.1111 ns), SS | WNS at least 0 after the ECO | +38.2 ps (flat timing, not sign-off) | layout R11 |
-| Clock skew over registers and SRAMs, SS | at most 40 ps | **45.9 ps: open** | flat timing, S5, layout R11 |
-| Clock insertion delay, SS | at most 350 ps | 287.1 ps (core_clk), 278.3 ps (fab_clk) | flat timing, S5, layout R11 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | sign-off run S5 |
-| Placed cells | about 48,000 | 48,244 placed with taps (43,793 without); 53,543 routed | layout R11 |
-| SLVT share | at most 35% of cells | 9.5% routed | layout R11 (`make slvt-check`) |
-| Utilization | 52%, fixing the outline | 52.0% | sign-off run S5 |
-| Static IR drop per rail | at most 3% | 1.38% VDD, 1.96% VSS | sign-off run S5 |
-| Power in the workload at TT | recorded | 96.9 mW, 86.1 mW of it in the SRAMs | sign-off run S5 |
-| Mutants | at least 85% and 70% caught | 28 of 30 and 19 of 20 | sign-off run S5 |
-| Coverage | 90% of lines and branches | 100% of both, one exclusion | sign-off run S5, and CI |
+| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | Source |
+|---|---|---|---|---|
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | bench `test=workload`, S8 and S9 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | bench `test=workload`, S8 |
+| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | bench `test=workload`, S8 |
+| core_clk period | 1.1494 ns and 1.1111 ns | 1.1494 ns | 1.1111 ns | the configurations |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | S8; S9 |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | S8; S9 |
+| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | our flat timing, S8 |
+| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | our flat timing, S8 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S8; S9 |
+| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched by the ECO | S8, E1 |
+| ECO instances touched | at most 4% (1,947) | | 0 | E1, S9 |
+| SLVT share | at most 35% of cells | 9.6% | 9.6% | our SLVT check, S8 |
+| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | S8 |
+| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | S8; S9 |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | S8; S9 |
+| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | the same RTL | S8 |
+| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | S8, and CI |
 
 Open items, with their cause:
 
-- core_clk skew over registers and SRAM clock pins is 45.9 ps at SS against the 40 ps that the budgets allow. The
-  registers spread over 39.5 ps and the SRAM clocks arrive up to 6.3 ps after the latest register (R11). Timing still
-  passes at every corner.
-- Hold buffers take the routed design to 53,543 cells, about 5,500 over the planned 48,000 (hold at FF +8.4 ps).
-- A refused lookup can be passed by younger lookups of its own port whose replays are in flight, so the per-lookup
-  bound of review case S3 rests on the bench (1,068 cycles over twelve seeds), not on a proof.
-- Three mutants survive that the bench judges unobservable at the ports (listed in the sign-off report).
-- The equivalence check takes X in the reference as don't-care, because removing the scan outputs leaves a constant
-  X there.
-- The SRAM timing and power views are typical only, so their paths and the IR figures are estimates.
+- Setup is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target that
+  the tree built from its sinks should keep R11's setup. The balanced tree clocks the register of the worst port
+  path earlier against the mean arrival that the port budget counts from. Timing is met at both periods. It stands
+  in `signoff/pending`.
+- Surviving mutants 26 and 99 change no output by our reasoning (verification page), but the equivalence check gave
+  no verdict on either within about 45 minutes. Both stand in `signoff/pending`.
+- The sign-off command's frozen check stops when the ECO database equals its start, which it does because no ECO
+  round needed a change. It stands in `signoff/pending` with a 'tool:' reason, and our own touched-cell check
+  stands in for it.
+- The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
+  same argument, the testbench's checks and the turn probe.
+- Global route still adds 1,300 to 1,600 hold cells in every run, mostly on port inputs and SRAM paths, and the cause
+  was not found.
+- The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
+
+## Databases
+
+The 870 MHz database is layout R15, built by make from the RTL and layout scripts of commit 4678177, which stay as
+they are from then on. Three builds from clean at eight threads gave the same final netlist and DEF (run record S8).
+The 900 MHz database is the ECO's copy of it after its rounds (`make eco`, run E1), which needed no change. The RTL
+changed once after RTL freeze, for review case S3 (commit 36d7050): the reservation of a freed miss buffer entry now
+serves only the holder port's oldest refused lookup.
+
+## Release 1.0
+
+Release 1.0 is the state of commit 29fe688: its RTL, scripts and configurations are those from which release run S9
+built both databases and ran every check. Later commits on main add only run records and documents. The 870 MHz
+database is signed off, and the 900 MHz database is not, for the reason under Status. Hand-off views of either
+database come from `make handoff` and `make eco-handoff` (below); they are generated and not committed.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's SRAM models in `rtl/models/` |
-| `tb/` | Self-checking testbench, its reference model, and the four-state reset check |
+| `tb/` | Self-checking testbench, its reference model, the turn probe, the four-state reset check and the scan check |
 | `model/` | Murphi models of the protocol (`make model`, outside CI) |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Floorplan, pin, power grid, placement and scan scripts, and the floorplan check |
-| `signoff/` | Sign-off configuration with the locked limits, and the bump feed points |
-| `doc/` | Specification, interface, integration notes, protocol models, design review |
+| `flow/` | Floorplan, pin, power grid, placement, clock tree and scan scripts, the ECO round, the hand-off views and the floorplan check |
+| `signoff/` | Sign-off configurations of both databases, the locked limits, the ECO's limits, the bump feed points and the pending list |
+| `doc/` | Specification, interface, integration notes, protocol models, design review, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `tests/cases/` | Bad inputs that our own checks must fail on |
+| `tests/` | Bad inputs that our own checks must fail on, and the surviving mutants as patches |
 | `tools/` | Everything that names the team's tools; see [tools/README.rst](tools/README.rst) |
 
 ## Tools
@@ -85,9 +107,15 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist, the early sign-off check, and the scan shift check and its failing twin |
-| `make model` | Both protocol models, about five minutes; `make model-faults` shows each fault caught |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist and its failing twin, the early sign-off check, and the scan shift check and its failing twin (about ten minutes) |
+| `make signoff` | Both databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then the ECO on a copy, its views, its checks and its own sign-off run (72 minutes in run S9) |
+| `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
+| `make eco-handoff` | The same views of the 900 MHz database in `build/dsc_eco900/handoff`, timed at 1111.1 ps |
+| `make handoff-arcs`, `make eco-handoff-arcs` | A few port arcs of the slow timing model against flat timing of the same netlist and SPEF |
+| `make eco` | The ECO rounds on a copy of the final database, each with its list of touched cells |
+| `make turn-probe` | Every bench run with the turn probe inside the RTL, about nine minutes; `make test-turn-probe` must fail |
+| `make model` | Both protocol models, about ten minutes; `make model-faults` shows each fault caught |
 | `make place-reports` | The flow to global placement, with timing at both periods, congestion and a picture |
-| `make signoff` | From the checkout to GDS and the hand-off views, our own checks on the final layout with their failing twins, and the whole sign-off run, about an hour with six cores |
 | `make outline` | The outline that 52% utilization gives from a routed layout (`OUTLINE_ODB`) |
 | `make power-sources` | The IR check's bump feed points for `signoff/dsc_power.toml`, from the floorplan |
+| `make doc-picture` | The picture above, from the 900 MHz database |
