@@ -345,8 +345,8 @@ if {$plain_flops} {
     lappend faults "$plain_flops flops have no scan"
 }
 # The next stage of a chain from a net: the scan flop whose SI it reaches, the lockup latch, or the chain's
-# scan_out, looking through the buffers, inverters and delay cells that repairs put on the chain's nets. Repair also
-# uses the clock inverters (CKINVDCx16 on layout R15).
+# scan_out, looking through the cells with one input and one output that repairs put on the chain's nets. Those are
+# the kit's buffers, inverters and delay cells, and setup repair also used a clock inverter (layout R15).
 proc chain_step {net chain scan_flops} {
     set pending [list $net]
     set seen {}
@@ -372,8 +372,10 @@ proc chain_step {net chain scan_flops} {
             if {$pin eq "D" && [string match {D[LH]L*} $master]} {
                 return [list latch [$inst getName] [[$inst findITerm Q] getNet]]
             }
-            if {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
-                set out [[$inst findITerm Y] getNet]
+            set inputs [lmap term [$inst getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+            set outputs [lmap term [$inst getITerms] {if {[$term isOutputSignal]} {set term} else continue}]
+            if {[$iterm isInputSignal] && [llength $inputs] == 1 && [llength $outputs] == 1} {
+                set out [[lindex $outputs 0] getNet]
                 if {$out ne "NULL"} {
                     lappend pending $out
                 }
