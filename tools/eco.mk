@@ -95,20 +95,13 @@ test-eco-frozen: eco
 	    echo "eco-frozen passed a database that differs from its frozen copy"; exit 1; fi
 	@echo "eco-frozen fails on a moved cell, as expected"
 
-# Equivalence of a round's netlist with the RTL, scan held off, as the flow's check does for placement
+# Equivalence of a round's netlist with the RTL: the flow's own check, given that netlist and the frozen
+# database's synthesis stages
 ECO_EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
-ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
 eco-eqcheck:
 	test -f $(ECO_EQ_NETLIST)
-	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
-	$(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	    -o $(ECO_EQ_DIR)/in/ref.v --findings $(ECO_EQ_DIR)/findings.txt $(RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1 \
-	    || (tail -20 $(ECO_EQ_DIR)/ref.log; exit 1)
-	$(PYTHON) tools/remove_ports.py $(ECO_EQ_NETLIST) $(ECO_EQ_DIR)/in/net.v scan_out
-	cp -r $(FROZEN_BUILD)/synth/stages $(ECO_EQ_DIR)/in/stages
-	$(PYTHON) tools/eqcheck_job.py --threads $(NUM_CORES) > $(ECO_EQ_DIR)/job.yaml
-	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_STAGES=$(FROZEN_BUILD)/synth/stages EQ_DIR=$(ECO_BUILD)/eqcheck \
+	    -o $(RESULTS_DIR)/3_place.odb
 
 # Sign-off of the ECO under its own configuration, whose figures go to runs/signoff.csv. The sign-off run
 # goes on when one of our checks fails, and the target then fails.

@@ -193,6 +193,9 @@ test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 
 # Equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR = $(BUILD)/eqcheck
+# The netlist and its synthesis stages; the ECO's check gives its own netlist
+EQ_NETLIST ?= $(RESULTS_DIR)/3_place.v
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_THREADS ?= $(NUM_CORES)
 EQ_BUDGET ?= 1200
 MUTANT_BUDGET ?= 1200
@@ -217,8 +220,8 @@ endef
 eqcheck: $(RESULTS_DIR)/3_place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call eq_reference,$(EQ_DIR),$(RTL_FILES),$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)))
-	$(PYTHON) tools/remove_ports.py $(RESULTS_DIR)/3_place.v $(EQ_DIR)/in/net.v $(SCAN_OUTPUTS)
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(PYTHON) tools/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(SCAN_OUTPUTS)
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	$(PYTHON) tools/eqcheck_job.py --threads $(EQ_THREADS) --budget $(EQ_BUDGET) > $(EQ_DIR)/job.yaml
 	$(call eq_run,$(EQ_DIR))
 
