@@ -128,3 +128,9 @@ The 870 MHz configuration ended as in S8, and ``make signoff`` exited 0 after 72
     SIGNOFF PASS dsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Both sign-off runs renewed their figures in ``runs/signoff.csv`` (``--record``).
+
+After S9, two of our own checks were simplified (commits 567554b and 240b296): the floorplan check follows scan
+chains through any cell with one input and one output, and the ECO's equivalence check calls the flow's own target
+with the ECO netlist. On R15 the floorplan check passes with 8 chains of 1,158 to 1,159 flops, and still fails on
+the flipped SRAM. The ECO netlist of S9 is proved equal to the RTL in 22 s, and a netlist with one gate swapped ends
+as not equivalent.

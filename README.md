@@ -76,8 +76,12 @@ serves only the holder port's oldest refused lookup.
 
 ## Release 1.0
 
-Release 1.0 is the state of commit 29fe688: its RTL, scripts and configurations are those from which release run S9
-built both databases and ran every check. Later commits on main add only run records and documents. The 870 MHz
+Release 1.0 is commit 240b296. Its RTL, layout scripts and sign-off configurations are those of commit 29fe688,
+from which release run S9 built both databases and ran every check. Two of our own checks were simplified after
+S9 without changing what they hold: the floorplan check follows scan chains through any one-input, one-output cell
+in place of a list of cell names, and the ECO's equivalence check is the flow's own target given the ECO netlist.
+Both were run again on S9's databases and passed (floorplan check on R15, equivalence of the ECO netlist), and a
+netlist with one gate swapped still fails the equivalence check. Later commits add only documents. The 870 MHz
 database is signed off, and the 900 MHz database is not, for the reason under Status. Hand-off views of either
 database come from `make handoff` and `make eco-handoff` (below); they are generated and not committed.
 
