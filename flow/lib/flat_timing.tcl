@@ -201,4 +201,9 @@ foreach clock [all_clocks] {
     }
 }
 
+# A diagnosis at a raised clock reads the same session (make eco-diagnose).
+if {[info exists ::env(FLAT_TIMING_EXTRA)] && $::env(FLAT_TIMING_EXTRA) ne ""} {
+    source $::env(FLAT_TIMING_EXTRA)
+}
+
 finish

@@ -1,0 +1,108 @@
+# Descriptor cache, limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 48,000 cells
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Assumed macro power
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeram7_128x64 = 2.0
+
+# Clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# Hub edge
+[[timing.port]]
+name = "lkp*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ret*"
+modes = ["func"]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "miss*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fill*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Command processor and fabric edge
+[[timing.port]]
+name = "ntc*"
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "ahb*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Clocks, resets and scan
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Throughput and hit latency
+[[goal]]
+figure = "bench_lookups_per_kcycle"
+min = 3960
+
+[[goal]]
+figure = "bench_max_hit_latency"
+max = 7
+
+# Outline for 52% utilization, fixed at RTL freeze: 282.852 by 140.400 um
+[[goal]]
+figure = "die_area_um2"
+min = 39700
+max = 39725

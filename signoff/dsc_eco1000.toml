@@ -1,0 +1,19 @@
+include = ["signoff/dsc_eco1000.limits.toml", "signoff/dsc_power.toml", "signoff/dsc_common.toml", "signoff/dsc_eco.toml"]
+name = "dsc_eco1000"
+design = "design.json"
+patience = 3
+
+# The frozen 870 MHz build and this bin's ECO copy of it
+[vars]
+frozen = "build/dsc"
+eco = "build/dsc_eco1000"
+
+# Power comes from the workload run at the raised clock. The bench takes the first +period_ns it is given, and
+# the sign-off command appends the design's own period after this one.
+[power]
+workload = "test=workload +period_ns=1.0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_func.sdc"]
+vars = { PERIOD = "1000.0" }
