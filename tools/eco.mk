@@ -1,22 +1,38 @@
-# Timing ECO at the raised clock, in rounds on a copy of the frozen routed database
+# Timing ECO at a raised clock, in rounds on a copy of the frozen routed database
 
+# Each speed bin is named by its clock in MHz and has its own sign-off configuration, which gives its period,
+# and its own copy of the frozen database: make eco ECO_BIN=1000 builds build/dsc_eco1000.
+ECO_BIN ?= 900
+ECO_NAME = $(DESIGN_NAME)_eco$(ECO_BIN)
 FROZEN_BUILD ?= build/$(DESIGN_NAME)
-ECO_BUILD ?= build/$(DESIGN_NAME)_eco900
+ECO_BUILD ?= build/$(ECO_NAME)
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LOGS = $(ECO_BUILD)/logs
-ECO_CONFIG = signoff/$(DESIGN_NAME)_eco900.toml
+ECO_CONFIG = signoff/$(ECO_NAME).toml
+ECO_PERIOD := $(shell $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+    print(next(mode["vars"]["PERIOD"] for mode in config["mode"] if mode["name"] == "func"))' $(ECO_CONFIG))
+ifeq ($(ECO_PERIOD),)
+$(error no period for speed bin $(ECO_BIN): $(ECO_CONFIG) gives its functional mode no PERIOD)
+endif
 
-# Rounds are numbered from 1 without gaps. Each starts from the one before, and round 1 from the copy.
-ECO_ROUNDS ?= 1 2
+# Each round's fix, flow/eco/fix_NAME.tcl, in order. Rounds are numbered from 1, each starts from the one
+# before, and round 1 from the copy.
+ECO_FIXES_900 = repair repair
+ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic
+ECO_FIXES = $(ECO_FIXES_$(ECO_BIN))
+ECO_ROUNDS = $(shell seq 1 $(words $(ECO_FIXES)))
 ECO_LAST = $(lastword $(ECO_ROUNDS))
 ECO_BUDGET_PCT = 4
 ECO_SLVT_CAP_PCT = 35
-# A round repairs only what misses at the raised clock, so a database that meets it stays as it is.
-ECO_SETUP_MARGIN ?= 0
+# A round repairs only what misses the bin's setup margin, so a database that meets it stays as it is. The
+# 1 GHz bin keeps 5 ps for the new wires. A fix keeps hold through a changed cell at ECO_HOLD_GUARD or more.
+ECO_SETUP_MARGIN_1000 = 5
+ECO_SETUP_MARGIN ?= $(or $(ECO_SETUP_MARGIN_$(ECO_BIN)),0)
 ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_GUARD ?= 15
 
-.PHONY: eco eco-checks eco-eqcheck eco-signoff eco-frozen test-eco-frozen
+.PHONY: eco eco-checks eco-eqcheck eco-signoff eco-frozen test-eco-frozen eco-diagnose
 
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -29,19 +45,19 @@ $(ECO_RESULTS)/eco_0.odb: $(FROZEN_BUILD)/results/6_final.odb
 	cp $(FROZEN_BUILD)/results/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp $< $@
 
-# One round: $(1) its number, $(2) the number of the round before
+# One round: $(1) its number, $(2) the number of the round before, $(3) its fix
 define eco_round
-$(ECO_RESULTS)/eco_$(1).odb: $(ECO_RESULTS)/eco_$(2).odb flow/eco/round.tcl flow/lib/setup.tcl flow/lib/modes.tcl \
-    flow/lib/report_stage.tcl
-	ODB_FILE=$$< ECO_ROUND=$(1) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CORNERS='slow fast' \
+$(ECO_RESULTS)/eco_$(1).odb: $(ECO_RESULTS)/eco_$(2).odb flow/eco/round.tcl flow/eco/fix_$(3).tcl flow/eco/size_paths.tcl \
+    flow/eco/paths.tcl flow/lib/setup.tcl flow/lib/modes.tcl flow/lib/report_stage.tcl
+	ODB_FILE=$$< ECO_ROUND=$(1) ECO_FIX=$(3) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CORNERS='slow fast' \
 	    PERIOD=$(ECO_PERIOD) ECO_BUDGET_PCT=$(ECO_BUDGET_PCT) ECO_SLVT_CAP_PCT=$(ECO_SLVT_CAP_PCT) \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) \
 	    $(PNR) -exit flow/eco/round.tcl > $(ECO_LOGS)/eco_$(1).log 2>&1 \
 	    || (tail -20 $(ECO_LOGS)/eco_$(1).log; rm -f $$@; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(ECO_LOGS)/eco_$(1).log
 	cat $(ECO_REPORTS)/eco_$(1).budget.rpt
 endef
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(word $(round),0 $(ECO_ROUNDS)))))
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(word $(round),0 $(ECO_ROUNDS)),$(word $(round),$(ECO_FIXES)))))
 
 # The last round becomes the ECO's final database. Inside the ECO's own build (below) this is the flow's
 # final step, which is taken as it stands.
@@ -111,3 +127,23 @@ eco-signoff: eco
 	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D frozen=$(FROZEN_BUILD) -j $(SIGNOFF_FULL_JOBS) --record \
 	    || status=1; \
 	exit $$status
+
+# Diagnosis of the bin's period on the frozen database's hand-off views: flat timing at every corner and mode,
+# the failing setup ends in classes with their worst paths, and the hold that each delay cell on their paths
+# serves. The slow functional session goes first, since it lists the cells that the others time.
+ECO_DIAGNOSE_DIR = $(ECO_BUILD)/diagnose
+eco-diagnose: export FLAT_TIMING_EXTRA = flow/eco/diagnose.tcl
+eco-diagnose: export DIAGNOSE_DIR = $(abspath $(ECO_DIAGNOSE_DIR))
+eco-diagnose:
+	@test -f $(HANDOFF)/$(DESIGN_NAME)_fast.spef || { echo "no hand-off views in $(HANDOFF): make handoff first"; exit 1; }
+	@mkdir -p $(ECO_DIAGNOSE_DIR) $(ECO_REPORTS)
+	rm -f $(ECO_DIAGNOSE_DIR)/*
+	$(call flat_timing_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(call flat_timing_session,typical,func,$(TYPICAL_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(call flat_timing_session,fast,func,$(FAST_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(call flat_timing_session,slow,shift,$(SLOW_LIB_FILES),$(SHIFT_SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(call flat_timing_session,typical,shift,$(TYPICAL_LIB_FILES),$(SHIFT_SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(call flat_timing_session,fast,shift,$(FAST_LIB_FILES),$(SHIFT_SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(PYTHON) flow/eco/diagnose_report.py $(ECO_DIAGNOSE_DIR) $(ECO_PERIOD) > $(ECO_REPORTS)/diagnose.rpt \
+	    || { cat $(ECO_REPORTS)/diagnose.rpt; exit 1; }
+	cat $(ECO_REPORTS)/diagnose.rpt
