@@ -27,16 +27,20 @@ function-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The layout to GDS, the hand-off views, our own checks and the whole sign-off run, whose figures go to
-# runs/signoff.csv, then the same for the 900 MHz ECO on a copy of the final database. The two sign-off runs
-# overlap, the first one's report going to $(BUILD)/signoff.log. Every check runs even when an earlier one
-# fails, and the target fails if any of them did.
+# runs/signoff.csv, then the same for each ECO speed bin on its own copy of the final database. Two lanes run
+# side by side, so that layout steps (eight threads), our checks (four) and sign-off runs (six) stay within the
+# machine: the 1 GHz bin's rounds, checks and sign-off in one, whose report goes to its build folder; our checks
+# of the 870 MHz database, its sign-off run (report in $(BUILD)/signoff.log) and the 900 MHz bin in the other.
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: gds handoff
 	status=0; \
+	( $(MAKE) eco-signoff ECO_BIN=1000 > $(BUILD)/signoff_eco1000.log 2>&1 ) & lane=$$!; \
 	$(MAKE) own-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 & run=$$!; \
-	$(MAKE) eco-signoff || status=1; \
-	wait $$run || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
+	$(MAKE) eco-signoff ECO_BIN=900 || status=1; \
+	wait $$lane || status=1; \
+	cat $(BUILD)/signoff_eco1000.log; \
 	exit $$status
 
 OWN_CHECKS = slvt-check test-slvt-check check-power-sources test-check-power-sources check-floorplan test-check-floorplan \

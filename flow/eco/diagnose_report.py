@@ -45,6 +45,7 @@ def main():
     folder = Path(sys.argv[1])
     period = sys.argv[2]
     print(f"Diagnosis at {period} ps, from flat timing of the frozen database's hand-off netlist and SPEF")
+    print("(written by flow/eco/diagnose_report.py, make eco-diagnose)")
     print()
     print(f"{'session':<15}{'setup WNS':>11}{'setup TNS':>12}{'hold WNS':>10}{'hold TNS':>10}  (ps)")
     for session in SESSIONS:
