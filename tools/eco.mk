@@ -85,38 +85,44 @@ eco-checks: eco
 	$(ECO_MAKE) gds handoff
 	status=0; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
-	for check in eco-frozen test-eco-frozen eco-eqcheck; do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
+	for check in eco-frozen test-eco-frozen; do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
+	for round in $(ECO_ROUNDS); do \
+	    $(MAKE) eco-eqcheck ECO_EQ_NETLIST=$(ECO_RESULTS)/eco_$$round.v ECO_EQ_DIR=$(ECO_BUILD)/eqcheck_$$round \
+	        || { status=1; echo "FAIL eco-eqcheck of round $$round"; }; \
+	done; \
 	exit $$status
 
-# The rounds' lists of touched cells against the database. With no cell touched, the ECO database must be the
-# frozen one line for line, and with cells touched it must differ. The sign-off command's frozen check stops
-# when the two are the same ("frozen.start is the final layout itself"), so in that case this stands in for it.
+# The rounds' lists of touched cells against the database: every standard cell that differs from the frozen
+# DEF must be listed, and every listed cell must differ. With no cell touched, the ECO database must also be the
+# frozen one line for line, fillers too. The sign-off command's frozen check stops when the two are the same
+# ("frozen.start is the final layout itself"), so in that case this stands in for it.
 ECO_FROZEN_DEF ?= $(FROZEN_BUILD)/results/6_final.def
+ECO_TOUCHED = $(foreach round,$(ECO_ROUNDS),$(ECO_REPORTS)/eco_$(round).touched.tsv)
 eco-frozen: eco
-	touched=$$(cat $(foreach round,$(ECO_ROUNDS),$(ECO_REPORTS)/eco_$(round).touched.tsv) | grep -vc '^#'); \
-	if cmp -s $(ECO_FROZEN_DEF) $(ECO_RESULTS)/6_final.def; then \
-	    [ $$touched -eq 0 ] || { echo "FAIL eco-frozen: $$touched cells listed as touched, but the database is the frozen one"; exit 1; }; \
+	$(PYTHON) flow/eco/touched_check.py $(ECO_FROZEN_DEF) $(ECO_RESULTS)/6_final.def $(ECO_TOUCHED)
+	if ! cat $(ECO_TOUCHED) | grep -qv '^#'; then \
+	    cmp $(ECO_FROZEN_DEF) $(ECO_RESULTS)/6_final.def \
+	        || { echo "FAIL eco-frozen: no cell listed as touched, but the database differs from the frozen one"; exit 1; }; \
 	    echo "PASS eco-frozen: no cell touched, and the ECO database is the frozen one"; \
-	else \
-	    [ $$touched -gt 0 ] || { echo "FAIL eco-frozen: no cell listed as touched, but the database differs from the frozen one"; exit 1; }; \
-	    echo "PASS eco-frozen: $$touched cells listed as touched, and the sign-off command's frozen check judges them"; \
 	fi
 
-# With one placement changed in the frozen copy, the check must fail.
+# With one logic cell moved in the frozen copy, the check must fail.
 test-eco-frozen: eco
 	@mkdir -p $(ECO_BUILD)/tests
-	awk '!done && /\+ PLACED \(/ {sub(/\( [0-9]+ /, "( 0 "); done = 1} {print}' $(ECO_FROZEN_DEF) > $(ECO_BUILD)/tests/moved_cell.def
+	awk '!done && /\+ PLACED \(/ && !/ (FILLER|DECAP)/ {sub(/\( [0-9]+ /, "( 0 "); done = 1} {print}' \
+	    $(ECO_FROZEN_DEF) > $(ECO_BUILD)/tests/moved_cell.def
 	! cmp -s $(ECO_FROZEN_DEF) $(ECO_BUILD)/tests/moved_cell.def
 	if $(MAKE) --no-print-directory eco-frozen ECO_FROZEN_DEF=$(ECO_BUILD)/tests/moved_cell.def; then \
 	    echo "eco-frozen passed a database that differs from its frozen copy"; exit 1; fi
 	@echo "eco-frozen fails on a moved cell, as expected"
 
 # Equivalence of a round's netlist with the RTL: the flow's own check, given that netlist and the frozen
-# database's synthesis stages
+# database's synthesis stages. eco-checks runs it on every round's netlist; the last is the final one.
 ECO_EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_EQ_DIR ?= $(ECO_BUILD)/eqcheck
 eco-eqcheck:
 	test -f $(ECO_EQ_NETLIST)
-	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_STAGES=$(FROZEN_BUILD)/synth/stages EQ_DIR=$(ECO_BUILD)/eqcheck \
+	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_STAGES=$(FROZEN_BUILD)/synth/stages EQ_DIR=$(ECO_EQ_DIR) \
 	    -o $(RESULTS_DIR)/3_place.odb
 
 # Sign-off of the ECO under its own configuration, whose figures go to runs/signoff.csv. The sign-off run
