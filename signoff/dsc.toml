@@ -12,3 +12,7 @@ gds = "build/dsc/results/6_final.gds"
 name = "func"
 sdc = ["constraints/dsc_func.sdc"]
 vars = { PERIOD = "1149.4" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_shift.sdc"]

@@ -1,10 +1,6 @@
-# What the sign-off configurations of all three databases share: the shift mode, port shares, SRAM models,
-# scan, allowed structures, coverage exclusions and clock crossings
-
-# Modes (each configuration gives its own functional mode and period)
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsc_shift.sdc"]
+# What the sign-off configurations of all three databases share: port shares, SRAM models, scan, allowed
+# structures, coverage exclusions and clock crossings. The modes stay in each configuration, functional mode
+# first, since the first mode is the main one for the crossing check.
 
 # Scan ports in functional mode, and every port in shift mode, at half the period
 [[timing.port]]

@@ -17,3 +17,7 @@ workload = "test=workload +period_ns=1.0"
 name = "func"
 sdc = ["constraints/dsc_func.sdc"]
 vars = { PERIOD = "1000.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_shift.sdc"]
