@@ -2,8 +2,9 @@
 # A fix names its class and which cells of a path it may change, and how: 'delay' for a hold delay cell,
 # which may become another delay cell or a buffer of any threshold, 'size' for a logic cell, which may take
 # any size and threshold of its own function. Each change is timed at once on the round's extracted
-# parasitics and kept only if it gains setup slack at the end that it serves, costs no other end more
-# than it gains, and keeps hold through the cell at every corner and mode at least ECO_HOLD_GUARD (or as it
+# parasitics and kept only if it gains setup slack at the end that it serves, lowers no failing path through
+# the cell or the drivers of its inputs, lowers neither the design's WNS below the target nor its TNS by more than
+# half a picosecond, and keeps hold through the cell at every corner and mode at least ECO_HOLD_GUARD (or as it
 # was, if it was less).
 
 source [file join [file dirname [info script]] paths.tcl]
@@ -70,6 +71,37 @@ proc hold_through {inst} {
     get_property $path_end slack
 }
 
+# The worst setup slack through the cell's outputs and through the drivers of its inputs, which a change of
+# the cell moves for every path that passes there, not only for the end that it serves
+proc setup_guards {inst} {
+    set guards {}
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "output"} {
+            lappend guards $pin [get_property $pin slack_max]
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend guards $driver [get_property $driver slack_max]
+        }
+    }
+    return $guards
+}
+
+# A change may lower none of them that lies under the target, or take one under it.
+proc guards_kept {guards} {
+    foreach {pin before} $guards {
+        set after [get_property $pin slack_max]
+        if {$after < $before - 0.01 && $after < $::eco_setup_target} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Tries every candidate for one cell and keeps the one that gains most, the smaller of two that gain
 # within half a picosecond of each other. Returns 1 if the cell changed.
 proc improve_cell {inst how end_pin} {
@@ -87,6 +119,7 @@ proc improve_cell {inst how end_pin} {
     lassign [setup_state] wns_before tns_before
     set hold_floor [expr {min([hold_through $inst], $::eco_hold_guard)}]
     set hold_wns_floor [expr {min([worst_slack -min], $::eco_hold_guard)}]
+    set guards [setup_guards $inst]
     set best ""
     foreach candidate [candidates $inst $how] {
         if {![replace_cell $name $candidate]} {
@@ -94,7 +127,8 @@ proc improve_cell {inst how end_pin} {
         }
         set gain [expr {[get_property $end_pin slack_max] - $end_before}]
         lassign [setup_state] wns tns
-        if {$gain < 0.5 || ($wns < $wns_before - 0.01 && $wns < $::eco_setup_target) || $tns < $tns_before - 0.5} {
+        if {$gain < 0.5 || ($wns < $wns_before - 0.01 && $wns < $::eco_setup_target) || $tns < $tns_before - 0.5
+            || ![guards_kept $guards]} {
             continue
         }
         if {[hold_through $inst] < $hold_floor || [worst_slack -min] < $hold_wns_floor} {
