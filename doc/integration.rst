@@ -2,11 +2,14 @@ Integration notes
 =================
 
 ``dsc`` is one flat block of 282.852 by 140.4 um with its 12 SRAMs in a row along the north edge. The chip gets it
-as two databases of one layout. The 870 MHz database is layout R15, built from the RTL and layout scripts of commit
+as databases of one layout. The 870 MHz database is layout R15, built from the RTL and layout scripts of commit
 4678177 with ``core_clk`` at 1149.4 ps, and it is frozen. The 900 MHz database is made from a copy of it by
-``make eco`` and is timed with ``core_clk`` at 1111.1 ps. An ECO may only resize cells, swap their threshold, move
+``make eco`` and is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R15 itself. The 1 GHz
+database is made from another copy by ``make eco ECO_BIN=1000``, whose five rounds changed 296 cells; it is timed
+with ``core_clk`` at 1000 ps and does not meet it (below). An ECO may only resize cells, swap their threshold, move
 them or add buffers, so the ports, pins, outline, logic, clock tree and the grid on M8 and M9 are those of R15 in
-both databases. ``fab_clk`` runs at 2500 ps in both. What follows holds for both unless a table tells them apart.
+every database. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells
+them apart.
 
 Hub edge
 --------
@@ -74,15 +77,18 @@ and the latest arrival.
      - 156.3
      - 3.0
 
-A clean checkout of the same RTL and layout scripts rebuilt R15 line for line (sign-off run S8), and its flat
-timing gave the same figures. The 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps gives
-them too (E1 and S8).
+A clean checkout of the same RTL and layout scripts rebuilt R15 line for line (sign-off runs S8 and S10), and its
+flat timing gave the same figures. The 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps
+gives them too (E1 and S8). The 1 GHz database keeps the tree as well; its flat timing at 1000 ps (S10) differs by
+0.1 ps at most, since the ECO resized cells beside the tree's leaves but none of the tree's own: at SS ``core_clk``
+arrives from 244.9 to 269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.6 ps (20.4 ps), at FF from 139.4 to
+166.5 ps (27.1 ps), and ``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
 
 Port timing
 -----------
 
 Inputs and outputs are constrained as shares of the period of their clock, counted from the mean clock arrival at
-our registers, so the same constraints serve both periods. The outside share is what the chip may spend before an
+our registers, so the same constraints serve every period. The outside share is what the chip may spend before an
 input reaches our pin, or after an output leaves it. Every input is driven by a BUFx2 in the constraints.
 
 .. list-table::
@@ -92,27 +98,38 @@ input reaches our pin, or after an output leaves it. Every input is driven by a 
      - Outside share
      - At 1149.4 ps
      - At 1111.1 ps
+     - At 1000 ps
      - Output load
    * - Lookups in, descriptors out
      - 40% of ``core_clk``
      - 459.8 ps
      - 444.4 ps
+     - 400.0 ps
      - 4 fF
    * - Miss requests out, fills in
      - 45% of ``core_clk``
      - 517.2 ps
      - 500.0 ps
+     - 450.0 ps
      - 4 fF
    * - Command and retire notices
      - 55% of ``core_clk``
      - 632.2 ps
      - 611.1 ps
+     - 550.0 ps
      - 8 fF
    * - AHB-Lite
      - 50% of ``fab_clk``
      - 1250 ps
      - 1250 ps
+     - 1250 ps
      - 8 fF
+
+At 1000 ps the retire notices do not fit: the paths from ``ntc_done_draw`` into the epoch counters
+(``u_epoch.count_q``) miss setup at SS by up to 25.0 ps in flat timing of the 1 GHz database (45 ends, TNS
+-514.2 ps; S10), and every other path meets it. The 1 GHz database therefore holds only where the chip gives the
+command and retire notices less than 55% of the period outside: by flat timing it meets 1060 ps with the shares
+above, and misses 1052.6 ps by 2.9 ps at one end (S10).
 
 Inside the block, setup and hold are checked with the clock uncertainty below and 5% OCV on cells and wires. The
 SRAMs carry 10% because they have a typical view only.
@@ -129,6 +146,9 @@ SRAMs carry 10% because they have a typical view only.
    * - ``core_clk`` at 1111.1 ps
      - 33.4 ps (3% of the period)
      - 8 ps
+   * - ``core_clk`` at 1000 ps
+     - 30.0 ps (3% of the period)
+     - 8 ps
    * - ``fab_clk``
      - 75 ps
      - 8 ps
@@ -137,9 +157,12 @@ The Liberty models are written at the period of their database. Their setup and 
 derate but no clock uncertainty, and their clock-to-output arcs carry no derate. The chip must therefore add its own
 uncertainty and derate when it times the model.
 
-``make handoff-arcs`` (and ``make eco-handoff-arcs``) sets six port arcs of the SS model beside flat timing of the
-same netlist and SPEF. Both databases give the same table, since their layout is the same and the arcs don't depend
-on the period (run S8). The model differs from flat timing by at most 7.1 ps, and it reads the clock-to-output of
+``make handoff-arcs`` (and ``make eco-handoff-arcs``, with ``ECO_BIN=1000`` for the 1 GHz database) sets six port
+arcs of the SS model beside flat timing of the same netlist and SPEF. The 870 and 900 MHz databases give the same
+table, since their layout is the same and the arcs don't depend on the period (run S8). The 1 GHz database's model
+differs from its flat timing by the same amounts (S10): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
+0.3 ps of R15's but for ``lkp0_valid`` setup (115.4 ps against 146.9 ps): the ECO resized cells on its path into
+``lkp_ready``, whose flat timing went from 142.9 ps (R15, at either period) to 111.6 ps. The model differs from flat timing by at most 7.1 ps, and it reads the clock-to-output of
 ``miss_valid`` early by that much, so a hold check at the chip against the model has 7 ps in hand.
 
 .. list-table:: SS model against flat timing, layout R15 (run S8)
@@ -206,7 +229,23 @@ In the workload of the testbench (``test=workload``, functional mode, TT, ``core
 96.8 mW, and 86.1 mW of that is in the SRAMs (S8, layout R15). Both figures are estimates, because the SRAMs'
 power comes from their typical view alone. At 1111.1 ps the same workload draws 98.1 mW, 87.1 mW
 of it in the SRAMs, and the drop is 1.40% on VDD (9.82 mV) and 1.99% on VSS (13.9 mV), which leaves the chip 1.60%
-and 1.01% (S9, the 900 MHz database).
+and 1.01% (S9, the 900 MHz database). At 1000 ps it draws 102.6 mW, 90.4 mW of it in the SRAMs, and the drop is
+1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV), which leaves the chip 1.52% and 0.91% (S10, the 1 GHz database).
+
+The 1 GHz database
+------------------
+
+Five ECO rounds on a copy of R15 (run E3, commit 9edde22's round scripts; rebuilt line for line in S10) changed
+296 of the 1,947 cells that the bin allows, none added or removed: the tag SRAM inputs' hold delay cells and their
+pin drivers (115 cells), register-to-register logic (111), port paths (37), the data SRAM inputs (7), and the tag
+SRAM paths' logic (28; a cell changed in two rounds counts once). SLVT rose from 9.6 to 10.0% of cells. Pins, outline,
+SRAMs, clock tree and the grid above M7 are R15's.
+
+It does not meet 1000 ps. The sign-off command finds 46 ends short of setup at SS by up to 22.4 ps (TNS -400 ps),
+all from ``ntc_done_draw`` into ``u_epoch.count_q``; everything else, hold at every corner included, meets the
+1 GHz constraints. A chip that uses it at 1 GHz must give ``ntc_done_draw`` 25 ps more inside the block, an
+outside share of at most 52.5% instead of 55% by the flat timing figure (worked out from it, not timed in a run),
+or run it at 1060 ps or slower (timed).
 
 Resets
 ------

@@ -230,10 +230,14 @@ Our own checks
        X in the reference kept strict
      - a copy of the netlist with one AND2 at an output turned into an OR2, in CI
    * - ECO touched cells (``make eco-frozen``)
-     - With no cell listed as touched by any ECO round, the ECO database must be the frozen one line for line, and
-       with cells touched it must differ. It stands in for the sign-off command's frozen check, which stops when
-       the two are the same
-     - a frozen copy with one placement moved (``make test-eco-frozen``)
+     - Every standard cell that differs from the frozen DEF (added, removed, of another cell, moved or turned) must
+       stand in a round's list of touched cells, and every listed cell must differ; fillers and decaps are placed
+       anew and left out. With no cell touched the ECO database must also be the frozen one line for line, which
+       stands in for the sign-off command's frozen check, since that check stops when the two are the same
+     - a frozen copy with one logic cell moved (``make test-eco-frozen``)
+   * - Equivalence of each ECO round (in ``make eco-checks``)
+     - Proves every round's netlist equal to the RTL, as the placed netlist's check does
+     - the placed netlist's twin in CI, since both run the same target
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
@@ -250,7 +254,8 @@ both periods, the floorplan check and its failing twin, equivalence of the place
 failing twin, the early sign-off check on the placed DEF, and the scan shift check and its failing twin. Coverage joined at RTL freeze.
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
-final database for the 900 MHz ECO, runs the ECO rounds, builds the ECO's GDS and hand-off views, runs the SLVT,
-bump feed, floorplan, scan, reset and flat timing checks on it at 1.1111 ns with the touched-cell check and the
-equivalence of its netlist, and the sign-off command under the ECO's own configuration. Every check runs even when
-an earlier one fails.
+final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, builds its GDS and hand-off views,
+runs the SLVT, bump feed, floorplan, scan, reset and flat timing checks on it at the bin's period with the
+touched-cell check and the equivalence of every round's netlist, and the sign-off command under the bin's own
+configuration. The 1 GHz bin runs in a lane of its own beside the 870 and 900 MHz work, so that no more than two
+sign-off runs overlap. Every check runs even when an earlier one fails.

@@ -212,6 +212,39 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 0
      - 0
      - 48,691 cells, 0 touched
+   * - D1
+     - e8b9ad3
+     - diagnosis of R15 at 1000 ps (flat timing of its hand-off views): setup WNS -66.7 ps, TNS -3,162.9 ps at SS,
+       in four classes of ends
+     - n/a
+     - n/a
+     - n/a
+     - +10.4
+     - n/a
+     - n/a
+     - 48,691 cells
+   * - E2
+     - e8b9ad3
+     - the 1 GHz ECO on a copy of R15, five rounds by class without the setup guard: -26.4 ps, TNS -371.0 ps at
+       1000 ps (round timing)
+     - n/a
+     - n/a
+     - n/a
+     - +10.4
+     - 0
+     - 0
+     - 48,691 cells, 312 touched
+   * - E3
+     - 9edde22
+     - as E2 with the setup guard: -22.4 ps, TNS -388.1 ps at 1000 ps (round timing); the 1 GHz database,
+       rebuilt line for line and signed off (OPEN, setup) in S10
+     - n/a
+     - n/a
+     - n/a
+     - +10.4
+     - 0
+     - 0
+     - 48,691 cells, 296 touched
 
 Hold is not repaired before the clock tree, so the placed hold figures are only a record. Routed runs (R) give the
 flow's extracted timing after detailed routing unless marked as the sign-off command's. R3 and R6 were intermediate
@@ -235,3 +268,5 @@ Records
    r13_clock_hold
    e1_eco900
    s8_signoff
+   e2_eco1000
+   s10_signoff

@@ -4,7 +4,7 @@
 ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to the L2 hub, a generation table and
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
-the routed database.
+the routed database. A 1 GHz speed bin, sought by ECO rounds on another copy of that database, is not reached.
 
 ![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
 
@@ -15,51 +15,64 @@ by `make doc-picture`.
 
 ## Status
 
-The 870 MHz database (layout R15, RTL and layout scripts of commit 4678177) is **signed off**: sign-off run S8,
-`make signoff` in a fresh clone of commit 143311e, ended the sign-off command in `SIGNOFF PASS dsc` with 28 checks
-passed, and every own check passed. The 900 MHz database (the ECO's copy of R15, run E1)
-is **not signed off**: in release run S9 (`make signoff` in a fresh clone of commit 29fe688) its own configuration
-ended in `SIGNOFF OPEN dsc_eco900` with 28 checks passed and one open. The open item is the command's frozen check,
-which stops when the ECO database equals its start; no ECO round needed a change, because R15 already meets
-1.1111 ns. Our own touched-cell check stands in for it, and every own check passed on both databases. S9 rebuilt
-R15 line for line and signed the 870 MHz database off again.
+Release run S10 (`make signoff` in a fresh clone of commit d74d0b8, empty build folder) rebuilt layout R15 line for
+line and ran every check on three databases:
+
+- The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
+  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 and S9).
+- The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with one
+  open item, the command's frozen check, which stops when the ECO database equals its start. No ECO round needed a
+  change, because R15 already meets 1.1111 ns. Our touched-cell check stands in for it, and every own check passed.
+  S10 ran that check again with sign-off command 1.6d, with the same result.
+- The **1 GHz database** (five ECO rounds on another copy of R15, run E3, 296 cells changed) is **not signed off**:
+  `SIGNOFF OPEN dsc_eco1000` with 28 checks passed and one open, setup at SS: 46 ends from `ntc_done_draw` into the
+  epoch counters miss by 22.4 ps at worst (TNS -400 ps). Our flat timing check fails on the same paths (-25.0 ps);
+  every other own check passed. By flat timing this database meets 1060 ps, the 900 MHz bin's 1111.1 ps with
+  +21.6 ps, and misses the 950 MHz period of 1052.6 ps by 2.9 ps at one end. Three ECO strategies were tried (run
+  record E3); what is left needs an RTL change or a larger port share.
 
 RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3. The outline is
 frozen at 282.852 by 140.400 um (39,712 um2), which 52% utilization gave from the trial layout's routed area; the
 derivation is in the specification (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the
 sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | Source |
-|---|---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | bench `test=workload`, S8 and S9 |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | bench `test=workload`, S8 |
-| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | bench `test=workload`, S8 |
-| core_clk period | 1.1494 ns and 1.1111 ns | 1.1494 ns | 1.1111 ns | the configurations |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | S8; S9 |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | S8; S9 |
-| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | our flat timing, S8 |
-| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | our flat timing, S8 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S8; S9 |
-| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched by the ECO | S8, E1 |
-| ECO instances touched | at most 4% (1,947) | | 0 | E1, S9 |
-| SLVT share | at most 35% of cells | 9.6% | 9.6% | our SLVT check, S8 |
-| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | S8 |
-| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | S8; S9 |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | S8; S9 |
-| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | the same RTL | S8 |
-| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | S8, and CI |
+| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | 1 GHz database (E3) | Source |
+|---|---|---|---|---|---|
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | bench `test=workload`, S10 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | bench `test=workload`, S10 |
+| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | bench `test=workload`, S10 |
+| core_clk period | 1.1494 ns, 1.1111 ns, 1.0 ns | 1.1494 ns | 1.1111 ns | 1.0 ns | the configurations |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | **-22.4** / +112.0 / +177.0 ps | S10 |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | S10 |
+| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | our flat timing, S10 |
+| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | our flat timing, S10 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S10 |
+| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,691, 296 resized | S10 |
+| ECO instances touched | at most 4% (1,947) | | 0 | 296 | E1, E3, S10 |
+| SLVT share | at most 35% of cells | 9.6% | 9.6% | 10.0% | our SLVT check, S10 |
+| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | S10 |
+| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | S10 |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | S10 |
+| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | S10 |
+| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | the same RTL | S10, and CI |
 
 Open items, with their cause:
 
+- The 1 GHz bin is not reached. After five rounds every class of failing ends meets 1000 ps but the port paths from
+  `ntc_done_draw` into `u_epoch.count_q`: the port's outside share takes 55% of the period, the port buffer is the
+  pins' fixed cell, the capturing registers are clocked 39 ps before the late mean arrival that the input delay
+  counts from, and the 13 logic cells behind the buffer are all SLVT at the size that times best. Sizing, threshold
+  swaps and the resizer's buffering gain nothing more there. It stands in `signoff/pending`.
 - Setup is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target that
   the tree built from its sinks should keep R11's setup. The balanced tree clocks the register of the worst port
   path earlier against the mean arrival that the port budget counts from. Timing is met at both periods. It stands
   in `signoff/pending`.
 - Surviving mutants 26 and 99 change no output by our reasoning (verification page), but the equivalence check gave
   no verdict on either within about 45 minutes. Both stand in `signoff/pending`.
-- The sign-off command's frozen check stops when the ECO database equals its start, which it does because no ECO
-  round needed a change. It stands in `signoff/pending` with a 'tool:' reason, and our own touched-cell check
-  stands in for it.
+- The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
+  ECO round needed a change (tried again in S10 with version 1.6d). It stands in `signoff/pending` with a 'tool:'
+  reason, and our own touched-cell check stands in for it. On the 1 GHz database, which differs, the same check
+  passed (9 of 9 items).
 - The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
   same argument, the testbench's checks and the turn probe.
 - Global route still adds 1,300 to 1,600 hold cells in every run, mostly on port inputs and SRAM paths, and the cause
@@ -70,9 +83,19 @@ Open items, with their cause:
 
 The 870 MHz database is layout R15, built by make from the RTL and layout scripts of commit 4678177, which stay as
 they are from then on. Three builds from clean at eight threads gave the same final netlist and DEF (run record S8).
-The 900 MHz database is the ECO's copy of it after its rounds (`make eco`, run E1), which needed no change. The RTL
+The 900 MHz database is the ECO's copy of it after its rounds (`make eco`, run E1), which needed no change. The 1 GHz
+database is another copy after the 1 GHz bin's five rounds (`make eco ECO_BIN=1000`, run E3), which resized 296
+cells and rebuilt to the same DEF in S10 (sha256 40c73c96...). The RTL
 changed once after RTL freeze, for review case S3 (commit 36d7050): the reservation of a freed miss buffer entry now
 serves only the holder port's oldest refused lookup.
+
+## Release 1.1
+
+Release 1.1 is commit d74d0b8: its RTL, layout scripts and sign-off configurations are those that release run S10
+built all three databases from, in a fresh clone with an empty build folder, in 131 minutes, running every
+check; later commits add only documents. R15's final netlist and DEF had the checksums of S8 and S9 (118cb25d...,
+93e68017...). The 870 MHz database is signed off; the 900 MHz and 1 GHz databases are not, for the reasons under
+Status. The 1 GHz database's hand-off views come from `make eco-handoff ECO_BIN=1000`.
 
 ## Release 1.0
 
@@ -93,8 +116,8 @@ database come from `make handoff` and `make eco-handoff` (below); they are gener
 | `tb/` | Self-checking testbench, its reference model, the turn probe, the four-state reset check and the scan check |
 | `model/` | Murphi models of the protocol (`make model`, outside CI) |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Floorplan, pin, power grid, placement, clock tree and scan scripts, the ECO round, the hand-off views and the floorplan check |
-| `signoff/` | Sign-off configurations of both databases, the locked limits, the ECO's limits, the bump feed points and the pending list |
+| `flow/` | Floorplan, pin, power grid, placement, clock tree and scan scripts, the ECO round with its diagnosis and fixes, the hand-off views and the floorplan check |
+| `signoff/` | Sign-off configurations of the three databases and the files they share, the locked limits, the ECO bins' limits, the bump feed points and the pending list |
 | `doc/` | Specification, interface, integration notes, protocol models, design review, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/` | Bad inputs that our own checks must fail on, and the surviving mutants as patches |
@@ -112,11 +135,12 @@ models need rumur from Debian.
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist and its failing twin, the early sign-off check, and the scan shift check and its failing twin (about ten minutes) |
-| `make signoff` | Both databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then the ECO on a copy, its views, its checks and its own sign-off run (72 minutes in run S9) |
+| `make signoff` | All three databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, the 1 GHz bin in a lane beside the others (131 minutes in run S10) |
 | `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
-| `make eco-handoff` | The same views of the 900 MHz database in `build/dsc_eco900/handoff`, timed at 1111.1 ps |
+| `make eco-handoff` | The same views of the 900 MHz database in `build/dsc_eco900/handoff`, timed at 1111.1 ps; with `ECO_BIN=1000`, of the 1 GHz database in `build/dsc_eco1000/handoff` at 1000 ps |
 | `make handoff-arcs`, `make eco-handoff-arcs` | A few port arcs of the slow timing model against flat timing of the same netlist and SPEF |
-| `make eco` | The ECO rounds on a copy of the final database, each with its list of touched cells |
+| `make eco`, `make eco ECO_BIN=1000` | The ECO rounds of the 900 MHz (or 1 GHz) bin on a copy of the final database, each with its list of touched cells |
+| `make eco-diagnose ECO_BIN=1000` | The frozen database timed at the bin's period at every corner and mode, its failing ends in classes, and the hold that each delay cell on their paths serves |
 | `make turn-probe` | Every bench run with the turn probe inside the RTL, about nine minutes; `make test-turn-probe` must fail |
 | `make model` | Both protocol models, about ten minutes; `make model-faults` shows each fault caught |
 | `make place-reports` | The flow to global placement, with timing at both periods, congestion and a picture |
