@@ -144,12 +144,7 @@ eco-diagnose:
 	@test -f $(HANDOFF)/$(DESIGN_NAME)_fast.spef || { echo "no hand-off views in $(HANDOFF): make handoff first"; exit 1; }
 	@mkdir -p $(ECO_DIAGNOSE_DIR) $(ECO_REPORTS)
 	rm -f $(ECO_DIAGNOSE_DIR)/*
-	$(call flat_timing_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
-	$(call flat_timing_session,typical,func,$(TYPICAL_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
-	$(call flat_timing_session,fast,func,$(FAST_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
-	$(call flat_timing_session,slow,shift,$(SLOW_LIB_FILES),$(SHIFT_SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
-	$(call flat_timing_session,typical,shift,$(TYPICAL_LIB_FILES),$(SHIFT_SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
-	$(call flat_timing_session,fast,shift,$(FAST_LIB_FILES),$(SHIFT_SDC_FILE),$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
+	$(call flat_timing_sessions,$(ECO_PERIOD),$(ECO_DIAGNOSE_DIR))
 	$(PYTHON) flow/eco/diagnose_report.py $(ECO_DIAGNOSE_DIR) $(ECO_PERIOD) > $(ECO_REPORTS)/diagnose.rpt \
 	    || { cat $(ECO_REPORTS)/diagnose.rpt; exit 1; }
 	cat $(ECO_REPORTS)/diagnose.rpt

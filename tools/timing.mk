@@ -24,15 +24,20 @@ define flat_timing_session
 	    || echo "FAIL session $(2) $(1): constraint fault in $(6)/$(2)_$(1).log" >> $(6)/failures
 endef
 
+# All six sessions in the order of FLAT_TIMING_SESSIONS, the slow functional one first: the period, the folder
+define flat_timing_sessions
+	$(call flat_timing_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE),$(1),$(2))
+	$(call flat_timing_session,typical,func,$(TYPICAL_LIB_FILES),$(SDC_FILE),$(1),$(2))
+	$(call flat_timing_session,fast,func,$(FAST_LIB_FILES),$(SDC_FILE),$(1),$(2))
+	$(call flat_timing_session,slow,shift,$(SLOW_LIB_FILES),$(SHIFT_SDC_FILE),$(1),$(2))
+	$(call flat_timing_session,typical,shift,$(TYPICAL_LIB_FILES),$(SHIFT_SDC_FILE),$(1),$(2))
+	$(call flat_timing_session,fast,shift,$(FAST_LIB_FILES),$(SHIFT_SDC_FILE),$(1),$(2))
+endef
+
 flat-timing:
 	@mkdir -p $(FLAT_TIMING_DIR)
 	rm -f $(FLAT_TIMING_DIR)/failures $(foreach session,$(FLAT_TIMING_SESSIONS),$(FLAT_TIMING_DIR)/$(session).rpt)
-	$(call flat_timing_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE),$(PERIOD),$(FLAT_TIMING_DIR))
-	$(call flat_timing_session,typical,func,$(TYPICAL_LIB_FILES),$(SDC_FILE),$(PERIOD),$(FLAT_TIMING_DIR))
-	$(call flat_timing_session,fast,func,$(FAST_LIB_FILES),$(SDC_FILE),$(PERIOD),$(FLAT_TIMING_DIR))
-	$(call flat_timing_session,slow,shift,$(SLOW_LIB_FILES),$(SHIFT_SDC_FILE),$(PERIOD),$(FLAT_TIMING_DIR))
-	$(call flat_timing_session,typical,shift,$(TYPICAL_LIB_FILES),$(SHIFT_SDC_FILE),$(PERIOD),$(FLAT_TIMING_DIR))
-	$(call flat_timing_session,fast,shift,$(FAST_LIB_FILES),$(SHIFT_SDC_FILE),$(PERIOD),$(FLAT_TIMING_DIR))
+	$(call flat_timing_sessions,$(PERIOD),$(FLAT_TIMING_DIR))
 	@echo "flat timing of $(HANDOFF):"
 	@for session in $(FLAT_TIMING_SESSIONS); do \
 	    grep -hE '^(corner|clock|unclocked_sinks [1-9]|FAIL)' $(FLAT_TIMING_DIR)/$$session.rpt 2>/dev/null; done
