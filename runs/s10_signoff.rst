@@ -85,3 +85,7 @@ listed ones) and its twin failed on a moved cell; each of the five rounds' netli
 After the run, on S10's build of the 1 GHz database: flat timing at SS meets 1111.1 ps with +21.6 ps and 1060 ps
 with +0.2 ps, and misses 1052.6 ps by 2.9 ps at one end; the SS model's six port arcs differ from flat timing by
 +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps (``make eco-handoff-arcs ECO_BIN=1000``).
+
+After S10, commit ed6a463 merged the six flat timing sessions of ``make flat-timing`` and ``make eco-diagnose`` into
+one make macro. Both targets were run again on S10's build with it: flat timing of R15 passed with the figures above,
+and the diagnosis at 1000 ps wrote a report equal line for line to ``runs/d1_diagnose_1000.txt``.

@@ -16,7 +16,7 @@ by `make doc-picture`.
 ## Status
 
 Release run S10 (`make signoff` in a fresh clone of commit d74d0b8, empty build folder) rebuilt layout R15 line for
-line and ran every check on three databases:
+line and ran every check on three databases (run record S10):
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
   `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 and S9).
@@ -91,11 +91,14 @@ serves only the holder port's oldest refused lookup.
 
 ## Release 1.1
 
-Release 1.1 is commit d74d0b8: its RTL, layout scripts and sign-off configurations are those that release run S10
-built all three databases from, in a fresh clone with an empty build folder, in 131 minutes, running every
-check; later commits add only documents. R15's final netlist and DEF had the checksums of S8 and S9 (118cb25d...,
-93e68017...). The 870 MHz database is signed off; the 900 MHz and 1 GHz databases are not, for the reasons under
-Status. The 1 GHz database's hand-off views come from `make eco-handoff ECO_BIN=1000`.
+Release 1.1 is commit ed6a463. Its RTL, layout scripts and sign-off configurations are those of commit d74d0b8,
+from which release run S10 built all three databases in a fresh clone with an empty build folder, in 131 minutes,
+and ran every check. R15's final netlist and DEF had the checksums of S8 and S9 (118cb25d..., 93e68017...), and the
+1 GHz database that of run E3 (40c73c96...). After S10 only documents changed, and the make recipes of flat timing
+and of the ECO diagnosis now call their six sessions from one macro: re-run on S10's build, flat timing of R15
+passed with the same figures and the diagnosis at 1000 ps wrote the same report. The 870 MHz database is signed off;
+the 900 MHz and 1 GHz databases are not, for the reasons under Status. The 1 GHz database's hand-off views come
+from `make eco-handoff ECO_BIN=1000`.
 
 ## Release 1.0
 
