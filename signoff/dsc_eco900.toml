@@ -21,3 +21,10 @@ vars = { PERIOD = "1111.1" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsc_shift.sdc"]
+
+[files]
+synth = "$frozen/synth/dsc.v"
+
+# Cells may be sized, swapped in threshold, moved or added as buffers. All else stays as frozen.
+[frozen]
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]

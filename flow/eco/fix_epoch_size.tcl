@@ -1,0 +1,49 @@
+# Sizing after the logic ECO, sourced by round.tcl
+# The cells that the RTL patch's round copied come from synthesis at its own sizes and thresholds, set for the
+# frozen clock, while the cells that they replace had been sized for this bin's clock by the rounds before. The
+# fix gives the copied cells on each failing path of the port class the SLVT twin of their size, then lets the
+# resizer size and buffer along the failing paths at a high price of area and at high effort, and repairs
+# hold only where it fails. The cell-by-cell sizing of the other fixes was tried after the resizer and gained
+# nothing at the worst end (E4 in the records), so it is left out.
+
+source $here/size_paths.tcl
+
+set patch_round $::env(ECO_PATCH_ROUND)
+set swapped 0
+set hold_before [worst_slack -min]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::eco_setup_target] {
+    if {[end_class $path_end] ne "port"} {
+        continue
+    }
+    foreach stage [path_stages $path_end] {
+        lassign $stage name cell
+        if {![string match eco${patch_round}_* $name] || [string match *_ASAP7_75t_SL $cell]} {
+            continue
+        }
+        set twin [regsub {_ASAP7_75t_(R|L)$} $cell _ASAP7_75t_SL]
+        if {[llength [get_lib_cells -quiet $twin]] && ![barred $twin] && [replace_cell $name $twin]} {
+            incr swapped
+        }
+    }
+}
+puts [format "eco fix epoch_size: %d copied cells took their SLVT twin; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%.1f before)" \
+    $swapped [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $hold_before]
+
+set_effort high
+set_opt_config -area_per_period 30
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_design
+puts [format "eco fix epoch_size: after the resizer, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Hold, only where it fails, with the delay cells that hold repair alone may use
+if {[worst_slack -min] < $hold_margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning
+    set_dont_use $delay_cells
+}
+puts [format "eco fix epoch_size: after hold, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
