@@ -19,7 +19,7 @@ endif
 # Each round's fix, flow/eco/fix_NAME.tcl, in order. Rounds are numbered from 1, each starts from the one
 # before, and round 1 from the copy.
 ECO_FIXES_900 = repair repair
-ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic
+ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic epoch_patch epoch_size
 ECO_FIXES = $(ECO_FIXES_$(ECO_BIN))
 ECO_ROUNDS = $(shell seq 1 $(words $(ECO_FIXES)))
 ECO_LAST = $(lastword $(ECO_ROUNDS))
@@ -45,11 +45,36 @@ $(ECO_RESULTS)/eco_0.odb: $(FROZEN_BUILD)/results/6_final.odb
 	cp $(FROZEN_BUILD)/results/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp $< $@
 
+# Logic ECO from an RTL patch (the 1 GHz bin): the patch in eco/ applies to a copy of the RTL in the bin's build
+# folder, with a design file that names the copy, and the copy is synthesized with the frozen synthesis
+# settings. The round whose fix is ECO_PATCH_FIX copies the rewired registers' cones from that netlist into
+# the database, by a plan from flow/eco/cone_plan.py.
+ECO_PATCH_1000 = eco/dsc_epoch.patch
+ECO_PATCH_TOP_1000 = dsc_epoch
+ECO_PATCH_REGISTERS_1000 = ^u_epoch\.count_q\[
+ECO_PATCH = $(ECO_PATCH_$(ECO_BIN))
+ECO_PATCH_TOP = $(ECO_PATCH_TOP_$(ECO_BIN))
+ECO_PATCH_REGISTERS = $(ECO_PATCH_REGISTERS_$(ECO_BIN))
+ECO_PATCH_FIX = epoch_patch
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_DESIGN = $(ECO_BUILD)/design.json
+ECO_PLAN = $(ECO_BUILD)/patch/plan.txt
+ECO_PATCHED_FILES = $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH) 2>/dev/null)
+# The round of the patch and the rounds after it
+ECO_PATCH_ROUND = $(firstword $(foreach round,$(ECO_ROUNDS),$(if $(filter $(ECO_PATCH_FIX),$(word $(round),$(ECO_FIXES))),$(round))))
+ECO_PATCHED_ROUNDS = $(if $(ECO_PATCH_ROUND),$(shell seq $(ECO_PATCH_ROUND) $(ECO_LAST)))
+
 # One round: $(1) its number, $(2) the number of the round before, $(3) its fix
 define eco_round
 $(ECO_RESULTS)/eco_$(1).odb: $(ECO_RESULTS)/eco_$(2).odb flow/eco/round.tcl flow/eco/fix_$(3).tcl flow/eco/size_paths.tcl \
-    flow/eco/paths.tcl flow/lib/setup.tcl flow/lib/modes.tcl flow/lib/report_stage.tcl
+    flow/eco/paths.tcl flow/lib/setup.tcl flow/lib/modes.tcl flow/lib/report_stage.tcl \
+    $(if $(filter $(ECO_PATCH_FIX),$(3)),$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v flow/eco/cone_plan.py)
+	$(if $(filter $(ECO_PATCH_FIX),$(3)),@mkdir -p $(dir $(ECO_PLAN)))
+	$(if $(filter $(ECO_PATCH_FIX),$(3)),$(PYTHON) flow/eco/cone_plan.py $(ECO_RESULTS)/eco_$(2).v \
+	    $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v '$(ECO_PATCH_REGISTERS)' $(LIB_FILES) > $(ECO_PLAN) && tail -1 $(ECO_PLAN))
 	ODB_FILE=$$< ECO_ROUND=$(1) ECO_FIX=$(3) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CORNERS='slow fast' \
+	    ECO_PLAN=$(ECO_PLAN) ECO_PATCH_ROUND=$(ECO_PATCH_ROUND) \
 	    PERIOD=$(ECO_PERIOD) ECO_BUDGET_PCT=$(ECO_BUDGET_PCT) ECO_SLVT_CAP_PCT=$(ECO_SLVT_CAP_PCT) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) \
 	    $(PNR) -exit flow/eco/round.tcl > $(ECO_LOGS)/eco_$(1).log 2>&1 \
@@ -85,11 +110,17 @@ eco-checks: eco
 	$(ECO_MAKE) gds handoff
 	status=0; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
-	for check in eco-frozen test-eco-frozen; do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
+	for check in eco-frozen test-eco-frozen $(if $(ECO_PATCH),eco-patch-eqcheck test-eco-patch-eqcheck); do \
+	    $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
 	for round in $(ECO_ROUNDS); do \
+	    patched=$$(case " $(ECO_PATCHED_ROUNDS) " in *" $$round "*) echo 1;; esac); \
 	    $(MAKE) eco-eqcheck ECO_EQ_NETLIST=$(ECO_RESULTS)/eco_$$round.v ECO_EQ_DIR=$(ECO_BUILD)/eqcheck_$$round \
-	        || { status=1; echo "FAIL eco-eqcheck of round $$round"; }; \
+	        ECO_EQ_PATCHED=$$patched || { status=1; echo "FAIL eco-eqcheck of round $$round"; }; \
 	done; \
+	if [ -n "$(ECO_PATCHED_ROUNDS)" ]; then \
+	    $(MAKE) eco-eqcheck ECO_EQ_NETLIST=$(ECO_RESULTS)/6_final.v ECO_EQ_DIR=$(ECO_BUILD)/eqcheck_frozen_rtl \
+	        || { status=1; echo "FAIL eco-eqcheck of the final netlist against the frozen RTL"; }; \
+	fi; \
 	exit $$status
 
 # The rounds' lists of touched cells against the database: every standard cell that differs from the frozen
@@ -118,12 +149,15 @@ test-eco-frozen: eco
 
 # Equivalence of a round's netlist with the RTL: the flow's own check, given that netlist and the frozen
 # database's synthesis stages. eco-checks runs it on every round's netlist; the last is the final one.
+# From the round of the RTL patch on, a round's netlist is proved against the patched RTL with the stages of its
+# synthesis (ECO_EQ_PATCHED=1); eco-checks also proves the final netlist against the frozen RTL.
 ECO_EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ECO_EQ_DIR ?= $(ECO_BUILD)/eqcheck
-eco-eqcheck:
+ECO_EQ_PATCHED ?=
+eco-eqcheck: $(if $(ECO_EQ_PATCHED),$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v)
 	test -f $(ECO_EQ_NETLIST)
-	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_STAGES=$(FROZEN_BUILD)/synth/stages EQ_DIR=$(ECO_EQ_DIR) \
-	    -o $(RESULTS_DIR)/3_place.odb
+	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_DIR=$(ECO_EQ_DIR) -o $(RESULTS_DIR)/3_place.odb \
+	    $(if $(ECO_EQ_PATCHED),EQ_STAGES=$(ECO_SYNTH_DIR)/stages RTL_FILES="$(ECO_RTL_FILES)",EQ_STAGES=$(FROZEN_BUILD)/synth/stages)
 
 # Sign-off of the ECO under its own configuration, whose figures go to runs/signoff.csv. The sign-off run
 # goes on when one of our checks fails, and the target then fails.
@@ -148,3 +182,82 @@ eco-diagnose:
 	$(PYTHON) flow/eco/diagnose_report.py $(ECO_DIAGNOSE_DIR) $(ECO_PERIOD) > $(ECO_REPORTS)/diagnose.rpt \
 	    || { cat $(ECO_REPORTS)/diagnose.rpt; exit 1; }
 	cat $(ECO_REPORTS)/diagnose.rpt
+
+.PHONY: eco-patch eco-patch-synth eco-patch-eqcheck test-eco-patch-eqcheck
+
+eco-patch: $(ECO_DESIGN)
+eco-patch-synth: $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+
+# The patched copy: every RTL file, so that the copy builds alone, and a design file that differs from the
+# project's only in the files that the patch changes.
+$(ECO_DESIGN): $(ECO_PATCH) $(RTL_FILES) design.json
+	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp --parents $(RTL_FILES) $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); patched = set(sys.argv[2:]); \
+	    design["files"] = [sys.argv[1] + "/" + name if name in patched else name for name in design["files"]]; \
+	    json.dump(design, sys.stdout, indent=2); print()' $(ECO_SOURCE) $(ECO_PATCHED_FILES) > $@.tmp
+	mv $@.tmp $@
+	grep -n '$(ECO_SOURCE)' $@
+
+ECO_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED_FILES)),$(ECO_SOURCE)/$(file),$(file)))
+
+# Synthesis of the patched copy: the frozen script, constraints and period, with its stages for the proofs
+$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v: $(ECO_DESIGN) $(SDC_FILE) tools/synth.tcl flow/dsc/config.mk
+	@mkdir -p $(ECO_SYNTH_DIR) $(ECO_LOGS) $(ECO_REPORTS)
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.f
+	TOP=$(DESIGN_NAME) THREADS=$(NUM_CORES) SDC=$(SDC_FILE) \
+	    $(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/files.f > $(ECO_LOGS)/patch_synth.log 2>&1 \
+	    || (tail -20 $(ECO_LOGS)/patch_synth.log; exit 1)
+	! grep -E '$(SYNTH_SDC_FAULTS)' $(ECO_LOGS)/patch_synth.log
+	$(PYTHON) flow/lib/cell_counts.py $@ $(SLVT_TARGET_PCT) | tee $(ECO_REPORTS)/patch_synth_cells.rpt
+
+# The patched module against the frozen one: the frozen RTL is the reference, the patched copy is synthesized
+# at the lowest effort with every register kept, and the synthesis proves its own steps. Both sides start from
+# any state, registers paired by name. $(1) the folder, $(2) the patch.
+define eco_patch_proof
+rm -rf $(1) && mkdir -p $(1)/in/stages $(1)/source
+cp --parents $(RTL_FILES) $(1)/source/
+patch -d $(1)/source -p1 --no-backup-if-mismatch < $(2)
+$(SYNTH) ref --top $(ECO_PATCH_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+    -o $(1)/in/ref.v --findings $(1)/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
+cd $(1)/source && $(SYNTH) --top $(ECO_PATCH_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
+    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
+$(PYTHON) tools/eqcheck_job.py --mode replace --top $(ECO_PATCH_TOP) --clocks clk --boxes= --constants "" \
+    --threads $(EQ_THREADS) --budget $(EQ_BUDGET) > $(1)/job.yaml
+endef
+
+ECO_PATCH_EQ_DIR = $(ECO_BUILD)/patch/eqcheck
+eco-patch-eqcheck:
+	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
+	$(call eco_patch_proof,$(ECO_PATCH_EQ_DIR),$(ECO_PATCH))
+	$(call eq_run,$(ECO_PATCH_EQ_DIR))
+	@echo "the patched $(ECO_PATCH_TOP) is proved equal to the frozen one"
+
+# With the retirement's select inverted in a copy of the patch, the proof must find a difference (exit 1).
+ECO_PATCH_TEST_DIR = $(ECO_BUILD)/patch/eqcheck_inverted
+test-eco-patch-eqcheck:
+	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
+	@mkdir -p $(ECO_BUILD)/patch
+	sed 's/{8{count_step\[d\]}}/{8{!count_step[d]}}/' $(ECO_PATCH) \
+	    > $(ECO_BUILD)/patch/inverted.patch
+	! cmp -s $(ECO_PATCH) $(ECO_BUILD)/patch/inverted.patch
+	$(call eco_patch_proof,$(ECO_PATCH_TEST_DIR),$(ECO_BUILD)/patch/inverted.patch)
+	($(call eq_run,$(ECO_PATCH_TEST_DIR))); status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "eqcheck ended with $$status on the inverted select, not 1"; exit 1; fi
+	@echo "the proof finds the inverted select, as expected"
+
+# The three worst paths from the notice ports into the epoch counters on the bin's hand-off views, slow corner,
+# at the bin's period: the cause that the RTL patch addresses (CAUSE_BUILD names the build, default the bin's).
+CAUSE_BUILD ?= $(ECO_BUILD)
+eco-cause: HANDOFF = $(CAUSE_BUILD)/handoff
+eco-cause: export FLAT_TIMING_EXTRA = flow/eco/cause_paths.tcl
+eco-cause: export CAUSE_FILE = $(abspath $(CAUSE_BUILD))/reports/cause_paths.txt
+eco-cause:
+	@mkdir -p $(CAUSE_BUILD)/cause $(CAUSE_BUILD)/reports
+	rm -f $(CAUSE_BUILD)/cause/failures
+	$(call flat_timing_session,slow,func,$(SLOW_LIB_FILES),$(SDC_FILE),$(ECO_PERIOD),$(CAUSE_BUILD)/cause)
+	test -s $(CAUSE_FILE)
+	grep -E '^(Startpoint|Endpoint|.*slack)' $(CAUSE_FILE)
