@@ -17,9 +17,10 @@ $(error no period for speed bin $(ECO_BIN): $(ECO_CONFIG) gives its functional m
 endif
 
 # Each round's fix, flow/eco/fix_NAME.tcl, in order. Rounds are numbered from 1, each starts from the one
-# before, and round 1 from the copy.
+# before, and round 1 from the copy. The 1 GHz bin's round 6 is the logic ECO of the RTL patch and rounds 7 to
+# 10 size its cells; an eleventh and twelfth changed nothing more (record E4).
 ECO_FIXES_900 = repair repair
-ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic epoch_patch epoch_size
+ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic epoch_patch epoch_size epoch_size epoch_size epoch_size
 ECO_FIXES = $(ECO_FIXES_$(ECO_BIN))
 ECO_ROUNDS = $(shell seq 1 $(words $(ECO_FIXES)))
 ECO_LAST = $(lastword $(ECO_ROUNDS))
@@ -149,15 +150,18 @@ test-eco-frozen: eco
 
 # Equivalence of a round's netlist with the RTL: the flow's own check, given that netlist and the frozen
 # database's synthesis stages. eco-checks runs it on every round's netlist; the last is the final one.
-# From the round of the RTL patch on, a round's netlist is proved against the patched RTL with the stages of its
-# synthesis (ECO_EQ_PATCHED=1); eco-checks also proves the final netlist against the frozen RTL.
+# From the round of the RTL patch on, a round's netlist is proved against the patched RTL (ECO_EQ_PATCHED=1);
+# eco-checks also proves the final netlist against the frozen RTL. Both take the frozen synthesis's stages as
+# hints, since the database's cells, but for the copied ones, come from that synthesis: with the patched
+# synthesis's stages, whose cell names mean other cells, the proof of round 7 had not ended after six minutes,
+# and with the frozen ones it took under two.
 ECO_EQ_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ECO_EQ_DIR ?= $(ECO_BUILD)/eqcheck
 ECO_EQ_PATCHED ?=
-eco-eqcheck: $(if $(ECO_EQ_PATCHED),$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v)
+eco-eqcheck: $(if $(ECO_EQ_PATCHED),$(ECO_DESIGN))
 	test -f $(ECO_EQ_NETLIST)
-	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_DIR=$(ECO_EQ_DIR) -o $(RESULTS_DIR)/3_place.odb \
-	    $(if $(ECO_EQ_PATCHED),EQ_STAGES=$(ECO_SYNTH_DIR)/stages RTL_FILES="$(ECO_RTL_FILES)",EQ_STAGES=$(FROZEN_BUILD)/synth/stages)
+	$(MAKE) eqcheck EQ_NETLIST=$(ECO_EQ_NETLIST) EQ_DIR=$(ECO_EQ_DIR) EQ_STAGES=$(FROZEN_BUILD)/synth/stages \
+	    -o $(RESULTS_DIR)/3_place.odb $(if $(ECO_EQ_PATCHED),RTL_FILES="$(ECO_RTL_FILES)")
 
 # Sign-off of the ECO under its own configuration, whose figures go to runs/signoff.csv. The sign-off run
 # goes on when one of our checks fails, and the target then fails.
