@@ -30,11 +30,39 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
 puts [format "eco fix epoch_size: %d copied cells took their SLVT twin; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%.1f before)" \
     $swapped [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $hold_before]
 
+# The resizer may change only the copied cells and the cells on the failing paths of the class: every other
+# standard cell is marked as kept while it works, since at high effort it otherwise reworks cells all over the
+# block (6,109 cells in a trial, over the bin's budget).
+set free [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::eco_setup_target] {
+    if {[end_class $path_end] eq "port"} {
+        foreach stage [path_stages $path_end] {
+            dict set free [lindex $stage 0] 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match eco${patch_round}_* [$inst getName]]} {
+        dict set free [$inst getName] 1
+    }
+}
+set marked {}
+foreach inst [$block getInsts] {
+    if {[is_standard_cell [$inst getMaster]] && ![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend marked $inst
+    }
+}
+puts "eco fix epoch_size: the resizer may change [dict size $free] cells; [llength $marked] others are kept"
 set_effort high
 set_opt_config -area_per_period 30
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_design
+foreach inst $marked {
+    $inst setDoNotTouch 0
+}
 puts [format "eco fix epoch_size: after the resizer, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
