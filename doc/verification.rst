@@ -236,8 +236,14 @@ Our own checks
        stands in for the sign-off command's frozen check, since that check stops when the two are the same
      - a frozen copy with one logic cell moved (``make test-eco-frozen``)
    * - Equivalence of each ECO round (in ``make eco-checks``)
-     - Proves every round's netlist equal to the RTL, as the placed netlist's check does
+     - Proves every round's netlist equal to the RTL, as the placed netlist's check does. In the 1 GHz bin the
+       rounds from the RTL patch's round on are proved against the patched RTL, and the final netlist also
+       against the frozen RTL
      - the placed netlist's twin in CI, since both run the same target
+   * - The 1 GHz bin's RTL patch (``make eco-patch-eqcheck ECO_BIN=1000``, in CI)
+     - Proves the patched ``dsc_epoch`` equal to the frozen one, both from any state, registers paired by name
+     - a copy of the patch with the retirement's select inverted in one place, which must differ
+       (``make test-eco-patch-eqcheck ECO_BIN=1000``, in CI)
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
@@ -251,7 +257,8 @@ CI
 CI runs ``make test`` on every landing: lock, design, bench, mutants and coverage through the sign-off command,
 the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with timing at
 both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL and its
-failing twin, the early sign-off check on the placed DEF, and the scan shift check and its failing twin. Coverage joined at RTL freeze.
+failing twin, the early sign-off check on the placed DEF, the scan shift check and its failing twin, and the proof
+of the 1 GHz bin's RTL patch against the frozen module with its failing twin. Coverage joined at RTL freeze.
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
 final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, builds its GDS and hand-off views,
