@@ -5,10 +5,13 @@ Integration notes
 as databases of one layout. The 870 MHz database is layout R15, built from the RTL and layout scripts of commit
 4678177 with ``core_clk`` at 1149.4 ps, and it is frozen. The 900 MHz database is made from a copy of it by
 ``make eco`` and is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R15 itself. The 1 GHz
-database is made from another copy by ``make eco ECO_BIN=1000``, whose five rounds changed 296 cells; it is timed
-with ``core_clk`` at 1000 ps and does not meet it (below). An ECO may only resize cells, swap their threshold, move
-them or add buffers, so the ports, pins, outline, logic, clock tree and the grid on M8 and M9 are those of R15 in
-every database. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells
+database is made from another copy by ``make eco ECO_BIN=1000``, whose ten rounds touched 1,611 cells; it is timed
+with ``core_clk`` at 1000 ps and misses it by about a picosecond (below). A timing ECO may only resize cells, swap
+their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of the epoch counters'
+next state that keeps their function, whose cells round 6 copies into the database in place of the old ones.
+Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers, clock tree
+and the grid on M8 and M9 are those of R15 in every database, and so is the logic but in that one cone of the
+1 GHz database. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells
 them apart.
 
 Hub edge
@@ -79,10 +82,10 @@ and the latest arrival.
 
 A clean checkout of the same RTL and layout scripts rebuilt R15 line for line (sign-off runs S8 and S10), and its
 flat timing gave the same figures. The 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps
-gives them too (E1 and S8). The 1 GHz database keeps the tree as well; its flat timing at 1000 ps (S10) differs by
-0.1 ps at most, since the ECO resized cells beside the tree's leaves but none of the tree's own: at SS ``core_clk``
-arrives from 244.9 to 269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.6 ps (20.4 ps), at FF from 139.4 to
-166.5 ps (27.1 ps), and ``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
+gives them too (E1 and S8). The 1 GHz database keeps the tree as well; its flat timing at 1000 ps (S11) differs by
+0.2 ps at most, since the ECO changed cells beside the tree's leaves but none of the tree's own: at SS ``core_clk``
+arrives from 244.9 to 269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.8 ps (20.7 ps), at FF from 139.4 to
+166.7 ps (27.3 ps), and ``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
 
 Port timing
 -----------
@@ -125,11 +128,12 @@ input reaches our pin, or after an output leaves it. Every input is driven by a 
      - 1250 ps
      - 8 fF
 
-At 1000 ps the retire notices do not fit: the paths from ``ntc_done_draw`` into the epoch counters
-(``u_epoch.count_q``) miss setup at SS by up to 25.0 ps in flat timing of the 1 GHz database (45 ends, TNS
--514.2 ps; S10), and every other path meets it. The 1 GHz database therefore holds only where the chip gives the
-command and retire notices less than 55% of the period outside: by flat timing it meets 1060 ps with the shares
-above, and misses 1052.6 ps by 2.9 ps at one end (S10).
+At 1000 ps the retire notices only just do not fit: the paths from ``ntc_done_draw`` into the epoch counters
+(``u_epoch.count_q``) miss setup at SS by up to 0.3 ps in flat timing of the 1 GHz database (TNS -0.5 ps; S11) and
+by 1.8 ps in the sign-off command's timing (below). Release 1.1's database (E3) missed by 25.0 ps there (S10); the logic ECO of release 1.2
+took the counters' next state to one gate. The 1 GHz database therefore holds where the chip gives the command and
+retire notices at most 54.8% of the period outside, 1.8 ps under the 55% above by the sign-off command's figure
+(worked out from it, not timed in a run).
 
 Inside the block, setup and hold are checked with the clock uncertainty below and 5% OCV on cells and wires. The
 SRAMs carry 10% because they have a typical view only.
@@ -160,7 +164,8 @@ uncertainty and derate when it times the model.
 ``make handoff-arcs`` (and ``make eco-handoff-arcs``, with ``ECO_BIN=1000`` for the 1 GHz database) sets six port
 arcs of the SS model beside flat timing of the same netlist and SPEF. The 870 and 900 MHz databases give the same
 table, since their layout is the same and the arcs don't depend on the period (run S8). The 1 GHz database's model
-differs from its flat timing by the same amounts (S10): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
+differs from its flat timing by the same amounts (S10 on E3, and S11 on the database after its logic ECO, with the
+same six arcs to 0.1 ps): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
 0.3 ps of R15's but for ``lkp0_valid`` setup (115.4 ps against 146.9 ps): the ECO resized cells on its path into
 ``lkp_ready``, whose flat timing went from 142.9 ps (R15, at either period) to 111.6 ps. The model differs from flat timing by at most 7.1 ps, and it reads the clock-to-output of
 ``miss_valid`` early by that much, so a hold check at the chip against the model has 7 ps in hand.
@@ -229,23 +234,35 @@ In the workload of the testbench (``test=workload``, functional mode, TT, ``core
 96.8 mW, and 86.1 mW of that is in the SRAMs (S8, layout R15). Both figures are estimates, because the SRAMs'
 power comes from their typical view alone. At 1111.1 ps the same workload draws 98.1 mW, 87.1 mW
 of it in the SRAMs, and the drop is 1.40% on VDD (9.82 mV) and 1.99% on VSS (13.9 mV), which leaves the chip 1.60%
-and 1.01% (S9, the 900 MHz database). At 1000 ps it draws 102.6 mW, 90.4 mW of it in the SRAMs, and the drop is
-1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV), which leaves the chip 1.52% and 0.91% (S10, the 1 GHz database).
+and 1.01% (S9 and S11, the 900 MHz database). At 1000 ps it draws 102.6 mW, 90.4 mW of it in the SRAMs, and the
+drop is 1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV), which leaves the chip 1.52% and 0.91% (S11, the 1 GHz
+database after its logic ECO; S10 gave the same figures for E3).
 
 The 1 GHz database
 ------------------
 
-Five ECO rounds on a copy of R15 (run E3, commit 9edde22's round scripts; rebuilt line for line in S10) changed
-296 of the 1,947 cells that the bin allows, none added or removed: the tag SRAM inputs' hold delay cells and their
-pin drivers (115 cells), register-to-register logic (111), port paths (37), the data SRAM inputs (7), and the tag
-SRAM paths' logic (28; a cell changed in two rounds counts once). SLVT rose from 9.6 to 10.0% of cells. Pins, outline,
-SRAMs, clock tree and the grid above M7 are R15's.
+Ten ECO rounds on a copy of R15 (commit 7049d1c's scripts, release run S11) touched 1,611 of the 1,947 cells that the
+bin allows. Rounds 1 to 5 (run E3, rebuilt line for line in S10 and S11) resized 296 cells: the tag SRAM inputs'
+hold delay cells and their pin drivers (115 cells), register-to-register logic (111), port paths (37), the data
+SRAM inputs (7), and the tag SRAM paths' logic (28; a cell changed in two rounds counts once). Round 6 is the logic
+ECO: it copies the next state of the patched ``dsc_epoch`` (``eco/dsc_epoch.patch``) into the database, 596 cells
+added (one of them a buffer beside the ``ntc_done_draw[1]`` port buffer) and 568 removed, and rewires the data pins
+of the 128 counter registers. Rounds 7 to 10 size the new logic and the paths in front of it: 468, 51, 15 and 4
+cells (run E4, rebuilt line for line in S11). A cell touched in several rounds counts once. SLVT rose from 9.6 to
+10.1% of cells, and the block has 48,860 standard cells against R15's 48,691. Pins, outline, SRAMs, registers,
+clock tree and the grid above M7 are R15's.
 
-It does not meet 1000 ps. The sign-off command finds 46 ends short of setup at SS by up to 22.4 ps (TNS -400 ps),
-all from ``ntc_done_draw`` into ``u_epoch.count_q``; everything else, hold at every corner included, meets the
-1 GHz constraints. A chip that uses it at 1 GHz must give ``ntc_done_draw`` 25 ps more inside the block, an
-outside share of at most 52.5% instead of 55% by the flat timing figure (worked out from it, not timed in a run),
-or run it at 1060 ps or slower (timed).
+The patched ``dsc_epoch`` has the ports, registers and function of the frozen one; the equivalence checker proves
+the two modules equal, every round's netlist equal to the patched RTL, and the final netlist equal to the frozen
+RTL as well. The interface of the 1 GHz database is therefore the frozen design's, cycle for cycle.
+
+It does not quite meet 1000 ps. The sign-off command finds 21 ends short of setup at SS by up to 1.8 ps (TNS
+-11.5 ps; S11); the five worst that it reports run from ``ntc_done_draw[1]`` into ``u_epoch.count_q``, and in the
+rounds' own timing all 14 failing ends start at ``ntc_done_draw`` (13 counter bits and
+``u_gen_table.cmd_full_q``). Our flat timing of the hand-off views finds 0.3 ps (TNS -0.5 ps). Everything else, hold at every corner included, meets the
+1 GHz constraints: setup +121.7 and +183.8 ps at TT and FF, hold +27.7, +18.1 and +10.2 ps at SS, TT and FF. A
+chip that uses it at 1 GHz must give ``ntc_done_draw`` 1.8 ps more inside the block, an outside share of at most
+54.8% instead of 55% (worked out from the sign-off figure, not timed in a run), or run it a little slower.
 
 Resets
 ------

@@ -8,8 +8,11 @@ Misses merge in a 16-entry miss buffer and go to the L2 hub over a credit link. 
 tracker decide which cached generations are still readable. The block is one flat level in ASAP7, closed at
 870 MHz and then taken to 900 MHz by timing ECO on the routed database. The 870 MHz database is frozen at commit
 4678177 (RTL and layout scripts, layout R15), and the ECO works on a copy of it. A 1 GHz speed bin is sought the same
-way, by ECO rounds on a copy of its own; its stages were not sized for it, and its port paths into the epoch
-counters miss 1.0 ns (run record E3).
+way, by ECO rounds on a copy of its own; its stages were not sized for it. Its port paths into the epoch counters
+missed 1.0 ns after timing ECO (run record E3), and a logic ECO from an RTL patch of the counters' next state, asked
+for as an ECO and kept apart from the locked RTL in ``eco/``, brought them to within about a picosecond (run record
+E4). The patch keeps the module's ports, registers and function, so the specification below holds for the 1 GHz
+database unchanged.
 
 What is seen at the pins and registers is in :doc:`interface`. The rules that the chip around the block must keep
 are in :doc:`integration`. The protocol models are described in :doc:`models`, and the review findings and their
@@ -25,7 +28,7 @@ Clocks and modes
      - Period
      - Notes
    * - ``core_clk``
-     - 1.1494 ns (870 MHz), 1.1111 ns (900 MHz) after the ECO; 1.0 ns sought for the 1 GHz bin, not met
+     - 1.1494 ns (870 MHz), 1.1111 ns (900 MHz) after the ECO; 1.0 ns sought for the 1 GHz bin, missed by about 1 ps
      - Everything except the AHB-Lite slave
    * - ``fab_clk``
      - 2.5 ns (400 MHz)

@@ -245,6 +245,18 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 0
      - 0
      - 48,691 cells, 296 touched
+   * - E4
+     - 93d3a8b
+     - the 1 GHz logic ECO on E3: round 6 copies the next state of the patched ``dsc_epoch`` into the database
+       (596 cells added, 568 removed), rounds 7 to 10 size it: -1.1 ps, TNS -6.8 ps at 1000 ps (round timing),
+       14 ends; scratch build from S10's E3, rebuilt line for line and signed off (OPEN, setup -1.8 ps) in S11
+     - n/a
+     - n/a
+     - n/a
+     - +10.4
+     - 0
+     - 0
+     - 48,860 cells, 1,611 touched
 
 Hold is not repaired before the clock tree, so the placed hold figures are only a record. Routed runs (R) give the
 flow's extracted timing after detailed routing unless marked as the sign-off command's. R3 and R6 were intermediate
@@ -270,3 +282,5 @@ Records
    s8_signoff
    e2_eco1000
    s10_signoff
+   e4_epoch_patch
+   s11_signoff

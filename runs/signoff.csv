@@ -20,7 +20,7 @@ dsc_eco1000,bench_cycles,18339
 dsc_eco1000,bench_lookups_per_kcycle,4000
 dsc_eco1000,bench_lookups_per_kcycle_all,1205
 dsc_eco1000,bench_max_hit_latency,6
-dsc_eco1000,cell_area_um2,7234.8
+dsc_eco1000,cell_area_um2,7250.53
 dsc_eco1000,core_area_um2,39332.6
 dsc_eco1000,die_area_um2,39712.4
 dsc_eco1000,excepted_endpoints,170
@@ -28,11 +28,11 @@ dsc_eco1000,exceptions,10
 dsc_eco1000,hold_slack_ns,0.010211
 dsc_eco1000,max_delays_ns,6
 dsc_eco1000,period_ns,1
-dsc_eco1000,power_mw,102.575
-dsc_eco1000,setup_slack_ns,-0.022381
-dsc_eco1000,synth_cells,38153
+dsc_eco1000,power_mw,102.578
+dsc_eco1000,setup_slack_ns,-0.001791
+dsc_eco1000,synth_cells,38302
 dsc_eco1000,timed_endpoints,42504
-dsc_eco1000,wire_length_um,746302
+dsc_eco1000,wire_length_um,748275
 dsc_eco900,bench_cycles,18339
 dsc_eco900,bench_lookups_per_kcycle,4000
 dsc_eco900,bench_lookups_per_kcycle_all,1205
