@@ -111,7 +111,7 @@ eco-checks: eco
 	$(ECO_MAKE) gds handoff
 	status=0; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
-	for check in eco-frozen test-eco-frozen $(if $(ECO_PATCH),eco-patch-eqcheck test-eco-patch-eqcheck); do \
+	for check in eco-frozen test-eco-frozen $(if $(ECO_PATCH),eco-patch-proof test-eco-patch-proof); do \
 	    $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
 	for round in $(ECO_ROUNDS); do \
 	    patched=$$(case " $(ECO_PATCHED_ROUNDS) " in *" $$round "*) echo 1;; esac); \
@@ -187,7 +187,7 @@ eco-diagnose:
 	    || { cat $(ECO_REPORTS)/diagnose.rpt; exit 1; }
 	cat $(ECO_REPORTS)/diagnose.rpt
 
-.PHONY: eco-patch eco-patch-synth eco-patch-eqcheck test-eco-patch-eqcheck
+.PHONY: eco-patch eco-patch-synth eco-patch-proof test-eco-patch-proof
 
 eco-patch: $(ECO_DESIGN)
 eco-patch-synth: $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
@@ -234,7 +234,7 @@ $(PYTHON) tools/eqcheck_job.py --mode replace --top $(ECO_PATCH_TOP) --clocks cl
 endef
 
 ECO_PATCH_EQ_DIR = $(ECO_BUILD)/patch/eqcheck
-eco-patch-eqcheck:
+eco-patch-proof:
 	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
 	$(call eco_patch_proof,$(ECO_PATCH_EQ_DIR),$(ECO_PATCH))
 	$(call eq_run,$(ECO_PATCH_EQ_DIR))
@@ -242,7 +242,7 @@ eco-patch-eqcheck:
 
 # With the retirement's select inverted in a copy of the patch, the proof must find a difference (exit 1).
 ECO_PATCH_TEST_DIR = $(ECO_BUILD)/patch/eqcheck_inverted
-test-eco-patch-eqcheck:
+test-eco-patch-proof:
 	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
 	@mkdir -p $(ECO_BUILD)/patch
 	sed 's/{8{count_step\[d\]}}/{8{!count_step[d]}}/' $(ECO_PATCH) \
