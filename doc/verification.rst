@@ -240,10 +240,10 @@ Our own checks
        rounds from the RTL patch's round on are proved against the patched RTL, and the final netlist also
        against the frozen RTL
      - the placed netlist's twin in CI, since both run the same target
-   * - The 1 GHz bin's RTL patch (``make eco-patch-eqcheck ECO_BIN=1000``, in CI)
+   * - The 1 GHz bin's RTL patch (``make eco-patch-proof ECO_BIN=1000``, in CI)
      - Proves the patched ``dsc_epoch`` equal to the frozen one, both from any state, registers paired by name
      - a copy of the patch with the retirement's select inverted in one place, which must differ
-       (``make test-eco-patch-eqcheck ECO_BIN=1000``, in CI)
+       (``make test-eco-patch-proof ECO_BIN=1000``, in CI)
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)

@@ -60,9 +60,9 @@ apart, and the selected values are kept (``keep``), so that synthesis builds eac
 values that it chooses between. The compare with one is formed from registers (``count_last``) and the notice
 port enters ``retiring`` last. The patch changes no port, register or reset value.
 
-- ``make eco-patch-eqcheck ECO_BIN=1000`` proves the patched module equal to the frozen one (eqcheck, mode
+- ``make eco-patch-proof ECO_BIN=1000`` proves the patched module equal to the frozen one (the equivalence checker, mode
   ``replace``, both sides from any state, registers paired by name): equivalent.
-- ``make test-eco-patch-eqcheck ECO_BIN=1000`` runs the same proof on a copy of the patch with the retirement's
+- ``make test-eco-patch-proof ECO_BIN=1000`` runs the same proof on a copy of the patch with the retirement's
   select inverted in one place (``{8{!count_step[d]}}``): not equivalent (exit 1), as it must be.
 - Both run in CI (``make test``), about a minute together.
 

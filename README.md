@@ -107,12 +107,13 @@ serves only the holder port's oldest refused lookup.
 
 Release 1.2 is commit 01b1c20. Its RTL, layout scripts and sign-off configurations are those of commit 7049d1c, from
 which release run S11 built all three databases in a fresh clone with an empty build folder, in 117 minutes,
-and ran every check; after S11 only documents and the reason text of the 1 GHz bin's pending row changed. R15's final netlist and DEF had the checksums of S8 to S10 (118cb25d..., 93e68017...), E3's
+and ran every check; after S11 only documents, the reason text of the 1 GHz bin's pending row and the names of
+the patch proof's two make targets (now `eco-patch-proof` and `test-eco-patch-proof`) changed. R15's final netlist and DEF had the checksums of S8 to S10 (118cb25d..., 93e68017...), E3's
 rounds gave the DEF of S10 (40c73c96...) and rounds 6 to 10 that of run E4 (f4ff19c9...). The 870 MHz database is
 signed off; the 900 MHz and 1 GHz databases are not, for the reasons under Status. The 1 GHz database's hand-off
 views come from `make eco-handoff ECO_BIN=1000`, and `make eco-handoff-arcs ECO_BIN=1000` sets the slow model's port
 arcs beside flat timing (integration notes). `make signoff` exits with status 2 (the target's own status 1), because our flat timing of the 1 GHz
-database fails, as listed. After 01b1c20 only this README changed.
+database fails, as listed.
 
 ## Release 1.1
 
@@ -168,7 +169,7 @@ models need rumur from Debian.
 | `make eco-handoff` | The same views of the 900 MHz database in `build/dsc_eco900/handoff`, timed at 1111.1 ps; with `ECO_BIN=1000`, of the 1 GHz database in `build/dsc_eco1000/handoff` at 1000 ps |
 | `make handoff-arcs`, `make eco-handoff-arcs` | A few port arcs of the slow timing model against flat timing of the same netlist and SPEF |
 | `make eco`, `make eco ECO_BIN=1000` | The ECO rounds of the 900 MHz (or 1 GHz) bin on a copy of the final database, each with its list of touched cells |
-| `make eco-patch-eqcheck ECO_BIN=1000` | The patched `dsc_epoch` proved equal to the frozen one; `make test-eco-patch-eqcheck ECO_BIN=1000` must find the inverted select |
+| `make eco-patch-proof ECO_BIN=1000` | The patched `dsc_epoch` proved equal to the frozen one; `make test-eco-patch-proof ECO_BIN=1000` must find the inverted select |
 | `make eco-cause ECO_BIN=1000` | The three worst paths from the retire notice into the epoch counters on the bin's hand-off views |
 | `make eco-diagnose ECO_BIN=1000` | The frozen database timed at the bin's period at every corner and mode, its failing ends in classes, and the hold that each delay cell on their paths serves |
 | `make turn-probe` | Every bench run with the turn probe inside the RTL, about nine minutes; `make test-turn-probe` must fail |
