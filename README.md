@@ -105,7 +105,7 @@ serves only the holder port's oldest refused lookup.
 
 ## Release 1.2
 
-Release 1.2 is commit 01b1c20. Its RTL, layout scripts and sign-off configurations are those of commit 7049d1c, from
+Release 1.2 is commit bb9887b. Its RTL, layout scripts and sign-off configurations are those of commit 7049d1c, from
 which release run S11 built all three databases in a fresh clone with an empty build folder, in 117 minutes,
 and ran every check; after S11 only documents, the reason text of the 1 GHz bin's pending row and the names of
 the patch proof's two make targets (now `eco-patch-proof` and `test-eco-patch-proof`) changed. R15's final netlist and DEF had the checksums of S8 to S10 (118cb25d..., 93e68017...), E3's
@@ -113,7 +113,7 @@ rounds gave the DEF of S10 (40c73c96...) and rounds 6 to 10 that of run E4 (f4ff
 signed off; the 900 MHz and 1 GHz databases are not, for the reasons under Status. The 1 GHz database's hand-off
 views come from `make eco-handoff ECO_BIN=1000`, and `make eco-handoff-arcs ECO_BIN=1000` sets the slow model's port
 arcs beside flat timing (integration notes). `make signoff` exits with status 2 (the target's own status 1), because our flat timing of the 1 GHz
-database fails, as listed.
+database fails, as listed. After bb9887b only this README changed.
 
 ## Release 1.1
 
