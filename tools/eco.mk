@@ -207,50 +207,40 @@ $(ECO_DESIGN): $(ECO_PATCH) $(RTL_FILES) design.json
 
 ECO_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED_FILES)),$(ECO_SOURCE)/$(file),$(file)))
 
-# Synthesis of the patched copy: the frozen script, constraints and period, with its stages for the proofs
+# Synthesis of the patched copy: the flow's own synthesis step, given the bin's build folder and the patched file
+# list, so with the frozen script, constraints and period, and with its stages for the proofs. Inside the bin's own
+# make calls (BUILD is the bin's folder) the flow's rule is that target already.
+ifneq ($(abspath $(ECO_SYNTH_DIR)),$(abspath $(SYNTH_DIR)))
 $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v: $(ECO_DESIGN) $(SDC_FILE) tools/synth.tcl flow/dsc/config.mk
-	@mkdir -p $(ECO_SYNTH_DIR) $(ECO_LOGS) $(ECO_REPORTS)
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.f
-	TOP=$(DESIGN_NAME) THREADS=$(NUM_CORES) SDC=$(SDC_FILE) \
-	    $(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/files.f > $(ECO_LOGS)/patch_synth.log 2>&1 \
-	    || (tail -20 $(ECO_LOGS)/patch_synth.log; exit 1)
-	! grep -E '$(SYNTH_SDC_FAULTS)' $(ECO_LOGS)/patch_synth.log
-	$(PYTHON) flow/lib/cell_counts.py $@ $(SLVT_TARGET_PCT) | tee $(ECO_REPORTS)/patch_synth_cells.rpt
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
-# The patched module against the frozen one: the frozen RTL is the reference, the patched copy is synthesized
-# at the lowest effort with every register kept, and the synthesis proves its own steps. Both sides start from
-# any state, registers paired by name. $(1) the folder, $(2) the patch.
+# The patched module against the frozen one, by the mutant proof of flow.mk in mode replace: the frozen RTL is
+# the reference, the patched copy is synthesized at the lowest effort with every register kept, and both sides
+# start from any state, registers paired by name. $(1) the patch; the proof's verdict goes to its log.
+ECO_PATCH_PROOF_DIR = $(ECO_BUILD)/patch
 define eco_patch_proof
-rm -rf $(1) && mkdir -p $(1)/in/stages $(1)/source
-cp --parents $(RTL_FILES) $(1)/source/
-patch -d $(1)/source -p1 --no-backup-if-mismatch < $(2)
-$(SYNTH) ref --top $(ECO_PATCH_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-    -o $(1)/in/ref.v --findings $(1)/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
-cd $(1)/source && $(SYNTH) --top $(ECO_PATCH_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
-    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
-$(PYTHON) tools/eqcheck_job.py --mode replace --top $(ECO_PATCH_TOP) --clocks clk --boxes= --constants "" \
-    --threads $(EQ_THREADS) --budget $(EQ_BUDGET) > $(1)/job.yaml
+test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
+@mkdir -p $(ECO_PATCH_PROOF_DIR)
+$(MAKE) --no-print-directory mutant-eqcheck MUTANT_PATCH=$(1) MUTANT_TOP=$(ECO_PATCH_TOP) MUTANT_MODE=replace \
+    MUTANT_CLOCKS=clk MUTANT_CONSTANTS= MUTANT_BOXES= EQ_DIR=$(ECO_PATCH_PROOF_DIR)/eqcheck \
+    > $(ECO_PATCH_PROOF_DIR)/$(basename $(notdir $(1))).log 2>&1; \
+    status=$$?; tail -4 $(ECO_PATCH_PROOF_DIR)/$(basename $(notdir $(1))).log; exit $$status
 endef
 
-ECO_PATCH_EQ_DIR = $(ECO_BUILD)/patch/eqcheck
 eco-patch-proof:
-	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
-	$(call eco_patch_proof,$(ECO_PATCH_EQ_DIR),$(ECO_PATCH))
-	$(call eq_run,$(ECO_PATCH_EQ_DIR))
+	$(call eco_patch_proof,$(ECO_PATCH))
+	grep -qx 'the mutant is equal to the RTL' $(ECO_PATCH_PROOF_DIR)/$(basename $(notdir $(ECO_PATCH))).log
 	@echo "the patched $(ECO_PATCH_TOP) is proved equal to the frozen one"
 
 # With the retirement's select inverted in a copy of the patch, the proof must find a difference (exit 1).
-ECO_PATCH_TEST_DIR = $(ECO_BUILD)/patch/eqcheck_inverted
 test-eco-patch-proof:
-	test -n "$(ECO_PATCH)" || (echo "speed bin $(ECO_BIN) has no RTL patch"; exit 1)
-	@mkdir -p $(ECO_BUILD)/patch
-	sed 's/{8{count_step\[d\]}}/{8{!count_step[d]}}/' $(ECO_PATCH) \
-	    > $(ECO_BUILD)/patch/inverted.patch
-	! cmp -s $(ECO_PATCH) $(ECO_BUILD)/patch/inverted.patch
-	$(call eco_patch_proof,$(ECO_PATCH_TEST_DIR),$(ECO_BUILD)/patch/inverted.patch)
-	($(call eq_run,$(ECO_PATCH_TEST_DIR))); status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "eqcheck ended with $$status on the inverted select, not 1"; exit 1; fi
+	@mkdir -p $(ECO_PATCH_PROOF_DIR)
+	sed 's/{8{count_step\[d\]}}/{8{!count_step[d]}}/' $(ECO_PATCH) > $(ECO_PATCH_PROOF_DIR)/inverted.patch
+	! cmp -s $(ECO_PATCH) $(ECO_PATCH_PROOF_DIR)/inverted.patch
+	$(call eco_patch_proof,$(ECO_PATCH_PROOF_DIR)/inverted.patch)
+	grep -qx 'the mutant differs from the RTL' $(ECO_PATCH_PROOF_DIR)/inverted.log \
+	    || (echo "the proof found no difference with the inverted select"; exit 1)
 	@echo "the proof finds the inverted select, as expected"
 
 # The three worst paths from the notice ports into the epoch counters on the bin's hand-off views, slow corner,

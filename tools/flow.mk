@@ -260,6 +260,9 @@ MUTANT_RESET ?= core_rst_n=0 fab_rst_n=0
 MUTANT_CONSTANTS ?= scan_en=0
 MUTANT_BOXES ?=
 MUTANT_JOB_OPTIONS ?=
+# The proof's mode: reset (from the reset, as the testbench sees it) or replace (from any state, registers paired by
+# name), which the 1 GHz bin's RTL patch takes.
+MUTANT_MODE ?= reset
 MUTANT_DIR = $(EQ_DIR)_mutant_$(basename $(notdir $(MUTANT_PATCH)))_$(MUTANT_TOP)
 mutant-eqcheck:
 	test -f "$(MUTANT_PATCH)" || (echo "MUTANT_PATCH names no patch file"; exit 1)
@@ -273,7 +276,7 @@ mutant-eqcheck:
 	    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
 	    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
 	boxes=$$(test -e $(MUTANT_DIR)/in/ref.v.boxes || echo '--boxes='); \
-	$(PYTHON) tools/eqcheck_job.py --mode reset --top $(MUTANT_TOP) --clocks "$(MUTANT_CLOCKS)" $$boxes \
+	$(PYTHON) tools/eqcheck_job.py --mode $(MUTANT_MODE) --top $(MUTANT_TOP) --clocks "$(MUTANT_CLOCKS)" $$boxes \
 	    --reset "$(MUTANT_RESET)" --constants "$(MUTANT_CONSTANTS)" --threads $(EQ_THREADS) \
 	    --budget $(MUTANT_BUDGET) $(MUTANT_JOB_OPTIONS) > $(MUTANT_DIR)/job.yaml
 	($(call eq_run,$(MUTANT_DIR))); status=$$?; \
