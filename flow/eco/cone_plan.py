@@ -109,6 +109,22 @@ def leaf_values(refs):
     return values
 
 
+def port_bits(body, direction):
+    """Every bit of the ports that a module body declares in one direction, as NAME or NAME[BIT]."""
+    bits = set()
+    for statement in body.split(";"):
+        match = re.match(rf"\s*{direction}\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", statement, flags=re.S)
+        if match:
+            for name in match.group(4).split(","):
+                name = strip_name(name)
+                if match.group(1):
+                    high, low = int(match.group(2)), int(match.group(3))
+                    bits.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+                else:
+                    bits.add(name)
+    return bits
+
+
 def register_base(name):
     return re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]+_$", "", name)
 
@@ -128,17 +144,8 @@ class Netlist:
         if len(modules) != 1:
             sys.exit(f"cone_plan: {path} holds {len(modules)} modules, not one flat module")
         body = modules[0][2]
-        self.inputs = set()
-        for statement in body.split(";"):
-            match = re.match(r"\s*input\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", statement, flags=re.S)
-            if match:
-                for name in match.group(4).split(","):
-                    name = strip_name(name)
-                    if match.group(1):
-                        high, low = int(match.group(2)), int(match.group(3))
-                        self.inputs.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
-                    else:
-                        self.inputs.add(name)
+        self.inputs = port_bits(body, "input")
+        self.outputs = port_bits(body, "output")
         self.aliases = {}
         for left, right in re.findall(r"\bassign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^;]+?)\s*;", body):
             self.aliases[strip_name(left)] = strip_name(right)
@@ -307,7 +314,7 @@ def main():
                 for load, pin in database.loads.get(net, []):
                     if not ((load in dead) or (load in end_set and pin == "D")):
                         alive = True
-                if net in output_ports(database_path):
+                if net in database.outputs:
                     alive = True
             if not alive:
                 dead.add(cell)
@@ -439,27 +446,6 @@ def main():
     lines.append(f"copied {len(copied)} port_taps {len(taps)} removed {len(removed)} ends {len(ends)} new_cone {len(new_order)} "
                  f"old_cone {len(old_order)} old_only {len(dead)} taken {len(taken)} revived {len(revived)}")
     print("\n".join(lines))
-
-
-_output_ports = {}
-
-
-def output_ports(path):
-    if path not in _output_ports:
-        names = set()
-        with open(path) as handle:
-            for statement in handle.read().split(";"):
-                match = re.match(r"\s*output\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", statement, flags=re.S)
-                if match:
-                    for name in match.group(4).split(","):
-                        name = strip_name(name)
-                        if match.group(1):
-                            high, low = int(match.group(2)), int(match.group(3))
-                            names.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
-                        else:
-                            names.add(name)
-        _output_ports[path] = names
-    return _output_ports[path]
 
 
 if __name__ == "__main__":
