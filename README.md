@@ -85,9 +85,6 @@ Open items, with their cause:
 - Global route still adds 1,300 to 1,600 hold cells in every run, mostly on port inputs and SRAM paths, and the cause
   was not found.
 - The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
-- Inside an ECO bin's own make calls (`make eco-<target>`), the patched copy's synthesis and the flow's synthesis
-  name the same file, `build/dsc_ecoBIN/synth/dsc.v`, and make warns that one recipe overrides the other. No target
-  of those calls needs synthesis, so the warning changes nothing in S11, but the two should get names of their own.
 
 ## Databases
 
@@ -113,7 +110,10 @@ rounds gave the DEF of S10 (40c73c96...) and rounds 6 to 10 that of run E4 (f4ff
 signed off; the 900 MHz and 1 GHz databases are not, for the reasons under Status. The 1 GHz database's hand-off
 views come from `make eco-handoff ECO_BIN=1000`, and `make eco-handoff-arcs ECO_BIN=1000` sets the slow model's port
 arcs beside flat timing (integration notes). `make signoff` exits with status 2 (the target's own status 1), because our flat timing of the 1 GHz
-database fails, as listed. After bb9887b only this README changed.
+database fails, as listed. After bb9887b, the patch's synthesis and proof call the flow's own synthesis step and
+mutant proof in place of copies of their recipes (same netlist as S11's, same verdicts; this also ends a make
+warning that S11's log shows inside the 1 GHz bin's make calls), and the ECO plan reads port declarations with one
+parser (the same plan as S11's, byte for byte).
 
 ## Release 1.1
 
