@@ -10,6 +10,9 @@ EQCHECK = eqcheck
 SIGNOFF = signoff
 PYTHON = python3
 
+# laypnr's own commands and options, under the names by which flow/ calls them (router_commands.tcl)
+export ROUTER_COMMANDS = $(CURDIR)/tools/router_commands.tcl
+
 BUILD = build/$(DESIGN_NAME)
 export RESULTS_DIR = $(BUILD)/results
 export REPORTS_DIR = $(BUILD)/reports

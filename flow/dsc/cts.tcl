@@ -24,8 +24,7 @@ foreach inst [$block getInsts] {
 
 # Trees
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-    -max_skew $::env(CTS_MAX_SKEW)
+build_clock_trees $::env(CTS_ROOT_BUF) $::env(CTS_BUF_LIST) $::env(CTS_MAX_SKEW)
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -55,8 +55,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco fix epoch_size: the resizer may change [dict size $free] cells; [llength $marked] others are kept"
-set_effort high
-set_opt_config -area_per_period 30
+repair_at_high_effort 30
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_design
@@ -70,7 +69,7 @@ puts [format "eco fix epoch_size: after the resizer, setup WNS %.1f ps, TNS %.1f
 if {[worst_slack -min] < $hold_margin} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning
+    repair_hold_misses $hold_margin -skip_pin_swap -skip_gate_cloning
     set_dont_use $delay_cells
 }
 puts [format "eco fix epoch_size: after hold, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

@@ -7,6 +7,6 @@ repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
 # Only the ends that miss the margin are padded, which keeps the count of touched cells down.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$repair_options
+repair_hold_misses $hold_margin {*}$repair_options
 set_dont_use $delay_cells
 repair_design

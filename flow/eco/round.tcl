@@ -27,7 +27,7 @@ proc snapshot {block} {
 # Extracted timing at the ECO period
 # One set of extraction rules serves both corners.
 source $here/../lib/modes.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $here/../lib/modes.tcl
 set stage eco_${round}_before
 source $here/../lib/report_stage.tcl
@@ -88,7 +88,7 @@ if {$needed} {
     foreach object $kept {
         $object setDoNotTouch 1
     }
-    set_opt_config -keep_logic 1
+    keep_logic_in_repairs
 
     foreach {layers share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layers $share
@@ -227,7 +227,7 @@ write_verilog $::env(RESULTS_DIR)/eco_$round.v
 
 if {$needed} {
     source $here/../lib/modes.tcl
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
     source $here/../lib/modes.tcl
     set stage eco_$round
     source $here/../lib/report_stage.tcl

@@ -2,7 +2,7 @@
 
 set lib_dir [file dirname [info script]]
 source $lib_dir/modes.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The reference pins of the port budgets are chosen again on the extracted clock tree.
 source $lib_dir/modes.tcl
 source $lib_dir/report_stage.tcl

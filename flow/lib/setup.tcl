@@ -1,6 +1,8 @@
 # Libraries, netlist or database, constraints and parasitics for one step
 
 set_thread_count $::env(NUM_CORES)
+# The router's own steps under the names that the layout scripts call (ROUTER_COMMANDS)
+source $::env(ROUTER_COMMANDS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # Technology and cells

@@ -1,0 +1,29 @@
+# The steps that laypnr takes by commands and options of its own, not OpenROAD's, under the names by which the
+# layout scripts in flow/ call them. flow/lib/setup.tcl sources this file from ROUTER_COMMANDS (flow.mk), so
+# that flow/ keeps to OpenROAD's commands and options; another router would give these procedures its own body.
+
+# Extraction for timing on a routed database, with the kit's extraction rules
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# Clock trees from the sources of the clocks, with a bound on skew
+proc build_clock_trees {root_buf buf_list max_skew} {
+    clock_tree_synthesis -root_buf $root_buf -buf_list $buf_list -max_skew $max_skew
+}
+
+# The resizer keeps the netlist's logic: it may size and buffer, but not restructure
+proc keep_logic_in_repairs {} {
+    set_opt_config -keep_logic 1
+}
+
+# The resizer at high effort, with the price of area per unit of the period that it may pay
+proc repair_at_high_effort {area_per_period} {
+    set_effort high
+    set_opt_config -area_per_period $area_per_period
+}
+
+# Hold repair at the margin, of the ends that miss it only
+proc repair_hold_misses {hold_margin args} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$args
+}
