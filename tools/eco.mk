@@ -18,9 +18,11 @@ endif
 
 # Each round's fix, flow/eco/fix_NAME.tcl, in order. Rounds are numbered from 1, each starts from the one
 # before, and round 1 from the copy. The 1 GHz bin's round 6 is the logic ECO of the RTL patch and rounds 7 to
-# 10 size its cells; an eleventh and twelfth changed nothing more (record E4).
+# 10 size its cells (record E4); round 11 gives the retire notice's port buffers on failing paths the SLVT
+# cell of their size (record E5).
 ECO_FIXES_900 = repair repair
-ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic epoch_patch epoch_size epoch_size epoch_size epoch_size
+ECO_FIXES_1000 = tag_sram register port data_sram tag_sram_logic epoch_patch epoch_size epoch_size epoch_size epoch_size \
+    notice_port
 ECO_FIXES = $(ECO_FIXES_$(ECO_BIN))
 ECO_ROUNDS = $(shell seq 1 $(words $(ECO_FIXES)))
 ECO_LAST = $(lastword $(ECO_ROUNDS))
