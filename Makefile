@@ -17,6 +17,7 @@ SIGNOFF_FULL_JOBS ?= 6
 
 # What CI runs on every landing
 test: function-checks
+	$(MAKE) router-commands-check test-router-commands-check
 	$(MAKE) eco-patch-proof test-eco-patch-proof ECO_BIN=1000
 	$(MAKE) test-slvt-check
 	$(MAKE) reset-check test-reset-check

@@ -301,6 +301,18 @@ ci: place-reports
 	$(MAKE) -f tools/flow.mk test-eqcheck
 	$(MAKE) -f tools/flow.mk early
 
+# The layout scripts and constraints call OpenROAD's commands and options only; laypnr's own stand in
+# router_commands.tcl. The case file calls two of them directly, so the check must fail on it (exit 1).
+LAYOUT_SCRIPTS = $(wildcard flow/*.tcl flow/*/*.tcl constraints/*.sdc)
+.PHONY: router-commands-check test-router-commands-check
+router-commands-check:
+	$(PYTHON) tools/router_commands_check.py $(LAYOUT_SCRIPTS)
+
+test-router-commands-check:
+	$(PYTHON) tools/router_commands_check.py tests/cases/router_own_commands.tcl; status=$$?; \
+	test $$status -eq 1 || { echo "the check gave exit $$status on a script with the router's own commands"; exit 1; }
+	@echo "the check finds the router's own commands, as expected"
+
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/eqcheck* $(BUILD)/tests \
 	    $(BUILD)/handoff

@@ -27,3 +27,16 @@ proc repair_at_high_effort {area_per_period} {
 proc repair_hold_misses {hold_margin args} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$args
 }
+
+# Repairs that size and buffer in place only. -skip_remap, -skip_cell_moves and -skip_placing_again are
+# laypnr's own; the other four are OpenROAD's too.
+set ::in_place_repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal -skip_cell_moves
+    -skip_placing_again -skip_last_gasp}
+
+proc repair_setup_in_place {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin {*}$::in_place_repair_options
+}
+
+proc repair_hold_misses_in_place {hold_margin} {
+    repair_hold_misses $hold_margin {*}$::in_place_repair_options
+}
