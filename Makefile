@@ -12,7 +12,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks signoff own-checks power-sources check-power-sources test-check-power-sources \
+.PHONY: test function-checks signoff own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
     slvt-check test-slvt-check doc-picture
 
 # What CI runs on every landing
@@ -90,3 +90,12 @@ test-check-power-sources: $(RESULTS_DIR)/6_final.odb
 doc-picture:
 	$(MAKE) eco-final-image FINAL_IMAGE_RESOLUTION=0.35 FINAL_IMAGE_HIDDEN_LAYERS="M4 V4 M5 V5 M6 V6 M7"
 	convert $(ECO_RESULTS)/6_final.png -resize 800x -colors 32 PNG8:doc/dsc_layout.png
+
+# Input capacitance of the retire notice's pins in the hand-off models of the 870 MHz and 1 GHz databases, at
+# each corner (make handoff and make eco-handoff ECO_BIN=1000 first)
+NOTICE_PINS = ntc_done_(valid|draw\[[0-9]\])
+notice-pin-caps:
+	for corner in slow typical fast; do \
+	    $(PYTHON) flow/lib/liberty_pin_caps.py --pins '$(NOTICE_PINS)' 870MHz_$$corner=build/dsc/handoff/dsc_$$corner.lib \
+	        1GHz_$$corner=build/dsc_eco1000/handoff/dsc_$$corner.lib || exit 1; \
+	done
