@@ -5,14 +5,15 @@ Integration notes
 as databases of one layout. The 870 MHz database is layout R15, built from the RTL and layout scripts of commit
 4678177 with ``core_clk`` at 1149.4 ps, and it is frozen. The 900 MHz database is made from a copy of it by
 ``make eco`` and is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R15 itself. The 1 GHz
-database is made from another copy by ``make eco ECO_BIN=1000``, whose ten rounds touched 1,611 cells; it is timed
-with ``core_clk`` at 1000 ps and misses it by about a picosecond (below). A timing ECO may only resize cells, swap
+database is made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,612 cells; it is
+timed with ``core_clk`` at 1000 ps and meets it (below). A timing ECO may only resize cells, swap
 their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of the epoch counters'
 next state that keeps their function, whose cells round 6 copies into the database in place of the old ones.
 Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers, clock tree
 and the grid on M8 and M9 are those of R15 in every database, and so is the logic but in that one cone of the
-1 GHz database. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells
-them apart.
+1 GHz database. Its round 11 gave two of the retire notice's port buffers the SLVT cell of their size, so the
+port pins see a buffer of the same size in every database, at another threshold on those two pins of the 1 GHz
+one. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart.
 
 Hub edge
 --------
@@ -82,8 +83,9 @@ and the latest arrival.
 
 A clean checkout of the same RTL and layout scripts rebuilt R15 line for line (sign-off runs S8 and S10), and its
 flat timing gave the same figures. The 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps
-gives them too (E1 and S8). The 1 GHz database keeps the tree as well; its flat timing at 1000 ps (S11) differs by
-0.2 ps at most, since the ECO changed cells beside the tree's leaves but none of the tree's own: at SS ``core_clk``
+gives them too (E1 and S8). The 1 GHz database keeps the tree as well; its flat timing at 1000 ps (S11 before round
+11, E5 and S12 after it, with the same figures) differs by 0.2 ps at most, since the ECO changed cells beside the
+tree's leaves but none of the tree's own: at SS ``core_clk``
 arrives from 244.9 to 269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.8 ps (20.7 ps), at FF from 139.4 to
 166.7 ps (27.3 ps), and ``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
 
@@ -128,12 +130,86 @@ input reaches our pin, or after an output leaves it. Every input is driven by a 
      - 1250 ps
      - 8 fF
 
-At 1000 ps the retire notices only just do not fit: the paths from ``ntc_done_draw`` into the epoch counters
-(``u_epoch.count_q``) miss setup at SS by up to 0.3 ps in flat timing of the 1 GHz database (TNS -0.5 ps; S11) and
-by 1.8 ps in the sign-off command's timing (below). Release 1.1's database (E3) missed by 25.0 ps there (S10); the logic ECO of release 1.2
-took the counters' next state to one gate. The 1 GHz database therefore holds where the chip gives the command and
-retire notices at most 54.8% of the period outside, 1.8 ps under the 55% above by the sign-off command's figure
-(worked out from it, not timed in a run).
+At 1000 ps the retire notices are the tightest inputs: the paths from ``ntc_done_draw`` and ``ntc_done_valid``
+into the epoch counters (``u_epoch.count_q``) meet setup at SS by +7.8 ps in the sign-off command's timing and by
++9.6 ps in flat timing of the 1 GHz database (E5 and S12). Release 1.1's database (E3) missed by 25.0 ps there
+(S10); the logic ECO of release 1.2 took the counters' next state to one gate (-1.8 ps, S11), and round 11 of
+release 1.3 gave the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT ``BUFx2``. The 55%
+outside share therefore holds at 1000 ps with the margin above, and not much more.
+
+The notice pins' setup in the slow models, against ``core_clk`` at the block's pin, and flat timing of the same
+netlist and SPEF (``make handoff-arcs`` and ``make eco-handoff-arcs ECO_BIN=1000`` with
+``HANDOFF_ARCS="ntc_done_valid:setup ntc_done_draw[0]:setup ..."``; E5's build, and R15 as in S11):
+
+.. list-table:: Setup of the retire notice pins in the SS models (worst edge, fall)
+   :header-rows: 1
+
+   * - Pin
+     - 870 MHz model (ps)
+     - flat timing (ps)
+     - 1 GHz model (ps)
+     - flat timing (ps)
+   * - ``ntc_done_valid``
+     - 146.5
+     - 142.4
+     - 116.2
+     - 110.2
+   * - ``ntc_done_draw[0]``
+     - 142.1
+     - 141.9
+     - 113.9
+     - 113.4
+   * - ``ntc_done_draw[1]``
+     - 140.9
+     - 140.7
+     - 106.8
+     - 106.7
+   * - ``ntc_done_draw[2]``
+     - 140.0
+     - 140.0
+     - 113.0
+     - 113.0
+   * - ``ntc_done_draw[3]``
+     - 94.7
+     - 94.7
+     - 61.9
+     - 61.9
+
+The 1 GHz model's setup times are about 30 ps shorter than the 870 MHz model's, because the logic ECO and round 11
+made the paths behind the pins faster. The model reads ``ntc_done_valid`` 6.0 ps pessimistic against flat timing.
+
+The notice pins' input capacitance in the hand-off models (``make notice-pin-caps``; E5's build, R15 as in S11)
+is mostly the wire from the pin to its port buffer; the buffer's own pin is 0.507 fF at RVT and 0.533 fF at SLVT in
+the kit's SS library. Round 11 routed the nets of ``ntc_done_draw[1]`` and ``ntc_done_valid`` again, and earlier
+rounds rerouted nets beside the others, so every pin's figure moves a little:
+
+.. list-table:: Input capacitance of the retire notice pins, hand-off models at SS (TT and FF within 0.4 fF)
+   :header-rows: 1
+
+   * - Pin
+     - Port buffer, 1 GHz database
+     - 870 MHz model (fF)
+     - 1 GHz model (fF)
+   * - ``ntc_done_valid``
+     - ``BUFx2`` SLVT
+     - 6.118
+     - 6.182
+   * - ``ntc_done_draw[0]``
+     - ``BUFx2`` RVT
+     - 5.984
+     - 5.963
+   * - ``ntc_done_draw[1]``
+     - ``BUFx2`` SLVT
+     - 7.044
+     - 6.976
+   * - ``ntc_done_draw[2]``
+     - ``BUFx2`` RVT
+     - 6.101
+     - 6.163
+   * - ``ntc_done_draw[3]``
+     - ``BUFx2`` RVT
+     - 8.073
+     - 8.264
 
 Inside the block, setup and hold are checked with the clock uncertainty below and 5% OCV on cells and wires. The
 SRAMs carry 10% because they have a typical view only.
@@ -164,8 +240,8 @@ uncertainty and derate when it times the model.
 ``make handoff-arcs`` (and ``make eco-handoff-arcs``, with ``ECO_BIN=1000`` for the 1 GHz database) sets six port
 arcs of the SS model beside flat timing of the same netlist and SPEF. The 870 and 900 MHz databases give the same
 table, since their layout is the same and the arcs don't depend on the period (run S8). The 1 GHz database's model
-differs from its flat timing by the same amounts (S10 on E3, and S11 on the database after its logic ECO, with the
-same six arcs to 0.1 ps): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
+differs from its flat timing by the same amounts (S10 on E3, S11 on the database after its logic ECO and E5 after
+round 11, with the same six arcs to 0.1 ps): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
 0.3 ps of R15's but for ``lkp0_valid`` setup (115.4 ps against 146.9 ps): the ECO resized cells on its path into
 ``lkp_ready``, whose flat timing went from 142.9 ps (R15, at either period) to 111.6 ps. The model differs from flat timing by at most 7.1 ps, and it reads the clock-to-output of
 ``miss_valid`` early by that much, so a hold check at the chip against the model has 7 ps in hand.
@@ -235,34 +311,107 @@ In the workload of the testbench (``test=workload``, functional mode, TT, ``core
 power comes from their typical view alone. At 1111.1 ps the same workload draws 98.1 mW, 87.1 mW
 of it in the SRAMs, and the drop is 1.40% on VDD (9.82 mV) and 1.99% on VSS (13.9 mV), which leaves the chip 1.60%
 and 1.01% (S9 and S11, the 900 MHz database). At 1000 ps it draws 102.6 mW, 90.4 mW of it in the SRAMs, and the
-drop is 1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV), which leaves the chip 1.52% and 0.91% (S11, the 1 GHz
-database after its logic ECO; S10 gave the same figures for E3).
+drop is 1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV), which leaves the chip 1.52% and 0.91% (the 1 GHz
+database after round 11, E5's sign-off run and S12; S10 gave the same figures for E3 and S11 after the logic ECO).
 
 The 1 GHz database
 ------------------
 
-Ten ECO rounds on a copy of R15 (commit 7049d1c's scripts, release run S11) touched 1,611 of the 1,947 cells that the
-bin allows. Rounds 1 to 5 (run E3, rebuilt line for line in S10 and S11) resized 296 cells: the tag SRAM inputs'
-hold delay cells and their pin drivers (115 cells), register-to-register logic (111), port paths (37), the data
-SRAM inputs (7), and the tag SRAM paths' logic (28; a cell changed in two rounds counts once). Round 6 is the logic
-ECO: it copies the next state of the patched ``dsc_epoch`` (``eco/dsc_epoch.patch``) into the database, 596 cells
-added (one of them a buffer beside the ``ntc_done_draw[1]`` port buffer) and 568 removed, and rewires the data pins
-of the 128 counter registers. Rounds 7 to 10 size the new logic and the paths in front of it: 468, 51, 15 and 4
-cells (run E4, rebuilt line for line in S11). A cell touched in several rounds counts once. SLVT rose from 9.6 to
-10.1% of cells, and the block has 48,860 standard cells against R15's 48,691. Pins, outline, SRAMs, registers,
-clock tree and the grid above M7 are R15's.
+Eleven ECO rounds on a copy of R15 touched 1,612 of the 1,947 cells that the bin allows (E5's build; release run
+S12 rebuilt them from a fresh clone). Rounds 1 to 5 (run E3) resized cells: the tag SRAM inputs' hold delay cells
+and their pin drivers, register-to-register logic, port paths, the data SRAM inputs and the tag SRAM paths' logic.
+Round 6 is the logic ECO: it copies the next state of the patched ``dsc_epoch`` (``eco/dsc_epoch.patch``) into the
+database, adding 596 cells (one of them a buffer beside the ``ntc_done_draw[1]`` port buffer), removing 568, and
+rewiring the data pins of the 128 counter registers. Rounds 7 to 10 size the new logic and the paths in front of it
+(run E4). Round 11 gives the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT ``BUFx2`` in
+place (run E5). A cell touched in several rounds counts once. Pins, outline, SRAMs, registers, clock tree and the
+grid above M7 are R15's; the block has 48,860 standard cells against R15's 48,691, 10.1% of them SLVT.
+
+.. list-table:: ECO rounds of the 1 GHz bin, round timing at SS and FF after routing, 1000 ps (E3, E4, E5)
+   :header-rows: 1
+
+   * - Round
+     - Fix
+     - Cells this round
+     - Touched in all rounds
+     - Setup WNS at SS
+     - Hold WNS at SS, FF
+   * - 1
+     - tag SRAM inputs
+     - 115 (111 resized, 4 threshold)
+     - 115
+     - -43.6 ps
+     - +29.6, +10.4 ps
+   * - 2
+     - register paths
+     - 111 (50 resized, 61 threshold)
+     - 226
+     - -21.6 ps
+     - +29.5, +10.4 ps
+   * - 3
+     - port paths
+     - 37 (22 resized, 15 threshold)
+     - 263
+     - -21.8 ps
+     - +29.5, +10.4 ps
+   * - 4
+     - data SRAM inputs
+     - 7 (6 resized, 1 threshold)
+     - 270
+     - -22.4 ps
+     - +29.5, +10.4 ps
+   * - 5
+     - tag SRAM paths' logic
+     - 28 (19 resized, 9 threshold)
+     - 296
+     - -22.4 ps
+     - +29.5, +10.4 ps
+   * - 6
+     - logic ECO of the RTL patch
+     - 1,164 (596 added, 568 removed)
+     - 1,433
+     - -246.7 ps
+     - +29.5, +10.4 ps
+   * - 7
+     - sizing of the copied logic
+     - 468 (121 added, 55 resized, 286 threshold, 6 moved)
+     - 1,580
+     - -14.9 ps
+     - +29.5, +10.4 ps
+   * - 8
+     - sizing of the copied logic
+     - 51 (20 added, 25 resized, 5 threshold, 1 moved)
+     - 1,603
+     - -12.7 ps
+     - +29.5, +10.4 ps
+   * - 9
+     - sizing of the copied logic
+     - 15 (14 resized, 1 threshold)
+     - 1,610
+     - -7.9 ps
+     - +29.5, +10.4 ps
+   * - 10
+     - sizing of the copied logic
+     - 4 (resized)
+     - 1,611
+     - -1.1 ps
+     - +29.5, +10.4 ps
+   * - 11
+     - the notice's port buffers to SLVT
+     - 2 (threshold)
+     - 1,612
+     - +3.2 ps
+     - +29.5, +10.4 ps
 
 The patched ``dsc_epoch`` has the ports, registers and function of the frozen one; the equivalence checker proves
-the two modules equal, every round's netlist equal to the patched RTL, and the final netlist equal to the frozen
-RTL as well. The interface of the 1 GHz database is therefore the frozen design's, cycle for cycle.
+the two modules equal, every round's netlist from round 6 on equal to the patched RTL, and the final netlist equal
+to the frozen RTL as well. The interface of the 1 GHz database is therefore the frozen design's, cycle for cycle.
 
-It does not quite meet 1000 ps. The sign-off command finds 21 ends short of setup at SS by up to 1.8 ps (TNS
--11.5 ps; S11); the five worst that it reports run from ``ntc_done_draw[1]`` into ``u_epoch.count_q``, and in the
-rounds' own timing all 14 failing ends start at ``ntc_done_draw`` (13 counter bits and
-``u_gen_table.cmd_full_q``). Our flat timing of the hand-off views finds 0.3 ps (TNS -0.5 ps). Everything else, hold at every corner included, meets the
-1 GHz constraints: setup +121.7 and +183.8 ps at TT and FF, hold +27.7, +18.1 and +10.2 ps at SS, TT and FF. A
-chip that uses it at 1 GHz must give ``ntc_done_draw`` 1.8 ps more inside the block, an outside share of at most
-54.8% instead of 55% (worked out from the sign-off figure, not timed in a run), or run it a little slower.
+It meets 1000 ps at every corner and mode. The sign-off command gives setup +7.8, +130.3 and +190.3 ps and hold
++27.7, +18.1 and +10.2 ps at SS, TT and FF (E5's sign-off run and S12); the tightest ends are the retire notice's
+paths into ``u_epoch.count_q`` through the port buffers that stayed RVT. Our flat timing of the hand-off views
+gives setup +5.2 ps at SS (a tag SRAM read into ``u_fill.vict_cur[2]``; the notice's worst is +9.6 ps) and hold
++29.5, +18.4 and +10.4 ps.
 
 Resets
 ------
@@ -359,8 +508,9 @@ the cells' derate. Every figure that rests on them is an estimate:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the 870 MHz database to ``build/dsc/handoff``, and ``make eco-handoff`` those
-of the 900 MHz database to ``build/dsc_eco900/handoff``. Both write the same set of files.
+``make handoff`` writes the views of the 870 MHz database to ``build/dsc/handoff``, ``make eco-handoff`` those
+of the 900 MHz database to ``build/dsc_eco900/handoff``, and ``make eco-handoff ECO_BIN=1000`` those of the 1 GHz
+database to ``build/dsc_eco1000/handoff``, timed at 1000 ps. All three write the same set of files.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,9 @@ tracker decide which cached generations are still readable. The block is one fla
 way, by ECO rounds on a copy of its own; its stages were not sized for it. Its port paths into the epoch counters
 missed 1.0 ns after timing ECO (run record E3), and a logic ECO from an RTL patch of the counters' next state, asked
 for as an ECO and kept apart from the locked RTL in ``eco/``, brought them to within about a picosecond (run record
-E4). The patch keeps the module's ports, registers and function, so the specification below holds for the 1 GHz
-database unchanged.
+E4). A last round gave two of the retire notice's port buffers the SLVT cell of their size, and the bin meets
+1.0 ns (run records E5 and S12). The patch keeps the module's ports, registers and function, so the specification
+below holds for the 1 GHz database unchanged.
 
 What is seen at the pins and registers is in :doc:`interface`. The rules that the chip around the block must keep
 are in :doc:`integration`. The protocol models are described in :doc:`models`, and the review findings and their
@@ -28,7 +29,7 @@ Clocks and modes
      - Period
      - Notes
    * - ``core_clk``
-     - 1.1494 ns (870 MHz), 1.1111 ns (900 MHz) after the ECO; 1.0 ns sought for the 1 GHz bin, missed by about 1 ps
+     - 1.1494 ns (870 MHz), 1.1111 ns (900 MHz) after the ECO; 1.0 ns (1 GHz bin) after its ECO rounds
      - Everything except the AHB-Lite slave
    * - ``fab_clk``
      - 2.5 ns (400 MHz)

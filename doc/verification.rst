@@ -244,6 +244,11 @@ Our own checks
      - Proves the patched ``dsc_epoch`` equal to the frozen one, both from any state, registers paired by name
      - a copy of the patch with the retirement's select inverted in one place, which must differ
        (``make test-eco-patch-proof ECO_BIN=1000``, in CI)
+   * - Layout scripts' commands (``make router-commands-check``, in CI)
+     - Looks every command and option of the scripts in ``flow/`` and of the constraints up in OpenROAD's command
+       list, help and procedure bodies, so that the router's own commands stand only in ``tools/``; options handed
+       over in a list are not seen
+     - a script that calls two of the router's own commands directly (``make test-router-commands-check``, in CI)
    * - Protocol models (``make model``)
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
@@ -258,7 +263,8 @@ CI runs ``make test`` on every landing: lock, design, bench, mutants and coverag
 the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with timing at
 both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL and its
 failing twin, the early sign-off check on the placed DEF, the scan shift check and its failing twin, and the proof
-of the 1 GHz bin's RTL patch against the frozen module with its failing twin. Coverage joined at RTL freeze.
+of the 1 GHz bin's RTL patch against the frozen module with its failing twin, and the check that the layout
+scripts call only OpenROAD's commands, with its failing twin. Coverage joined at RTL freeze.
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
 final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, builds its GDS and hand-off views,

@@ -254,3 +254,6 @@ and the best was -1.7 ps (round 10). By that test the next step is a register st
 changes when a retirement takes effect: it needs a review by a fresh reviewer, the protocol model with the stage
 in, the interface and integration notes, a testbench patch and scan and clock exceptions for its registers before
 it is built. It was not started in release 1.2, and the miss stands in ``signoff/pending``.
+
+Release 1.3 then closed the bin without that stage: round 11 gave two of the notice's port buffers the SLVT cell of
+their size (run E5, :doc:`e5_notice_port`).

@@ -257,6 +257,18 @@ global-route estimate's, DRC the router's checker. A dash is a stage the run did
      - 0
      - 0
      - 48,860 cells, 1,611 touched
+   * - E5
+     - 7ba8536
+     - round 11 on E4: the retire notice's port buffers on failing paths (``ntc_done_draw[1]``,
+       ``ntc_done_valid``) take the SLVT ``BUFx2``: +3.2 ps, TNS 0 at 1000 ps (round timing; the notice's ends
+       +8.8 ps), +7.8 ps by the sign-off command; build from S11's E4, rebuilt and signed off (PASS) in S12
+     - n/a
+     - n/a
+     - n/a
+     - +10.4
+     - 0
+     - 0
+     - 48,860 cells, 1,612 touched
 
 Hold is not repaired before the clock tree, so the placed hold figures are only a record. Routed runs (R) give the
 flow's extracted timing after detailed routing unless marked as the sign-off command's. R3 and R6 were intermediate
@@ -284,3 +296,5 @@ Records
    s10_signoff
    e4_epoch_patch
    s11_signoff
+   e5_notice_port
+   s12_signoff

@@ -29,7 +29,7 @@ dsc_eco1000,hold_slack_ns,0.010211
 dsc_eco1000,max_delays_ns,6
 dsc_eco1000,period_ns,1
 dsc_eco1000,power_mw,102.578
-dsc_eco1000,setup_slack_ns,-0.001791
+dsc_eco1000,setup_slack_ns,0.007778
 dsc_eco1000,synth_cells,38302
 dsc_eco1000,timed_endpoints,42504
 dsc_eco1000,wire_length_um,748275

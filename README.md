@@ -4,8 +4,8 @@
 ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to the L2 hub, a generation table and
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
-the routed database. A 1 GHz speed bin, sought by timing ECO rounds and a logic ECO from an RTL patch on another copy
-of that database, misses by about a picosecond.
+the routed database. A 1 GHz speed bin is met on another copy of that database by timing ECO rounds and a logic ECO
+from an RTL patch.
 
 ![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
 
@@ -16,57 +16,52 @@ by `make doc-picture`.
 
 ## Status
 
-Release run S11 (`make signoff` in a fresh clone of commit 7049d1c, empty build folder) rebuilt layout R15 and the
-1 GHz database of run E4 line for line and ran every check on three databases (run record S11):
+Release run S12 (`make signoff` in a fresh clone of commit 30cff00, empty build folder) rebuilt layout R15 and the
+1 GHz database of run E5 line for line and ran every check on three databases (run record S12):
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
-  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8, S9 and S10).
-- The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28 checks passed and one open item, the command's frozen check. No ECO round needed a
-  change, because R15 already meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which
-  stops when the ECO database equals its start, and every own check passed.
-- The **1 GHz database** (run E4: E3's five sizing rounds, then a logic ECO from an RTL patch of the epoch counters'
-  next state and four sizing rounds, 1,611 cells touched) is **not signed off**: `SIGNOFF OPEN dsc_eco1000` with 28 checks passed and one open, setup at SS: 21 ends from `ntc_done_draw` miss by 1.8 ps at worst (TNS -11.5 ps). Our flat timing fails
-  on the same paths by 0.3 ps (TNS -0.5 ps), and every other own check passed, the proofs of the patch and of every
-  round included. The patch took the paths from `ntc_done_draw` into the epoch counters from -22.4 ps (E3) to
-  -1.1 ps in the rounds' own timing; what is left lies in front of the counters (run record E4).
+  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S11).
+- The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28
+  checks passed and one open item, the command's frozen check. No ECO round needed a change, because R15 already
+  meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which stops when the ECO database
+  equals its start, and every own check passed.
+- The **1 GHz database** (run E5: E3's five sizing rounds, the logic ECO of an RTL patch of the epoch counters' next
+  state and four sizing rounds of E4, and round 11, which gave two of the retire notice's port buffers the SLVT cell
+  of their size; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000` with 29 checks passed, setup
+  +7.8 ps at SS on the notice's paths into the epoch counters, and every own check passed, the proofs of the patch
+  and of every round included.
 
 RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3. The outline is
 frozen at 282.852 by 140.400 um (39,712 um2), which 52% utilization gave from the trial layout's routed area; the
 derivation is in the specification (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the
 sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | 1 GHz database (E4) | Source |
+| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | 1 GHz database (E5) | Source |
 |---|---|---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | bench `test=workload`, S11 |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | bench `test=workload`, S11 |
-| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | bench `test=workload`, S11 |
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | bench `test=workload`, S12 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | bench `test=workload`, S12 |
+| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | bench `test=workload`, S12 |
 | core_clk period | 1.1494 ns, 1.1111 ns, 1.0 ns | 1.1494 ns | 1.1111 ns | 1.0 ns | the configurations |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | **-1.8** / +121.7 / +183.8 ps | S11 |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | S11 |
-| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | our flat timing, S11 |
-| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | our flat timing, S11 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S11 |
-| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized from the patched RTL) | S11 |
-| ECO instances touched | at most 4% (1,947) | | 0 | 1,611 (296 by E3's rounds) | E1, E4, S11 |
-| SLVT share | at most 35% of cells | 9.6% | 9.6% | 10.1% | our SLVT check, S11 |
-| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | S11 |
-| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | S11 |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | S11 |
-| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | S11 |
-| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | S11, and CI |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | S12 |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | S12 |
+| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | our flat timing, S12 |
+| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | our flat timing, S12 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S12 |
+| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized from the patched RTL) | S12 |
+| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 (296 by E3's rounds, 1,611 by E4's) | E1, E5, S12 |
+| SLVT share | at most 35% of cells | 9.6% | 9.6% | 10.1% | our SLVT check, S12 |
+| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | S12 |
+| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | S12 |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | S12 |
+| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | S12 |
+| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | S12, and CI |
 
 Open items, with their cause:
 
-- The 1 GHz bin is not reached, by about a picosecond. The RTL patch of `dsc_epoch` (function kept, proved against
-  the frozen module) brought the epoch counters' next state to one gate after the begin select, and the sizing
-  rounds after it stop at -1.1 ps (rounds' timing), -1.8 ps (sign-off command, S11) and -0.3 ps (our flat timing) on the paths
-  from `ntc_done_draw` into `u_epoch.count_q` and one into `u_gen_table.cmd_full_q`. What is left lies in front of
-  the counters: the fixed port buffer, the decode of `retiring`, the generation table's slot check and the buffering
-  of `begin_valid`, all SLVT at their best sizes, with the port's outside share at 55% of the period. The next step
-  that the issue names, a register stage behind `ntc_done`, changes when a retirement takes effect and needs a design
-  review, the protocol model and an interface change before it is built. The patch's test was 5 ps of slack at SS on
-  every end of the class in the rounds' own timing before routing, and the best was -1.7 ps (round 10), so by that
-  test the register stage is due; it was not started in this release. It stands in `signoff/pending`.
+- The 1 GHz database meets 1000 ps with little to spare: +7.8 ps at SS by the sign-off command and +5.2 ps in our
+  flat timing. The notice's paths still run through the fixed port buffers of `ntc_done_draw[0]`, `[2]` and `[3]`,
+  which stay RVT because they carried no failing path; the register stage behind `ntc_done` stays the named next
+  step should the bin need more, and was not built.
 - Setup is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target that
   the tree built from its sinks should keep R11's setup. The balanced tree clocks the register of the worst port
   path earlier against the mean arrival that the port budget counts from. Timing is met at both periods. It stands
@@ -74,9 +69,9 @@ Open items, with their cause:
 - Surviving mutants 26 and 99 change no output by our reasoning (verification page), but the equivalence check gave
   no verdict on either within about 45 minutes. Both stand in `signoff/pending`.
 - The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
-  ECO round needed a change (tried again in S10 and S11 with version 1.6d). It stands in `signoff/pending` with a
+  ECO round needed a change (tried again in S10, S11 and S12 with version 1.6d). It stands in `signoff/pending` with a
   'tool:' reason, and our own touched-cell check stands in for it. On the 1 GHz database, which differs, the same
-  check passed (8 of 8 items, `logic` no longer kept; 737 cells added, 568 removed, 300 resized, 145 moved by its count).
+  check passed (8 of 8 items, `logic` no longer kept; 737 cells added, 568 removed, 302 resized, 145 moved by its count).
 - The 1 GHz database's frozen table no longer keeps `logic`, since round 6 adds and removes logic cells; the
   equivalence checks hold its function (every round against the patched RTL, the final netlist also against the
   frozen RTL), and our touched-cell check holds the count.
@@ -91,14 +86,38 @@ Open items, with their cause:
 The 870 MHz database is layout R15, built by make from the RTL and layout scripts of commit 4678177, which stay as
 they are from then on. Three builds from clean at eight threads gave the same final netlist and DEF (run record S8).
 The 900 MHz database is the ECO's copy of it after its rounds (`make eco`, run E1), which needed no change. The 1 GHz
-database is another copy after the 1 GHz bin's ten rounds (`make eco ECO_BIN=1000`): five that resized 296 cells
-(run E3, the same DEF in S10 and S11, sha256 40c73c96...), a logic ECO that copies the next state of the patched
-`dsc_epoch` into the database (596 cells added, 568 removed), and four sizing rounds (run E4, the same DEF in S11,
-sha256 f4ff19c9...). The patch lives in `eco/dsc_epoch.patch`; `rtl/` stays as locked, and make applies the patch to
+database is another copy after the 1 GHz bin's eleven rounds (`make eco ECO_BIN=1000`): five that resized 296 cells
+(run E3, the same DEF in S10 to S12, sha256 40c73c96...), a logic ECO that copies the next state of the patched
+`dsc_epoch` into the database (596 cells added, 568 removed), four sizing rounds (run E4, the same DEF in S11 and
+S12, sha256 f4ff19c9...), and round 11, which gives the port buffers of `ntc_done_draw[1]` and `ntc_done_valid` the
+SLVT `BUFx2` in place (run E5). The patch lives in `eco/dsc_epoch.patch`; `rtl/` stays as locked, and make applies the patch to
 a copy in the bin's build folder with a design file of its own, from which the bin's sign-off configuration reads
 the RTL and its synthesized netlist. The RTL
 changed once after RTL freeze, for review case S3 (commit 36d7050): the reservation of a freed miss buffer entry now
 serves only the holder port's oldest refused lookup.
+
+## Release 1.3
+
+Release 1.3 is the commit that adds this section. Its RTL, layout scripts and sign-off configurations are those of commit 30cff00,
+from which release run S12 built all three databases in a fresh clone with an empty build folder, in 114 minutes,
+and ran every check; make exited with status 0. R15's final netlist and DEF had the checksums of S8 to S11
+(118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96...) and E4's (f4ff19c9...) on the way,
+and round 11 the DEF of run E5 (cdb4e4a3...). The 870 MHz and 1 GHz databases are signed off; the 900 MHz database
+is not, for the reason under Status. What changed since release 1.2:
+
+- The 1 GHz bin's round 11 (`flow/eco/fix_notice_port.tcl`, run E5): the port buffers of `ntc_done_draw[1]` and
+  `ntc_done_valid`, which carried the failing paths, take the SLVT `BUFx2` in place; setup at SS went from -1.8 to
+  +7.8 ps by the sign-off command, and the pending row of that miss is gone. The second RTL patch that the issue
+  held in reserve was not needed and not built.
+- The router's own commands and options (`extract_parasitics -for_timing`, `clock_tree_synthesis -max_skew`,
+  `set_opt_config -keep_logic` and `-area_per_period`, `set_effort`, `repair_timing -hold_missed_only`, and three
+  `repair_timing` options that stood in a list) moved from `flow/` into procedures in `tools/`, with a check in
+  `make test` that `flow/` and `constraints/` call only OpenROAD's commands and options, and its failing twin. The
+  rebuild gave the checksums above unchanged.
+- `make notice-pin-caps` gives the notice pins' input capacitance in the hand-off models; the integration notes give
+  it with the notice pins' setup arcs, the rounds and the 1 GHz database's port timing, clocks, IR drop and power.
+
+After 30cff00 only documents, `runs/signoff.csv` (S12's) and CI's package list (`tcl`) changed.
 
 ## Release 1.2
 
@@ -163,11 +182,12 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist and its failing twin, the early sign-off check, the scan shift check and its failing twin, and the 1 GHz bin's RTL patch proved against the frozen module with its failing twin (about 14 minutes) |
-| `make signoff` | All three databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, the 1 GHz bin in a lane beside the others (117 minutes in run S11) |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist and its failing twin, the early sign-off check, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin (about 14 minutes) |
+| `make signoff` | All three databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, the 1 GHz bin in a lane beside the others (114 minutes in run S12) |
 | `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
 | `make eco-handoff` | The same views of the 900 MHz database in `build/dsc_eco900/handoff`, timed at 1111.1 ps; with `ECO_BIN=1000`, of the 1 GHz database in `build/dsc_eco1000/handoff` at 1000 ps |
-| `make handoff-arcs`, `make eco-handoff-arcs` | A few port arcs of the slow timing model against flat timing of the same netlist and SPEF |
+| `make handoff-arcs`, `make eco-handoff-arcs` | A few port arcs of the slow timing model against flat timing of the same netlist and SPEF (others with `HANDOFF_ARCS`) |
+| `make notice-pin-caps` | Input capacitance of the retire notice pins in the 870 MHz and 1 GHz hand-off models, at each corner |
 | `make eco`, `make eco ECO_BIN=1000` | The ECO rounds of the 900 MHz (or 1 GHz) bin on a copy of the final database, each with its list of touched cells |
 | `make eco-patch-proof ECO_BIN=1000` | The patched `dsc_epoch` proved equal to the frozen one; `make test-eco-patch-proof ECO_BIN=1000` must find the inverted select |
 | `make eco-cause ECO_BIN=1000` | The three worst paths from the retire notice into the epoch counters on the bin's hand-off views |
