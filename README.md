@@ -98,7 +98,7 @@ serves only the holder port's oldest refused lookup.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds this section. Its RTL, layout scripts and sign-off configurations are those of commit 30cff00,
+Release 1.3 is commit 2e208ec. Its RTL, layout scripts and sign-off configurations are those of commit 30cff00,
 from which release run S12 built all three databases in a fresh clone with an empty build folder, in 114 minutes,
 and ran every check; make exited with status 0. R15's final netlist and DEF had the checksums of S8 to S11
 (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96...) and E4's (f4ff19c9...) on the way,
