@@ -96,6 +96,7 @@ doc-picture:
 NOTICE_PINS = ntc_done_(valid|draw\[[0-9]\])
 notice-pin-caps:
 	for corner in slow typical fast; do \
-	    $(PYTHON) flow/lib/liberty_pin_caps.py --pins '$(NOTICE_PINS)' 870MHz_$$corner=build/dsc/handoff/dsc_$$corner.lib \
-	        1GHz_$$corner=build/dsc_eco1000/handoff/dsc_$$corner.lib || exit 1; \
+	    $(PYTHON) flow/lib/liberty_pin_caps.py --pins '$(NOTICE_PINS)' \
+	        870MHz_$$corner=$(HANDOFF)/$(DESIGN_NAME)_$$corner.lib \
+	        1GHz_$$corner=build/$(DESIGN_NAME)_eco1000/handoff/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done

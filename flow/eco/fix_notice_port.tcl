@@ -8,37 +8,37 @@
 
 source $here/paths.tcl
 
-proc notice_class_state {margin} {
-    set ends 0
-    set worst 1e6
+# The ends of the port class under the margin, worst first
+proc failing_port_ends {margin} {
+    set ends {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $margin] {
+        -slack_max $margin -sort_by_slack] {
         if {[end_class $path_end] eq "port"} {
-            incr ends
-            set worst [expr {min($worst, [get_property $path_end slack])}]
+            lappend ends $path_end
         }
     }
-    return [list $ends $worst]
+    return $ends
+}
+
+proc ends_state {ends} {
+    list [llength $ends] [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e6}]
 }
 
 set hold_before [worst_slack -min]
-lassign [notice_class_state $setup_margin] ends_before worst_before
-# A swap can leave the same ends failing through another bit of the notice, so the search repeats until the
-# failing paths of the class pass through no RVT or LVT port buffer of the notice.
+lassign [ends_state [failing_port_ends $setup_margin]] ends_before worst_before
+# A path from a notice pin reaches the block through the pin's port buffer, its first cell. A swap can leave the
+# same ends failing through another bit of the notice, so the search repeats until the failing paths of the
+# class pass through no RVT or LVT port buffer of the notice.
 set swapped {}
 while 1 {
     set buffers [dict create]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $setup_margin] {
-        if {[end_class $path_end] ne "port"} {
+    foreach path_end [failing_port_ends $setup_margin] {
+        if {![string match ntc_done_* [get_full_name [get_property $path_end startpoint]]]} {
             continue
         }
-        foreach stage [path_stages $path_end] {
-            lassign $stage name cell
-            if {[regexp {^port_buffer_ntc_done_(valid|draw_[0-9]+)_?[0-9]+$} $name]
-                && ![string match *_ASAP7_75t_SL $cell]} {
-                dict set buffers $name $cell
-            }
+        lassign [lindex [path_stages $path_end] 0] name cell
+        if {![string match *_ASAP7_75t_SL $cell]} {
+            dict set buffers $name $cell
         }
     }
     if {![dict size $buffers]} {
@@ -47,8 +47,9 @@ while 1 {
     dict for {name cell} $buffers {
         set twin [regsub {_ASAP7_75t_(R|L)$} $cell _ASAP7_75t_SL]
         set inst [$block findInst $name]
-        if {![$inst isDoNotTouch]} {
-            error "port buffer $name carries no dont-touch mark"
+        if {![$inst isDoNotTouch] || [regsub {_ASAP7_75t_(R|L|SL)$} $cell ""] ne
+            [regsub {_ASAP7_75t_(R|L|SL)$} $::env(PORT_BUFFER_CELL) ""]} {
+            error "$name, the first cell after a notice pin, is not a port buffer ($cell)"
         }
         $inst setDoNotTouch 0
         if {![replace_cell $name $twin]} {
@@ -61,15 +62,13 @@ while 1 {
 foreach line $swapped {
     puts "eco fix notice_port: $line"
 }
-lassign [notice_class_state $setup_margin] ends_after worst_after
+set remaining [failing_port_ends $setup_margin]
+lassign [ends_state $remaining] ends_after worst_after
 puts [format "eco fix notice_port: %d port buffers of the retire notice took their SLVT twin; ends of the port class below %.1f ps: %d before, %d after; worst %.1f ps before, %.1f ps after; setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%.1f before)" \
     [llength $swapped] $setup_margin $ends_before $ends_after $worst_before $worst_after \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $hold_before]
 # The ends of the class that stay under the margin before routing, for the record
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $setup_margin -sort_by_slack] {
-    if {[end_class $path_end] eq "port"} {
-        puts [format "eco fix notice_port: under the margin: %.1f ps %s -> %s" [get_property $path_end slack] \
-            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-    }
+foreach path_end $remaining {
+    puts [format "eco fix notice_port: under the margin: %.1f ps %s -> %s" [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }

@@ -10,14 +10,20 @@ import argparse
 import re
 import sys
 
+from liberty_arcs import group_end
+
 
 def pin_caps(path):
+    """Each pin's direction and capacitance, read from the pin's own group and not from the groups inside it."""
     text = open(path).read()
     caps = {}
     for match in re.finditer(r'\bpin\(\s*"?([^")]+)"?\s*\)\s*\{', text):
-        body = text[match.end():match.end() + 2000]
-        cap = re.search(r'^\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;', body, re.M)
-        direction = re.search(r'^\s*direction\s*:\s*(\w+)\s*;', body, re.M)
+        body = text[match.end():group_end(text, match.end() - 1) - 1]
+        own = body
+        while "{" in own:
+            own = re.sub(r"\{[^{}]*\}", "", own)
+        cap = re.search(r'^\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;', own, re.M)
+        direction = re.search(r'^\s*direction\s*:\s*(\w+)\s*;', own, re.M)
         caps[match.group(1)] = (direction.group(1) if direction else None, float(cap.group(1)) if cap else None)
     return caps
 
