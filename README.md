@@ -117,7 +117,11 @@ is not, for the reason under Status. What changed since release 1.2:
 - `make notice-pin-caps` gives the notice pins' input capacitance in the hand-off models; the integration notes give
   it with the notice pins' setup arcs, the rounds and the 1 GHz database's port timing, clocks, IR drop and power.
 
-After 30cff00 only documents, `runs/signoff.csv` (S12's) and CI's package list (`tcl`) changed.
+After 30cff00 only documents, `runs/signoff.csv` (S12's) and CI's package list (`tcl`) changed, and after the
+release commit two refactors with the same outputs (commit 1387b19): round 11's fix finds each notice port buffer
+as the first cell after its pin with one search for failing ends (run again from round 10: the same swaps, log
+lines and DEF, cdb4e4a3...), and `make notice-pin-caps` reads each pin's own Liberty group with the arcs script's
+group reader (the same table on S12's build).
 
 ## Release 1.2
 
