@@ -69,10 +69,10 @@ test-slvt-check:
 # straps under it. The file is generated from the floorplan and committed.
 POWER_SOURCES ?= signoff/$(DESIGN_NAME)_power.toml
 power-sources: $(RESULTS_DIR)/2_floorplan.odb
-	$(PYTHON) flow/dsc/ir_sources.py $(RESULTS_DIR)/2_floorplan.def > signoff/$(DESIGN_NAME)_power.toml
+	$(PYTHON) flow/lib/ir_sources.py $(RESULTS_DIR)/2_floorplan.def > signoff/$(DESIGN_NAME)_power.toml
 
 check-power-sources: $(RESULTS_DIR)/6_final.odb
-	$(PYTHON) flow/dsc/ir_sources.py $(RESULTS_DIR)/6_final.def > $(BUILD)/power_sources.toml
+	$(PYTHON) flow/lib/ir_sources.py $(RESULTS_DIR)/6_final.def > $(BUILD)/power_sources.toml
 	diff -q $(POWER_SOURCES) $(BUILD)/power_sources.toml \
 	    || (echo "the committed bump feed is not the one that the final layout's M9 straps give"; exit 1)
 	grep '^# V' $(POWER_SOURCES)

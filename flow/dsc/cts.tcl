@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set balance_corner [lindex $::env(CORNERS) 0]
-source [file dirname [info script]]/clock_tree.tcl
+source [file dirname [info script]]/../lib/clock_tree.tcl
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own and clock them well before the

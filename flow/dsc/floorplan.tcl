@@ -21,26 +21,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # SRAMs
-proc bank_sram {bank role} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp "^u_bank${bank}\[./\]${role}\[./\]" [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "expected one SRAM for u_bank${bank}/${role}, found [llength $found]"
-    }
-    return [lindex $found 0]
-}
-
-proc width_um {inst} {
-    expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-proc height_um {inst} {
-    expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
+source [file dirname [info script]]/../lib/srams.tcl
 
 # Bank row
 # Each bank is data SRAM A (pins east), a channel, and data SRAM B (pins west). The gap between

@@ -1,0 +1,21 @@
+# dsc_3x2 layout settings: the 2:1 block's, with the 3:2 outline and the 900 MHz clock
+
+include flow/dsc/config.mk
+
+# Constraints
+export PERIOD = 1111.1
+export ECO_PERIOD = 1111.1
+
+# Floorplan
+# The frozen area (39,712 um2 on the 2:1 block) at an aspect of 1.51: 75 steps of 2.16 um in height.
+export DIE_WIDTH = 245.160
+export DIE_HEIGHT = 162.000
+export BANK_CHANNEL = 22
+export BRIDGE_GAP = 12
+export TAG_ROW = under
+export TAG_GAP = 2
+export HUB_KEEPOUT = 2.16
+
+# Clock tree and repair
+# No clock raise follows, so hold buffers only need to leave setup repair's margin.
+export HOLD_SETUP_MARGIN = 20
