@@ -1,7 +1,10 @@
 # dsc flow: tool commands, from synthesis to global placement and its checks
 
 FLOW_HOME ?= /opt/orfs/flow
-include flow/dsc/config.mk
+# The level to build: the 2:1 block dsc or its 3:2 derivative dsc_3x2, each with its block files in flow/LEVEL
+LEVEL ?= dsc
+export BLOCK_DIR = flow/$(LEVEL)
+include $(BLOCK_DIR)/config.mk
 
 SYNTH = gatesyn
 PNR = laypnr
@@ -13,7 +16,7 @@ PYTHON = python3
 # laypnr's own commands and options, under the names by which flow/ calls them (router_commands.tcl)
 export ROUTER_COMMANDS = $(CURDIR)/tools/router_commands.tcl
 
-BUILD = build/$(DESIGN_NAME)
+BUILD = build/$(LEVEL)
 export RESULTS_DIR = $(BUILD)/results
 export REPORTS_DIR = $(BUILD)/reports
 LOGS = $(BUILD)/logs
@@ -36,7 +39,7 @@ SYNTH_SDC_FAULTS = SDC-002
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-$(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/dsc/config.mk
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(BLOCK_DIR)/config.mk
 	@mkdir -p $(SYNTH_DIR) $(LOGS) $(REPORTS_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	TOP=$(DESIGN_NAME) THREADS=$(NUM_CORES) SDC=$(SDC_FILE) \
@@ -49,32 +52,32 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/dsc
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/lib/setup.tcl flow/lib/scan_swap.tcl \
-    flow/dsc/step_floorplan.tcl flow/dsc/floorplan.tcl flow/dsc/pins.tcl flow/dsc/pdn.tcl
+    flow/lib/step_floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= \
-	    $(PNR) -exit flow/dsc/step_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	    $(PNR) -exit flow/lib/step_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 	    || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/2_floorplan.log
 
 # Outline for UTILIZATION from the cells, taps and SRAMs of a routed layout
 OUTLINE_ODB ?= $(RESULTS_DIR)/6_final.odb
 outline:
-	ODB_FILE=$(OUTLINE_ODB) $(PNR) -exit flow/dsc/outline.tcl > $(LOGS)/outline.log 2>&1 \
+	ODB_FILE=$(OUTLINE_ODB) $(PNR) -exit $(BLOCK_DIR)/outline.tcl > $(LOGS)/outline.log 2>&1 \
 	    || (tail -20 $(LOGS)/outline.log; exit 1)
 	grep -A12 '^outline' $(LOGS)/outline.log
 
 # Global placement and scan chains
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/dsc/step_place.tcl flow/dsc/place.tcl flow/lib/scan_stitch.tcl
-	ODB_FILE=$< $(PNR) -exit flow/dsc/step_place.tcl > $(LOGS)/3_place.log 2>&1 \
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/lib/step_place.tcl $(BLOCK_DIR)/place.tcl flow/lib/scan_stitch.tcl
+	ODB_FILE=$< $(PNR) -exit flow/lib/step_place.tcl > $(LOGS)/3_place.log 2>&1 \
 	    || (tail -20 $(LOGS)/3_place.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log
 
 # A layout step on both corners in laypnr, stopping on a constraint that matches nothing: $(1) is the step's
-# script in flow/dsc, $(2) the name of its log
+# script in flow/lib, $(2) the name of its log
 define layout_step
-ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/dsc/step_$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+ODB_FILE=$< CORNERS='slow fast' $(PNR) -exit flow/lib/step_$(1).tcl > $(LOGS)/$(2).log 2>&1 \
     || (tail -20 $(LOGS)/$(2).log; exit 1)
 ! grep -E '$(SDC_FAULTS)' $(LOGS)/$(2).log
 endef
@@ -83,28 +86,28 @@ endef
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/port_buffers.tcl \
-    flow/lib/modes.tcl flow/dsc/step_cts.tcl flow/dsc/cts.tcl $(SHIFT_SDC_FILE)
+    flow/lib/modes.tcl flow/lib/step_cts.tcl $(BLOCK_DIR)/cts.tcl flow/lib/clock_tree.tcl $(SHIFT_SDC_FILE)
 	$(call layout_step,cts,4_cts)
 	cat $(REPORTS_DIR)/4_cts.summary.rpt
 
 # Global route and repair on its estimates; it stops on overflow
 global-route: $(RESULTS_DIR)/5_1_grt.odb
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/dsc/step_grt.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/step_grt.tcl
 	$(call layout_step,grt,5_1_grt)
 	cat $(REPORTS_DIR)/5_1_grt.summary.rpt
 
 # Detailed route
 route: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/dsc/step_route.tcl
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/lib/step_route.tcl
 	$(call layout_step,route,5_2_route)
 	cat $(REPORTS_DIR)/5_2_route.summary.rpt
 
 # Fillers, supplies, the router's rule check and the final database
 finish: $(RESULTS_DIR)/6_final.odb
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/dsc/step_finish.tcl
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/lib/step_finish.tcl
 	$(call layout_step,finish,6_finish)
 	$(PYTHON) flow/lib/cell_counts.py $(RESULTS_DIR)/6_final.v $(SLVT_TARGET_PCT) > $(REPORTS_DIR)/6_final_cells.rpt
 	cat $(REPORTS_DIR)/6_final_cells.rpt $(REPORTS_DIR)/6_final.summary.rpt
@@ -161,7 +164,7 @@ place-reports: $(RESULTS_DIR)/3_place.odb
 	ODB_FILE=$< PERIOD=$(ECO_PERIOD) $(PNR) -exit flow/lib/report_place.tcl > $(LOGS)/3_report_$(ECO_PERIOD).log 2>&1 \
 	    || (tail -20 $(LOGS)/3_report_$(ECO_PERIOD).log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_report_$(ECO_PERIOD).log
-	ODB_FILE=$< $(PNR) -exit flow/dsc/congestion.tcl > $(LOGS)/3_congestion.log 2>&1 \
+	ODB_FILE=$< $(PNR) -exit $(BLOCK_DIR)/congestion.tcl > $(LOGS)/3_congestion.log 2>&1 \
 	    || (tail -20 $(LOGS)/3_congestion.log; exit 1)
 	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/3_congestion.log > $(REPORTS_DIR)/3_place_congestion.rpt
 	cat $(REPORTS_DIR)/3_place_congestion_region.rpt >> $(REPORTS_DIR)/3_place_congestion.rpt
@@ -288,7 +291,7 @@ mutant-eqcheck:
 	    else echo "no verdict on the mutant (eqcheck exit $$status)"; exit 1; fi
 
 # Constraints and taps of the placed DEF against the sign-off limits
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 early: $(RESULTS_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def > $(LOGS)/early.log 2>&1; \
 	    status=$$?; tail -25 $(LOGS)/early.log; exit $$status
