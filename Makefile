@@ -8,11 +8,11 @@ include tools/timing.mk
 include tools/eco.mk
 include model/model.mk
 
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks signoff own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
+.PHONY: test function-checks signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
     slvt-check test-slvt-check doc-picture
 
 # What CI runs on every landing
@@ -23,34 +23,60 @@ test: function-checks
 	$(MAKE) reset-check test-reset-check
 	$(MAKE) ci
 	$(MAKE) scan-check test-scan-check
+	$(MAKE) design-file LEVEL=dsc_3x2
+	$(MAKE) ci LEVEL=dsc_3x2
 
 # Lock, design, bench, mutants and coverage need only the sources
 function-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The layout to GDS, the hand-off views, our own checks and the whole sign-off run, whose figures go to
-# runs/signoff.csv, then the same for each ECO speed bin on its own copy of the final database. Two lanes run
-# side by side, so that layout steps (eight threads), our checks (four) and sign-off runs (six) stay within the
-# machine: the 1 GHz bin's rounds, checks and sign-off in one, whose report goes to its build folder; our checks
-# of the 870 MHz database, its sign-off run (report in $(BUILD)/signoff.log) and the 900 MHz bin in the other.
+# runs/signoff.csv, then the same for each ECO speed bin on its own copy of the final database and for the 3:2
+# derivative. Three lanes run side by side: the 1 GHz bin's rounds, checks and sign-off in one, whose report goes
+# to its build folder; the derivative's layout, checks and sign-off in another (report in
+# build/signoff_dsc_3x2.log); our checks of the 870 MHz database, its sign-off run (report in
+# $(BUILD)/signoff.log) and the 900 MHz bin in the third.
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: gds handoff
 	status=0; \
 	( $(MAKE) eco-signoff ECO_BIN=1000 > $(BUILD)/signoff_eco1000.log 2>&1 ) & lane=$$!; \
+	( $(MAKE) level-signoff LEVEL=dsc_3x2 > build/signoff_dsc_3x2.log 2>&1 ) & derivative=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
 	$(MAKE) eco-signoff ECO_BIN=900 || status=1; \
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff_eco1000.log; \
+	wait $$derivative || status=1; \
+	cat build/signoff_dsc_3x2.log; \
 	exit $$status
+
+# One level's layout to GDS, its hand-off views, our own checks and its sign-off run (report in $(BUILD)/signoff.log)
+level-signoff: gds handoff $(DESIGN_FILE)
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff.log; \
+	exit $$status
+
+# The derivative's bench and workload run at its own clock, so its design file is the project's with core_clk's
+# period taken from PERIOD.
+design-file: $(DESIGN_FILE)
+
+$(BUILD)/design.json: design.json $(BLOCK_DIR)/config.mk
+	@mkdir -p $(BUILD)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	    clock = [entry for entry in design["clocks"] if entry["port"] == "core_clk"][0]; \
+	    clock["period_ns"] = clock["target_ns"] = round(float(sys.argv[1]) / 1000, 4); \
+	    json.dump(design, sys.stdout, indent=2); print()' $(PERIOD) > $@
+	grep -A2 '"core_clk"' $@
 
 OWN_CHECKS = slvt-check test-slvt-check check-power-sources test-check-power-sources check-floorplan test-check-floorplan \
     scan-check test-scan-check reset-check test-reset-check flat-timing test-flat-timing
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check CHECK_ODB=$(RESULTS_DIR)/6_final.odb SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
+	    $(MAKE) $$check CHECK_ODB=$(RESULTS_DIR)/6_final.odb SCAN_NETLIST=$(RESULTS_DIR)/6_final.v SIM_DIR=$(BUILD)/sim \
 	        || { status=1; echo "FAIL $$check"; }; \
 	done; \
 	exit $$status
@@ -67,9 +93,9 @@ test-slvt-check:
 
 # Bump feed of the IR check: bumps on a 50 um pitch for each rail, each fed over its 16 um pad on the M9
 # straps under it. The file is generated from the floorplan and committed.
-POWER_SOURCES ?= signoff/$(DESIGN_NAME)_power.toml
+POWER_SOURCES ?= signoff/$(LEVEL)_power.toml
 power-sources: $(RESULTS_DIR)/2_floorplan.odb
-	$(PYTHON) flow/lib/ir_sources.py $(RESULTS_DIR)/2_floorplan.def > signoff/$(DESIGN_NAME)_power.toml
+	$(PYTHON) flow/lib/ir_sources.py $(RESULTS_DIR)/2_floorplan.def > signoff/$(LEVEL)_power.toml
 
 check-power-sources: $(RESULTS_DIR)/6_final.odb
 	$(PYTHON) flow/lib/ir_sources.py $(RESULTS_DIR)/6_final.def > $(BUILD)/power_sources.toml

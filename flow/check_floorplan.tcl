@@ -68,6 +68,8 @@ set grid [$tech getManufacturingGrid]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set m4_pitch [[$tech findLayer M4] getPitchY]
 set expected {fakeram_256x128 8 fakeram7_128x64 4}
+# On the 3:2 derivative each tag SRAM stands on the north edge over its bank's data SRAM B, TAG_GAP above it.
+set tags_over_data_b [expr {[info exists ::env(TAG_GAP)] && $::env(TAG_GAP) ne ""}]
 set counted {}
 foreach inst $macros {
     dict incr counted [[$inst getMaster] getName]
@@ -88,7 +90,7 @@ foreach inst $macros {
     if {$x % $grid || $y % $grid || $x % $site_width || $y % $m4_pitch} {
         lappend faults "$name at ([um $x], [um $y]) is off the site or M4 track grid"
     }
-    if {[$box yMax] != [$die yMax]} {
+    if {[$box yMax] != [$die yMax] && !($tags_over_data_b && [regexp {[./]u_data_[ab][./]} $name])} {
         lappend faults "$name is not flush with the north edge"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
@@ -106,6 +108,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     foreach inst $macros {
         if {[regexp "^u_bank${bank}\[./\](u_data_a|u_data_b|u_tag)\[./\]" [$inst getName] -> role]} {
             set place($bank,$role) [[$inst getBBox] xMin]
+            set sram_box($bank,$role) [$inst getBBox]
         }
     }
 }
@@ -116,7 +119,19 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
     }
     if {[info exists place($bank,u_data_a)] && [info exists place($bank,u_tag)] && [info exists place($bank,u_data_b)]} {
-        if {!($place($bank,u_data_a) < $place($bank,u_tag) && $place($bank,u_tag) < $place($bank,u_data_b))} {
+        if {$tags_over_data_b} {
+            foreach role {u_data_a u_data_b} {
+                if {[$sram_box($bank,u_tag) yMin] - [$sram_box($bank,$role) yMax] != round($::env(TAG_GAP) * $dbu)} {
+                    lappend faults "data SRAM $role of bank $bank does not stand $::env(TAG_GAP) um under the tag row"
+                }
+            }
+            if {$place($bank,u_tag) != $place($bank,u_data_b)} {
+                lappend faults "the tag SRAM of bank $bank is not over data SRAM B"
+            }
+            if {!($place($bank,u_data_a) < $place($bank,u_data_b))} {
+                lappend faults "bank $bank is not data A, data B from west to east"
+            }
+        } elseif {!($place($bank,u_data_a) < $place($bank,u_tag) && $place($bank,u_tag) < $place($bank,u_data_b))} {
             lappend faults "bank $bank is not data A, tag, data B from west to east"
         }
         if {$bank > 0 && [info exists place([expr {$bank - 1}],u_data_b)] && $place([expr {$bank - 1}],u_data_b) > $place($bank,u_data_a)} {
@@ -151,6 +166,17 @@ foreach inst $macros {
         if {[$piece xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$piece xMax] &&
             [$piece yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$piece yMax]} {
             lappend faults "row [$row getName] enters the halo of [$inst getName]"
+        }
+    }
+}
+
+# Hub edge: on the 3:2 derivative no row lies within HUB_KEEPOUT of the core's south edge, which stands
+# 0.54 um inside the die. The core is taken from the die, since a DEF gives it only by its rows.
+if {[info exists ::env(HUB_KEEPOUT)] && $::env(HUB_KEEPOUT) ne ""} {
+    set keepout_top [expr {[$die yMin] + round((0.54 + $::env(HUB_KEEPOUT)) * $dbu)}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] < $keepout_top} {
+            lappend faults "row [$row getName] lies within $::env(HUB_KEEPOUT) um of the hub edge"
         }
     }
 }
@@ -264,7 +290,7 @@ verdict "supply pins" $faults
 
 # Pins: sides, the hub's order on the south edge, layers
 set ::pin_order_only 1
-source [file dirname [info script]]/dsc/pins.tcl
+source $::env(BLOCK_DIR)/pins.tcl
 set faults {}
 set south_pins {}
 set layer_faults {}

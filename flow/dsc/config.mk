@@ -28,6 +28,7 @@ export SDC_FILE = constraints/dsc_func.sdc
 export SHIFT_SDC_FILE = constraints/dsc_shift.sdc
 export PERIOD = 1149.4
 export ECO_PERIOD = 1111.1
+DESIGN_FILE = design.json
 
 # Synthesis
 # SLVT is held well under the 35% cap so that the clock raise has room to swap cells.

@@ -5,6 +5,8 @@ include flow/dsc/config.mk
 # Constraints
 export PERIOD = 1111.1
 export ECO_PERIOD = 1111.1
+# The bench and workload run at PERIOD from a design file of the level's own (make writes it)
+DESIGN_FILE = $(BUILD)/design.json
 
 # Floorplan
 # The frozen area (39,712 um2 on the 2:1 block) at an aspect of 1.51: 75 steps of 2.16 um in height.
@@ -12,10 +14,12 @@ export DIE_WIDTH = 245.160
 export DIE_HEIGHT = 162.000
 export BANK_CHANNEL = 22
 export BRIDGE_GAP = 12
-export TAG_ROW = under
-export TAG_GAP = 2
+export TAG_GAP = 2.16
 export HUB_KEEPOUT = 2.16
 
 # Clock tree and repair
+# The SRAMs' clock feeds hang beside free tree buffers at most this far (um) from their clock pins.
+export CLOCK_SRAM_RADIUS = 40
+export CLOCK_SRAM_CANDIDATES = 12
 # No clock raise follows, so hold buffers only need to leave setup repair's margin.
 export HOLD_SETUP_MARGIN = 20

@@ -68,11 +68,9 @@ report_leaf_spread core_clk $core_root $balance_corner "balanced registers"
 # since feeds on the clock port's net slowed the whole tree. The SRAMs are aimed at the late end of the
 # registers' spread, inside it: clocked at its middle, the paths into their inputs, which also carry
 # the SRAMs' hold delay, set the worst setup slack, and clocked after it (layout R11, up to 6 ps) they
-# widened the skew. The free buffer is
-# chosen by arrival, not by distance, because the clock pins sit at the north edge, where the nearest
-# buffers are the root and the deepest leaves. A first feed beside the nearest free buffer gives the
-# delay from a feed's input to the SRAM, the free buffers whose input arrival plus that delay come
-# closest to the aim are tried, and the best one is kept.
+# widened the skew. A first feed beside the nearest free buffer gives the delay from a feed's input
+# to the SRAM, the nearby free buffers whose input arrival plus that delay come closest to the aim are
+# tried, and the best one is kept.
 set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set free_cells {}
 dict for {cell branch} [clock_cells $core_root] {
@@ -114,19 +112,26 @@ foreach pin $sram_clocks {
         }
     }
     hang_beside $feed $nearest
-    lappend feeds $feed $buffer
+    lappend feeds $feed $buffer $x $y
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach {feed buffer} $feeds {
+# Only free buffers within CLOCK_SRAM_RADIUS of the SRAM's clock pin are tried. Ranked by arrival alone, the
+# candidates lay up to the width of the block away, and the wire from there made SRAMs up to 52 ps late (trial F2).
+set radius [expr {$::env(CLOCK_SRAM_RADIUS) * [$block getDbUnitsPerMicron]}]
+foreach {feed buffer x y} $feeds {
     set through [expr {[leaf_arrival $buffer $balance_corner] - [sink_arrival [$feed findITerm A] $balance_corner]}]
     set ranked {}
     dict for {cell arrival} $inputs {
-        if {$arrival ne ""} {
+        lassign [centre_of [$cell getBBox]] cell_x cell_y
+        if {$arrival ne "" && abs($cell_x - $x) + abs($cell_y - $y) <= $radius} {
             lappend ranked [list [expr {abs($arrival + $through - $target)}] $cell]
         }
+    }
+    if {![llength $ranked]} {
+        error "no free clock buffer within $::env(CLOCK_SRAM_RADIUS) um of [$buffer getName]"
     }
     set best ""
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 $::env(CLOCK_SRAM_CANDIDATES)-1] {

@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Outline
 # As on the 2:1 block, the die snaps to the site width and to 2.16 um in height, the core stands two
-# rows inside the die on the south, west and east, and it reaches the north edge, where the data SRAMs
+# rows inside the die on the south, west and east, and it reaches the north edge, where the tag SRAMs
 # sit flush.
 set site_width 0.054
 set height_step 2.16
@@ -23,11 +23,12 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 source [file dirname [info script]]/../lib/srams.tcl
 
 # Bank row
-# The eight data SRAMs stand side by side along the north edge, since two of them stacked are taller
-# than the core. Each bank is data SRAM A (pins east), a channel and data SRAM B (pins west), as on
-# the 2:1 block. The channel is too narrow for the tag SRAM, which goes under data SRAM B with its pins
-# west, facing the channel's mouth. The middle gap takes the north edge's clock, reset and AHB-Lite
-# pins, the two side gaps the notice and scan pins.
+# The eight data SRAMs stand side by side, since two of them stacked are taller than the core. Each
+# bank is data SRAM A (pins east), a channel and data SRAM B (pins west), as on the 2:1 block. The
+# channel is too narrow for the tag SRAM, which stands on the north edge over data SRAM B with its
+# pins west. Its read data then leaves beside the data SRAMs' address pins, which sit at their top
+# edge, and the bank logic fills the channel and the space over data SRAM A. The middle gap takes
+# the north edge's clock, reset and AHB-Lite pins, the two side gaps the notice and scan pins.
 set channel $::env(BANK_CHANNEL)
 set bridge_gap $::env(BRIDGE_GAP)
 set data_width [width_um [bank_sram 0 u_data_a]]
@@ -40,14 +41,9 @@ if {$side_gap < 2 * $::env(MACRO_HALO)} {
 }
 set gaps [list 0 $side_gap $bridge_gap $side_gap]
 
-# The tag's top edge stays on the M4 grid of the data SRAMs' bottom edge, one halo below it.
-set m4_pitch 0.144
+# The tag row (ten height steps) and the gap under it (one) keep the data SRAMs' pins on M4 tracks.
 set tag_height [height_um [bank_sram 0 u_tag]]
-if {$::env(TAG_ROW) eq "north"} {
-    set data_bottom [expr {$die_height - $tag_height - $::env(TAG_GAP) - $data_height}]
-} else {
-    set data_bottom [expr {$die_height - $data_height}]
-}
+set data_bottom [expr {$die_height - $tag_height - $::env(TAG_GAP) - $data_height}]
 set x $margin
 for {set bank 0} {$bank < 4} {incr bank} {
     set x [expr {$x + [lindex $gaps $bank]}]
@@ -57,11 +53,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 
     set a_x [expr {round($x / $site_width) * $site_width}]
     set b_x [expr {round(($x + $data_width + $channel) / $site_width) * $site_width}]
-    if {$::env(TAG_ROW) eq "north"} {
-        set tag_y [expr {$die_height - $tag_height}]
-    } else {
-        set tag_y [expr {floor(($data_bottom - $::env(TAG_GAP) - $tag_height) / $m4_pitch) * $m4_pitch}]
-    }
+    set tag_y [expr {$die_height - $tag_height}]
 
     place_macro -macro_name [$data_a getName] -location [list $a_x $data_bottom] -orientation MY -exact
     place_macro -macro_name [$data_b getName] -location [list $b_x $data_bottom] -orientation R0 -exact
@@ -95,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 
 # South strip
-# Below the tags, the return, fill and request buses run to the hub edge. A partial blockage holds
+# Below the data SRAMs, the return, fill and request buses run to the hub edge. A partial blockage holds
 # the cells there at the strip's density while global placement spreads them.
 set macro_bottom $die_height
 foreach inst [$block getInsts] {
