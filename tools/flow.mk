@@ -185,7 +185,7 @@ check-floorplan: $(CHECK_ODB)
 	ODB_FILE=$(CHECK_ODB) CHECK_DEF= $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|SKIP|check)' $(LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a DEF with SRAM A of bank 2 turned to R0.
+# The check must fail on a DEF with SRAM A of bank 2 turned to R0, and on one with bank 1's tag SRAM lowered.
 test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(BUILD)/tests
 	$(PYTHON) tests/cases/flip_macro.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/flipped_macro.def
@@ -196,6 +196,14 @@ test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	    grep -q '^FAIL macro orientation' $(LOGS)/test_check_floorplan.log \
 	    || (echo "check-floorplan failed for another reason"; exit 1)
 	@echo "check-floorplan fails on the flipped SRAM, as expected"
+	$(PYTHON) tests/cases/lower_tag.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/lowered_tag.def
+	ODB_FILE= CHECK_DEF=$(BUILD)/tests/lowered_tag.def \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan_tag.log 2>&1; \
+	    status=$$?; grep -E '^FAIL' $(LOGS)/test_check_floorplan_tag.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a lowered tag SRAM"; exit 1; fi; \
+	    grep -q '^FAIL macro placement' $(LOGS)/test_check_floorplan_tag.log \
+	    || (echo "check-floorplan failed for another reason"; exit 1)
+	@echo "check-floorplan fails on the lowered tag SRAM, as expected"
 
 # Equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR = $(BUILD)/eqcheck
