@@ -17,6 +17,10 @@ export BRIDGE_GAP = 12
 export TAG_GAP = 2.16
 export HUB_KEEPOUT = 2.16
 
+# Placement
+# Return registers fill their fence over the port's return pins to this share
+export RETURN_BAND_DENSITY = 0.5
+
 # Clock tree and repair
 # The SRAMs' clock feeds hang beside free tree buffers at most this far (um) from their clock pins.
 export CLOCK_SRAM_RADIUS = 40

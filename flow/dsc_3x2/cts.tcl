@@ -159,6 +159,50 @@ detailed_placement
 estimate_parasitics -placement
 report_leaf_spread core_clk $core_root $balance_corner "balanced tree"
 
+# Notice registers
+# The notice port budget counts from the registers' mean arrival, and the notice paths into the epoch
+# counters were the 900 MHz database's worst on the 2:1 block, so no leaf buffer that clocks a register
+# behind the notice pins may run ahead of that mean. Such leaves move to a slower threshold, a step a round.
+set notice_registers {}
+foreach cell [get_fanout -from [get_ports ntc_*] -endpoints_only -only_cells] {
+    if {[get_full_name $cell] ne ""} {
+        dict set notice_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+}
+proc notice_arrivals {root corner notice_registers} {
+    set registers {}
+    set leaves {}
+    dict for {leaf sinks} [clock_leaves $root] {
+        foreach iterm $sinks {
+            set time [sink_arrival $iterm $corner]
+            if {$time eq "" || [[[$iterm getInst] getMaster] isBlock]} continue
+            lappend registers $time
+            if {[dict exists $notice_registers [[$iterm getInst] getName]]} {
+                dict lappend leaves $leaf $time
+            }
+        }
+    }
+    list [mean_of $registers] $leaves
+}
+for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+    lassign [notice_arrivals $core_root $balance_corner $notice_registers] mean leaves
+    set moved 0
+    dict for {leaf times} $leaves {
+        set master [threshold_step [$leaf getMaster] $::env(CLOCK_TRIM_ORDER) 1]
+        if {[tcl::mathfunc::min {*}$times] < $mean && $master ne ""} {
+            $leaf swapMaster $master
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    puts "notice registers, round $round: $moved leaf buffers moved"
+    if {!$moved} break
+}
+lassign [notice_arrivals $core_root $balance_corner $notice_registers] mean leaves
+set times [concat {*}[dict values $leaves]]
+puts [format "notice registers at %s: %d from %.1f to %.1f ps against the registers' mean of %.1f ps" $balance_corner \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+
 # fab_clk
 # In shift mode the tester clocks both pins in phase, and the register bridge passes data between
 # the domains. The small fab_clk tree would run about 190 ps ahead of core_clk and fail hold there,
