@@ -32,7 +32,14 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+# By default the repair also pads ends that already meet the margin on the routed estimates: on layout R15,
+# 955 of its 1,044 hold cells went to such ends. GRT_HOLD_MISSED_ONLY = 1 gives cells to the ends under the
+# margin only.
+if {[info exists ::env(GRT_HOLD_MISSED_ONLY)] && $::env(GRT_HOLD_MISSED_ONLY)} {
+    repair_hold_misses $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+} else {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+}
 set_dont_use $delay_cells
 # Hold buffers that land far from their loads can break the slew limit (520 ps on layout R8), so the
 # design is repaired once more after them.
