@@ -125,6 +125,19 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/lib/gds_merge.py
 	    -rd out=$@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1)
 	tail -3 $(LOGS)/6_gds.log
 
+# Hold ends of the global route step against the tree step's, by end class, with the hold cells of each repair
+# call: the step runs again on the level's clock tree database in laypnr, and its result is not kept.
+HOLD_DIAGNOSIS_DIR = $(BUILD)/hold_diagnosis
+HOLD_DIAGNOSIS_THREADS ?= 4
+.PHONY: hold-diagnosis
+hold-diagnosis: $(RESULTS_DIR)/4_cts.odb flow/lib/hold_diagnosis.tcl
+	@mkdir -p $(HOLD_DIAGNOSIS_DIR)
+	ODB_FILE=$< CORNERS='slow fast' REPORTS_DIR=$(HOLD_DIAGNOSIS_DIR) NUM_CORES=$(HOLD_DIAGNOSIS_THREADS) \
+	    $(PNR) -threads $(HOLD_DIAGNOSIS_THREADS) -exit flow/lib/hold_diagnosis.tcl > $(LOGS)/hold_diagnosis.log 2>&1 \
+	    || (tail -20 $(LOGS)/hold_diagnosis.log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(LOGS)/hold_diagnosis.log
+	cat $(HOLD_DIAGNOSIS_DIR)/hold_diagnosis.rpt
+
 # Picture of the routed layout, small enough for the README
 final-image: $(RESULTS_DIR)/6_final.odb
 	$(MAKE) -f tools/flow.mk image DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$(abspath $(RESULTS_DIR))/6_final.png \
