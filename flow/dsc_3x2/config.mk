@@ -15,7 +15,9 @@ export DIE_HEIGHT = 162.000
 export BANK_CHANNEL = 22
 export BRIDGE_GAP = 12
 export TAG_GAP = 2.16
-export HUB_KEEPOUT = 2.16
+# Rows kept out under the hub's pins (um). With 2.16 um the global routes still crowded the first rows above
+# them, at the M5 straps' via stacks between the return fences (trials F4 and F5).
+export HUB_KEEPOUT = 4.32
 
 # Placement
 # Return registers fill their fence over the port's return pins to this share
