@@ -2,10 +2,14 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan and worked
-concrete cases through it. The first round gave R1 to R12, the second S1 to S4. After RTL freeze, the changed reservation rule for S3 was
-reviewed with only the requirements and the changed plan as input, which gave T1 to T8. Each row gives the failing case,
-its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's
-runs (``+test=NAME``) and the protocol models of :doc:`models`.
+concrete cases through it. The first round gave R1 to R12, the second S1 to S4. After RTL freeze, the changed
+reservation rule for S3 was reviewed with only the requirements and the changed plan as input, which gave T1 to T8.
+The derivative ``dsc_3x2`` has a table of its own below. Its budgets were reviewed before layout, which gave V1 to V4.
+Its plan (specification, section "Derivative in the 3:2 outline") was written after two trial global routes, F1
+and F2, and then reviewed once by a reader who had only the requirements and that section, which gave W1 to W15.
+Each row gives the failing case, its severity, the fix now in the specification or the layout scripts, and the test,
+check or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models of
+:doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +173,156 @@ runs (``+test=NAME``) and the protocol models of :doc:`models`.
      - A core reset did not say that the turn is cleared.
      - The interface lists the turn and the outstanding lookups among the state a core reset clears.
      - ``core_reset``
+
+Derivative in the 3:2 outline
+-----------------------------
+
+Here "Covered by" names the sign-off check, our own check, the clock step's report line or the trial that shows the
+fix. The release run S13 gives the final figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 27 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - medium
+     - An outline of about 3:2 with the frozen area could leave the limits (39,700 to 39,725 um2, aspect 1.45 to
+       1.55) or lose ``dsc``'s pin sides, macro orientations and 52% utilization.
+     - Die 245.16 by 162.0 um (39,715.9 um2, aspect 1.513), pin sides, orientations N and FN and utilization held
+       as on ``dsc``.
+     - sign-off ``goals``; ``make check-floorplan``; trial F6 (50.8% routed)
+   * - V2
+     - high
+     - At 900 MHz the notice port budget is 382 ps after uncertainty, 25 ps setup and 40 ps skew, and the notice
+       paths into the epoch counters were the 900 MHz database's worst (+24.4 ps on layout R15). A tree that clocks
+       those registers ahead of the mean arrival takes the difference from the budget.
+     - Notice pins in the gap between banks 2 and 3 with the epoch tracker beside them. The clock step moves the
+       notice registers' leaf buffers to a slower threshold until none arrives ahead of the registers' mean.
+     - the clock step's line "notice registers at slow" (trial F6: 287.3 to 300.8 ps against a mean of 287.3 ps);
+       sign-off ``slack``; release run S13
+   * - V3
+     - high
+     - All 1,523 wide pins on about 243 um: 6.26 pins a um against 5.42, about 9 tracks a pin after the layer
+       adjustments against 10.4, under the 9.1 at which layout R1's global route overflowed at the edge.
+     - Each port's return registers in a fence over its own return pins (trial F4), 16 rows kept out under the pins
+       (trial F6), pin plan frozen on F6.
+     - ``make place-reports`` (drivers over their segments, RUDY at the edge); ``make check-floorplan`` (rows kept
+       out); global route congestion report; trials F4 and F6; sign-off ``routing``; release run S13
+   * - V4
+     - high
+     - The data SRAMs can't stack (2 x 84 um against a 161.46 um core), the 2:1 bank row (282 um) doesn't fit, a 22
+       um channel can't hold a tag SRAM with its halos, and tags under the data SRAMs put the tag read data about
+       100 um from the data SRAM address.
+     - Banks with 22 um channels, tag SRAMs on the north edge over data SRAM B, data SRAMs 2.16 um under them, all
+       macros N or FN (trials F1 and F2).
+     - ``make check-floorplan`` (its test lowers bank 1's tag SRAM and must fail); trials F1 and F2
+   * - W1
+     - high
+     - The edge has 56.4 tracks per um for 6.26 pins per um, 9.0 a pin, and 8.6 once the M5 and M7 straps are
+       counted, below R1's failing 9.1. Trial F2 left 6 gcell edges over 5 to 14 um above the edge, and port 1's
+       return registers spread over 21.5 to 187.0 um against its 1.0 to 49.9 um segment.
+     - Straps counted in the edge budget. Return fences (trial F4) and 16 rows kept out (trial F6). Frozen on F6,
+       whose repair left 3 edges one track over with free tracks and no markers. A route with no overflow at the
+       edge stays open.
+     - ``make place-reports``; global route congestion report; trials F4 to F7; sign-off ``routing``; release run
+       S13
+   * - W2
+     - high
+     - The plan aimed each SRAM's feed by the feeding buffer's arrival, though the SRAM pin is one BUFx12f stage
+       (25 to 44 ps at SS) later. In trial F2 bank 0's data SRAM B came 18.9 ps after the latest register, skew
+       40.8 ps.
+     - The aim is the arrival at the SRAM clock pin, the feed-to-pin delay measured first and every tried feed
+       judged at the pin. F2's late SRAMs had far feeds, so feeds come from within 40 um (trial F3: skew 18.4 ps).
+     - the clock step's line "balanced tree" (trial F6: SRAMs 289.7 to 296.3 ps inside the registers' 280.5 to
+       303.3 ps, skew 22.9 ps); ``make flat-timing``; sign-off ``clocks``; release run S13
+   * - W3
+     - high
+     - Bank 3's tag stands 19.9 um from the nearest VSS pad, with pads on one side only. Scaling the 2:1 block's
+       1.99% gives about 3.7% against 3%, so the drop need not move to VDD.
+     - Measured, no change to the grid: 1.90% on VDD and 1.84% on VSS, both worst at bank 3's tag. Distances to
+       the pads given in x and y for every tag.
+     - sign-off ``ir`` (trial F3); ``make check-power-sources``; release run S13
+   * - W4
+     - medium
+     - Pins spread evenly at 0.160 um don't match the 2:1 hub's ports, and a freeze rule that moves pins can't hold
+       against a hub whose ports are already placed.
+     - The derivative is laid out for a new 3:2 slot whose hub ports are placed to this pin plan, in the hub's
+       order. The freeze rule applied only until hand-over.
+     - ``make check-floorplan`` (hub order on the south edge); trial F6 (pins frozen)
+   * - W5
+     - medium
+     - The budgets derate only the data part. The 5% derate on the clock takes about 14 ps more from a port budget
+       (notice 369 ps, not 382) and about 18 ps from the crossbar.
+     - The constraints and sign-off derate the clock paths too. The budgets state what that takes, about 14 ps from
+       a port budget and up to about 18 ps from a register-to-register path.
+     - sign-off ``slack`` (5% OCV on cells and nets); release run S13
+   * - W6
+     - medium
+     - Setup WNS after global route (+13.1 ps in F1, +34.1 ps in F2) is below the worst ``core_clk`` path (+21.2 and
+       +37.7 ps), and the worst path was not named.
+     - It is the ``scan_en`` max-delay group ("path delay") into the AHB-Lite slave's SE pins, now first among the
+       paths to watch.
+     - the flow's stage reports of trials F1, F2 and F6 (F6 routed: +71.8 ps); sign-off ``slack``; release run S13
+   * - W7
+     - medium
+     - The IR limit takes 6 and 2 mW per SRAM, the plan measured with the workload's 8.6 and 4.5 mW, and at a tag
+       the two bases differ by 2.25 times.
+     - One basis decides: the workload's activity with each SRAM's Liberty power, plus 6 or 2 mW on every SRAM.
+     - sign-off ``power`` and ``ir``
+   * - W8
+     - medium
+     - The AHB-Lite pins (about 100 signals), ``fab_clk`` and the resets had no place, and the 2:1 positions are
+       taken by the tags.
+     - In the bridge gap: ``fab_clk``, ``fab_rst_n`` and the 52 AHB-Lite inputs west of ``core_clk``, the 34
+       outputs and ``core_rst_n`` east of it, on M5, M3 and M7 in turn.
+     - ``make check-floorplan`` (pin sides, in CI)
+   * - W9
+     - low
+     - The crossbar budget of 936 ps takes an SRAM's 55 ps of setup, but the crossbar ends at a register (25 ps):
+       (1111.1 - 33.4 - 25 - 40) / 1.05 = 964.5 ps.
+     - 964 ps.
+     - sign-off ``slack``
+   * - W10
+     - low
+     - 2.37 + 0.41 W/mm2 is about 2.8, not 2.7, and 86.8 mW over 281.77 by 84 um is 3.7 W/mm2, not 3.6.
+     - Both corrected. The 3:2 data band is then no denser than the 2:1 band.
+     - sign-off ``ir`` (trial F3)
+   * - W11
+     - low
+     - The strip was counted with two halos (49.7 um), the middle cut used a 51.7 um strip, and trial F1's tag
+       bottom at 54.29 um did not follow from 78 - 2 - 21.6.
+     - Rows from 4.86 to 52.24 um (47.4 um) with 16 rows kept out, routing over the full 53.7 um, and F1's 54.288 um
+       explained by the 0.144 um grid.
+     - ``make check-floorplan``; the floorplan log of trial F6
+   * - W12
+     - low
+     - The top row's rail and followpin reach 9 nm past the north edge, and no rows are removed under the north
+       pins.
+     - The floorplan removes the top row. The gaps between the data SRAMs hold no rows, and the rows beyond the
+       tags' halos reach under the north pins without a blockage.
+     - trial F6 (no markers); sign-off ``drc``; release run S13
+   * - W13
+     - low
+     - The ``fab_clk`` chain is said to bring its mean up to ``core_clk``'s at both corners, but in trial F2 it was
+       18.7 ps late at SS and 4.7 ps at FF, and the chain stays in functional mode.
+     - The chain makes the mean no earlier than ``core_clk``'s at either corner (the fast corner binds) and stays in
+       both modes.
+     - the clock step's lines "fab_clk at" (trial F6: 309.4 against 287.3 ps at SS, 173.3 against 170.1 ps at FF);
+       ``make flat-timing`` (insertion against 350 ps); release run S13
+   * - W14
+     - low
+     - The cut across the middle left out the far banks' victim state, install and scrub inputs (2 x 34) and their
+       verdict and way regions (2 x 16).
+     - 1,706 wires counted, 62% of the cut's tracks.
+     - global route congestion report of trial F6
+   * - W15
+     - low
+     - The 707, 736 and 936 ps budgets and the trial slacks at the tag SRAMs rest on the SRAMs' typical view, and
+       were not marked as estimates.
+     - Marked as estimates on the typical view with its 10% derate.
+     - sign-off ``slack`` (notes such paths as estimates)

@@ -13,7 +13,8 @@ missed 1.0 ns after timing ECO (run record E3), and a logic ECO from an RTL patc
 for as an ECO and kept apart from the locked RTL in ``eco/``, brought them to within about a picosecond (run record
 E4). A last round gave two of the retire notice's port buffers the SLVT cell of their size, and the bin meets
 1.0 ns (run records E5 and S12). The patch keeps the module's ports, registers and function, so the specification
-below holds for the 1 GHz database unchanged.
+below holds for the 1 GHz database unchanged. The same RTL is also laid out again as ``dsc_3x2`` in an outline of
+about 3:2 and closed at 900 MHz without ECO (`Derivative in the 3:2 outline`_).
 
 What is seen at the pins and registers is in :doc:`interface`. The rules that the chip around the block must keep
 are in :doc:`integration`. The protocol models are described in :doc:`models`, and the review findings and their
@@ -409,3 +410,539 @@ Size
 
 ``NUM_REGIONS`` moves the size most: it sets the rows of the generation table and the width of its nine read ports.
 64 regions are planned and 32 to 128 accepted, and it must be a power of two. Throughput does not depend on it.
+
+Derivative in the 3:2 outline
+-----------------------------
+
+The level ``dsc_3x2`` lays out the frozen RTL of commit 36d7050 (``NUM_REGIONS`` 32) again for a slot of about 3:2,
+with the long edge still on the south side toward the hub. It is closed at 900 MHz from its first run, without ECO:
+``core_clk`` at 1111.1 ps with 33.4 ps of setup uncertainty (3%, rounded up to 0.1 ps) and 8 ps for hold,
+``fab_clk`` at 2500 ps. Ports, pin order, modes and port budgets are those of ``dsc``. The layout scripts are in
+``flow/dsc_3x2`` beside ``flow/dsc`` and share ``flow/lib``, so the 2:1 databases and their builds stay as released.
+The derivative's own limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - Die area
+     - 39,700 to 39,725 um2
+   * - Aspect (width over height)
+     - 1.45 to 1.55
+   * - Utilization (cells, taps and SRAMs over the core)
+     - 52%, within 2 points either way
+   * - Static IR drop
+     - 3% per rail, with 6 mW per 256x128 SRAM and 2 mW per 128x64 SRAM
+   * - Layers
+     - Signals on M2 to M7, power grid up to M9
+   * - Clock tree at SS
+     - Skew at most 40 ps, insertion delay at most 350 ps
+   * - SLVT
+     - At most 35% of cells
+
+Trial layouts at 1111.1 ps chose the floorplan (F1 and F2) and then settled the SRAM clock feeds, the hub edge and
+hold repair. They are records in the runs table, and trial F6 is the layout of the scripts. Setup is timed at SS
+and hold at FF, in the flow's own reports. The final figures come from the release run S13, and until then the
+figures below are the latest trial's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 14 14 30
+
+   * - Trial
+     - Change
+     - Setup WNS after global route
+     - Overflowing gcell edges, first route and after repair
+     - Routed setup, FF hold and FF hold in shift
+   * - F1
+     - Tag SRAMs under data SRAM B
+     - +13.1 ps
+     - 0 after 7 extra iterations
+     - Not routed
+   * - F2
+     - Tag SRAMs on the north edge over data SRAM B
+     - +34.1 ps
+     - 2 and 6
+     - +39.1, +11.0 and +11.0 ps
+   * - F3
+     - SRAM clock feeds from within 40 um
+     - +39.7 ps
+     - 2 and 1
+     - +46.1, +10.9 and +10.9 ps
+   * - F4
+     - Return fences, leaf trim of the notice registers
+     - +45.8 ps
+     - 1 and 13
+     - +57.2, +10.6 and +1.0 ps
+   * - F5
+     - Hold repair at global route on the ends under the margin only
+     - +45.8 ps
+     - 1 and 11
+     - +62.0, +4.8 and +1.6 ps
+   * - F5b
+     - F5 at a placement density of 0.45
+     - Stopped after the tree (placed setup -34.6 ps, 5.3% of the die over 100%)
+     -
+     -
+   * - F6
+     - F5 with 16 rows kept out under the hub's pins instead of 8
+     - +35.6 ps
+     - 4 and 3
+     - +71.8, +8.7 and +8.7 ps
+   * - F7
+     - F5 with a hold margin of 15 ps (not taken)
+     - +44.7 ps
+     - 2 and 8
+     - +58.7, +7.0 and +1.2 ps
+
+Outline
+~~~~~~~
+
+The die is 4,540 sites (0.054 um) wide and 75 steps of 2.16 um high, which keeps the data SRAMs' M4 pins on their
+tracks as on the 2:1 block. The core stands 0.54 um inside the die on the south, west and east sides and reaches the
+north edge, where the tag SRAMs stand flush.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Against
+   * - Die
+     - 245.160 by 162.000 um, 39,715.9 um2
+     - 39,700 to 39,725 um2 (2:1 block: 39,712.4 um2)
+   * - Aspect
+     - 245.16 / 162.0 = 1.513
+     - 1.45 to 1.55
+   * - Core
+     - 244.08 by 161.46 um, 39,409.2 um2
+     - 2:1 block: 39,408.6 um2
+   * - Routing band under the data SRAMs
+     - 54.24 - 0.54 = 53.7 um
+     - 2:1 block: 55.9 um
+   * - Rows under the data SRAMs
+     - From the rows kept out to the SRAMs' halo, 52.24 - 4.86 = 47.4 um
+     -
+   * - Utilization with layout R7's areas
+     - (7,541.9 + 12,680.4) / 39,409.2 + 0.32% = 51.6%
+     - 50% to 54%
+   * - Utilization in trial F6, routed
+     - (7,217 + 132.8 + 12,680.4) / 39,409.2 = 50.8%
+     - 50% to 54%
+
+The SRAM area is 8 x 16.72 x 84 + 4 x 16.72 x 21.6 = 12,680.4 um2, and the taps count as the 0.32% of the core that
+they took on R7. In trial F6 the 3,598 end caps and 956 taps of 0.108 by 0.27 um take 132.8 um2 (0.34%).
+
+The rows within 4.32 um of the south core edge (16 rows) are removed for the hub's pins (`Hub edge`_), which takes
+244.08 x 4.32 = 1,054 um2 of rows but no core area. The top row goes as well, because the kit's rails are centred
+on the row edge and its rail would reach 9 nm past the north edge into the neighbour. The north pins need no
+blockage of their own. Between the data SRAMs the gaps leave 1.16 um (side gaps) and 8 um (bridge gap) between the
+halos, less than the 14 um row piece that a tap needs, so they hold no rows. Above the data SRAMs the rows start 2 um
+east of each tag, at x = 57.996, 118.584 and 186.03 um, and reach under the greater part of each north pin group.
+Trial F6 routed with no markers there.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data SRAMs can't stack, because two of them are 2 x 84 = 168 um high and the core is 161.46 um. All eight stand
+side by side and take 8 x 16.72 = 133.76 um of the core's 244.08 um. The 2:1 bank row doesn't fit either: four banks
+of 2 x 16.72 + 30 = 63.44 um, the 20 um bridge gap and two side gaps of twice the halo need 281.76 um. So the banks
+shrink to 22 um channels and the bridge gap to 12 um, and the row fills the core exactly:
+4 x (2 x 16.72 + 22) + 12 + 2 x 5.16 = 244.08 um. Banks 0 to 3 stand from west to east. In each bank data SRAM
+A (FN, pins east) and data SRAM B (N, pins west) face the channel, as on the 2:1 block.
+
+The tag SRAM can't stay in a 22 um channel. With its 16.72 um and a 2 um halo on each side, 22 - 20.72 = 1.3 um is
+left beside it, too little for a row, and its 138 signal pins and both data SRAMs' address and clock pins would
+share the 5.3 um of tracks beside it. The tag therefore leaves the channel, either under data SRAM B (trial F1) or
+onto the north edge over it (trial F2). In both it keeps N, pins west, on the x of data SRAM B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial F1
+     - Trial F2
+   * - Tag SRAMs
+     - Under data SRAM B, 2 um below it
+     - On the north edge over data SRAM B
+   * - Data SRAMs
+     - Flush with the north edge, y = 78 to 162 um
+     - 2.16 um under the tag row, y = 54.24 to 138.24 um
+   * - Bottom of the macros
+     - 54.288 um (tags, 78 - 2 - 21.6 = 54.4 floored to the 0.144 um grid)
+     - 54.24 um (data SRAMs)
+   * - Tag read data to the data SRAM address pins
+     - 93 to 104 um (y = 54.3 to 63.4 against 156.4 to 158.4 um)
+     - 5.8 to 16.9 um to data SRAM B, 22 um more to data SRAM A
+   * - Global route
+     - No overflow after 7 extra iterations. Tightest spot (114.0, 158.5) um at 119%, 2.9% of the die over 100%
+     - Overflow on 2 gcell edges, tightest spot (175.6, 133.4) um at 120%, 2.4% of the die over 100%
+
+In F1 the data SRAMs' clock and address pins sat at their top edge on the north edge, where no registers are, and
+the tag's read data ran about 100 um up to the data SRAM address. F2 puts the tag row on the north edge. The data
+SRAMs' address and clock pins are then at the top of the channel, where the bank logic stands, and the tag's read
+data leaves right beside data SRAM B's address pins. The bank logic fills the channel and the space over data SRAM
+A beside the tag. We took F2.
+
+Hub edge
+~~~~~~~~
+
+The derivative is laid out for a new 3:2 slot of the hub. The south edge carries all 1,523 wide pins in the hub's
+order (:doc:`integration`, section "Hub edge"), spread evenly between 1.0 um from each corner and turning through
+M5, M3 and M7, so that pin i stands at 1.0 + (i + 0.5) x 0.1597 um, snapped to its layer's track. The order is the
+hub's and the positions are ours. The hub's ports for the 3:2 slot are placed to these positions, which the
+integration notes give to chip integration, so the pin plan could change only until it was handed over.
+
+The kit's vertical track pitches are 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7. The flow keeps back 15% of
+M3 and 10% of M5 and M7, which leaves 0.85 / 0.036 + 0.9 / 0.048 + 0.9 / 0.064 = 23.6 + 18.75 + 14.06 = 56.4 tracks
+per um. The power straps reach the edge and take 6.2% of M5 and 11.3% of M7 (`Routing across the middle`_), so
+23.6 + 18.75 x 0.938 + 14.06 x 0.887 = 53.7 tracks per um are left for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3:2
+     - 2:1
+   * - Edge for pins
+     - 245.16 - 2 = 243.16 um
+     - 282.852 - 2 = 280.85 um
+   * - Pins per um
+     - 1,523 / 243.16 = 6.26
+     - 5.42
+   * - Pin pitch
+     - 0.160 um
+     - 0.184 um
+   * - Port segment (306 pins), miss and fill segment (299 pins)
+     - 48.9 um, 47.7 um
+     - 56.4 um, 55.1 um
+   * - Vertical tracks per pin, less the straps
+     - 53.7 / 6.26 = 8.6
+     - 9.9
+
+Layout R1's global route overflowed along the edge at 9.1 tracks a pin (a quarter of every layer kept back,
+0.75 x 64.2 tracks per um over 1,523 / 287.98 pins per um), and the 3:2 edge has fewer. No legal outline helps,
+since the widest die within the limits gives at most R1's 9.1 tracks a pin before the straps. The edge is therefore
+kept routable by where the cells stand.
+
+Each port's return registers (256 data bits, 6 tag bits, valid and error, 264 in all) stand in an exclusive fence
+right over the port's own return pins, as deep as they need at 50% density in whole rows (4.59 um). The crossbar
+then turns into the hub's order above the fence, and no return bit runs along the edge. Without fences (trial F2)
+port 1's registers spread from 21.5 to 187.0 um against its pins at 1.0 to 49.9 um. ``make place-reports``
+measures the banding. In trial F6, 89 to 91% of each port's return data drivers stand over the port's segment, on
+average 0.4 to 1.3 um from their pins along the edge, and 66 to 77% of neighbouring bits keep the bit order. The
+horizontal RUDY in the lowest 5 um is 4.9% on average and 15.6% at worst (trial F4: 17.0% and 30.9%).
+
+Under the fences the 16 rows kept out (`Outline`_) leave the pins' first wires and vias clear of cell pins. With 8
+rows (2.16 um, trials F4 and F5) the global routes crowded the first rows above them at the M5 straps' via stacks
+between the fences, and F5 left 11 gcell edges over after repair.
+
+The pin plan was frozen on trial F6. Its first global route left 4 gcell edges and its repair 3, each one track over
+the capacity that remains once the flow keeps back a quarter of M2, all with free tracks, 11 to 15 um above the edge
+at x = 108.3 um. Detailed routing left no markers. A global route with no overflow at all near the edge was not
+reached in trials F4 to F7, which left 3 to 13 such edges each time at the M5 straps' via stacks between the fences,
+and this stays open. The router's markers and sign-off's routing check in the release run decide the edge.
+
+North edge
+~~~~~~~~~~
+
+The tags stand flush on the north edge, so the north pins go into the gaps between the banks, spread evenly over each
+gap less 0.5 um from each SRAM and turning through M5, M3 and M7 as on the south edge. ``core_clk`` stands alone on M7
+at the middle of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Gap
+     - x (um)
+     - Pitch
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (17)
+     - Banks 0 and 1
+     - 56.48 to 60.63
+     - 4.15 / 17 = 0.244 um
+   * - ``fab_clk``, ``fab_rst_n`` and the AHB-Lite inputs (2 + 52)
+     - Banks 1 and 2, west of the middle
+     - 117.07 to 122.08
+     - 5.01 / 54 = 0.093 um
+   * - ``core_clk``
+     - Banks 1 and 2, middle
+     - 122.58
+     -
+   * - AHB-Lite outputs and ``core_rst_n`` (34 + 1)
+     - Banks 1 and 2, east of the middle
+     - 123.08 to 128.07
+     - 4.99 / 35 = 0.143 um
+   * - ``ntc_*`` (22)
+     - Banks 2 and 3
+     - 184.51 to 188.66
+     - 4.15 / 22 = 0.189 um
+
+The AHB-Lite inputs are ``ahb_hsel``, ``ahb_haddr`` (12), ``ahb_htrans`` (2), ``ahb_hwrite``, ``ahb_hsize`` (3),
+``ahb_hwdata`` (32) and ``ahb_hready``, and the outputs ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` (32).
+The densest group, the inputs, still has 3 x 0.093 = 0.28 um between neighbours on one layer, over four M7 tracks.
+
+Notice paths
+~~~~~~~~~~~~
+
+The command processor takes 55% of the period at the notice pins, so 45% is left inside:
+0.45 x 1111.1 - 33.4 (uncertainty) - 25 (setup) - 40 (skew) = 401.6 ps, or 382 ps after the 1.05 derate on the data
+path. On layout R15 a notice path into ``u_epoch.count_q`` was the worst at 1111.1 ps (+24.4 ps, run record E1).
+
+The epoch tracker stands next to the notice pins, over data SRAM 3A and bank 3's channel, in the 43.9 um between the
+tags of banks 2 and 3. The retire notice also reaches the generation table, because a publish copies the in-flight
+mask less that cycle's retirements, and the placer draws the table's flops up toward the pins.
+
+Port delays count from the mean register arrival of ``core_clk``, so a register behind a notice pin that is clocked
+ahead of that mean loses the difference from its budget. After the branch balance, the clock step moves every leaf
+buffer that clocks a register in the fan-out of the ``ntc_*`` pins and arrives ahead of the mean to a slower
+threshold, one step a round, and reports those registers' arrivals against the mean. Before the trim (trial F3) they
+arrived at 273.6 to 288.3 ps against a mean of 278.1 ps. In trial F6 the 657 registers arrive at 287.3 to 300.8 ps
+against a mean of 287.3 ps, and the worst ``core_clk`` path after routing is ``ntc_done_valid`` into
+``u_epoch.count_q`` at +76.2 ps.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The data band (84 um high, the core's width) holds only the data SRAMs, and the tags form their own row on the north
+edge. The logic adds the 2:1 block's workload at 1111.1 ps outside its SRAMs, 98.1 - 87.1 = 11.0 mW over 26,729 um2,
+or 0.41 W/mm2 (runs S9 and S11, estimates because the SRAMs' power comes from their typical view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Macro power
+     - Density
+   * - Data band, full width
+     - 8 x 6 mW over 244.08 x 84 um
+     - 2.34 W/mm2 (2:1 block: 2.37 W/mm2)
+   * - Data band with the logic
+     - 2.34 + 0.41 W/mm2
+     - About 2.8 W/mm2 (2:1 block: 2.37 + 0.41, also about 2.8 W/mm2)
+   * - Tag row, full width
+     - 4 x 2 mW over 244.08 x 21.6 um
+     - 1.52 W/mm2
+   * - Data band and tag row in the 2:1 block's workload
+     - 8 x 8.6 mW and 4 x 4.5 mW
+     - 3.4 and 3.4 W/mm2 (2:1 block's single band: 86.8 mW over 281.77 x 84 um, 3.7 W/mm2)
+
+The grid is the one of ``dsc``. M1 and M2 follow the rows. M5 has 0.12 um straps on a 5.4 um pitch over the whole
+block. M6 has 0.288 um straps on 5.4 um over the strip, 10.8 um over the data SRAMs (where the crossbar runs on it)
+and 5.4 um again over the tag row. M7 has 0.544 um posts on 10.8 um. M8 takes 1.6 um straps on 10.8 um below the
+data band and 2.0 um straps on 6.48 um over it and the tag row. M9 has 2.0 um straps on 10.8 um. The bumps keep
+their 50 um pitch per rail and are fed over their 16 um pads, 15 for VDD (x = 25 to 225 um, y = 25, 75 and 125 um)
+and 12 for VSS (x = 50 to 200 um, y = 50, 100 and 150 um). The VDD pads end 7.4 um below the tag row, and the VSS
+pads at y = 150 um lie within it. Beside each tag the nearest pads stand as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag SRAM
+     - x (um)
+     - Nearest VDD pad
+     - Nearest VSS pad
+   * - Bank 0
+     - 39.26 to 55.98
+     - 6.3 um west and 7.4 um below
+     - Over the tag (42 to 58 um)
+   * - Bank 1
+     - 99.85 to 116.57
+     - 0.4 um east and 7.4 um below
+     - Over the tag (92 to 108 um)
+   * - Bank 2
+     - 167.29 to 184.01
+     - 7.4 um below (167 to 183 um)
+     - 8.0 um east
+   * - Bank 3
+     - 227.88 to 244.60
+     - 7.4 um below (217 to 233 um)
+     - 19.9 um west, none to the east
+
+Bank 3's tag is thus the farthest from a VSS pad, with pads on one side only. Sign-off measured trial F3's layout,
+whose grid and bumps the scripts still have, at 1.90% on VDD and 1.84% on VSS, both worst at bank 3's tag (x = 236.2,
+y = 151 um), inside the 3% limit. Sign-off's power and IR drop take one basis, which decides pass or fail: the
+workload's activity with each SRAM's Liberty power, plus the limit's 6 mW for every 256x128 SRAM and 2 mW for every
+128x64 SRAM. The SRAMs have only a typical view, so these figures are estimates.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters on M7 at the middle of the north edge (x = 122.58 um), in the bridge gap. One register tree
+serves every register, and the twelve SRAMs hang on it as on ``dsc``, each through a BUFx12f at its clock pin. The
+farthest register stands about 281 um from the root on both outlines (122.0 + 159.3 um here, 140.9 + 139.9 um on the
+2:1 block). Whole branches move between SL, L and R until every branch lies within 5 ps of the middle of the
+register spread, as on ``dsc``.
+
+Each SRAM's BUFx12f is fed by a second buffer hung beside a free tree buffer, and the aim is the arrival at the SRAM
+clock pin, 5 ps before the latest register. A first feed beside the nearest free buffer gives the delay from a
+feed's input to the SRAM pin, the BUFx12f and its wire included. That delay is added to each candidate's input
+arrival, the 12 candidates that come closest to the aim are tried, and the one whose arrival at the SRAM pin misses
+the aim least is kept. Only free buffers within 40 um of the SRAM's clock pin are candidates. In trial F2 they could
+stand anywhere in the block, and the long feed wires left bank 0's data SRAM B 18.9 ps after the latest register
+(skew 40.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, clock step, placement parasitics
+     - Trial F3
+     - Trial F6
+   * - Registers
+     - 270.3 to 288.7 ps (mean 278.1)
+     - 280.5 to 303.3 ps (mean 286.8)
+   * - SRAM clock pins
+     - 275.4 to 286.3 ps
+     - 289.7 to 296.3 ps
+   * - Skew
+     - 18.4 ps
+     - 22.9 ps
+
+The limits are 40 ps of skew and 350 ps of insertion delay at SS for each clock, over its registers and SRAM clock
+pins. ``make flat-timing`` measures both on the final netlist and its parasitics, and its figures from the release
+run S13 replace those of trial F6 (skew 22.9 ps, insertion up to 303.3 ps).
+
+``fab_clk`` has its own small tree at the fabric half of the register bridge. The 12 um bridge gap leaves 8 um
+between the halos, less than a row needs, so the bridge sits above the data band around bank 1's tag. In shift mode
+the tester clocks both pins in phase, so a chain of buffers at ``fab_clk``'s root delays its mean arrival until it
+is no earlier than ``core_clk``'s at either corner, with no tolerance. The buffer that drives the tree is then
+swapped for the faster cell that leaves the least overshoot, if one does. The chain has no bypass and stays in the
+functional mode too, where ``fab_clk`` is asynchronous to ``core_clk``. The fast corner binds. In trial F6 the chain
+took 14 buffers, and the means were 173.3 ps against 170.1 ps at FF and 309.4 ps against 287.3 ps at SS.
+``make flat-timing`` reports ``fab_clk``'s insertion delay against the 350 ps limit.
+
+Scan
+~~~~
+
+Every flop is scanned into eight chains, balanced to within 1%, stitched by location after global placement and
+re-ordered by the clock tree's leaf buffers once the tree is built. The fabric-domain flops sit at the head of one
+chain, followed by a lockup latch, and no chain ends on a synchronizer's first stage. Trial F6 has chains of 1,158
+and 1,159 flops with the ``fab_clk`` flops at the head of chain 3, and the re-ordering cut the hops between leaves
+from 5,067 to 885.
+
+Routing across the middle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wires between the banks and the rest of the block pass the data band in two ways. Down and up, each bank's
+connections leave its channel or cross its SRAMs. Across, the crossbar and the fill bus run from one half of the
+block to the other, over the data SRAMs on M6 or through the strip. The connections per bank are those of
+``dsc_bank``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Into each bank
+     - Bits
+     - Out of each bank
+     - Bits
+   * - Bank operation
+     - 42
+     - Result data (crossbar)
+     - 256
+   * - Fill data and fill answer
+     - 256 + 32
+     - Result valid, error and tag
+     - 4 + 4 + 24
+   * - Victim state, install and scrub inputs
+     - 34
+     - Miss
+     - 41
+   * -
+     -
+     - Verdict and way regions
+     - 6 + 10
+   * - In all
+     - 364
+     - In all
+     - 345
+
+Tracks are counted after the layer adjustments, and each power strap (a VDD and a VSS strap in every pitch) is
+counted as its width plus one track pitch. That takes 6.2% of M5, 11.3% of M7, 6.5% of M6 over the data SRAMs and
+13.0% of M6 over the strip. Over the SRAMs the signal layers are M5 to M7, because the SRAMs block M1 to M4. Halos
+and removed rows don't block routing, so the strip counts with its whole 53.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Wires
+     - Tracks
+     - Use
+   * - Down a 22 um channel (M3, M5, M7)
+     - 709 for its bank
+     - 519 + 387 + 275 = 1,181
+     - 60%
+   * - Across the block beside the middle (M6 over a data SRAM, M4 and M6 in the strip)
+     - 1,024 + 128 (crossbar), 288 (fill), 2 x (42 + 41 + 34 + 16) (the far banks) = 1,706
+     - 1,104 + 1,007 + 657 = 2,768
+     - 62%
+
+The cut across the middle has about the room it has on the 2:1 block (2,835 tracks counted the same way). The 3:2
+outline moves the load into the channels, which carry each bank's traffic between the strip and the bank logic
+along the data SRAMs, and to the top of the data band, where the bank logic meets the tags. Trial F6's tightest
+spot after global route lies there, at (104.9, 141.4) um over the foot of bank 1's tag, at 117%, with 1.8% of the
+die over 100%.
+
+Budgets at 1111.1 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The path budgets of `Budgets at the slow corner`_ follow from the period, the uncertainty, the capturing element's
+setup, the skew and the derates, so its 900 MHz column holds for the derivative. The crossbar ends at a register,
+whose setup is 25 ps, so its budget is (1111.1 - 33.4 - 25 - 40) / 1.05 = 964 ps. The budgets divide only the data
+part by 1.05. The constraints and sign-off derate the clock paths by 5% as well, which takes about 14 ps more from a
+port budget (0.05 x about 280 ps of insertion) and up to about 18 ps from a register-to-register path, from the part
+of its launch and capture branches below their common point. The layout's timing includes this. Budgets that start
+or end at an SRAM rest on its typical view with the 10% derate and are estimates, as are the trial slacks of such
+paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Path
+     - Budget
+     - In the 3:2 outline
+   * - Tag compare, way select and wire to the data SRAM address
+     - 707 ps (estimate)
+     - Tag read data 5.8 to 16.9 um from data SRAM B's address pins and 22 um more to data SRAM A's, about as on the
+       2:1 block
+   * - Lookup pin to first register, return register to pin (40% outside)
+     - 603 ps (541 ps after 25 ps setup and 40 ps skew)
+     - Pins 0.160 um apart and segments 48.9 um wide, against 0.184 and 56.4 um. The return registers stand in fences
+       over their own segments (`Hub edge`_)
+   * - Miss and fill pins (45% outside)
+     - 550 ps (488 ps)
+     - The miss and fill segment lies at the middle of the edge as before, with the fill queue under it
+   * - Notice pins (55% outside)
+     - 444 ps (382 ps)
+     - The pins stand 162 um from the hub edge instead of 140.4 um, and the epoch tracker stands by them
+       (`Notice paths`_)
+   * - Crossbar, bank output register to return register
+     - 964 ps
+     - Up to about 295 um, against 340 um. Bank 0's data SRAM A (read data at x = 17.3 um, up to y = 90.9 um) to
+       port 2's bit 127 (x = 223.6 um) just above the rows kept out is 206.4 + 88.2 = 294.6 um
+   * - Fill check slot, tag SRAM output to the generation table and the registers beside the fill engine
+     - 736 ps (estimate)
+     - The tags stand 21.6 um further north than on the 2:1 block (their bottom at 140.4 against 118.8 um), in an
+       outline 37.7 um narrower
+   * - Fill write slot, those registers to the bank and the tag write
+     - 936 ps (estimate)
+     - The tag write runs 21.6 um further north, to the tag row
+
+The worst setup path of every trial is not a ``core_clk`` path. It is the ``scan_en`` max-delay group (path group
+"path delay") into the SE pins of the AHB-Lite slave's registers, at +13.1 ps after global route in trial F1, +34.1
+ps in F2 and +71.8 ps after routing in F6 (into ``u_ahb_slave.addr_q[2]``). The paths to watch after it are the
+notice paths into the epoch counters and the generation table (F2: ``ntc_done_draw[0]`` to the table's command-ready
+register, +37.7 ps after global route; F6: +76.2 ps after routing, above) and the paths into the tag row (F2: a
+port's slot state to bank 2's tag at +42.0 ps and the scrubber to bank 1's tag at +51.6 ps, estimates). Setup at FF
+had +240.5 ps after routing in trial F6. The SLVT share was 11.4% of cells, against the 35% cap.
+
+Hold binds at FF, with its 8 ps of uncertainty, the SRAMs' 10% derate on their typical view and the 10 ps margin that
+hold repair aims at. The global routes make the tree slower at FF, and not evenly, so some ends fall just under the
+margin there. Hold repair at global route gives delay cells only to those ends (``GRT_HOLD_MISSED_ONLY``), because
+padding every end also padded ends that met the margin: trial F4 took 1,677 hold cells at global route and trial F6
+took 138. F6 ended routing at +8.7 ps of hold at FF in both modes. A 15 ps margin (trial F7) left less hold after
+routing (+7.0 ps, and +1.2 ps in shift), so the margin stays at 10 ps. No ECO follows this layout, so hold buffers
+may take a path's setup slack down to 20 ps instead of the 2:1 block's 40 ps. TT is the corner of the workload's power
+and of the IR drop.

@@ -276,6 +276,99 @@ layouts between the rows shown, recorded in :doc:`r1_route`. P4a and P4b were bu
 from a copy of the top with the parameter's default changed, since the testbench and the flow take the top as it
 stands.
 
+The derivative ``dsc_3x2`` runs at 1111.1 ps on the 3:2 outline of 245.16 by 162.0 um, with the flow's timing at SS
+for setup and at FF for hold, at 8 threads (:doc:`f1_floorplan_3x2`). Routed runs give the flow's extracted timing
+after detailed routing, with hold in shift mode added where it is worse. Overflow counts the gcell edges over the
+adjusted capacity on the first global route and after the step's repair, and Cells the standard cells without taps
+and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 22 10 10 10 6 10
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS 1111.1 ps
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+   * - F1
+     - 841bfac, ``TAG_ROW`` under
+     - global route, tag SRAMs under data SRAM B
+     - +13.1 (global route)
+     - +8.1 (global route)
+     - none on the first route
+     - --
+     - 48,664
+   * - F2
+     - 841bfac, ``TAG_ROW`` north
+     - detailed route, tag SRAMs on the north edge over data SRAM B
+     - +39.1
+     - +11.0
+     - 2 / 6 edges
+     - 0
+     - 48,252
+   * - F3
+     - 88871a0
+     - GDS and hand-off views, SRAM clock feeds from within 40 um, a sign-off run that had not finished (IR drop
+       1.90% on VDD and 1.84% on VSS)
+     - +46.1
+     - +10.9
+     - 2 / 1 edges
+     - 0
+     - 48,793
+   * - F4
+     - 09930e3
+     - detailed route, return fences and notice-register leaf trim
+     - +57.2
+     - +10.6, shift +1.0
+     - 1 / 13 edges
+     - 0
+     - 49,177
+   * - F5
+     - 15d9aec
+     - detailed route from F4's clock tree, hold repair at global route on misses only
+     - +62.0
+     - +4.8, shift +1.6
+     - 1 / 11 edges
+     - 0
+     - 47,600
+   * - F5b
+     - 15d9aec, ``PLACE_DENSITY`` 0.45
+     - placement density 0.45, stopped in the clock tree step and discarded
+     - -34.6 (placement)
+     - -3.2 (placement)
+     - --
+     - --
+     - 49,964 at the clock tree
+   * - F6
+     - f945f3e
+     - detailed route, 16 rows kept out under the hub's pins, the layout that the pin plan is frozen on
+     - +71.8
+     - +8.7
+     - 4 / 3 edges
+     - 0
+     - 48,636
+   * - F7
+     - 15d9aec, ``HOLD_SLACK_MARGIN`` 15
+     - detailed route, hold margin of 15 ps (not taken)
+     - +58.7
+     - +7.0, shift +1.2
+     - 2 / 8 edges
+     - 0
+     - 48,183
+   * - H1
+     - 15d9aec
+     - diagnosis of hold repair at global route on R15's and F1's clock tree databases at 4 threads
+       (:doc:`h1_hold_cells`): the hold call adds 1,044 cells on R15 and 1,501 on F1, and 67 and 151 on misses only
+     - n/a
+     - +10.0 at the end of the step, misses only
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -298,3 +391,5 @@ Records
    s11_signoff
    e5_notice_port
    s12_signoff
+   f1_floorplan_3x2
+   h1_hold_cells

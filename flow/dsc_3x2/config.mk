@@ -30,5 +30,5 @@ export CLOCK_SRAM_CANDIDATES = 12
 # No clock raise follows, so hold buffers only need to leave setup repair's margin.
 export HOLD_SETUP_MARGIN = 20
 # Global route repairs hold at the ends under the margin only: padding every end also gave cells to ends that
-# met it (1,501 hold cells on trial F2's tree against 151, hold diagnosis H1).
+# met it (1,501 hold cells on trial F1's tree against 151, hold diagnosis H1).
 export GRT_HOLD_MISSED_ONLY = 1
