@@ -13,7 +13,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
 .PHONY: test function-checks signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
-    slvt-check test-slvt-check doc-picture
+    slvt-check test-slvt-check doc-picture derivative-picture
 
 # What CI runs on every landing
 test: function-checks
@@ -116,6 +116,11 @@ test-check-power-sources: $(RESULTS_DIR)/6_final.odb
 doc-picture:
 	$(MAKE) eco-final-image FINAL_IMAGE_RESOLUTION=0.35 FINAL_IMAGE_HIDDEN_LAYERS="M4 V4 M5 V5 M6 V6 M7"
 	convert $(ECO_RESULTS)/6_final.png -resize 800x -colors 32 PNG8:doc/dsc_layout.png
+
+# The same picture of the routed 3:2 derivative
+derivative-picture:
+	$(MAKE) final-image LEVEL=dsc_3x2 FINAL_IMAGE_RESOLUTION=0.35 FINAL_IMAGE_HIDDEN_LAYERS="M4 V4 M5 V5 M6 V6 M7"
+	convert build/dsc_3x2/results/6_final.png -resize 800x -colors 32 PNG8:doc/dsc_3x2_layout.png
 
 # Input capacitance of the retire notice's pins in the hand-off models of the 870 MHz and 1 GHz databases, at
 # each corner (make handoff and make eco-handoff ECO_BIN=1000 first)
