@@ -14,6 +14,8 @@ and the grid on M8 and M9 are those of R15 in every database, and so is the logi
 1 GHz database. Its round 11 gave two of the retire notice's port buffers the SLVT cell of their size, so the
 port pins see a buffer of the same size in every database, at another threshold on those two pins of the 1 GHz
 one. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart.
+The 3:2 derivative ``dsc_3x2`` is a fourth database with its own outline and pins, described in its own section
+(`The 3:2 derivative`_).
 
 Hub edge
 --------
@@ -413,6 +415,183 @@ paths into ``u_epoch.count_q`` through the port buffers that stayed RVT. Our fla
 gives setup +5.2 ps at SS (a tag SRAM read into ``u_fill.vict_cur[2]``; the notice's worst is +9.6 ps) and hold
 +29.5, +18.4 and +10.4 ps.
 
+The 3:2 derivative
+------------------
+
+``dsc_3x2`` is the same RTL laid out again for a slot of about 3:2, closed at 1111.1 ps (900 MHz) without ECO. It is
+a database of its own, with its own pins, timing models and sign-off (``signoff/dsc_3x2.toml``). Ports, their order,
+modes and port shares are those of ``dsc``, so the chip's RTL and constraints serve both. The layout is trial F6 of
+the runs table, rebuilt by release run S13. The plan and its derivation are in :doc:`spec` (section "Derivative in
+the 3:2 outline").
+
+.. image:: dsc_3x2_layout.png
+   :alt: Routed 3:2 derivative without its upper routing layers
+
+The die is 245.160 by 162.000 um (39,715.9 um2, aspect 1.51). The four tag SRAMs stand flush on the north edge,
+each over its bank's data SRAM B, and the eight data SRAMs stand side by side 2.16 um under the tag row. The strip
+under the data SRAMs holds the ports, the crossbar, the miss and fill logic and each port's return registers, which
+stand in a fence right over the port's return pins. The rows within 4.32 um of the south edge are left empty.
+
+Hub edge of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south edge carries the same 1,523 pins in the hub's order as ``dsc`` (`Hub edge`_), on a pitch of 0.1597 um
+from x = 1.068 um, turning through M5, M3 and M7 (the first pin on M5). Pins on one layer are 0.479 um apart. The
+hub's ports for this slot must be placed to these positions; they differ from the 2:1 block's after the first pin.
+
+.. list-table:: Pin segments on the south edge (x of the first and last pin centre, um)
+   :header-rows: 1
+
+   * - Segment
+     - Pins
+     - From
+     - To
+   * - Port 1
+     - 306
+     - 1.068
+     - 49.744
+   * - Port 3
+     - 306
+     - 49.932
+     - 98.640
+   * - Miss and fill
+     - 299
+     - 98.796
+     - 146.385
+   * - Port 0
+     - 306
+     - 146.512
+     - 195.237
+   * - Port 2
+     - 306
+     - 195.408
+     - 244.089
+
+On the north edge, ``core_clk`` enters at x = 122.576 um, the middle of the edge. ``fab_clk`` (117.132 um),
+``fab_rst_n`` and the 52 AHB-Lite inputs (117.328 to 122.064 um) stand west of it, and the 34 AHB-Lite outputs
+(123.132 to 127.836 um) and ``core_rst_n`` (127.989 um) east of it. The 22 notice pins stand between 184.620 and
+188.556 um, and the 17 scan pins between 56.604 and 60.489 um. The tag SRAMs take the rest of the edge.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the hand-off netlist with its SPEF, functional mode, at 1111.1 ps (shift mode gives the same figures).
+The limits are the same as for ``dsc``: at most 350 ps of insertion delay and 40 ps of skew at SS.
+
+.. list-table:: Clock insertion delay and skew of dsc_3x2 (release run S13, the same figures as trial F6)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest arrival (ps)
+     - Latest arrival (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 268.2
+     - 299.8
+     - 31.6
+   * - ``core_clk``
+     - TT
+     - 197.1
+     - 220.8
+     - 23.7
+   * - ``core_clk``
+     - FF
+     - 156.4
+     - 176.6
+     - 20.2
+   * - ``fab_clk``
+     - SS
+     - 309.6
+     - 311.5
+     - 1.9
+   * - ``fab_clk``
+     - TT
+     - 223.5
+     - 225.3
+     - 1.8
+   * - ``fab_clk``
+     - FF
+     - 172.8
+     - 174.6
+     - 1.8
+
+The insertion delay is about 30 ps longer than on the 2:1 block. The block is 21.6 um taller, and the return
+registers stand in their fences along the south edge, about 160 um from the clock pin. The fences moved the
+registers' mean arrival from 278.1 to 290.5 ps at the tree step together with the notice trim (trials F3 and F4, placement parasitics). ``fab_clk`` runs behind ``core_clk`` by design: the chain at
+its root holds its mean arrival no earlier than ``core_clk``'s at both corners, for shift mode.
+
+Port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port shares and loads are those of `Port timing`_ at 1111.1 ps. The slow timing model against flat timing of the
+same netlist and SPEF (``make handoff-arcs LEVEL=dsc_3x2``):
+
+.. list-table:: Port arcs of the slow model and flat timing at 1111.1 ps (trial F6, the database of S13)
+   :header-rows: 1
+
+   * - Arc
+     - Model (ps)
+     - Flat timing (ps)
+     - Difference (ps)
+   * - ``lkp0_valid`` setup
+     - 81.2
+     - 78.8
+     - +2.4
+   * - ``lkp1_req[39]`` hold
+     - 189.5
+     - 189.5
+     - 0.0
+   * - ``fill_data[0]`` setup
+     - -93.9
+     - -93.9
+     - 0.0
+   * - ``fill_valid`` hold
+     - 158.6
+     - 158.6
+     - 0.0
+   * - ``ret0_valid`` clock to output, max
+     - 473.2
+     - 480.7
+     - -7.6
+   * - ``miss_valid`` clock to output, min
+     - 395.4
+     - 406.1
+     - -10.6
+
+As for ``dsc``, the model leaves out the clock uncertainty and the derate on clock to output, which the chip applies
+to it. Flat timing gives setup +75.8, +182.9 and +239.4 ps and hold +19.2, +12.3 and +8.4 ps at SS, TT and FF, the
+worse of the two modes (S13). The sign-off command gives setup +75.5, +185.5 and +240.5 ps and hold +17.9, +11.4 and
++6.9 ps, and 34.0 ps of skew by its own count (S13).
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bumps keep the chip's 50 um pitch for each rail from the block's south-west corner, as for ``dsc``, which puts 15
+VDD and 12 VSS bumps over the 3:2 outline. The worst drops lie at bank 3's tag SRAM on both rails, whose nearest VSS
+pad ends about 20 um to its west.
+
+.. list-table:: Static IR drop of dsc_3x2 in the workload at TT, against 3% of 0.7 V
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Left for the chip
+     - Run
+   * - VDD
+     - 1.88% (13.1 mV)
+     - 1.12% (7.9 mV)
+     - S13
+   * - VSS
+     - 1.82% (12.7 mV)
+     - 1.18% (8.3 mV)
+     - S13
+
+In the workload at 1111.1 ps (functional mode, TT) the derivative draws 98.0 mW, 87.0 mW of it in the SRAMs (S13),
+within 0.1 mW of the 2:1 block's 900 MHz database. Both figures are estimates, as for ``dsc``.
+
+
 Resets
 ------
 
@@ -510,7 +689,8 @@ Hand-off views
 
 ``make handoff`` writes the views of the 870 MHz database to ``build/dsc/handoff``, ``make eco-handoff`` those
 of the 900 MHz database to ``build/dsc_eco900/handoff``, and ``make eco-handoff ECO_BIN=1000`` those of the 1 GHz
-database to ``build/dsc_eco1000/handoff``, timed at 1000 ps. All three write the same set of files.
+database to ``build/dsc_eco1000/handoff``, timed at 1000 ps. ``make handoff LEVEL=dsc_3x2`` writes those of the 3:2
+derivative to ``build/dsc_3x2/handoff``, timed at 1111.1 ps. All four write the same set of files.
 
 .. list-table::
    :header-rows: 1

@@ -443,8 +443,8 @@ The derivative's own limits are:
 
 Trial layouts at 1111.1 ps chose the floorplan (F1 and F2) and then settled the SRAM clock feeds, the hub edge and
 hold repair. They are records in the runs table, and trial F6 is the layout of the scripts. Setup is timed at SS
-and hold at FF, in the flow's own reports. The final figures come from the release run S13, and until then the
-figures below are the latest trial's.
+and hold at FF, in the flow's own reports. Release run S13 rebuilt F6 line for line (final DEF sha256 257e3767...)
+and signed it off, so the F6 figures below are those of the released database.
 
 .. list-table::
    :header-rows: 1

@@ -208,8 +208,11 @@ Our own checks
    * - Floorplan check (``make check-floorplan``)
      - Holds the placed design (in CI) and the final one (in ``make signoff``) and the flow's settings to
        utilization (52% within two points once routed, and down to 48% before the clock tree and hold buffers),
-       keep-outs, pin sides and order, macro orientation, scan chains and routing layers
-     - a DEF with one data SRAM flipped (``make test-check-floorplan``)
+       keep-outs, pin sides and order, macro orientation, scan chains and routing layers. For ``dsc_3x2`` it
+       also holds the tag row on the north edge over data SRAM B, the data SRAMs 2.16 um under it, and no row
+       within 4.32 um of the hub edge
+     - a DEF with one data SRAM flipped, and one with bank 1's tag SRAM lowered by 2.16 um
+       (``make test-check-floorplan``)
    * - SLVT share (``make slvt-check``)
      - Counts the cells of each threshold in the final netlist and fails above 35% of the cells
      - a five-cell netlist with three SLVT cells (``make test-slvt-check``)
@@ -253,6 +256,11 @@ Our own checks
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
 
+Every check above but the ECO ones also runs on the 3:2 derivative (``LEVEL=dsc_3x2``), at its period of 1111.1
+ps and with its own failing twins. The hold diagnosis (``make hold-diagnosis``) is a report, not a check: it runs
+the global route step again on a tree database and splits each hold end's change by cause and end class (run record
+H1).
+
 The block is flat, so flat timing covers one level. It runs in the layout tool's timer on the same netlist and
 parasitics as the hand-off views, so it shows what the chip will see when it reads them.
 
@@ -264,11 +272,14 @@ the SLVT check's failing twin, the reset check and its failing twin, synthesis t
 both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL and its
 failing twin, the early sign-off check on the placed DEF, the scan shift check and its failing twin, and the proof
 of the 1 GHz bin's RTL patch against the frozen module with its failing twin, and the check that the layout
-scripts call only OpenROAD's commands, with its failing twin. Coverage joined at RTL freeze.
+scripts call only OpenROAD's commands, with its failing twin. The 3:2 derivative's flow runs as well, to global
+placement with the floorplan check and its twins, equivalence of its placed netlist and its twin, and the early
+sign-off check under ``signoff/dsc_3x2.toml``. Coverage joined at RTL freeze.
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
 final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, builds its GDS and hand-off views,
 runs the SLVT, bump feed, floorplan, scan, reset and flat timing checks on it at the bin's period with the
 touched-cell check and the equivalence of every round's netlist, and the sign-off command under the bin's own
-configuration. The 1 GHz bin runs in a lane of its own beside the 870 and 900 MHz work, so that no more than two
-sign-off runs overlap. Every check runs even when an earlier one fails.
+configuration. The 1 GHz bin and the 3:2 derivative each run in a lane of their own beside the 870 and 900 MHz
+work; the derivative's lane builds its layout, GDS and hand-off views, runs our checks on it and then the sign-off
+command under ``signoff/dsc_3x2.toml``. Every check runs even when an earlier one fails.

@@ -49,8 +49,8 @@ one slot select and three of next state. Only the last three, and the way the se
 ``dsc_epoch``'s next-state logic; the slot check is the generation table's, and the decode is ``dsc_epoch``'s
 output ``retiring``, which the generation table reads.
 
-The patch (2a of the issue)
----------------------------
+The patch
+---------
 
 ``eco/dsc_epoch.patch`` restructures the count's next state with the module's function kept exactly: the stepped
 count (the decrement, 0 for a slot not in flight, 0 under reset) and the begin's load (0 under reset) depend on
@@ -66,8 +66,8 @@ port enters ``retiring`` last. The patch changes no port, register or reset valu
   select inverted in one place (``{8{!count_step[d]}}``): not equivalent (exit 1), as it must be.
 - Both run in CI (``make test``), about a minute together.
 
-The round (3 of the issue)
---------------------------
+The round
+---------
 
 Round 6 starts from E3's final database. ``make eco ECO_BIN=1000`` applies the patch to a copy of the RTL in
 ``build/dsc_eco1000/source``, writes the design file of that copy (``build/dsc_eco1000/design.json``, which
@@ -249,7 +249,7 @@ against the frozen RTL, rounds 6 to 10 against the patched RTL, and the final ne
 insertion delay (269.3 and 275.6 ps at SS) pass.
 
 So the 1 GHz bin misses by 1.8 ps at SS by the sign-off command, 1.1 ps in the rounds' timing and 0.3 ps in ours.
-The patch's test in the issue was 5 ps of slack on every end of the class in the rounds' timing before routing,
+The patch's test was 5 ps of slack on every end of the class in the rounds' timing before routing,
 and the best was -1.7 ps (round 10). By that test the next step is a register stage behind ``ntc_done``, which
 changes when a retirement takes effect: it needs a review by a fresh reviewer, the protocol model with the stage
 in, the interface and integration notes, a testbench patch and scan and clock exceptions for its registers before

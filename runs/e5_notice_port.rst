@@ -4,8 +4,8 @@ E5: the retire notice's port buffers in SLVT, and the 1 GHz bin met
 Release 1.2 left the 1 GHz database (run E4, :doc:`e4_epoch_patch`) open on one class of ends: the paths from the
 retire notice (``ntc_done_valid``, ``ntc_done_draw``) into the epoch counters ``u_epoch.count_q`` and into
 ``u_gen_table.cmd_full_q``, -1.1 ps (TNS -6.8 ps) in the rounds' own timing after routing, -1.7 ps before routing,
-and -1.8 ps by the sign-off command (S11, :doc:`s11_signoff`). E5 is round 11 on E4's final database: step (a) of
-the issue, the smallest change first.
+and -1.8 ps by the sign-off command (S11, :doc:`s11_signoff`). E5 is round 11 on E4's final database, the smallest of the
+planned changes first.
 
 The cause
 ---------
@@ -116,7 +116,7 @@ on E5's hand-off views gives the three worst at +9.6, +9.8 and +9.8 ps in flat t
 
 The sign-off command's worst, +7.8 ps, is ``ntc_done_draw[0]`` into ``count_q[96]``, also through an RVT port
 buffer (47.4 ps). The swapped buffers take about 12 ps less: ``ntc_done_draw[1]``'s paths, the worst of E4, no longer
-come near. So step (b) of the issue, a second RTL patch on the generation table's slot check, was not needed and was
+come near. So the planned second step, an RTL patch on the generation table's slot check, was not needed and was
 not taken, and the register stage behind ``ntc_done`` stays the named next step should the bin ever need more.
 
 Sign-off of E5

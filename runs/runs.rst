@@ -368,6 +368,14 @@ and fill.
      - n/a
      - n/a
      - n/a
+   * - S13
+     - 9539db5
+     - release run: F6 rebuilt from a fresh clone and signed off (:doc:`s13_signoff`), sign-off command
+     - +75.5
+     - +6.9
+     - 4 and 3
+     - 0
+     - 48,636
 
 Records
 -------
@@ -393,3 +401,4 @@ Records
    s12_signoff
    f1_floorplan_3x2
    h1_hold_cells
+   s13_signoff

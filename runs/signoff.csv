@@ -16,6 +16,24 @@ dsc,setup_slack_ns,0.043674
 dsc,synth_cells,38153
 dsc,timed_endpoints,42504
 dsc,wire_length_um,745897
+dsc_3x2,bench_cycles,18404
+dsc_3x2,bench_lookups_per_kcycle,4000
+dsc_3x2,bench_lookups_per_kcycle_all,1205
+dsc_3x2,bench_max_hit_latency,6
+dsc_3x2,cell_area_um2,7216.68
+dsc_3x2,core_area_um2,38288.8
+dsc_3x2,die_area_um2,39715.9
+dsc_3x2,die_aspect,1.51333
+dsc_3x2,excepted_endpoints,170
+dsc_3x2,exceptions,10
+dsc_3x2,hold_slack_ns,0.006933
+dsc_3x2,max_delays_ns,6.1111
+dsc_3x2,period_ns,1.1111
+dsc_3x2,power_mw,98.0182
+dsc_3x2,setup_slack_ns,0.075541
+dsc_3x2,synth_cells,38167
+dsc_3x2,timed_endpoints,42504
+dsc_3x2,wire_length_um,728633
 dsc_eco1000,bench_cycles,18339
 dsc_eco1000,bench_lookups_per_kcycle,4000
 dsc_eco1000,bench_lookups_per_kcycle_all,1205

@@ -5,7 +5,8 @@ ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to 
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
 the routed database. A 1 GHz speed bin is met on another copy of that database by timing ECO rounds and a logic ECO
-from an RTL patch.
+from an RTL patch. A derivative, `dsc_3x2`, lays the same frozen RTL out again for a slot of about 3:2 and is closed
+at 900 MHz from its first layout, without ECO; its picture and pins are in the integration notes.
 
 ![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
 
@@ -16,8 +17,9 @@ by `make doc-picture`.
 
 ## Status
 
-Release run S12 (`make signoff` in a fresh clone of commit 30cff00, empty build folder) rebuilt layout R15 and the
-1 GHz database of run E5 line for line and ran every check on three databases (run record S12):
+Release run S13 (`make signoff` in a fresh clone of commit 9539db5, empty build folder) rebuilt layout R15, the
+1 GHz database of run E5 and the 3:2 derivative's layout of trial F6 line for line and ran every check on four
+databases (run record S13). The figures of the three 2:1 databases below are those of S12 and S13 alike:
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
   `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S11).
@@ -30,31 +32,35 @@ Release run S12 (`make signoff` in a fresh clone of commit 30cff00, empty build 
   of their size; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000` with 29 checks passed, setup
   +7.8 ps at SS on the notice's paths into the epoch counters, and every own check passed, the proofs of the patch
   and of every round included.
+- The **3:2 derivative** (`dsc_3x2`, trial F6: the same RTL laid out again on 245.160 by 162.000 um, layout scripts
+  of commit f945f3e and later, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28
+  checks passed (its goals include the die area and aspect), and every own check passed (S13).
 
 RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3. The outline is
 frozen at 282.852 by 140.400 um (39,712 um2), which 52% utilization gave from the trial layout's routed area; the
 derivation is in the specification (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the
 sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | 1 GHz database (E5) | Source |
-|---|---|---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | bench `test=workload`, S12 |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | bench `test=workload`, S12 |
-| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | bench `test=workload`, S12 |
-| core_clk period | 1.1494 ns, 1.1111 ns, 1.0 ns | 1.1494 ns | 1.1111 ns | 1.0 ns | the configurations |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | S12 |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | S12 |
-| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | our flat timing, S12 |
-| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | our flat timing, S12 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S12 |
-| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized from the patched RTL) | S12 |
-| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 (296 by E3's rounds, 1,611 by E4's) | E1, E5, S12 |
-| SLVT share | at most 35% of cells | 9.6% | 9.6% | 10.1% | our SLVT check, S12 |
-| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | S12 |
-| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | S12 |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | S12 |
-| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | S12 |
-| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | S12, and CI |
+| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | 1 GHz database (E5) | 3:2 derivative (F6) | Source |
+|---|---|---|---|---|---|---|
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | bench `test=workload`, S13 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | bench `test=workload`, S13 |
+| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | bench `test=workload`, S13 |
+| core_clk period | 1.1494 ns, 1.1111 ns, 1.0 ns, 1.1111 ns | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | the configurations |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | +75.5 / +185.5 / +240.5 ps | S13 |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | +17.9 / +11.4 / +6.9 ps | S13 |
+| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | 31.6 ps | our flat timing, S13 |
+| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | 299.8 / 311.5 ps | our flat timing, S13 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S13 |
+| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized from the patched RTL) | 48,636 routed (38,167 synthesized) | S13 |
+| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 (296 by E3's rounds, 1,611 by E4's) | no ECO | E1, E5, S13 |
+| SLVT share | at most 35% of cells | 9.6% | 9.6% | 10.1% | 11.4% | our SLVT check, S13 |
+| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | 50.8% (52.3% over the rows, by the sign-off command) | S13 |
+| Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | S13 |
+| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | 1.88% / 1.82% | S13 |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | 98.0 / 87.0 mW | S13 |
+| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | S13 |
+| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | S13, and CI |
 
 Open items, with their cause:
 
@@ -77,8 +83,18 @@ Open items, with their cause:
   frozen RTL), and our touched-cell check holds the count.
 - The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
   same argument, the testbench's checks and the turn probe.
-- Global route still adds 1,300 to 1,600 hold cells in every run, mostly on port inputs and SRAM paths, and the cause
-  was not found.
+- The three 2:1 databases keep the hold cells that global route added to them (1,256 on R15 in S12), since their
+  scripts are frozen. Diagnosis H1 found the cause: without `-hold_missed_only` the repair also pads ends that meet
+  the margin (955 of 1,044 cells on R15's tree). The derivative repairs only the misses at global route and has
+  1,166 hold cells in all against R15's 2,342. The tree step's own hold repair may pad the same way and was not
+  measured, and why gated branches slow down more than others on the global routes was not traced.
+- The derivative's hub edge routes clean (no router markers, sign-off's routing check passes), but its global route
+  still leaves 4 gcell edges (first route) and 3 (after repair) one track over the adjusted capacity, all with free
+  tracks, 11 to 15 um above the edge; the review asked for none there before freezing the pin plan (review case W1,
+  trials F4 to F7).
+- The derivative's hold at FF is +6.9 ps by the sign-off command and +8.4 ps in our flat timing, the least of the
+  four databases; the worst ends are port inputs of port 1 and, in shift mode, `scan_in[3]` into the first fabric
+  flop of its chain (trials F4 to F7 moved them between +1.0 and +9.4 ps).
 - The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ## Databases
@@ -96,6 +112,35 @@ the RTL and its synthesized netlist. The RTL
 changed once after RTL freeze, for review case S3 (commit 36d7050): the reservation of a freed miss buffer entry now
 serves only the holder port's oldest refused lookup.
 
+The 3:2 derivative's database is built by make from the same RTL and its own layout scripts in `flow/dsc_3x2`
+(`make gds LEVEL=dsc_3x2`), at 1111.1 ps and without ECO. Its layout is trial F6 of commit f945f3e's scripts; later
+commits changed only documents, comments and make targets around it, and S13 rebuilt the same final DEF (sha256
+257e3767...). Its sign-off configuration is `signoff/dsc_3x2.toml` with the locked `signoff/dsc_3x2.limits.toml`, and
+its bench and workload run at 1111.1 ps from a design file that make writes (`make design-file LEVEL=dsc_3x2`).
+
+## Release 1.4
+
+Release 1.4 is commit RELEASE_COMMIT. Its RTL, layout scripts and sign-off configurations are those of commit 9539db5,
+from which release run S13 built all four databases in a fresh clone with an empty build folder, in 114
+minutes, and ran every check; make exited with status 0. R15's final netlist and DEF had the checksums of S8 to
+S12 (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96...), E4's (f4ff19c9...) and E5's
+(cdb4e4a3...), and the derivative's DEF was trial F6's (257e3767...). What changed since release 1.3:
+
+- The 3:2 derivative `dsc_3x2` (run records F1 to F7, H1 and S13): the same frozen RTL on 245.160 by 162.000 um,
+  long edge toward the hub, closed at 1111.1 ps from its first layout without ECO and signed off. The tag SRAMs stand
+  on the north edge over data SRAM B with the data SRAMs under them, each port's return registers stand in a fence
+  over its own return pins, the rows within 4.32 um of the hub edge stay empty, the SRAMs' clock feeds hang on tree
+  buffers within 40 um of their pins, and the registers behind the notice pins are clocked no earlier than the
+  registers' mean arrival. Its plan is a section of the specification, reviewed once more (V1 to V4, W1 to W15 in
+  the design review); its pins, clocks, port arcs, IR drop and power are in the integration notes.
+- The layout steps moved to `flow/lib` and take each level's own files from `flow/LEVEL`; make builds the level named
+  by `LEVEL` (`dsc` by default) into `build/LEVEL`. The rebuild gave the checksums above unchanged.
+- Hold repair at global route can be kept to the ends under the margin (`GRT_HOLD_MISSED_ONLY`, set for the
+  derivative only), after diagnosis H1 found that the repair padded ends that already met it; `make hold-diagnosis`
+  repeats the diagnosis on any level's tree database.
+- The floorplan check knows the derivative's tag row and kept-out rows, and its test also lowers a tag SRAM; CI runs
+  the derivative's flow to global placement with its checks and the early sign-off check.
+
 ## Release 1.3
 
 Release 1.3 is commit 2e208ec. Its RTL, layout scripts and sign-off configurations are those of commit 30cff00,
@@ -107,8 +152,8 @@ is not, for the reason under Status. What changed since release 1.2:
 
 - The 1 GHz bin's round 11 (`flow/eco/fix_notice_port.tcl`, run E5): the port buffers of `ntc_done_draw[1]` and
   `ntc_done_valid`, which carried the failing paths, take the SLVT `BUFx2` in place; setup at SS went from -1.8 to
-  +7.8 ps by the sign-off command, and the pending row of that miss is gone. The second RTL patch that the issue
-  held in reserve was not needed and not built.
+  +7.8 ps by the sign-off command, and the pending row of that miss is gone. The second RTL patch that was held in
+  reserve was not needed and not built.
 - The router's own commands and options (`extract_parasitics -for_timing`, `clock_tree_synthesis -max_skew`,
   `set_opt_config -keep_logic` and `-area_per_period`, `set_effort`, `repair_timing -hold_missed_only`, and three
   `repair_timing` options that stood in a list) moved from `flow/` into procedures in `tools/`, with a check in
@@ -168,8 +213,8 @@ database come from `make handoff` and `make eco-handoff` (below); they are gener
 | `tb/` | Self-checking testbench, its reference model, the turn probe, the four-state reset check and the scan check |
 | `model/` | Murphi models of the protocol (`make model`, outside CI) |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Floorplan, pin, power grid, placement, clock tree and scan scripts, the ECO round with its diagnosis and fixes, the hand-off views and the floorplan check |
-| `signoff/` | Sign-off configurations of the three databases and the files they share, the locked limits, the ECO bins' limits, the bump feed points and the pending list |
+| `flow/` | Each level's floorplan, pin, power grid, placement and clock tree scripts (`flow/dsc`, `flow/dsc_3x2`), the shared steps, scan and hand-off scripts (`flow/lib`), the ECO round with its diagnosis and fixes, and the floorplan check |
+| `signoff/` | Sign-off configurations of the four databases and the files they share, the locked limits, the ECO bins' limits, the bump feed points and the pending list |
 | `doc/` | Specification, interface, integration notes, protocol models, design review, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/` | Bad inputs that our own checks must fail on, and the surviving mutants as patches |
@@ -186,8 +231,10 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks, equivalence of the placed netlist and its failing twin, the early sign-off check, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin (about 14 minutes) |
-| `make signoff` | All three databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, the 1 GHz bin in a lane beside the others (114 minutes in run S12) |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks for the 2:1 block and for the 3:2 derivative, equivalence of each placed netlist and its failing twin, the early sign-off checks, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin (16 minutes on commit 549d20b) |
+| `make signoff` | All four databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, with the 1 GHz bin and the 3:2 derivative (`make level-signoff LEVEL=dsc_3x2`) in lanes of their own (114 minutes in run S13) |
+| `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
+| `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
 | `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
 | `make eco-handoff` | The same views of the 900 MHz database in `build/dsc_eco900/handoff`, timed at 1111.1 ps; with `ECO_BIN=1000`, of the 1 GHz database in `build/dsc_eco1000/handoff` at 1000 ps |
 | `make handoff-arcs`, `make eco-handoff-arcs` | A few port arcs of the slow timing model against flat timing of the same netlist and SPEF (others with `HANDOFF_ARCS`) |
