@@ -120,7 +120,7 @@ its bench and workload run at 1111.1 ps from a design file that make writes (`ma
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASE_COMMIT. Its RTL, layout scripts and sign-off configurations are those of commit 9539db5,
+Release 1.4 is commit fdd0742. Its RTL, layout scripts and sign-off configurations are those of commit 9539db5,
 from which release run S13 built all four databases in a fresh clone with an empty build folder, in 114
 minutes, and ran every check; make exited with status 0. R15's final netlist and DEF had the checksums of S8 to
 S12 (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96...), E4's (f4ff19c9...) and E5's
