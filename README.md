@@ -22,7 +22,7 @@ Release run S13 (`make signoff` in a fresh clone of commit 9539db5, empty build 
 databases (run record S13). The figures of the three 2:1 databases below are those of S12 and S13 alike:
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
-  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S11).
+  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S12).
 - The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28
   checks passed and one open item, the command's frozen check. No ECO round needed a change, because R15 already
   meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which stops when the ECO database
