@@ -312,3 +312,14 @@ routes). It writes four reports:
 Hold cells are told from setup buffers by name (``hold*``) in lists of the instances taken before and after each
 call, and are given to ends by their fanout to timing endpoints. H1 made four runs of about 3 minutes each, R15's
 and F1's databases with and without the setting. Repeated runs gave identical end lists and counts.
+
+On the released derivative
+--------------------------
+
+After release run S13, ``make hold-diagnosis LEVEL=dsc_3x2`` ran once more on trial F6's tree database (the
+database of S13, 4 threads, 3 minutes 40 seconds). On the global routes, before repair, 107 ends at FF were under
+the margin in functional mode and 114 in shift mode: 47 port inputs, 49 scan hops and 11 (18 in shift mode)
+register-to-register ends, with the worst at +1.3 ps. Their capture clocks came out 12.5 to 14.4 ps later on average,
+as on R15 and F1. The step's setup repair added 37 hold cells (16 of them on SRAM inputs that met the margin), and
+the hold repair on misses only added 94, one for each end it fed, 3 of them on ends that already met the margin.
+Fast hold stood at +10.0 ps at the end of the step.
