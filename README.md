@@ -231,7 +231,7 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks for the 2:1 block and for the 3:2 derivative, equivalence of each placed netlist and its failing twin, the early sign-off checks, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin (16 minutes on commit 549d20b) |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks for the 2:1 block and for the 3:2 derivative, equivalence of each placed netlist and its failing twin, the early sign-off checks, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin (15 minutes on commit d51c676) |
 | `make signoff` | All four databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, with the 1 GHz bin and the 3:2 derivative (`make level-signoff LEVEL=dsc_3x2`) in lanes of their own (114 minutes in run S13) |
 | `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
 | `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
