@@ -75,7 +75,7 @@ Open items, with their cause:
 - Surviving mutants 26 and 99 change no output by our reasoning (verification page), but the equivalence check gave
   no verdict on either within about 45 minutes. Both stand in `signoff/pending`.
 - The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
-  ECO round needed a change (tried again in S10, S11 and S12 with version 1.6d). It stands in `signoff/pending` with a
+  ECO round needed a change (tried again in S10 to S13 with version 1.6d). It stands in `signoff/pending` with a
   'tool:' reason, and our own touched-cell check stands in for it. On the 1 GHz database, which differs, the same
   check passed (8 of 8 items, `logic` no longer kept; 737 cells added, 568 removed, 302 resized, 145 moved by its count).
 - The 1 GHz database's frozen table no longer keeps `logic`, since round 6 adds and removes logic cells; the
@@ -93,8 +93,9 @@ Open items, with their cause:
   tracks, 11 to 15 um above the edge; the review asked for none there before freezing the pin plan (review case W1,
   trials F4 to F7).
 - The derivative's hold at FF is +6.9 ps by the sign-off command and +8.4 ps in our flat timing, the least of the
-  four databases; the worst ends are port inputs of port 1 and, in shift mode, `scan_in[3]` into the first fabric
-  flop of its chain (trials F4 to F7 moved them between +1.0 and +9.4 ps).
+  four databases. The worst end is a port input of port 1 (`lkp1_req[17]` into `g_port[1].u_port.head_req[17]`, S13),
+  and in trials F4, F5 and F7 `scan_in[3]` into the first fabric flop of its chain fell to +1.0 to +1.6 ps after
+  routing, in F6 not.
 - The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ## Databases
