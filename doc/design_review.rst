@@ -203,7 +203,7 @@ fix. The release run S13 gives the final figures.
        those registers ahead of the mean arrival takes the difference from the budget.
      - Notice pins in the gap between banks 2 and 3 with the epoch tracker beside them. The clock step moves the
        notice registers' leaf buffers to a slower threshold until none arrives ahead of the registers' mean.
-     - the clock step's line "notice registers at slow" (trial F6: 287.3 to 300.8 ps against a mean of 287.3 ps);
+     - the clock step's line "registers behind ntc_* at slow" (trial F6: 287.3 to 300.8 ps against a mean of 287.3 ps);
        sign-off ``slack``; release run S13
    * - V3
      - high

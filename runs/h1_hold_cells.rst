@@ -286,9 +286,11 @@ How it was run
 --------------
 
 ``make hold-diagnosis LEVEL=...`` runs ``flow/lib/hold_diagnosis.tcl`` on the level's clock tree database at 4
-threads. The script repeats the global route step in its order and reports at the tree step as saved, on the routes
-before repair, after setup repair, after hold repair and at the end of the step, with the tree step's figures taken
-with the tree step's wire settings. ``GRT_HOLD_MISSED_ONLY`` on the command line (1 or 0) overrides the level's
+threads. The script runs the global route step itself (``step_grt.tcl``), with the step's global route and repair
+commands wrapped, and reports at the tree step as saved, on the routes before repair, after setup repair, after hold
+repair and at the end of the step, with the tree step's figures taken with the tree step's wire settings. The step's
+own database and reports go to the diagnosis folder. H1's runs used a first version that repeated the step's
+commands in their order; the wrapped version gave the same four reports, line for line, on F6's tree database. ``GRT_HOLD_MISSED_ONLY`` on the command line (1 or 0) overrides the level's
 setting, and ``HOLD_DIAGNOSIS_ENDS`` names the ends whose paths are reported (without it, the worst ends on the
 routes). It writes four reports:
 

@@ -27,6 +27,8 @@ export RETURN_BAND_DENSITY = 0.5
 # The SRAMs' clock feeds hang beside free tree buffers at most this far (um) from their clock pins.
 export CLOCK_SRAM_RADIUS = 40
 export CLOCK_SRAM_CANDIDATES = 12
+# The registers behind the notice pins are clocked no earlier than the registers' mean arrival.
+export CLOCK_LATE_PORTS = ntc_*
 # No clock raise follows, so hold buffers only need to leave setup repair's margin.
 export HOLD_SETUP_MARGIN = 20
 # Global route repairs hold at the ends under the margin only: padding every end also gave cells to ends that

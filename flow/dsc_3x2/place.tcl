@@ -14,9 +14,10 @@ foreach inst [$block getInsts] {
 # Each port's return registers stand in a fence right over its own return pins, so that the crossbar turns
 # into the hub's order above them and no return bit runs along the edge. On trial F2 the placer spread port
 # 1's registers from 21.5 to 187 um against pins from 1 to 50 um. A fence is as wide as the port's return
-# pins and as deep as the registers need at RETURN_BAND_DENSITY, in whole rows above the rows kept out.
-set row_height 0.27
-set band_bottom [expr {0.54 + $::env(HUB_KEEPOUT)}]
+# pins and as deep as the registers need at RETURN_BAND_DENSITY, in whole rows from the lowest row up.
+set lowest_row [lindex [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]] 0 0]
+set row_height [expr {[[$lowest_row getSite] getHeight] / double($dbu)}]
+set band_bottom [expr {[[$lowest_row getBBox] yMin] / double($dbu)}]
 for {set port 0} {$port < 4} {incr port} {
     set west 1e9
     set east -1e9

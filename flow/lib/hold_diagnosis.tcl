@@ -1,9 +1,8 @@
 # Hold ends of the global route step, point by point, against the clock tree step's figures
+# The step itself runs (step_grt.tcl), with its global route and repair commands wrapped so that the figures are
+# taken at each point; RESULTS_DIR and REPORTS_DIR must name a folder of the diagnosis's own.
 
 set here [file dirname [info script]]
-set ::clock_tree_built 1
-source $here/setup.tcl
-set_propagated_clock [all_clocks]
 
 set margin $::env(HOLD_SLACK_MARGIN)
 # Ends are kept up to this far above the margin at every point, so that a later fall can be split.
@@ -344,80 +343,67 @@ puts $ends_out "# and of capture, launch, input, data and check (slack = launch 
 puts $ends_out [format "%-8s %-10s %-10s %7s %7s %7s %7s %7s %7s %7s" point scene class slack d_slack capture launch input \
     data check]
 
-# Tree step as saved
-# The tree step estimated its wires with the clock layer of CTS_WIRE_LAYER, so its figures are taken the same way.
-source $here/modes.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
-source $here/modes.tcl
-set tree [hold_figures]
-write_point tree $tree
-set watched {}
+# Points of the step
+# The tree step's figures are taken before the first global route, with the clock wires estimated as that
+# step did (CTS_WIRE_LAYER); the routed ones when the repairs open the incremental route, after the step has
+# estimated the routes and read the modes again; then around each repair call, and at the end.
+set ::watched {}
 if {[info exists ::env(HOLD_DIAGNOSIS_ENDS)]} {
-    set watched $::env(HOLD_DIAGNOSIS_ENDS)
+    set ::watched $::env(HOLD_DIAGNOSIS_ENDS)
 }
-report_ends tree $tree $watched
+set ::last {}
+set ::repair_design_calls 0
 
-# Global route, as in the step
-foreach {layers share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $share
+proc take_point {point} {
+    set figures [hold_figures]
+    write_point $point $figures
+    report_ends $point $figures $::watched
+    return $figures
 }
-global_route -congestion_report_file $reports/hold_diagnosis_congestion.rpt -verbose
-repair_antennas
-check_antennas
 
-# Routed estimates, before repair
-source $here/modes.tcl
-estimate_parasitics -global_routing
-source $here/modes.tcl
-set routed [hold_figures]
-write_point routed $routed
-if {![llength $watched]} {
-    set ranked [lsort -real -stride 2 -index 1 [ends_under_margin $routed]]
-    set watched [lmap {end slack} [lrange $ranked 0 11] {set end}]
+rename global_route step_global_route
+proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        set ::last [take_point routed]
+        if {![llength $::watched]} {
+            set ranked [lsort -real -stride 2 -index 1 [ends_under_margin $::last]]
+            set ::watched [lmap {end slack} [lrange $ranked 0 11] {set end}]
+            report_ends routed $::last $::watched
+        }
+    } elseif {"-end_incremental" ni $args && ![info exists ::tree]} {
+        source $::here/modes.tcl
+        set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+        estimate_parasitics -placement
+        source $::here/modes.tcl
+        set ::tree [hold_figures]
+        write_point tree $::tree
+        report_ends tree $::tree $::watched
+    }
+    step_global_route {*}$args
 }
-report_ends routed $routed $watched
 
-# Setup repair
-global_route -start_incremental
-set before [cell_names]
-repair_design
-count_cells repair_design $before $routed
-set before [cell_names]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-set fed [count_cells "repair_timing -setup" $before $routed]
-set setup [hold_figures]
-report_fed_ends "repair_timing -setup" $fed $routed $setup
-write_point setup $setup
-report_ends setup $setup $watched
-
-# Hold repair
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_dont_use $delay_cells
-set before [cell_names]
-if {[info exists ::env(GRT_HOLD_MISSED_ONLY)] && $::env(GRT_HOLD_MISSED_ONLY)} {
-    repair_hold_misses $margin -setup_margin $::env(HOLD_SETUP_MARGIN)
-} else {
-    repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN)
+rename repair_design step_repair_design
+proc repair_design {args} {
+    set before [cell_names]
+    step_repair_design {*}$args
+    incr ::repair_design_calls
+    count_cells [expr {$::repair_design_calls == 1 ? "repair_design" : "repair_design after hold"}] $before $::last
 }
-set fed [count_cells "repair_timing -hold" $before $setup]
-set_dont_use $delay_cells
-set hold [hold_figures]
-report_fed_ends "repair_timing -hold" $fed $setup $hold
-write_point hold $hold
-report_ends hold $hold $watched
 
-# End of the step, on the routes that the repairs left
-set before [cell_names]
-repair_design
-count_cells "repair_design after hold" $before $hold
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-check_placement
-set final [hold_figures]
-write_point final $final
-report_ends final $final $watched
+rename repair_timing step_repair_timing
+proc repair_timing {args} {
+    set before [cell_names]
+    step_repair_timing {*}$args
+    set call [expr {"-hold" in $args ? "repair_timing -hold" : "repair_timing -setup"}]
+    set fed [count_cells $call $before $::last]
+    set point [expr {"-hold" in $args ? "hold" : "setup"}]
+    set figures [take_point $point]
+    report_fed_ends $call $fed $::last $figures
+    set ::last $figures
+}
+
+source $here/step_grt.tcl
+take_point final
 
 close $ends_out
 close $summary_out

@@ -4,7 +4,7 @@ set here [file dirname [info script]]
 source $here/setup.tcl
 source $here/port_buffers.tcl
 detailed_placement
-source $::env(BLOCK_DIR)/cts.tcl
+source $here/cts.tcl
 
 # Scan chains by leaf
 set scan_order leaf
