@@ -86,7 +86,7 @@ endef
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/port_buffers.tcl \
-    flow/lib/modes.tcl flow/lib/step_cts.tcl $(BLOCK_DIR)/cts.tcl flow/lib/clock_tree.tcl $(SHIFT_SDC_FILE)
+    flow/lib/modes.tcl flow/lib/step_cts.tcl flow/lib/cts.tcl flow/lib/clock_tree.tcl $(SHIFT_SDC_FILE)
 	$(call layout_step,cts,4_cts)
 	cat $(REPORTS_DIR)/4_cts.summary.rpt
 
@@ -126,13 +126,15 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/lib/gds_merge.py
 	tail -3 $(LOGS)/6_gds.log
 
 # Hold ends of the global route step against the tree step's, by end class, with the hold cells of each repair
-# call: the step runs again on the level's clock tree database in laypnr, and its result is not kept.
+# call: the step itself runs again on the level's clock tree database in laypnr, and writes its database and
+# reports into the diagnosis folder.
 HOLD_DIAGNOSIS_DIR = $(BUILD)/hold_diagnosis
 HOLD_DIAGNOSIS_THREADS ?= 4
 .PHONY: hold-diagnosis
-hold-diagnosis: $(RESULTS_DIR)/4_cts.odb flow/lib/hold_diagnosis.tcl
+hold-diagnosis: $(RESULTS_DIR)/4_cts.odb flow/lib/hold_diagnosis.tcl flow/lib/step_grt.tcl
 	@mkdir -p $(HOLD_DIAGNOSIS_DIR)
-	ODB_FILE=$< CORNERS='slow fast' REPORTS_DIR=$(HOLD_DIAGNOSIS_DIR) NUM_CORES=$(HOLD_DIAGNOSIS_THREADS) \
+	ODB_FILE=$< CORNERS='slow fast' RESULTS_DIR=$(HOLD_DIAGNOSIS_DIR) REPORTS_DIR=$(HOLD_DIAGNOSIS_DIR) \
+	    NUM_CORES=$(HOLD_DIAGNOSIS_THREADS) \
 	    $(PNR) -threads $(HOLD_DIAGNOSIS_THREADS) -exit flow/lib/hold_diagnosis.tcl > $(LOGS)/hold_diagnosis.log 2>&1 \
 	    || (tail -20 $(LOGS)/hold_diagnosis.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/hold_diagnosis.log
