@@ -142,6 +142,14 @@ S12 (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96..
 - The floorplan check knows the derivative's tag row and kept-out rows, and its test also lowers a tag SRAM; CI runs
   the derivative's flow to global placement with its checks and the early sign-off check.
 
+After the release commit, refactors with the same outputs (commits 0a22b45 to 3e8cab8): both levels run one clock
+step, `flow/lib/cts.tcl`, whose SRAM feed radius and trim of the registers behind the notice pins are the
+derivative's settings (`CLOCK_SRAM_RADIUS`, `CLOCK_LATE_PORTS`) in place of a second copy of the script; both
+congestion reports share `flow/lib/congestion.tcl`; the derivative's pin file takes `dsc`'s plan; and the hold
+diagnosis runs the global route step itself with its commands wrapped. Rebuilt in fresh build folders, R15's
+netlist and DEF kept their checksums, the derivative's DEF stayed 257e3767..., both placement congestion reports
+and the diagnosis's four reports on F6's tree came out the same line for line.
+
 ## Release 1.3
 
 Release 1.3 is commit 2e208ec. Its RTL, layout scripts and sign-off configurations are those of commit 30cff00,
