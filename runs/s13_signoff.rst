@@ -64,6 +64,31 @@ The derivative
    * - Mutants and coverage
      - 29 of 30 and 19 of 20, 100% lines and branches
 
+Excerpt of the derivative's sign-off log (``build/dsc_3x2/signoff.log``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 291 s
+   PASS  lvs          7 of 7 items passed, 414 s
+   PASS  bench        15 of 15 items passed, 926 s
+   PASS  slack        36 of 36 items passed, 1076 s
+           note: paths that touch fakeram7_128x64, fakeram_256x128 are estimates: the timing views are typical only
+   PASS  routing      6 of 6 items passed, 1473 s
+   PASS  ir           2 of 2 items passed, 1714 s
+   PASS  drc          3 of 3 items passed, 2590 s
+   PASS  mutants      2 of 2 items passed, 2732 s
+   PASS  clocks       16 of 16 items passed, 4596 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS dsc_3x2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and of its flat timing at SS (``build/dsc_3x2/flat_timing/func_slow.rpt``):
+
+.. code-block:: text
+
+   corner slow mode func setup_wns_ps 75.8 setup_tns_ps 0.0 hold_wns_ps 28.1 hold_tns_ps 0.0
+   clock core_clk corner slow mode func sinks 9196 macros 12 insertion_min_ps 268.2 insertion_max_ps 299.8 skew_ps 31.6
+   clock fab_clk corner slow mode func sinks 85 macros 0 insertion_min_ps 309.6 insertion_max_ps 311.5 skew_ps 1.9
+
 The derivative's sign-off run took 4,602 seconds, most of it the exceptions check's functional timing audit (about
 an hour at one thread while the other lanes ran). Its worst hold end at FF is a port input of port 1 in both modes;
 the sign-off command's hold (+6.9 ps) lies 1.5 ps under our flat timing's.
