@@ -289,6 +289,9 @@ MUTANT_RESET ?= core_rst_n=0 fab_rst_n=0
 MUTANT_CONSTANTS ?= scan_en=0
 MUTANT_BOXES ?=
 MUTANT_JOB_OPTIONS ?=
+# Register bits (u_name.reg[bit]) whose D both sides take from a new free input, so that their next state is left
+# out of the comparison
+MUTANT_CUT ?=
 # The proof's mode: reset (from the reset, as the testbench sees it) or replace (from any state, registers paired by
 # name), which the 1 GHz bin's RTL patch takes.
 MUTANT_MODE ?= reset
@@ -304,6 +307,8 @@ mutant-eqcheck:
 	cd $(MUTANT_DIR)/source && $(SYNTH) --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) $(if $(MUTANT_BOXES),--boxes-by-parameters) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
 	    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
 	    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
+	$(if $(MUTANT_CUT),$(PYTHON) tools/cut_registers.py $(MUTANT_DIR)/in/ref.v $(MUTANT_DIR)/in/ref.v $(MUTANT_CUT))
+	$(if $(MUTANT_CUT),$(PYTHON) tools/cut_registers.py $(MUTANT_DIR)/in/net.v $(MUTANT_DIR)/in/net.v $(MUTANT_CUT))
 	boxes=$$(test -e $(MUTANT_DIR)/in/ref.v.boxes || echo '--boxes='); \
 	$(PYTHON) tools/eqcheck_job.py --mode $(MUTANT_MODE) --top $(MUTANT_TOP) --clocks "$(MUTANT_CLOCKS)" $$boxes \
 	    --reset "$(MUTANT_RESET)" --constants "$(MUTANT_CONSTANTS)" --threads $(EQ_THREADS) \

@@ -1,0 +1,77 @@
+# Metal-only revision of the 3:2 derivative: its RTL and test patch on a copy, the copy's design file and synthesis,
+# and the proof that the patch changes only the next state of two register bits
+
+METAL_LEVEL = dsc_3x2_metal_eco
+METAL_BASE_LEVEL = dsc_3x2
+METAL_BUILD = build/$(METAL_LEVEL)
+METAL_PATCH = eco/$(METAL_LEVEL).patch
+METAL_SOURCE = $(METAL_BUILD)/source
+METAL_DESIGN = $(METAL_BUILD)/design.json
+METAL_PERIOD = 1111.1
+# Runs of the revision's bench beside the project's
+METAL_EXTRA_RUNS = +test=idle
+METAL_RTL_FILES = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+# The register bits whose next state the patch changes: ID bit 0 and STATUS bit 2 of the read data
+METAL_CUT = u_regs.rdata_q[0] u_regs.rdata_q[2]
+
+.PHONY: metal-patch metal-patch-synth metal-patch-proof test-metal-patch-proof
+
+# The copy takes the RTL, the bench, the reference model and their include files, so that the revision builds
+# alone, and its design file names the copy, with the derivative's clock and the revision's runs.
+metal-patch: $(METAL_DESIGN)
+
+$(METAL_DESIGN): $(METAL_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb $(METAL_SOURCE)/
+	patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
+	$(PYTHON) -c 'import json, sys; source, period, runs = sys.argv[1], float(sys.argv[2]), sys.argv[3:]; \
+	    design = json.load(open("design.json")); bench = design["bench"]; \
+	    design["files"] = [source + "/" + name for name in design["files"]]; \
+	    bench["files"] = [source + "/" + name for name in bench["files"]]; \
+	    bench["inc"] = [source + "/" + name for name in bench["inc"]]; \
+	    bench["plusargs"] += [" ".join(runs)] if runs else []; \
+	    design["model"] = source + "/" + design["model"]; \
+	    clock = [entry for entry in design["clocks"] if entry["port"] == "core_clk"][0]; \
+	    clock["period_ns"] = clock["target_ns"] = round(period / 1000, 4); \
+	    json.dump(design, sys.stdout, indent=2); print()' $(METAL_SOURCE) $(METAL_PERIOD) $(METAL_EXTRA_RUNS) > $@.tmp
+	mv $@.tmp $@
+	grep -c '$(METAL_SOURCE)' $@
+
+# Synthesis of the copy with the frozen settings: the flow's own step in the revision's build folder. Its netlist is
+# the sign-off's files.synth, against which the final netlist is proved.
+metal-patch-synth: $(METAL_BUILD)/synth/$(DESIGN_NAME).v
+
+$(METAL_BUILD)/synth/$(DESIGN_NAME).v: $(METAL_DESIGN) $(SDC_FILE) tools/synth.tcl flow/$(METAL_BASE_LEVEL)/config.mk
+	$(MAKE) --no-print-directory synth LEVEL=$(METAL_BASE_LEVEL) BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)"
+
+# The patched RTL against the frozen RTL by the mutant proof of flow.mk, with the two bits' D cut to free inputs on
+# both sides: a pass shows that every other register and output keeps its function. $(1) the patch, whose RTL
+# hunks alone are applied; the verdict goes to the proof's log.
+METAL_PROOF_DIR = $(METAL_BUILD)/patch
+define metal_patch_proof
+@mkdir -p $(METAL_PROOF_DIR)
+$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+    files = re.split(r"(?m)^(?=diff )", text); \
+    sys.stdout.write("".join(part for part in files if re.search(r"(?m)^\+\+\+ b/rtl/", part)))' $(1) \
+    > $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
+test -s $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
+$(MAKE) --no-print-directory mutant-eqcheck MUTANT_PATCH=$(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch \
+    MUTANT_MODE=replace MUTANT_CUT="$(METAL_CUT)" EQ_DIR=$(METAL_PROOF_DIR)/eqcheck \
+    > $(METAL_PROOF_DIR)/$(basename $(notdir $(1))).log 2>&1; \
+    status=$$?; tail -4 $(METAL_PROOF_DIR)/$(basename $(notdir $(1))).log; exit $$status
+endef
+
+metal-patch-proof:
+	$(call metal_patch_proof,$(METAL_PATCH))
+	grep -qx 'the mutant is equal to the RTL' $(METAL_PROOF_DIR)/$(basename $(notdir $(METAL_PATCH))).log
+	@echo "the patched RTL differs from the frozen RTL only in the next state of $(METAL_CUT)"
+
+# A copy of the patch that also sets ID bit 1 must fail the proof (exit 1).
+test-metal-patch-proof:
+	@mkdir -p $(METAL_PROOF_DIR)
+	sed "s/32'h0D5C_0101/32'h0D5C_0103/" $(METAL_PATCH) > $(METAL_PROOF_DIR)/id_bit1.patch
+	! cmp -s $(METAL_PATCH) $(METAL_PROOF_DIR)/id_bit1.patch
+	$(call metal_patch_proof,$(METAL_PROOF_DIR)/id_bit1.patch)
+	grep -qx 'the mutant differs from the RTL' $(METAL_PROOF_DIR)/id_bit1.log \
+	    || (echo "the proof found no difference with ID bit 1 changed too"; exit 1)
+	@echo "the proof finds the change of ID bit 1, as expected"
