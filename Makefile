@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/timing.mk
 include tools/eco.mk
+include tools/metal_patch.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
