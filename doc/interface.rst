@@ -212,7 +212,8 @@ into the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0D5C0100
+     - 0x0D5C0100 on the base layers of every database; 0x0D5C0101 on the derivative's metal revision 1. The low
+       byte is the metal revision.
    * - 0x004
      - ``CONFIG``
      - RO
@@ -220,7 +221,8 @@ into the core domain.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] initialized, [1] scrub active, [12:8] credits, [20:16] miss buffer entries in use
+     - [0] initialized, [1] scrub active, [2] idle (metal revision 1 only; reads 0 on the base layers),
+       [12:8] credits, [20:16] miss buffer entries in use
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -249,6 +251,37 @@ into the core domain.
      - ``DRAW_d``
      - RO
      - [7:0] consumers left, [8] in flight, d below 16
+
+Idle
+----
+
+``STATUS[2]`` exists on the derivative's metal revision 1 (``ID`` 0x0D5C0101). It reads 1 when the cache holds no
+work at the core edge where the register file takes the read, which is when all of these hold:
+
+- initialization has finished (``STATUS[0]`` is 1);
+- every lookup that a port has taken has been answered, so nothing is held in a port's input queue, stage
+  register or outstanding queue, in a bank's pipeline or output register, or in a return register (the cycle in
+  which ``ret<p>_valid`` is high still counts as held);
+- no miss buffer entry is in use (``STATUS[20:16]`` is 0);
+- all 16 credits are home (``STATUS[12:8]`` is 16);
+- the fill queue is empty: every fill taken has made its bank slots and its answer slots, and a fill that is
+  dropped leaves the queue at its head;
+- no notice command is waiting: every command taken on ``ntc_cmd`` has completed, which ``ntc_cmd_ready`` shows by
+  rising again.
+
+Retire notices take effect in their own cycle and never hold work. Draws in flight and scrubs do not count, since
+they are the command processor's bookkeeping and work that the cache starts by itself (``STATUS[1]`` shows a scrub).
+
+A register read stops nothing, so ``idle`` only says that the cache has drained once its inputs have stopped.
+The core edge at which the read is taken lies inside the AHB-Lite access, between the address phase and the cycle
+that completes it. A read whose whole access falls while work is held reads 0, and one whose whole access falls
+after the cache has drained, with no lookup, fill or command taken since, reads 1. ``idle`` reads 0 during the 128
+cycles of tag initialization after a core reset.
+
+Before asserting ``core_rst_n`` or stopping ``core_clk``, the hub stops lookups and fills, the command processor
+stops notices, and software then polls ``STATUS`` until ``idle`` reads 1. A reset or clock stop before that loses the
+work held, as the reset rules below describe. Credits are home only once the hub has returned one for each request,
+so the hub keeps returning credits while the poll runs.
 
 Resets
 ------
