@@ -10,7 +10,8 @@ METAL_DESIGN = $(METAL_BUILD)/design.json
 METAL_PERIOD = 1111.1
 # Runs of the revision's bench beside the project's
 METAL_EXTRA_RUNS = +test=idle
-METAL_RTL_FILES = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+# The project's RTL as design.json names it, whatever RTL_FILES a caller gives
+METAL_RTL_FILES := $(addprefix $(METAL_SOURCE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 # The register bits whose next state the patch changes: ID bit 0 and STATUS bit 2 of the read data
 METAL_CUT = u_regs.rdata_q[0] u_regs.rdata_q[2]
 
@@ -20,6 +21,8 @@ METAL_CUT = u_regs.rdata_q[0] u_regs.rdata_q[2]
 # alone, and its design file names the copy, with the derivative's clock and the revision's runs.
 metal-patch: $(METAL_DESIGN)
 
+# Inside the revision's own make calls (BUILD is its folder) the copy and its synthesis are taken as they stand.
+ifneq ($(abspath $(METAL_BUILD)),$(abspath $(BUILD)))
 $(METAL_DESIGN): $(METAL_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
 	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
 	cp -r rtl tb $(METAL_SOURCE)/
@@ -39,10 +42,11 @@ $(METAL_DESIGN): $(METAL_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
 
 # Synthesis of the copy with the frozen settings: the flow's own step in the revision's build folder. Its netlist is
 # the sign-off's files.synth, against which the final netlist is proved.
-metal-patch-synth: $(METAL_BUILD)/synth/$(DESIGN_NAME).v
-
 $(METAL_BUILD)/synth/$(DESIGN_NAME).v: $(METAL_DESIGN) $(SDC_FILE) tools/synth.tcl flow/$(METAL_BASE_LEVEL)/config.mk
 	$(MAKE) --no-print-directory synth LEVEL=$(METAL_BASE_LEVEL) BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL_FILES)"
+endif
+
+metal-patch-synth: $(METAL_BUILD)/synth/$(DESIGN_NAME).v
 
 # The patched RTL against the frozen RTL by the mutant proof of flow.mk, with the two bits' D cut to free inputs on
 # both sides: a pass shows that every other register and output keeps its function. $(1) the patch, whose RTL
