@@ -38,15 +38,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Utilization: cells, taps and SRAMs over the core
+# Utilization: cells, taps and SRAMs over the core. On a level with a spare pool (SPARE_CELLS), both with the
+# pool and without it.
+set pool [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""}]
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER}} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+set without_pool [expr {100 * ($used - $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -60,7 +68,12 @@ set faults {}
 if {$utilization < $lowest || $utilization > $highest} {
     lappend faults [format "%.1f%% against %s%% to %s%%%s" $utilization $lowest $highest [expr {$routed ? "" : " before routing"}]]
 }
-verdict utilization $faults [format " (%.1f%%%s)" $utilization [expr {$routed ? "" : ", not yet routed"}]]
+if {$pool && ($without_pool < $lowest || $without_pool > $highest)} {
+    lappend faults [format "%.1f%% without the spare pool against %s%% to %s%%%s" $without_pool $lowest $highest \
+        [expr {$routed ? "" : " before routing"}]]
+}
+verdict utilization $faults [format " (%.1f%%%s%s)" $utilization \
+    [expr {$pool ? [format " with the spare pool, %.1f%% without" $without_pool] : ""}] [expr {$routed ? "" : ", not yet routed"}]]
 
 # SRAMs: count, die, grid, overlap, north edge, bank order
 set faults {}
@@ -239,6 +252,227 @@ if {$strip_blockage ne "" && [$strip_blockage getMaxDensity] > $::env(STRIP_DENS
     }
 }
 verdict "keep-outs" $faults $figure
+
+# Spare pool: on a level with SPARE_CELLS, SPARE_CLUSTERS clusters spare_cNN, each of one cell of every type in
+# SPARE_CELLS (spare_cNN_TYPE) and the tie cell SPARE_TIE_CELL (spare_cNN_tielo) on its net spare_cNN_tie, which
+# carries every input of the cluster's gates and nothing else; every output open. Each cell fixed, on a row's
+# sites, outside the rows kept out under the hub's pins, the fences, the SRAMs' halos and the taps, no type
+# sequential, and in a database each cell and tie net dont_touch (a DEF does not carry it). Every row site lies
+# within SPARE_PITCH um (Manhattan) of a cluster's centre, the reach of a square grid of that pitch, sampled every
+# ten sites along every row, so the figure is within half that step of the exact greatest distance.
+if {!$pool} {
+    puts "SKIP spare pool: [$block getName] has no spare pool (SPARE_CELLS is not set for this level)"
+} else {
+    set faults {}
+    set types [dict create {*}$::env(SPARE_CELLS) tielo $::env(SPARE_TIE_CELL)]
+    dict for {kind master} $types {
+        if {[regexp {^(ASYNC_)?(DFF|SDF|DHL|DLL|ICG)} $master]} {
+            lappend faults "type $kind is the sequential cell $master"
+        }
+    }
+    set sequential 0
+    foreach master [lsort -unique [dict values $types]] {
+        if {[[ord::get_db] findMaster $master] eq "NULL"} {
+            lappend faults "type $master is not in the libraries"
+        } elseif {[[[ord::get_db] findMaster $master] isSequential]} {
+            set sequential 1
+        }
+    }
+    # Rows by height, taps by row, fences and halos
+    set rows_at {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [lindex [$row getOrigin] 0] [$row getSpacing] [$box yMax]]
+    }
+    set taps_at {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* [$master getName]]} {
+            set box [$inst getBBox]
+            dict lappend taps_at [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set fence_boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fence_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set halo_boxes {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set margins [$inst getHalo]
+        set grow [expr {$margins eq "NULL" ? {0 0 0 0} : [list [$margins xMin] [$margins yMin] [$margins xMax] [$margins yMax]]}]
+        lappend halo_boxes [list [$inst getName] [expr {[$box xMin] - [lindex $grow 0]}] [expr {[$box yMin] - [lindex $grow 1]}] \
+            [expr {[$box xMax] + [lindex $grow 2]}] [expr {[$box yMax] + [lindex $grow 3]}]]
+    }
+    set keepout_top [expr {[$die yMin] + round((0.54 + $::env(HUB_KEEPOUT)) * $dbu)}]
+    proc overlaps {box x0 y0 x1 y1} {
+        lassign $box name a b c d
+        expr {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1}
+    }
+
+    # Cells of the pool, by cluster
+    set clusters {}
+    set cells 0
+    set dont_touch_faults 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        incr cells
+        set master [[$inst getMaster] getName]
+        if {![regexp {^spare_(c[0-9]+)_([a-z0-9]+)$} $name -> cluster kind] || ![dict exists $types $kind]} {
+            lappend faults "$name ($master) is no cell of a cluster"
+            continue
+        }
+        if {$master ne [dict get $types $kind]} {
+            lappend faults "$name is $master, not [dict get $types $kind]"
+        }
+        if {[dict exists $clusters $cluster $kind]} {
+            lappend faults "cluster $cluster has two cells $kind"
+        }
+        dict set clusters $cluster $kind $inst
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {$::env(CHECK_DEF) eq "" && ![$inst isDoNotTouch]} {
+            incr dont_touch_faults
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$y0 < $keepout_top} {
+            lappend faults "$name stands in the rows kept out under the hub's pins ([um $y0] um)"
+        }
+        set on_row 0
+        if {[dict exists $rows_at $y0]} {
+            foreach row [dict get $rows_at $y0] {
+                lassign $row row_x0 row_x1 origin spacing row_y1
+                if {$x0 >= $row_x0 && $x1 <= $row_x1 && $y1 <= $row_y1 && ($x0 - $origin) % $spacing == 0} {
+                    set on_row 1
+                }
+            }
+        }
+        if {!$on_row} {
+            lappend faults "$name at ([um $x0], [um $y0]) is on no row's sites"
+        }
+        foreach fence $fence_boxes {
+            if {[overlaps $fence $x0 $y0 $x1 $y1]} {
+                lappend faults "$name stands in the fence [lindex $fence 0]"
+            }
+        }
+        foreach halo $halo_boxes {
+            if {[overlaps $halo $x0 $y0 $x1 $y1]} {
+                lappend faults "$name stands in the halo of [lindex $halo 0]"
+            }
+        }
+        if {[dict exists $taps_at $y0]} {
+            foreach tap [dict get $taps_at $y0] {
+                if {$x0 < [lindex $tap 1] && [lindex $tap 0] < $x1} {
+                    lappend faults "$name stands on a tap"
+                }
+            }
+        }
+    }
+    if {$sequential} {
+        lappend faults "a type of the pool is sequential in the libraries"
+    }
+    if {[dict size $clusters] != $::env(SPARE_CLUSTERS)} {
+        lappend faults "[dict size $clusters] clusters, not $::env(SPARE_CLUSTERS)"
+    }
+
+    # Each cluster: every type, its tie net on every input of its gates and on nothing else, outputs open
+    set centres {}
+    dict for {cluster members} $clusters {
+        foreach kind [dict keys $types] {
+            if {![dict exists $members $kind]} {
+                lappend faults "cluster $cluster has no $kind"
+            }
+        }
+        set x0 1e12
+        set y0 1e12
+        set x1 -1e12
+        set y1 -1e12
+        dict for {kind inst} $members {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        if {![dict exists $members tielo]} continue
+        set tie_output ""
+        foreach iterm [[dict get $members tielo] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie_output $iterm
+            }
+        }
+        set tie_net [expr {$tie_output eq "" ? "NULL" : [$tie_output getNet]}]
+        if {$tie_net eq "NULL" || [$tie_net getName] ne "spare_${cluster}_tie"} {
+            lappend faults "the tie cell of cluster $cluster does not drive spare_${cluster}_tie"
+            continue
+        }
+        set wanted 1
+        dict for {kind inst} $members {
+            if {$kind eq "tielo"} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr wanted
+                    if {[$iterm getNet] ne $tie_net} {
+                        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on spare_${cluster}_tie"
+                    }
+                } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+                          [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                    lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+                }
+            }
+        }
+        if {[llength [$tie_net getITerms]] != $wanted || [llength [$tie_net getBTerms]]} {
+            lappend faults "spare_${cluster}_tie reaches [expr {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]]}] pins, not the cluster's $wanted"
+        } elseif {$::env(CHECK_DEF) eq "" && ![$tie_net isDoNotTouch]} {
+            incr dont_touch_faults
+        }
+    }
+    if {$dont_touch_faults} {
+        lappend faults "$dont_touch_faults spare cells or tie nets are not dont_touch"
+    }
+
+    # Reach: the greatest distance of a row site from the nearest cluster's centre
+    set step [expr {10 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set worst 0
+    set worst_at ""
+    if {[llength $centres]} {
+        dict for {y pieces} $rows_at {
+            set middle [expr {$y + ([lindex $pieces 0 4] - $y) / 2.0}]
+            set near [lsort -real -index 0 [lmap centre $centres {list [expr {abs([lindex $centre 1] - $middle)}] [lindex $centre 0]}]]
+            foreach piece $pieces {
+                lassign $piece row_x0 row_x1
+                for {set x $row_x0} {$x < $row_x1 + $step} {incr x $step} {
+                    set x [expr {min($x, $row_x1)}]
+                    set nearest 1e12
+                    foreach item $near {
+                        if {[lindex $item 0] >= $nearest} break
+                        set nearest [expr {min($nearest, [lindex $item 0] + abs($x - [lindex $item 1]))}]
+                    }
+                    if {$nearest > $worst} {
+                        set worst $nearest
+                        set worst_at [list $x $middle]
+                    }
+                }
+            }
+        }
+    }
+    set bound [expr {$::env(SPARE_PITCH) * $dbu}]
+    if {![llength $centres]} {
+        lappend faults "no cluster"
+    } elseif {$worst > $bound} {
+        lappend faults [format "the row site at (%.2f, %.2f) um lies %.2f um from the nearest cluster's centre, more than %s um" \
+            [um [lindex $worst_at 0]] [um [lindex $worst_at 1]] [um $worst] $::env(SPARE_PITCH)]
+    }
+    verdict "spare pool" $faults [format " (%d clusters of %d types, %d cells, every row site within %.1f um of a cluster's centre, bound %s um%s)" \
+        [dict size $clusters] [dict size $types] $cells [um $worst] $::env(SPARE_PITCH) \
+        [expr {$::env(CHECK_DEF) eq "" ? "" : "; dont_touch not in a DEF"}]]
+}
 
 # Supplies: every cell's supply pins on VDD or VSS, and each grid whole
 set faults {}

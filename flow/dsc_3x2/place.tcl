@@ -50,6 +50,9 @@ for {set port 0} {$port < 4} {incr port} {
     puts [format "return band %d: %d registers in %.1f to %.1f um, %.2f um deep" $port [llength $band_cells] $west $east $depth]
 }
 
+# Spare-cell pool, placed and fixed before the logic
+source [file dirname [info script]]/spares.tcl
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Slew, load and fanout
