@@ -200,7 +200,8 @@ check-floorplan: $(CHECK_ODB)
 	ODB_FILE=$(CHECK_ODB) CHECK_DEF= $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|SKIP|check)' $(LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a DEF with SRAM A of bank 2 turned to R0, and on one with bank 1's tag SRAM lowered.
+# The check must fail on a DEF with SRAM A of bank 2 turned to R0, on one with bank 1's tag SRAM lowered, and on a
+# level with a spare pool (SPARE_CELLS) on one with a spare cell moved into the rows kept out under the hub's pins.
 test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(BUILD)/tests
 	$(PYTHON) tests/cases/flip_macro.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/flipped_macro.def
@@ -219,6 +220,16 @@ test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	    grep -q '^FAIL macro placement' $(LOGS)/test_check_floorplan_tag.log \
 	    || (echo "check-floorplan failed for another reason"; exit 1)
 	@echo "check-floorplan fails on the lowered tag SRAM, as expected"
+ifneq ($(SPARE_CELLS),)
+	$(PYTHON) tests/cases/move_spare.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/moved_spare.def
+	ODB_FILE= CHECK_DEF=$(BUILD)/tests/moved_spare.def \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan_spare.log 2>&1; \
+	    status=$$?; grep -E '^FAIL' $(LOGS)/test_check_floorplan_spare.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a spare cell in the kept-out rows"; exit 1; fi; \
+	    grep -q '^FAIL spare pool' $(LOGS)/test_check_floorplan_spare.log \
+	    || (echo "check-floorplan failed for another reason"; exit 1)
+	@echo "check-floorplan fails on the spare cell in the kept-out rows, as expected"
+endif
 
 # Equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR = $(BUILD)/eqcheck
