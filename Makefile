@@ -13,19 +13,34 @@ SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
+.PHONY: test function-checks metal-checks signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
     slvt-check test-slvt-check doc-picture derivative-picture
 
-# What CI runs on every landing
+# What CI runs on every landing. The metal revision's checks run in a lane beside the layout (log in
+# build/metal-checks.log).
 test: function-checks
 	$(MAKE) router-commands-check test-router-commands-check
 	$(MAKE) eco-patch-proof test-eco-patch-proof ECO_BIN=1000
 	$(MAKE) test-slvt-check
-	$(MAKE) reset-check test-reset-check
-	$(MAKE) ci
-	$(MAKE) scan-check test-scan-check
-	$(MAKE) design-file LEVEL=dsc_3x2
-	$(MAKE) ci LEVEL=dsc_3x2
+	( $(MAKE) metal-checks > build/metal-checks.log 2>&1 ) & lane=$$!; \
+	status=0; \
+	$(MAKE) reset-check test-reset-check || status=1; \
+	$(MAKE) ci || status=1; \
+	$(MAKE) scan-check test-scan-check || status=1; \
+	$(MAKE) design-file LEVEL=dsc_3x2 || status=1; \
+	$(MAKE) ci LEVEL=dsc_3x2 || status=1; \
+	wait $$lane || { status=1; echo "FAIL metal-checks"; }; \
+	cat build/metal-checks.log; \
+	exit $$status
+
+# The metal revision's patched copy, its bench runs, the patch proof with its failing twin and the early sign-off
+# check on the copy's synthesized netlist
+METAL_CONFIG = signoff/dsc_3x2_metal_eco.toml
+metal-checks: metal-patch-synth
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench -j 4 --out build/signoff/metal_function
+	$(MAKE) metal-patch-proof test-metal-patch-proof EQ_THREADS=4
+	$(SIGNOFF) run $(METAL_CONFIG) --early $(METAL_BUILD)/synth/$(DESIGN_NAME).v > $(METAL_BUILD)/early.log 2>&1; \
+	    status=$$?; tail -25 $(METAL_BUILD)/early.log; exit $$status
 
 # Lock, design, bench, mutants and coverage need only the sources
 function-checks:
