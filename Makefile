@@ -22,6 +22,7 @@ test: function-checks
 	$(MAKE) router-commands-check test-router-commands-check
 	$(MAKE) eco-patch-proof test-eco-patch-proof ECO_BIN=1000
 	$(MAKE) test-slvt-check
+	@mkdir -p build
 	( $(MAKE) metal-checks > build/metal-checks.log 2>&1 ) & lane=$$!; \
 	status=0; \
 	$(MAKE) reset-check test-reset-check || status=1; \
