@@ -376,6 +376,24 @@ and fill.
      - 4 and 3
      - 0
      - 48,636
+   * - P1
+     - 78b0f7a's pool with one-row clusters
+     - GDS, F6's scripts with a spare-cell pool of 63 clusters of 12 cells, each in one row, fixed before global
+       placement (:doc:`p1_spare_pool`); port 1's input hold fell in routing
+     - +51.3
+     - +1.0
+     - 0 / 4 edges
+     - 0
+     - 48,778 (756 spares)
+   * - P2
+     - 78b0f7a
+     - GDS, as P1 with each cluster in two rows; the derivative's layout in ``build/dsc_3x2`` (the same DEF), own
+       checks pass but flat timing's parasitics item, which counts the pool's open outputs
+     - +50.0
+     - +6.8
+     - 0 / 5 edges
+     - 0
+     - 48,730 (756 spares)
 
 Records
 -------
