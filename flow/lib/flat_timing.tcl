@@ -60,22 +60,26 @@ if {[llength $boxes]} {
 }
 
 # Parasitics
-# Tie cells drive constants, so only their outputs may go without parasitics.
+# Tie cells drive constants and the spare pool's open outputs drive nothing, so only these may go without
+# parasitics.
 read_spef $::env(SPEF_FILE)
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> missing]
     && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     set bare {}
+    set open 0
     foreach line [split $annotation "\n"] {
         if {[regexp {^\s+(\S+)$} $line -> name]} {
             set pin [sta::find_pin $name]
-            if {$pin eq "NULL" || [llength [get_pins -of_objects [$pin instance] -filter "direction == input"]]} {
+            if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+                incr open
+            } elseif {$pin eq "NULL" || [llength [get_pins -of_objects [$pin instance] -filter "direction == input"]]} {
                 lappend bare $name
             }
         }
     }
     judge [expr {![llength $bare]}] parasitics \
-        "unannotated drivers $missing, in part $partial, other than tie cells [llength $bare]"
+        "unannotated drivers $missing, in part $partial, open outputs $open, other than tie cells and open outputs [llength $bare]"
     if {[llength $bare]} {
         puts "without parasitics: [lrange $bare 0 9]"
     }
