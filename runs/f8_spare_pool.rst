@@ -1,10 +1,10 @@
-P1 and P2: the derivative's spare-cell pool
+F8 and F9: the derivative's spare-cell pool
 ===========================================
 
 The 3:2 derivative ``dsc_3x2`` is laid out again with a pool of spare cells in its base layers, so that a later
 functional change can be made in the metal and via layers only (specification, section on the metal-only revision).
-This layout supersedes trial F6. P1 and P2 are the derivative's trials of the pool; they are not the 2:1 block's
-placement runs P1 to P4 in the first table of :doc:`runs`.
+This layout supersedes trial F6. F8 and F9 are the derivative's trials of the pool; they are not the 2:1 block's
+placement runs F8 to P4 in the first table of :doc:`runs`.
 
 Every trial ran the flow at 8 threads, from synthesis, in a build folder of its own. Timing is the flow's own, setup
 at SS and hold at FF in functional mode (shift mode was never worse). Overflow counts the gcell edges over the
@@ -17,11 +17,11 @@ adjusted capacity on the first global route and after the step's repair, as in :
      - Scripts and build folder
      - Change
      - Reached
-   * - P1
+   * - F8
      - the pool of 78b0f7a with one-row clusters (``SPARE_CLUSTER_ROWS`` not yet there), ``build/dsc_3x2_p1``
      - the pool: 63 clusters of 12 cells, each in one row, 5.35 um wide
      - GDS
-   * - P2
+   * - F9
      - 78b0f7a, ``build/dsc_3x2_p2``
      - the same clusters in two rows, 2.86 um wide (``SPARE_CLUSTER_ROWS`` 2)
      - GDS; taken, and built again in ``build/dsc_3x2`` with the same placed and final DEF
@@ -76,10 +76,10 @@ about 21.4 um. Utilization is held to 52 +- 2 with and without the pool. On the 
     FAIL spare pool: spare_c00_nand4 stands in the rows kept out under the hub's pins (4.32 um); spare_c00_nand4 at (8.856, 4.32) is on no row's sites; the row site at (0.54, 25.52) um lies 22.36 um from the nearest cluster's centre, more than 20 um
 
 Every repair kept the pool: the resizer left the tie nets as they were at each step (``RSZ-9918 63 constant
-output(s), such as spare_c00_tielo/L, ... were left so``), and the final database of P1, P2 and the taken build
+output(s), such as spare_c00_tielo/L, ... were left so``), and the final database of F8, F9 and the taken build
 holds all 756 spare cells with dont_touch (check on ``6_final.odb``).
 
-P1 and P2 against F6
+F8 and F9 against F6
 --------------------
 
 .. list-table::
@@ -87,8 +87,8 @@ P1 and P2 against F6
 
    * - Figure
      - F6 (``build/dsc_3x2_f6_s13``)
-     - P1, one-row clusters
-     - P2, two-row clusters (taken)
+     - F8, one-row clusters
+     - F9, two-row clusters (taken)
    * - Setup WNS after placement
      - -5.8 ps
      - +33.9 ps
@@ -145,15 +145,15 @@ P1 and P2 against F6
 What got worse than F6, and why
 -------------------------------
 
-Setup after placement and after the tree is better than F6's, and at global route 2.3 ps (P1) and 7.5 ps (P2) worse;
+Setup after placement and after the tree is better than F6's, and at global route 2.3 ps (F8) and 7.5 ps (F9) worse;
 the routed setup is 20 ps lower than F6's on both, still +50 ps. The first global route ends with no edge over the
-adjusted capacity on both trials, where F6 left 4, but after the step's repair P1 leaves 4 and P2 5 edges against
+adjusted capacity on both trials, where F6 left 4, but after the step's repair F8 leaves 4 and F9 5 edges against
 F6's 3, one track over each with free tracks, all in the columns of the M5 straps' via stacks (x = 87.2, 97.5,
 108.3, 130.0, 140.8 and 162.5 um), where F4 and F5 had theirs. No cluster stands below 16.5 um, the hub edge's demand
 at placement is F6's (14.6 to 15.6% worst), and the edges come from the repair's own cells; the F trials showed that
 one or two edges do not rank two runs, and no trial here was repeated.
 
-Hold at FF after routing fell on P1 to +0.7 ps, from +10.1 ps at global route. The worst ends are port 1's lookup
+Hold at FF after routing fell on F8 to +0.7 ps, from +10.1 ps at global route. The worst ends are port 1's lookup
 inputs into its skid registers, the class that leads on F5 and F6 as well::
 
      152.4  152.4   clock network delay (propagated)
@@ -162,14 +162,14 @@ inputs into its skid registers, the class that leads on F5 and F6 as well::
      176.0  176.0   clock network delay (propagated)
                0.7   slack (MET)
 
-With the pool, global placement put port 1's 40 skid registers at a mean height of 48.5 um (P1) and 51.5 um (P2),
+With the pool, global placement put port 1's 40 skid registers at a mean height of 48.5 um (F8) and 51.5 um (F9),
 against 26.2 um on F6, while the other ports' skid registers moved by 11 um or less (mean place). Each input then
 runs about 58 um from its port buffer at the hub edge to a delay cell beside the register. On global route estimates
 that delay cell gave 28.3 ps and the path +11.3 ps; extracted after routing it gives 21.1 ps. No cluster stands
 where F6 placed those registers (x 14 to 17 um, y 19 to 34 um) or where they went; the same move on both trials
 shows that it follows from the clusters' grid rather than their shape, but how global placement gets there was not
-traced. P2 kept +6.6 ps on the same class (``lkp1_req[13]`` into ``head_req[13]``, whose path has no delay cell),
-2.1 ps under F6's +8.7 ps. We took P2 for its hold.
+traced. F9 kept +6.6 ps on the same class (``lkp1_req[13]`` into ``head_req[13]``, whose path has no delay cell),
+2.1 ps under F6's +8.7 ps. We took F9 for its hold.
 
 No fix within the pool's files was found: the loss is the global route step's estimate of long port nets against
 extraction, which the flow's hold margin (10 ps, F7) does not cover, and the registers' height is global placement's.
@@ -179,7 +179,7 @@ hold margin for the derivative (F7: +2.2 ps for 529 more cells on F5).
 Taken layout and checks
 -----------------------
 
-``make gds LEVEL=dsc_3x2`` in ``build/dsc_3x2`` (F6's folder moved to ``build/dsc_3x2_f6_s13``) gave P2's placed and
+``make gds LEVEL=dsc_3x2`` in ``build/dsc_3x2`` (F6's folder moved to ``build/dsc_3x2_f6_s13``) gave F9's placed and
 final DEF byte for byte (final DEF sha256 aacdd843...), with ``make handoff`` and ``make design-file``
 (``period_ns`` 1.1111). ``make own-checks LEVEL=dsc_3x2``:
 
@@ -192,12 +192,14 @@ final DEF byte for byte (final DEF sha256 aacdd843...), with ``make handoff`` an
 
       FAIL parasitics func slow: unannotated drivers 694, in part 0, other than tie cells 693
 
-  The 693 drivers are the open outputs of the pool's 693 gates, which have no net and so no parasitics; the check
-  excuses only tie cells. Every other item passed: setup +47.0 ps at SS, hold +5.1 ps at FF and +23.0 ps at SS,
-  core_clk skew 22.6 ps and insertion 280.0 ps at SS (fab_clk 2.1 and 302.0 ps). The check lives in
-  ``flow/lib/flat_timing.tcl``, which the 2:1 level runs too and which this work did not change; it needs to excuse
-  outputs that drive nothing, as the sign-off command's parasitics check does (``every loaded net carries
-  parasitics``).
+  The 693 drivers are the open outputs of the pool's 693 gates, which have no net and so no parasitics, and the
+  check excused only tie cells. Every other item passed: setup +47.0 ps at SS, hold +5.1 ps at FF and +23.0 ps at SS,
+  core_clk skew 22.6 ps and insertion 280.0 ps at SS (fab_clk 2.1 and 302.0 ps). ``flow/lib/flat_timing.tcl`` now
+  also excuses outputs that have no net, as the sign-off command's parasitics check holds only loaded nets. Run again
+  on the same build, flat timing passed in every session with the same figures (``PASS parasitics func slow:
+  unannotated drivers 694, in part 0, open outputs 693, other than tie cells and open outputs 0``). The check is not
+  a layout step, so R15's database is untouched by the change. Run again on S13's build of R15, it passed with
+  ``open outputs 0`` and R15's figures (setup +42.4 ps at SS, hold +10.4 ps at FF).
 
 CI's lane on the taken scripts (``make ci LEVEL=dsc_3x2 BUILD=build/dsc_3x2_ci``, synthesis to placement with its
 checks, in 6 minutes) passed: the floorplan check and its three twins, equivalence of the placed netlist with the
@@ -209,8 +211,6 @@ spare pool`` and failed both of its twins as before.
 What failed or went unchecked
 -----------------------------
 
-- Flat timing fails on the pool's open outputs (above). Until ``flow/lib/flat_timing.tcl`` excuses outputs that drive
-  nothing, ``make own-checks LEVEL=dsc_3x2`` fails, and so would the derivative's lane of ``make signoff``.
 - Hold at FF after routing is +6.8 ps by the flow and +5.1 ps by flat timing, against F6's +8.7 and +8.4 ps, on port
   1's lookup inputs; F6's sign-off figure was 1.8 ps under the flow's, so the sign-off margin may be about +5 ps. The
   sign-off command was not run. Setup after routing is +50.0 ps against +71.8 ps.

@@ -376,19 +376,19 @@ and fill.
      - 4 and 3
      - 0
      - 48,636
-   * - P1
+   * - F8
      - 78b0f7a's pool with one-row clusters
      - GDS, F6's scripts with a spare-cell pool of 63 clusters of 12 cells, each in one row, fixed before global
-       placement (:doc:`p1_spare_pool`); port 1's input hold fell in routing
+       placement (:doc:`f8_spare_pool`); port 1's input hold fell in routing
      - +51.3
      - +1.0
      - 0 / 4 edges
      - 0
      - 48,778 (756 spares)
-   * - P2
+   * - F9
      - 78b0f7a
-     - GDS, as P1 with each cluster in two rows; the derivative's layout in ``build/dsc_3x2`` (the same DEF), own
-       checks pass but flat timing's parasitics item, which counts the pool's open outputs
+     - GDS, as F8 with each cluster in two rows; the derivative's layout in ``build/dsc_3x2`` (the same DEF), own
+       checks pass once flat timing excuses the pool's open outputs
      - +50.0
      - +6.8
      - 0 / 5 edges
@@ -420,3 +420,4 @@ Records
    f1_floorplan_3x2
    h1_hold_cells
    s13_signoff
+   f8_spare_pool
