@@ -40,3 +40,29 @@ proc repair_setup_in_place {setup_margin} {
 proc repair_hold_misses_in_place {hold_margin} {
     repair_hold_misses $hold_margin {*}$::in_place_repair_options
 }
+
+# Opens, dead ends and rings of the wiring, by metal alone; returns the fault count
+proc check_connectivity {} {
+    check_wiring -verbose
+}
+
+# Every shape of a net's regular wire, patches included: {via VIA X Y} or {wire LAYER XMIN YMIN XMAX YMAX}, with
+# VIA and LAYER as database objects. The shape iterator is laypnr's; OpenROAD's path iterator leaves the patches out.
+proc wire_shapes {wire} {
+    set shapes {}
+    set shape [odb::dbShape]
+    set walker [odb::dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend shapes [list via $via {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
