@@ -278,10 +278,13 @@ that completes it. A read whose whole access falls while work is held reads 0, a
 after the cache has drained, with no lookup, fill or command taken since, reads 1. ``idle`` reads 0 during the 128
 cycles of tag initialization after a core reset.
 
-Before asserting ``core_rst_n`` or stopping ``core_clk``, the hub stops lookups and fills, the command processor
-stops notices, and software then polls ``STATUS`` until ``idle`` reads 1. A reset or clock stop before that loses the
-work held, as the reset rules below describe. Credits are home only once the hub has returned one for each request,
-so the hub keeps returning credits while the poll runs.
+Before asserting ``core_rst_n`` or stopping ``core_clk``, the lookup clients stop sending lookups, the command
+processor stops sending commands on ``ntc_cmd``, and software then polls ``STATUS`` until ``idle`` reads 1. Fills for
+requests already sent, credits and retire notices keep flowing during the poll, because misses complete only with
+their fills, credits come home only from the hub, and a waiting begin, prepare or publish may complete only after
+later retirements. Once the last answer has left and the last fill, credit and command have completed, ``idle``
+reads 1 from the second core edge on. A reset or clock stop before that loses the work held, as the reset rules
+below describe.
 
 Resets
 ------
