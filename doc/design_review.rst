@@ -7,6 +7,7 @@ reservation rule for S3 was reviewed with only the requirements and the changed 
 The derivative ``dsc_3x2`` has a table of its own below. Its budgets were reviewed before layout, which gave V1 to V4.
 Its plan (specification, section "Derivative in the 3:2 outline") was written after two trial global routes, F1
 and F2, and then reviewed once by a reader who had only the requirements and that section, which gave W1 to W15.
+The plan of the derivative's metal-only revision was reviewed once more, which gave M1 to M5 in the last table.
 Each row gives the failing case, its severity, the fix now in the specification or the layout scripts, and the test,
 check or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models of
 :doc:`models`.
@@ -326,3 +327,67 @@ fix. The release run S13 gives the final figures.
        were not marked as estimates.
      - Marked as estimates on the typical view with its 10% derate.
      - sign-off ``slack`` (notes such paths as estimates)
+
+Metal-only revision of the derivative
+-------------------------------------
+
+The plan's section on the metal-only revision was reviewed once by a reader who had only the requirements, that
+section, the built project and the sign-off command's description of its frozen and equivalence checks, which gave
+M1 to M5. "Covered by" names the check, proof, bench run or run record that shows the fix. The release run
+S14 gives the final figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 27 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The plan read the frozen table's ``layers`` as the layers that may change. The check keeps what the table
+       names, so listing M2 to M7 would fail on every rewired net and leave M8 and M9 unchecked. ``base_layers`` was
+       also taken to cover pins, outline and clock tree, which are items of their own.
+     - ``keep`` names ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``.
+       ``layers`` names the layers left unchanged, and the new masks are the layers it leaves out.
+     - the revision's sign-off ``frozen``, with its layer list in run record E6
+   * - M2
+     - high
+     - The ECO machinery copied only the RTL into the patched copy and proved the patch equal to the frozen RTL. A
+       functional patch then fails three ways: the locked bench and model still expect ID 0x0D5C0100, the
+       equal-to-frozen proof fails by design, and its failing twin edits a line this patch lacks.
+     - The revision's copy takes the bench, the model and their include files, and its design file names them. The
+       idle and ID tests are in the patch. The final netlist is proved equal to the patched RTL, and the patched RTL
+       to differ from the frozen RTL only in the next state of ``rdata_q`` bits 0 and 2, with a failing twin.
+     - the revision's sign-off ``bench``, ``gatesim``, ``mutants``, ``equiv`` and ``rtl``; ``make metal-patch-proof``
+       and ``make test-metal-patch-proof``
+   * - M3
+     - medium
+     - ``rdata_q`` samples ``idle`` about 12 core cycles before the earliest core reset that software can cause, and
+       a register read stops nothing, so a lookup sent 4 cycles before the reset is lost although software read
+       ``idle`` = 1.
+     - ``idle`` means drained once the inputs have stopped. The interface page and the integration notes give the
+       stop order: hub and command processor stop, software polls ``idle`` until 1, then the reset or clock stop.
+     - ``idle`` (``idle`` low with each kind of work outstanding, high once drained); ``core_reset`` and
+       ``fab_reset`` (a ``STATUS`` read in the first cycle after each reset ends)
+   * - M4
+     - medium
+     - Release 1.4 handed off the derivative as trial F6 with no spares. A new base under the same name stops
+       ``make signoff`` from rebuilding F6, the revision's masks fit only the new base, and the ID can't tell the two
+       apart.
+     - Partly taken. The spare base supersedes F6 under the name ``dsc_3x2``, since one derivative base goes to masks
+       and signing off both would double its sign-off time. F6 stays buildable from release 1.4's commit. The README,
+       the integration notes and the specification say that F6 is superseded, that the revision fits only the new
+       base, and that both bases read ID 0x0D5C0100.
+     - the release run's rebuild of the new base; README and :doc:`integration`
+   * - M5
+     - low
+     - The pool was sized at 60 clusters of 9 gates with a 14 um reach. The placeable area is about 21,800 um2, which
+       gives about 55 clusters, each with a tie cell too, and the reach is 20 um Manhattan. The ``idle`` cone has
+       about 90 inputs, so one NOR2 and one OR2 a cluster would pull gates from 3 or 4 clusters around each port.
+     - Pool restated: clusters of 12 cells with four-input NOR and NAND added, on a 20 um grid, and a register-to-register
+       budget of about 965 ps.
+     - ``make check-floorplan`` (the pool's lines); run records F8 and E6; the revision's flat timing and sign-off
+       ``slack``
