@@ -14,7 +14,9 @@ for as an ECO and kept apart from the locked RTL in ``eco/``, brought them to wi
 E4). A last round gave two of the retire notice's port buffers the SLVT cell of their size, and the bin meets
 1.0 ns (run records E5 and S12). The patch keeps the module's ports, registers and function, so the specification
 below holds for the 1 GHz database unchanged. The same RTL is also laid out again as ``dsc_3x2`` in an outline of
-about 3:2 and closed at 900 MHz without ECO (`Derivative in the 3:2 outline`_).
+about 3:2 and closed at 900 MHz without ECO (`Derivative in the 3:2 outline`_). That derivative's base layers hold a
+pool of spare cells, and a first metal-only revision of it, which adds an ``idle`` bit to ``STATUS`` and reads ``ID``
+0x0D5C0101, is made through them (`Metal-only revision of the derivative`_).
 
 What is seen at the pins and registers is in :doc:`interface`. The rules that the chip around the block must keep
 are in :doc:`integration`. The protocol models are described in :doc:`models`, and the review findings and their
@@ -442,9 +444,10 @@ The derivative's own limits are:
      - At most 35% of cells
 
 Trial layouts at 1111.1 ps chose the floorplan (F1 and F2) and then settled the SRAM clock feeds, the hub edge and
-hold repair. They are records in the runs table, and trial F6 is the layout of the scripts. Setup is timed at SS
-and hold at FF, in the flow's own reports. Release run S13 rebuilt F6 line for line (final DEF sha256 257e3767...)
-and signed it off, so the F6 figures below are those of the released database.
+hold repair. They are records in the runs table. Trial F6 was the layout of release 1.4, and release run S13 rebuilt
+it line for line (final DEF sha256 257e3767...) and signed it off, so the F6 figures below are those of that
+database. Trial F9 is F6 with the spare pool of `Metal-only revision of the derivative`_, and it supersedes F6 as
+the layout of the scripts. Setup is timed at SS and hold at FF, in the flow's own reports.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +498,16 @@ and signed it off, so the F6 figures below are those of the released database.
      - +44.7 ps
      - 2 and 8
      - +58.7, +7.0 and +1.2 ps
+   * - F8
+     - F6 with the spare pool, clusters in one row
+     - +33.3 ps
+     - 0 and 4
+     - +51.3 and +1.0 ps
+   * - F9
+     - F6 with the spare pool, clusters in two rows
+     - +28.1 ps
+     - 0 and 5
+     - +50.0 and +6.8 ps
 
 Outline
 ~~~~~~~
@@ -946,3 +959,138 @@ took 138. F6 ended routing at +8.7 ps of hold at FF in both modes. A 15 ps margi
 routing (+7.0 ps, and +1.2 ps in shift), so the margin stays at 10 ps. No ECO follows this layout, so hold buffers
 may take a path's setup slack down to 20 ps instead of the 2:1 block's 40 ps. TT is the corner of the workload's power
 and of the IR drop.
+
+Metal-only revision of the derivative
+-------------------------------------
+
+A block that has gone to masks can still take a small functional change in new metal and via masks alone, as long
+as its base layers already hold unused cells that the change can wire into the logic. We keep such a pool of spare
+cells in the derivative's base, and show once that a change through it closes. The derivative ``dsc_3x2`` is
+therefore laid out again with the pool before it goes to masks, and that base is signed off again under the same
+name. It supersedes trial F6, which release 1.4 handed off without spares and which stays buildable from release
+1.4's commit. The first metal-only revision is made on a copy of the new base's routed database and signed off as
+the level ``dsc_3x2_metal_eco`` (configuration ``signoff/dsc_3x2_metal_eco.toml``, with the same locked limits as
+``dsc_3x2``). Its masks fit only the new base. The 2:1 databases stay as released and carry no spares, so a
+functional change there needs an all-layer ECO.
+
+Spare pool
+~~~~~~~~~~
+
+The derivative's placeable area is its rows: the south strip, the four bank channels, the space over each data
+SRAM A and the bridge gap, 21,339 um2 in all. The clusters stand on a grid laid over it zone by zone, so that every
+row site lies within 20 um (Manhattan) of a cluster's centre, as on a square grid of 20 um: 32 clusters in two rows
+of 16 over the strip, a column of five in each bank channel, and 11 over the data SRAMs A and the gaps beside the
+tags, 63 in all. Each cluster holds one cell of every type that a late fix most often needs, and a tie cell for
+their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell (LVT)
+   * - Inverter, buffer
+     - ``INVx2``, ``BUFx4f``
+   * - Two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``
+   * - Complex gates
+     - ``AOI22x1``, ``OAI22x1``
+   * - Four-input gates, for wide ORs and decodes
+     - ``NOR4xp75``, ``NAND4xp75``
+   * - Tie cell
+     - ``TIELOx1``
+
+That is 756 cells, 1.6% of the block's cells and 90.9 um2 (0.2% of the core). A cluster is 2.86 um wide in two rows.
+The cells are LVT because the revision can't resize them and its new wires are long. ``flow/dsc_3x2/spares.tcl``
+finds the rows, the SRAM halos, the return fences and the taps by query, places the clusters and fixes them before
+global placement, so that the logic places around them. Every gate input is on its cluster's tie net
+(``spare_cNN_tie``) and every output is open, so the pool draws only leakage. The cells are named ``spare_cNN_TYPE``
+so that the revision finds them by query, and they are marked dont_touch, so that no repair sizes, buffers, moves or
+removes them. No cluster stands in the rows kept out under the hub's pins, in a fence or on a tap, and the pool
+holds no flip-flops, none in a scan chain. The floorplan check holds all of this, and its failing twin moves one spare
+into the kept-out rows.
+
+The pool was judged against F6 at placement and global route (run records F8 and F9). With the clusters in one row
+(F8) port 1's input registers moved up and hold at FF fell to +1.0 ps after routing, and with two-row clusters (F9,
+taken) the routed layout keeps +50.0 ps of setup at SS and +6.8 ps of hold at FF in the flow's own timing, against
+F6's +71.8 and +8.7 ps. Utilization is 50.9% routed with the pool and 50.7% without it.
+
+Functional change
+~~~~~~~~~~~~~~~~~
+
+The revision changes two things that software sees, both combinational, in the read data of the register file:
+
+- ``ID`` reads 0x0D5C0101. The low byte is the metal revision, 0 for the base layers. Trial F6 and the new base
+  both read 0x0D5C0100, so the register can't tell them apart.
+- ``STATUS[2]`` is ``idle``, defined in :doc:`interface` (section Idle). It means that the cache has drained once
+  its inputs have stopped, and the integration notes give the stop order before a core reset or a clock stop.
+
+In the RTL, each port, bank, the fill queue and the generation table's command register report a ``busy`` flag
+made of the valid and state bits that they already hold, and the top ANDs their inverses with the initialization
+flag, an empty miss buffer and a full credit count into ``idle``. It reads the port's input queue, stage register
+and outstanding queue (nine bits a port), each bank's error and answer slots, result and output valids (ten bits a
+bank), the four return valids, the miss buffer's entry count, the credit count, the fill queue's two slot valids,
+the command register's full flag and the initialization flag. A lookup that hits
+leaves its outstanding slot with its verdict, while its descriptor is still in the bank's result and output
+registers, so those count as well. A lookup in the bank's first stage is always still in an outstanding slot and is
+not read twice. ``idle`` feeds bit 2 of the register read mux in front of ``rdata_q``, and the ID value feeds bit 0.
+Both bits already exist, because other words use them, so the change needs no new register, port or clock.
+
+The change is one patch, ``eco/dsc_3x2_metal_eco.patch``, on the RTL, the testbench and the reference model, which
+make applies to a copy in the revision's build folder with a design file that names the copy (``make metal-patch``).
+``rtl/`` and ``tb/`` stay as locked.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+The sign-off's frozen check holds the revision to the base. It keeps ``base_layers`` (every cell, fill included,
+with its master and place), ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and its ``layers``
+list names the layers whose wires and vias stay as they are. The revision's new masks are the metal and via layers
+that the list leaves out. New logic comes only from spare cells, so cells can't be resized and the new paths must
+meet 1111.1 ps with the spares' own sizes. Hold must close with no new delay cells. A tie net that a used spare
+input leaves keeps its other loads.
+
+A change needs an all-layer ECO when it needs new state (the pool holds no flip-flops, since wiring one in would
+add a sink to the frozen clock tree and a register outside the scan chains), a new clock or port, more gates of one
+type near a spot than the clusters there hold, or a faster or stronger cell than the pool's on a path without slack.
+
+Making the revision
+~~~~~~~~~~~~~~~~~~~
+
+The revision is a scripted stage on a copy of the base's routed database (``make metal-eco``, scripts in
+``flow/metal_eco``). Its new logic is written once more as a small module over the frozen netlist, the patch cone
+(``eco/dsc_3x2_metal_eco_cone.v``, with the registers that its ports take in ``eco/dsc_3x2_metal_eco_cone.map``).
+The register file's read data bit is the frozen value ORed with the new term, since the frozen value is 0 wherever
+the term is 1: bit 0 takes ``busy_q`` and ``word_q`` = 0 (``ID``), and bit 2 takes ``busy_q``, ``word_q`` = 2
+(``STATUS``) and ``idle``. The old next-state nets of the two bits stay as they are and become inputs of the cone.
+``idle`` reads the 99 busy bits of the ports, banks, return registers, miss buffer entries, fill queue and command
+register, the initialization flag and the five credit bits, 105 registers in all, each by its QN output, since
+every scan flop has QN only.
+
+Synthesis maps the cone onto the pool's eleven gate types alone, with each port placed at its register, so that
+neighbouring registers meet first. Each gate is then bound to the nearest free spare of its type, from the sources
+toward the two registers. The stage rewires the copy by query: a used spare's inputs leave its tie net, which keeps
+its other loads, and the two registers' D pins move to the cone's outputs. No cell is moved, resized, added or
+removed. The changed nets are routed on M2 to M5 in a scratch session in which every other net is held as special
+wiring, so that the router can't move its neighbours, and their wiring is spliced into the patched DEF. The router's
+rule check and a wiring check then run on the revision's database, and the stage's own reports list the spares
+used, the changed nets and the shapes of each layer against the base, with failing twins for the layer, wiring and
+timing checks.
+
+Proofs
+~~~~~~
+
+The patched RTL is proved to differ from the frozen RTL only in the next state of ``u_regs.rdata_q`` bits 0 and 2
+(``make metal-patch-proof``). Both sides are synthesized with every register kept, the two bits' D inputs are cut to
+new free inputs on both sides, and the equivalence check must then find the two designs equal, every other register
+and output included. Its failing twin, ``make test-metal-patch-proof``, runs the same proof on a copy of the patch that
+also changes bit 1 of ``ID`` and must find a difference. The revision's final netlist is proved equal to the patched
+RTL by the sign-off's equivalence checks (``equiv`` against the patched copy's synthesis, ``rtl`` against its RTL). The
+1 GHz bin's proofs that its patch keeps the frozen function don't apply to this revision.
+
+Budget
+~~~~~~
+
+The sources of ``idle`` lie over the whole south strip and the bank row, up to about 250 um from the register file.
+A register-to-register path at 1111.1 ps has (1111.1 - 33.4 - 25 - 40) / 1.05 = 964 ps, which about four levels of
+small spare gates with 20 um hops and a 250 um run fit easily. In run E6 the worst new path, from ``word_q[1]`` to ``rdata_q[2]``, has +51.2 ps at SS, and
+the new paths hold with +56.5 ps at FF, in the flow's extracted timing.
