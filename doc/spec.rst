@@ -502,12 +502,12 @@ the layout of the scripts. Setup is timed at SS and hold at FF, in the flow's ow
      - F6 with the spare pool, clusters in one row
      - +33.3 ps
      - 0 and 4
-     - +51.3 and +1.0 ps
+     - +51.3, +1.0 and +1.0 ps
    * - F9
      - F6 with the spare pool, clusters in two rows
      - +28.1 ps
      - 0 and 5
-     - +50.0 and +6.8 ps
+     - +50.0, +6.8 and +6.8 ps
 
 Outline
 ~~~~~~~
