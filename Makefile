@@ -7,13 +7,14 @@ include tools/sim.mk
 include tools/timing.mk
 include tools/eco.mk
 include tools/metal_patch.mk
+include tools/metal_eco.mk
 include model/model.mk
 
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks metal-checks signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
+.PHONY: test function-checks metal-checks signoff derivative-signoff metal-eco-signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
     slvt-check test-slvt-check doc-picture derivative-picture
 
 # What CI runs on every landing. The metal revision's checks run in a lane beside the layout (log in
@@ -48,16 +49,16 @@ function-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The layout to GDS, the hand-off views, our own checks and the whole sign-off run, whose figures go to
-# runs/signoff.csv, then the same for each ECO speed bin on its own copy of the final database and for the 3:2
-# derivative. Three lanes run side by side: the 1 GHz bin's rounds, checks and sign-off in one, whose report goes
-# to its build folder; the derivative's layout, checks and sign-off in another (report in
-# build/signoff_dsc_3x2.log); our checks of the 870 MHz database, its sign-off run (report in
-# $(BUILD)/signoff.log) and the 900 MHz bin in the third.
-# Every check runs even when an earlier one fails, and the target fails if any of them did.
+# runs/signoff.csv, then the same for each ECO speed bin on its own copy of the final database, for the 3:2
+# derivative and for its metal revision. Three lanes run side by side: the 1 GHz bin's rounds, checks and sign-off
+# in one, whose report goes to its build folder; the derivative's layout and then its checks and sign-off beside
+# the metal revision's (reports in build/signoff_dsc_3x2.log and build/signoff_dsc_3x2_metal_eco.log) in another;
+# our checks of the 870 MHz database, its sign-off run (report in $(BUILD)/signoff.log) and the 900 MHz bin in the
+# third. Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: gds handoff
 	status=0; \
 	( $(MAKE) eco-signoff ECO_BIN=1000 > $(BUILD)/signoff_eco1000.log 2>&1 ) & lane=$$!; \
-	( $(MAKE) level-signoff LEVEL=dsc_3x2 > build/signoff_dsc_3x2.log 2>&1 ) & derivative=$$!; \
+	( $(MAKE) derivative-signoff > build/signoff_dsc_3x2.log 2>&1 ) & derivative=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
@@ -65,7 +66,27 @@ signoff: gds handoff
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff_eco1000.log; \
 	wait $$derivative || status=1; \
-	cat build/signoff_dsc_3x2.log; \
+	cat build/signoff_dsc_3x2.log build/signoff_dsc_3x2_metal_eco.log; \
+	exit $$status
+
+# The derivative's base to GDS, then its checks and sign-off beside the metal revision's, which starts from the
+# base's routed database
+derivative-signoff:
+	$(MAKE) gds LEVEL=dsc_3x2
+	status=0; \
+	( $(MAKE) metal-eco-signoff > build/signoff_dsc_3x2_metal_eco.log 2>&1 ) & revision=$$!; \
+	$(MAKE) level-signoff LEVEL=dsc_3x2 || status=1; \
+	wait $$revision || status=1; \
+	exit $$status
+
+# The metal revision: its database, our checks of it with their failing twins, the patch proof with its twin and
+# its sign-off run (report in $(METAL_BUILD)/signoff.log)
+metal-eco-signoff: metal-patch-synth
+	status=0; \
+	$(MAKE) metal-eco-checks || status=1; \
+	$(MAKE) metal-patch-proof test-metal-patch-proof || status=1; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(METAL_BUILD)/signoff.log 2>&1 || status=1; \
+	cat $(METAL_BUILD)/signoff.log; \
 	exit $$status
 
 # One level's layout to GDS, its hand-off views, our own checks and its sign-off run (report in $(BUILD)/signoff.log)

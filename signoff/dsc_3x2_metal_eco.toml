@@ -26,7 +26,9 @@ sdc = ["constraints/dsc_shift.sdc"]
 
 # Metal-only: every cell of the base, fill included, keeps its master and place, and the spares that the revision
 # wires in were already there. The layers listed are those whose wires and vias the revision leaves as they are.
+# Its changed nets route on M2 to M5, three old M6 wires went with the nets that gained a load, and the check counts
+# each new VIA12 on M1, so M1 to M6 and V1 to V5 are the revision's new masks.
 [frozen]
 start = "build/dsc_3x2/results/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
