@@ -20,24 +20,31 @@ def net_statements(text, section):
     return statements, match
 
 
-def cut_layers(tech_lef, def_text):
-    """Cut layer of each via, from the technology LEF and the DEF's own VIAS."""
+def via_layers(tech_lef, def_text):
+    """Bottom metal, cut and top metal of each via, from the technology LEF and the DEF's own VIAS."""
     lef = open(tech_lef).read()
-    cuts = set(re.findall(r"^LAYER (\S+)\s*\n\s*TYPE CUT", lef, flags=re.M))
+    types = dict(re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (\w+)", lef, flags=re.M))
     vias = {}
+
+    def ordered(layers):
+        cuts = [layer for layer in layers if types.get(layer) == "CUT"]
+        metals = [layer for layer in layers if types.get(layer) == "ROUTING"]
+        if len(cuts) != 1 or len(set(metals)) != 2:
+            return None
+        bottom, top = sorted(set(metals), key=list(types).index)
+        return bottom, cuts[0], top
+
     for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", lef, flags=re.S | re.M):
-        for layer in re.findall(r"LAYER (\S+)", body):
-            if layer in cuts:
-                vias[name] = layer
+        found = ordered(list(dict.fromkeys(re.findall(r"LAYER (\S+)", body))))
+        if found:
+            vias[name] = found
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", def_text, flags=re.S | re.M)
     if section:
         for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1), flags=re.S | re.M):
-            layers = re.search(r"\+ LAYERS \S+ (\S+) \S+", body)
-            rects = [layer for layer in re.findall(r"\+ RECT (\S+)", body) if layer in cuts]
-            if layers:
-                vias[name] = layers.group(1)
-            elif rects:
-                vias[name] = rects[0]
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+            found = ordered(list(layers.groups()) if layers else list(dict.fromkeys(re.findall(r"\+ RECT (\S+)", body))))
+            if found:
+                vias[name] = found
     return vias
 
 
@@ -112,18 +119,21 @@ def wiring_chunks(tokens, index, special, elements):
 
 
 def layer_shapes(text, tech_lef):
-    """Counter of (layer, net, key) over every net, regular and special."""
-    vias = cut_layers(tech_lef, text)
+    """Counter of (layer, section, net, key) over every net, regular and special. A via counts on its cut layer and
+    on both metal layers that it joins, as the sign-off command's frozen check counts it."""
+    vias = via_layers(tech_lef, text)
     shapes = collections.Counter()
     for section, special in (("NETS", False), ("SPECIALNETS", True)):
         statements, _ = net_statements(text, section)
         for name, statement in statements:
             for layer, kind, key in wiring(statement, special):
+                if kind == "point":
+                    continue
                 if kind == "via":
                     if layer not in vias:
                         raise ValueError(f"via {layer} of net {name} has no cut layer")
-                    layer = vias[layer]
-                if kind == "point":
-                    continue
-                shapes[(layer, section, name, key)] += 1
+                    for via_layer in vias[layer]:
+                        shapes[(via_layer, section, name, key)] += 1
+                else:
+                    shapes[(layer, section, name, key)] += 1
     return shapes

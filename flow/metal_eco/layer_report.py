@@ -4,7 +4,9 @@
     layer_report.py BASE.def FINAL.def TECH.lef 'KEPT LAYERS' > REPORT
 
 A shape is a wire segment, a patch or a via of a net, regular or special, keyed by its net, its layer and its
-exact coordinates, so a shape that moved counts once as removed and once as added. The report gives, for every
+exact coordinates, so a shape that moved counts once as removed and once as added. A via counts on its cut layer
+and on both metal layers that it joins, as in the sign-off command's frozen check, so a new via onto a cell's pin
+changes M1. The report gives, for every
 layer, the shapes of the base, those of the final database, those only in the base and those only in the final
 one. It fails when a kept layer differs in any shape, or when either file cannot be read in full.
 """

@@ -7,7 +7,8 @@ import re
 import sys
 
 path, layer = sys.argv[1], sys.argv[2]
-pattern = re.compile(rf"^(\s*(?:\+ ROUTED|NEW) {layer} )\( (\d+) (\d+) \) \( (\S+) (\S+) \)(.*)$")
+# A segment without a via at its end, so that only its own layer changes
+pattern = re.compile(rf"^(\s*(?:\+ ROUTED|NEW) {layer} )\( (\d+) (\d+) \) \( (\S+) (\S+) \)(\s*)$")
 moved = False
 with open(path) as handle:
     for line in handle:

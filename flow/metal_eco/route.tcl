@@ -5,9 +5,8 @@
 #
 # New nets and nets that lost a pin are routed anew. A net that only gained pins keeps its wires, which the
 # router extends to the new pins. The top layer is hard: the router routes a net with wire above it anew, so
-# such a net loses its old upper wires. Keeping them failed in trials 3 and 4 on layout P2: with the layers
-# above blocked but around the net's own upper wires, the router still took the net's M6 jog off to reach the
-# new pin below it.
+# such a net loses its old upper wires. Keeping them failed in trials T3 and T4 (run M1): with the layers above
+# blocked but around the net's own upper wires, the router still took the net's M6 jog off to reach the new pin.
 
 set out_dir $::env(METAL_ECO_DIR)
 source $::env(ROUTER_COMMANDS)
