@@ -44,8 +44,9 @@ METAL_ECO_NET_PREFIX = metal_eco_
 # the base's wires, but for the old upper wires of nets that gain a pin and had some there.
 METAL_ECO_MIN_LAYER = M2
 METAL_ECO_MAX_LAYER = M5
-# The layers that the revision must leave as in the base
-METAL_ECO_KEPT_LAYERS = M1 V6 M7 V7 M8 V8 M9
+# The layers that the revision must leave as in the base. A via counts on both metal layers that it joins, so the
+# new vias onto the spares' pins change M1.
+METAL_ECO_KEPT_LAYERS = V6 M7 V7 M8 V8 M9
 
 METAL_ECO_ENV = METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_NET_PREFIX=$(METAL_ECO_NET_PREFIX) \
     METAL_ECO_MIN_LAYER=$(METAL_ECO_MIN_LAYER) METAL_ECO_MAX_LAYER=$(METAL_ECO_MAX_LAYER)
@@ -206,16 +207,21 @@ metal-eco-gds: $(METAL_ECO_RESULTS)/6_final.odb
 metal-eco-handoff: $(METAL_ECO_RESULTS)/6_final.odb
 	$(METAL_ECO_MAKE) gds handoff
 
-# Our own checks on the revision with their failing twins. The floorplan check's twin flips an SRAM in a placed
-# DEF, which the revision has none of, so it runs on the base, whose placement the revision keeps.
-METAL_ECO_OWN_CHECKS = slvt-check test-slvt-check check-power-sources test-check-power-sources check-floorplan \
-    scan-check test-scan-check reset-check test-reset-check flat-timing test-flat-timing
+# Our own checks on the revision with their failing twins. The twins of the floorplan check and of the bump feed
+# run on the base: the first flips an SRAM in a placed DEF, which the revision has none of, and the second calls
+# the check in a make of its own, which would build the whole flow into the revision's folder. The revision keeps
+# the base's placement and its M9 straps. They run only while the base's build is up to date, since they would
+# build it again otherwise.
+METAL_ECO_OWN_CHECKS = slvt-check test-slvt-check check-power-sources check-floorplan scan-check test-scan-check \
+    reset-check test-reset-check flat-timing test-flat-timing
 metal-eco-checks: $(METAL_ECO_RESULTS)/6_final.odb
 	$(METAL_ECO_MAKE) gds handoff
 	status=0; \
 	for check in $(METAL_ECO_OWN_CHECKS); do $(METAL_ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \
-	$(METAL_ECO_SELF) test-check-floorplan -o $(RESULTS_DIR)/3_place.odb \
-	    || { status=1; echo "FAIL test-check-floorplan"; }; \
+	if $(METAL_ECO_SELF) -q $(RESULTS_DIR)/6_final.odb; then \
+	    for check in test-check-floorplan test-check-power-sources; do \
+	        $(METAL_ECO_SELF) $$check || { status=1; echo "FAIL $$check"; }; done; \
+	else status=1; echo "FAIL test-check-floorplan, test-check-power-sources: the base's build is not up to date"; fi; \
 	for check in test-metal-eco-layers metal-eco-wiring test-metal-eco-wiring metal-eco-timing test-metal-eco-timing \
 	    metal-eco-eqcheck; do \
 	    $(METAL_ECO_SELF) $$check || { status=1; echo "FAIL $$check"; }; done; \
