@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
 """Binding of the metal revision's cone to free spare cells.
 
-    plan.py CONE.v PORTS.map SPARES.tsv REGISTERS.tsv SOURCE_SLACK.tsv PLAN.txt USED.tsv
+    plan.py CONE.v PORTS.map SPARES.tsv REGISTERS.tsv SOURCE_SLACK.tsv PLAN.txt USED.tsv TAP_CELL TAP_REACH_UM
 
 PORTS.map is the cone's map with every port numbered (cone_ports.py).
 
 Each gate of the cone netlist is bound to a free spare of its own master. First every gate gets a target in a
 spring layout of the cone: with the registers fixed, each gate stands at the mean place of the cells on its nets
 (its inputs' drivers and its loads), found by repeated averaging. Gates are then bound level by level from the
-registers (a gate's level is one more than the highest level of the gates that drive it). Within a level, a gate
-that reads registers whose outputs have less setup slack in the base goes first, so that the registers on the
-longest paths get the nearest spares and the shortest new wires; the rest follow by name. Each goes to the free
-spare of its master nearest (Manhattan) to the mean of its inputs' drivers, which are registers or spares bound
-already, and its loads' targets. Ties go to the spare whose name sorts first.
+registers (a gate's level is one more than the highest level of the gates that drive it). A gate's goal is the
+mean place of its inputs' drivers, which are registers or spares bound already, and of its loads' targets.
+Within a level, a gate that reads registers whose outputs have less setup slack in the base goes first, so that
+the registers on the longest paths get the nearest spares and the shortest new wires; the rest follow by name.
+Each takes the free spare of its master nearest (Manhattan) to its goal; ties go to the spare whose name sorts
+first.
+
+A register that stands farther than TAP_REACH_UM from the spare that reads it gets a tap where the free TAP_CELL
+(the pool's buffer) nearest to the register stands at most half as far: the buffer takes the register's output and
+drives the long wire to the gate in its place. A register's output is then never loaded with a long wire, which slows its other paths and its edges.
 
 Lines of the plan, for flow/metal_eco/patch.tcl:
     use SPARE MASTER GATE         the spare that stands for the cone's gate
@@ -26,6 +31,7 @@ import re
 import sys
 
 OUTPUT_PIN = "Y"
+TAP_INPUT = "A"
 SPRING_ROUNDS = 200
 
 
@@ -116,8 +122,22 @@ def read_table(path, columns):
     return rows
 
 
+def nearest(names, candidates, goals, distance, priority):
+    """Spares for gates of one master: in the order of priority, each gate takes the free spare nearest its goal."""
+    chosen = {}
+    left = list(candidates)
+    for name in sorted(names, key=lambda item: (priority(item), item)):
+        if not left:
+            sys.exit(f"plan: no free spare left for gate {name}")
+        spare = min(left, key=lambda item: (distance(item, goals[name]), item["name"]))
+        left.remove(spare)
+        chosen[name] = spare
+    return chosen
+
+
 def main():
     cone_path, map_path, spares_path, registers_path, slack_path, plan_path, used_path = sys.argv[1:8]
+    tap_cell, tap_reach = sys.argv[8], float(sys.argv[9]) * 1000
     ports, aliases, gates = read_cone(cone_path)
     port_map = {}
     for port, register, pin in read_map(map_path):
@@ -239,24 +259,62 @@ def main():
                     found.append(slacks[register["name"]])
         return min(found)
 
-    for name in sorted(gates, key=lambda gate: (level(gate), source_slack(gate), gate)):
-        master, pins = gates[name]
+    def distance(spare, target):
+        return abs(int(spare["x"]) - target[0]) + abs(int(spare["y"]) - target[1])
+
+    for gate_level in sorted(set(level(gate) for gate in gates)):
+        by_master = {}
+        for name in gates:
+            if level(name) == gate_level:
+                by_master.setdefault(gates[name][0], []).append(name)
         places = dict(targets)
         places.update({gate: (int(spare["x"]), int(spare["y"])) for gate, spare in bound.items()})
-        target = mean(neighbours(name, places))
-        candidates = free.get(master, [])
-        if not candidates:
-            sys.exit(f"plan: no free spare {master} left for gate {name}")
-        spare = min(candidates, key=lambda item: (abs(int(item["x"]) - target[0]) + abs(int(item["y"]) - target[1]),
-                                                  item["name"]))
-        candidates.remove(spare)
-        bound[name] = spare
-        distance = abs(int(spare["x"]) - target[0]) + abs(int(spare["y"]) - target[1])
-        lines.append(f"use {spare['name']} {master} {name}")
-        for pin, net in sorted(pins.items()):
-            lines.append(f"pin {spare['name']} {pin} {reference(net)}")
-        used_rows.append((spare["name"], master, int(spare["x"]), int(spare["y"]), name, level(name), distance,
-                          spare["tie_net"]))
+        for master, names in sorted(by_master.items()):
+            candidates = free.get(master, [])
+            goals = {name: mean(neighbours(name, places)) for name in names}
+            for name, spare in nearest(names, candidates, goals, distance, source_slack).items():
+                candidates.remove(spare)
+                bound[name] = spare
+                used_rows.append((spare["name"], master, int(spare["x"]), int(spare["y"]), name, gate_level,
+                                  distance(spare, goals[name]), spare["tie_net"]))
+
+    # Taps: a register farther than the reach from the spare that reads it drives a free buffer of the pool
+    # nearest to it, and the buffer drives the long wire.
+    taps = {}
+    for name in sorted(gates, key=lambda gate: (level(gate), gate)):
+        spare = bound[name]
+        for pin, net in sorted(gates[name][1].items()):
+            net = resolve(net)
+            if pin == OUTPUT_PIN or ports.get(net) != "input" or register_of(net)[1] != "QN":
+                continue
+            register = register_of(net)[0]
+            here = (int(register["x"]), int(register["y"]))
+            if distance(spare, here) <= tap_reach or net in taps:
+                continue
+            buffers = free.get(tap_cell, [])
+            if not buffers:
+                sys.exit(f"plan: no free {tap_cell} left to tap {register['name']}")
+            tap = min(buffers, key=lambda item: (distance(item, here), item["name"]))
+            if distance(tap, here) > distance(spare, here) / 2:
+                continue
+            buffers.remove(tap)
+            taps[net] = tap
+            used_rows.append((tap["name"], tap_cell, int(tap["x"]), int(tap["y"]), f"tap:{rtl_name(register['name'])}",
+                              0, distance(tap, here), tap["tie_net"]))
+
+    def tapped(net):
+        net = resolve(net)
+        return f"new:tap_{taps[net]['name']}" if net in taps else reference(net)
+
+    for net, tap in sorted(taps.items(), key=lambda item: item[1]["name"]):
+        lines.append(f"use {tap['name']} {tap_cell} tap")
+        lines.append(f"pin {tap['name']} {TAP_INPUT} {reference(net)}")
+        lines.append(f"pin {tap['name']} {OUTPUT_PIN} new:tap_{tap['name']}")
+    for name in sorted(gates, key=lambda gate: (level(gate), gate)):
+        spare = bound[name]
+        lines.append(f"use {spare['name']} {gates[name][0]} {name}")
+        for pin, net in sorted(gates[name][1].items()):
+            lines.append(f"pin {spare['name']} {pin} {reference(net) if pin == OUTPUT_PIN else tapped(net)}")
     for net, port in sorted(outputs.items(), key=lambda item: item[1]):
         register, _ = register_of(port)
         lines.append(f"end {register['name']} D {reference(net)}")
@@ -272,7 +330,8 @@ def main():
     for row in used_rows:
         counts[row[1]] = counts.get(row[1], 0) + 1
     print(f"plan: {len(used_rows)} spares bound in {len({row[7] for row in used_rows})} clusters, "
-          f"{len(outputs)} registers rewired; " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
+          f"{len(outputs)} registers rewired, {len(taps)} registers tapped; "
+          + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     print(f"plan: mean distance from target {sum(row[6] for row in used_rows) / len(used_rows) / 1000:.1f} um, "
           f"largest {max(row[6] for row in used_rows) / 1000:.1f} um")
 
