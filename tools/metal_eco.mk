@@ -37,6 +37,12 @@ METAL_ECO_CONE_SDC = eco/dsc_3x2_metal_eco_cone.sdc
 METAL_ECO_POOL = $(foreach index,$(shell seq 2 2 $(words $(SPARE_CELLS))),$(word $(index),$(SPARE_CELLS)))
 METAL_ECO_CONE_LIBS = $(foreach lib,$(LIB_FILES),$(if $(findstring _LVT_SS_,$(notdir $(lib))),$(lib)))
 METAL_ECO_CONE_LEFS = $(filter %_L_1x_220121a.lef,$(SC_LEF))
+# A register farther than the reach (um) from the spare that reads it drives the long wire through the pool's
+# buffer. ret_valid[2]'s output with 82 um of new wire broke the slew limit at SS (382 ps against 320, trial T5
+# of run M1). At 40 um 15 registers took taps and one tap's wire met its cluster's tie net in a router violation
+# that stayed (trial T7); at 60 um two did, and every output kept under the limits.
+METAL_ECO_TAP_CELL = BUFx4f_ASAP7_75t_L
+METAL_ECO_TAP_REACH = 60
 # Spares by name prefix, and the new nets' prefix
 METAL_ECO_SPARE_PREFIX = spare_
 METAL_ECO_NET_PREFIX = metal_eco_
@@ -93,7 +99,8 @@ $(METAL_ECO_DIR)/source_slack.tsv: $(METAL_ECO_CONE_DIR)/cone.v flow/metal_eco/s
 $(METAL_ECO_DIR)/plan.txt: $(METAL_ECO_CONE_DIR)/cone.v $(METAL_ECO_DIR)/source_slack.tsv flow/metal_eco/plan.py
 	@mkdir -p $(METAL_ECO_REPORTS)
 	$(PYTHON) flow/metal_eco/plan.py $< $(METAL_ECO_CONE_DIR)/ports.map $(METAL_ECO_DIR)/spares.tsv $(METAL_ECO_DIR)/registers.tsv \
-	    $(METAL_ECO_DIR)/source_slack.tsv $@ $(METAL_ECO_REPORTS)/metal_eco_spares.tsv | tee $(METAL_ECO_REPORTS)/metal_eco_plan.rpt
+	    $(METAL_ECO_DIR)/source_slack.tsv $@ $(METAL_ECO_REPORTS)/metal_eco_spares.tsv $(METAL_ECO_TAP_CELL) \
+	    $(METAL_ECO_TAP_REACH) | tee $(METAL_ECO_REPORTS)/metal_eco_plan.rpt
 
 # The netlist edit on the base database, and the changed nets by kind
 $(METAL_ECO_DIR)/patched.def: $(METAL_ECO_DIR)/plan.txt flow/metal_eco/patch.tcl
@@ -168,8 +175,9 @@ test-metal-eco-wiring: $(METAL_ECO_RESULTS)/6_final.odb
 	    || (echo "the wiring check failed for another reason"; exit 1)
 	@echo "the wiring check fails on a net without wiring, as expected"
 
-# Extracted timing of the revision, both modes at both corners, by the flow's reports, and the paths through the
-# new nets, which must meet setup and hold at every corner. METAL_ECO_TIMING_PERIOD changes the clock for the test.
+# Extracted timing of the revision, both modes at both corners, by the flow's reports: every path and the paths
+# through the new nets must meet setup and hold at every corner, and no pin may be over a slew, load or fanout
+# limit. METAL_ECO_TIMING_PERIOD changes the clock for the test.
 METAL_ECO_TIMING_PERIOD ?= $(PERIOD)
 METAL_ECO_TIMING_REPORTS ?= $(METAL_ECO_REPORTS)
 metal-eco-timing: $(METAL_ECO_RESULTS)/6_final.odb
@@ -177,24 +185,25 @@ metal-eco-timing: $(METAL_ECO_RESULTS)/6_final.odb
 	$(call metal_eco_session,timing,metal_eco_timing_$(METAL_ECO_TIMING_PERIOD),ODB_FILE=$< CORNERS='slow fast' \
 	    PERIOD=$(METAL_ECO_TIMING_PERIOD) REPORTS_DIR=$(METAL_ECO_TIMING_REPORTS))
 	! grep -E '$(SDC_FAULTS)' $(METAL_ECO_LOGS)/metal_eco_timing_$(METAL_ECO_TIMING_PERIOD).log
-	cat $(METAL_ECO_TIMING_REPORTS)/6_final.summary.rpt $(METAL_ECO_TIMING_REPORTS)/metal_eco_paths.summary.rpt
-	! grep -q FAIL $(METAL_ECO_TIMING_REPORTS)/metal_eco_paths.summary.rpt
+	cat $(METAL_ECO_TIMING_REPORTS)/6_final.summary.rpt $(METAL_ECO_TIMING_REPORTS)/metal_eco_timing.rpt
+	! grep -q FAIL $(METAL_ECO_TIMING_REPORTS)/metal_eco_timing.rpt
 
 # At 700 ps the new paths must fail setup.
 test-metal-eco-timing: $(METAL_ECO_RESULTS)/6_final.odb
 	if $(METAL_ECO_SELF) metal-eco-timing METAL_ECO_TIMING_PERIOD=700 \
 	    METAL_ECO_TIMING_REPORTS=$(METAL_ECO_BUILD)/tests/timing_700; then \
 	    echo "the new paths met a 700 ps clock"; exit 1; fi
-	grep -q '^FAIL setup' $(METAL_ECO_BUILD)/tests/timing_700/metal_eco_paths.summary.rpt \
+	grep -q '^FAIL setup .*from' $(METAL_ECO_BUILD)/tests/timing_700/metal_eco_timing.rpt \
 	    || (echo "the timing check failed for another reason"; exit 1)
 	@echo "the new paths fail setup at 700 ps, as expected"
 
-# The final netlist against the patched RTL: the flow's own check, with the base's synthesis stages as hints,
-# since every cell but the spares comes from that synthesis
+# The final netlist against the patched RTL: the flow's own check, with the patched copy's synthesis stages as
+# hints. With the base's stages, from which every cell but the spares comes, the check left the next state of the
+# two rewired bits undecided after 20 minutes in both modes; with the patched copy's it ended in under a minute.
 metal-eco-eqcheck: $(METAL_ECO_RESULTS)/6_final.odb
-	test -f $(METAL_ECO_BUILD)/design.json || (echo "no patched RTL: make metal-patch first"; exit 1)
+	$(METAL_ECO_SELF) metal-patch-synth
 	$(METAL_ECO_SELF) eqcheck EQ_NETLIST=$(METAL_ECO_RESULTS)/6_final.v EQ_DIR=$(METAL_ECO_BUILD)/eqcheck \
-	    EQ_STAGES=$(METAL_ECO_BASE)/synth/stages RTL_FILES="$(METAL_ECO_RTL_FILES)" -o $(RESULTS_DIR)/3_place.odb
+	    EQ_STAGES=$(METAL_ECO_BUILD)/synth/stages RTL_FILES="$(METAL_ECO_RTL_FILES)" -o $(RESULTS_DIR)/3_place.odb
 
 # The flow's own targets on the revision's database, which is taken as it stands (make -o)
 METAL_ECO_MAKE = $(METAL_ECO_SELF) LEVEL=$(METAL_ECO_BASE_LEVEL) BUILD=$(METAL_ECO_BUILD) \
