@@ -380,8 +380,9 @@ if {!$pool} {
         lappend faults "[dict size $clusters] clusters, not $::env(SPARE_CLUSTERS)"
     }
 
-    # Each cluster: every type, its tie net on every input of its gates and on nothing else, outputs open
+    # Each cluster: every type, its tie net on every input of its unused gates and on nothing else, outputs open
     set centres {}
+    set spares_in_use 0
     dict for {cluster members} $clusters {
         foreach kind [dict keys $types] {
             if {![dict exists $members $kind]} {
@@ -412,18 +413,27 @@ if {!$pool} {
             lappend faults "the tie cell of cluster $cluster does not drive spare_${cluster}_tie"
             continue
         }
+        # A spare whose output drives a net has been wired in by a metal revision, and its inputs may leave the tie
+        # net, which then keeps the other spares' inputs.
         set wanted 1
         dict for {kind inst} $members {
             if {$kind eq "tielo"} continue
+            set in_use 0
             foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+                    [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                    set in_use 1
+                }
+            }
+            if {$in_use} {
+                incr spares_in_use
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[$iterm getNet] eq $tie_net} {
                     incr wanted
-                    if {[$iterm getNet] ne $tie_net} {
-                        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on spare_${cluster}_tie"
-                    }
-                } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
-                          [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
-                    lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+                } elseif {!$in_use} {
+                    lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on spare_${cluster}_tie"
                 }
             }
         }
@@ -469,8 +479,8 @@ if {!$pool} {
         lappend faults [format "the row site at (%.2f, %.2f) um lies %.2f um from the nearest cluster's centre, more than %s um" \
             [um [lindex $worst_at 0]] [um [lindex $worst_at 1]] [um $worst] $::env(SPARE_PITCH)]
     }
-    verdict "spare pool" $faults [format " (%d clusters of %d types, %d cells, every row site within %.1f um of a cluster's centre, bound %s um%s)" \
-        [dict size $clusters] [dict size $types] $cells [um $worst] $::env(SPARE_PITCH) \
+    verdict "spare pool" $faults [format " (%d clusters of %d types, %d cells, %d in use, every row site within %.1f um of a cluster's centre, bound %s um%s)" \
+        [dict size $clusters] [dict size $types] $cells $spares_in_use [um $worst] $::env(SPARE_PITCH) \
         [expr {$::env(CHECK_DEF) eq "" ? "" : "; dont_touch not in a DEF"}]]
 }
 
