@@ -189,9 +189,12 @@ place-reports: $(RESULTS_DIR)/3_place.odb
 	$(MAKE) -f tools/flow.mk image DEF_FILE=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(abspath $(RESULTS_DIR))/3_place.png
 
 IMAGE_RESOLUTION ?= 0.25
+# Optional: a file of instance names to mark with squares of IMAGE_MARK_SIZE um
+IMAGE_MARKS ?=
+IMAGE_MARK_SIZE ?= 6
 image:
 	DEF_FILE=$(DEF_FILE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
-	    IMAGE_HIDDEN_LAYERS="$(IMAGE_HIDDEN_LAYERS)" \
+	    IMAGE_HIDDEN_LAYERS="$(IMAGE_HIDDEN_LAYERS)" IMAGE_MARKS="$(IMAGE_MARKS)" IMAGE_MARK_SIZE=$(IMAGE_MARK_SIZE) \
 	    $(OPENROAD) -no_init -exit flow/lib/image.tcl > $(LOGS)/image.log 2>&1 || (tail -5 $(LOGS)/image.log; exit 1)
 
 # Floorplan and scan targets on the placed design
