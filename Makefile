@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
 .PHONY: test function-checks metal-checks signoff derivative-signoff metal-eco-signoff level-signoff design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
-    slvt-check test-slvt-check doc-picture derivative-picture
+    slvt-check test-slvt-check doc-picture derivative-picture metal-eco-picture
 
 # What CI runs on every landing. The metal revision's checks run in a lane beside the layout (log in
 # build/metal-checks.log).
@@ -159,6 +159,19 @@ doc-picture:
 derivative-picture:
 	$(MAKE) final-image LEVEL=dsc_3x2 FINAL_IMAGE_RESOLUTION=0.35 FINAL_IMAGE_HIDDEN_LAYERS="M4 V4 M5 V5 M6 V6 M7"
 	convert build/dsc_3x2/results/6_final.png -resize 800x -colors 32 PNG8:doc/dsc_3x2_layout.png
+
+# The routed metal revision drawn with the upper routing layers hidden and each spare that it uses marked by a red
+# square (ImageMagick turns the mark colour red)
+metal-eco-picture:
+	grep -v '^#' build/dsc_3x2_metal_eco/reports/metal_eco_spares.tsv | cut -f1 > build/dsc_3x2_metal_eco/used_spares.txt
+	$(MAKE) -f tools/flow.mk image DEF_FILE=build/dsc_3x2_metal_eco/results/6_final.def \
+	    IMAGE_FILE=$(abspath build/dsc_3x2_metal_eco/results)/6_final_marked.png IMAGE_RESOLUTION=0.35 \
+	    IMAGE_HIDDEN_LAYERS="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7" \
+	    IMAGE_MARKS=$(abspath build/dsc_3x2_metal_eco/used_spares.txt) IMAGE_MARK_SIZE=6 \
+	    LOGS=$(abspath build/dsc_3x2_metal_eco/logs)
+	convert build/dsc_3x2_metal_eco/results/6_final_marked.png -resize 800x -colors 32 PNG8:build/dsc_3x2_metal_eco/picture.png
+	convert build/dsc_3x2_metal_eco/picture.png -fuzz 12% -fill "#ff3030" -opaque "srgb(77,83,30)" \
+	    PNG8:doc/dsc_3x2_metal_eco_layout.png
 
 # Input capacitance of the retire notice's pins in the hand-off models of the 870 MHz and 1 GHz databases, at
 # each corner (make handoff and make eco-handoff ECO_BIN=1000 first)
