@@ -20,20 +20,38 @@ dsc_3x2,bench_cycles,18404
 dsc_3x2,bench_lookups_per_kcycle,4000
 dsc_3x2,bench_lookups_per_kcycle_all,1205
 dsc_3x2,bench_max_hit_latency,6
-dsc_3x2,cell_area_um2,7216.68
+dsc_3x2,cell_area_um2,7253.1
 dsc_3x2,core_area_um2,38288.8
 dsc_3x2,die_area_um2,39715.9
 dsc_3x2,die_aspect,1.51333
 dsc_3x2,excepted_endpoints,170
 dsc_3x2,exceptions,10
-dsc_3x2,hold_slack_ns,0.006933
+dsc_3x2,hold_slack_ns,0.00446
 dsc_3x2,max_delays_ns,6.1111
 dsc_3x2,period_ns,1.1111
-dsc_3x2,power_mw,98.0182
-dsc_3x2,setup_slack_ns,0.075541
+dsc_3x2,power_mw,98.0167
+dsc_3x2,setup_slack_ns,0.052986
 dsc_3x2,synth_cells,38167
 dsc_3x2,timed_endpoints,42504
-dsc_3x2,wire_length_um,728633
+dsc_3x2,wire_length_um,754351
+dsc_3x2_metal_eco,bench_cycles,18404
+dsc_3x2_metal_eco,bench_lookups_per_kcycle,4000
+dsc_3x2_metal_eco,bench_lookups_per_kcycle_all,1205
+dsc_3x2_metal_eco,bench_max_hit_latency,6
+dsc_3x2_metal_eco,cell_area_um2,7253.1
+dsc_3x2_metal_eco,core_area_um2,38288.8
+dsc_3x2_metal_eco,die_area_um2,39715.9
+dsc_3x2_metal_eco,die_aspect,1.51333
+dsc_3x2_metal_eco,excepted_endpoints,170
+dsc_3x2_metal_eco,exceptions,10
+dsc_3x2_metal_eco,hold_slack_ns,0.00539
+dsc_3x2_metal_eco,max_delays_ns,6.1111
+dsc_3x2_metal_eco,period_ns,1.1111
+dsc_3x2_metal_eco,power_mw,98.0463
+dsc_3x2_metal_eco,setup_slack_ns,0.040708
+dsc_3x2_metal_eco,synth_cells,37992
+dsc_3x2_metal_eco,timed_endpoints,42504
+dsc_3x2_metal_eco,wire_length_um,759195
 dsc_eco1000,bench_cycles,18339
 dsc_eco1000,bench_lookups_per_kcycle,4000
 dsc_eco1000,bench_lookups_per_kcycle_all,1205
