@@ -170,8 +170,8 @@ metal-eco-picture:
 	    IMAGE_MARKS=$(abspath build/dsc_3x2_metal_eco/used_spares.txt) IMAGE_MARK_SIZE=6 \
 	    LOGS=$(abspath build/dsc_3x2_metal_eco/logs)
 	convert build/dsc_3x2_metal_eco/results/6_final_marked.png -resize 800x -colors 32 PNG8:build/dsc_3x2_metal_eco/picture.png
-	convert build/dsc_3x2_metal_eco/picture.png -fuzz 12% -fill "#ff3030" -opaque "srgb(77,83,30)" \
-	    PNG8:doc/dsc_3x2_metal_eco_layout.png
+	convert build/dsc_3x2_metal_eco/picture.png -fuzz 3% -fill "#ff3030" -opaque "#2C340C" -opaque "#1C230A" \
+	    -opaque "#3A4716" PNG8:doc/dsc_3x2_metal_eco_layout.png
 
 # Input capacitance of the retire notice's pins in the hand-off models of the 870 MHz and 1 GHz databases, at
 # each corner (make handoff and make eco-handoff ECO_BIN=1000 first)

@@ -1092,5 +1092,5 @@ Budget
 
 The sources of ``idle`` lie over the whole south strip and the bank row, up to about 250 um from the register file.
 A register-to-register path at 1111.1 ps has (1111.1 - 33.4 - 25 - 40) / 1.05 = 964 ps, which about four levels of
-small spare gates with 20 um hops and a 250 um run fit easily. In run E6 the worst new path, from ``word_q[1]`` to ``rdata_q[2]``, has +51.2 ps at SS, and
+small spare gates with 20 um hops and a 250 um run fit easily. In run E6 (release run S14) the worst new path, from ``word_q[1]`` to ``rdata_q[2]``, has +51.1 ps at SS, and
 the new paths hold with +56.5 ps at FF, in the flow's extracted timing.

@@ -79,9 +79,9 @@ Before and after
    * - Setup WNS, SS / TT / FF (sign-off command)
      - +53.0 / +167.6 / +227.4 ps
      - +40.7 / +168.6 / +228.3 ps
-   * - Hold WNS, SS / TT / FF (sign-off command)
-     - +22.9 / +13.4 / +4.5 ps
-     - +22.4 / +14.5 / +5.4 ps
+   * - Hold WNS, SS / TT / FF (sign-off command, worse of the two modes)
+     - +21.9 / +13.4 / +4.5 ps
+     - +22.2 / +14.5 / +5.4 ps
    * - Setup WNS, SS / TT / FF (our flat timing, functional mode)
      - +47.0 / +164.3 / +225.2 ps
      - +23.5 / +163.8 / +226.0 ps
