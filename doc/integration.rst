@@ -591,6 +591,79 @@ pad ends about 20 um to its west.
 In the workload at 1111.1 ps (functional mode, TT) the derivative draws 98.0 mW, 87.0 mW of it in the SRAMs (S13),
 within 0.1 mW of the 2:1 block's 900 MHz database. Both figures are estimates, as for ``dsc``.
 
+Spare cells and metal-only revisions
+------------------------------------
+
+The derivative's base layers hold a pool of spare gates, so that a small functional change can later be made in new
+metal and via masks alone. The base was laid out again with the pool (trial F9) under the same name, and it
+replaces release 1.4's layout (trial F6). The plan is in :doc:`spec` (section "Metal-only revision of the
+derivative").
+
+The pool has 63 clusters of 12 cells, 756 spares in all (1.6% of the block's cells, 90.9 um2). Each cluster is two
+rows high and holds an inverter, a buffer, a NAND2, NOR2, AND2, OR2, AOI22, OAI22, XOR2, NOR4 and NAND4, all LVT, and
+a tie-low cell. The clusters stand on a grid of about 20 um (``SPARE_PITCH``), and every row site lies within
+19.8 um of a cluster's centre (trials F8 and F9). The spares are named ``spare_cNN_TYPE`` and are placed and fixed
+before global placement. The pool has no flip-flops, so no spare is in a scan chain, and no cluster stands in the
+rows kept out under the hub's pins. Every input is tied to its cluster's tie cell and every output is open. The 2:1
+databases (``dsc``, ``dsc_eco900`` and ``dsc_eco1000``) carry no spares, so any functional change to them needs all
+layers.
+
+A metal-only revision wires free spares into the logic and reads existing registers from their QN pins. It can use
+only the pool's cell types, and it moves, resizes and adds no cell. It therefore can't add a register, a pin, a clock
+gate or a hold buffer, or change an SRAM. A change that needs a flip-flop, a new port, more gates than the free
+spares near the spot, or a different cell size is an all-layer ECO.
+
+The first revision
+~~~~~~~~~~~~~~~~~~
+
+Level ``dsc_3x2_metal_eco`` is made on a copy of the routed base (run E6). It rewires the next state of
+``u_regs.rdata_q[0]`` and ``u_regs.rdata_q[2]``, so that ``ID`` reads 0x0D5C0101 and ``STATUS[2]`` is the new
+``idle`` bit. The pins, outline, clock tree and base layers are the base's, and the chip's constraints, floorplan and
+hub placement serve both. Its netlist, parasitics and timing models differ from the base's, and the chip must time
+the revision with its own models.
+
+.. list-table:: The first metal-only revision, base figures in brackets (release run S14's build of run E6)
+   :header-rows: 1
+
+   * - Figure
+     - ``dsc_3x2_metal_eco``
+   * - Spares in use
+     - 50 in 32 clusters: ``NAND4xp75`` 28, ``NOR4xp75`` 7, ``AND2x2`` 4, ``OR2x2`` 4, ``NOR2x1`` 3,
+       ``NAND2x1`` 2 and ``BUFx4f`` 2
+   * - Registers rewired and registers read
+     - 2 and 105
+   * - Nets changed
+     - 200 (50 new, 116 gained pins, 34 lost a pin)
+   * - Layers changed, the new masks
+     - M1 to M6 and V1 to V5
+   * - Layers kept
+     - V6, M7, V7, M8, V8 and M9
+   * - Setup at SS and hold at FF, flat timing
+     - +23.5 and +5.9 ps (+47.0 and +5.1 ps)
+   * - Setup at SS, TT and FF, sign-off command
+     - +40.7, +168.6 and +228.3 ps (+53.0, +167.6 and +227.4 ps)
+   * - New paths, setup at SS and hold at FF, flow timing
+     - +51.1 ps (``word_q[1]`` to ``rdata_q[2]``) and +56.5 ps
+
+The two ``BUFx4f`` are taps for source registers more than 60 um from the spare that reads them. M1 and V1 change
+because the new vias land on the spares' M1 pins, and M6 and V5 because three old nets whose wiring reached M6 were
+routed again on M2 to M5. The revision's setup at SS is lower than the base's because the registers that the new
+logic reads now drive one more pin over a longer wire, which slows their other loads. Its worst path therefore lies
+in the base's logic. Hold closes with no new delay cells. The port arcs of the revision's slow model were not
+compared with flat timing, because the release run ran ``make handoff-arcs`` on the base only.
+
+``ID``'s low byte is the metal revision, so software can tell the revision (0x0D5C0101) from the base. It can't
+tell the new base (F9) from release 1.4's layout (F6), because both read the released ``ID``. ``STATUS[2]`` reads 0
+on the base layers, so software must check ``ID`` before it waits on ``idle``.
+
+Stopping the cache
+~~~~~~~~~~~~~~~~~~
+
+``idle`` is defined in :doc:`interface` (section "Idle"). Before ``core_rst_n`` is asserted or ``core_clk`` is
+stopped, the lookup clients stop sending lookups and the command processor stops sending commands on ``ntc_cmd``.
+Software then polls ``STATUS`` until ``idle`` reads 1. Fills for requests already sent, credits and retire notices
+must keep flowing during the poll, because misses complete only with their fills and a waiting command may complete
+only after later retirements. A reset or clock stop before ``idle`` reads 1 loses the work held (`Resets`_).
 
 Resets
 ------
@@ -690,7 +763,9 @@ Hand-off views
 ``make handoff`` writes the views of the 870 MHz database to ``build/dsc/handoff``, ``make eco-handoff`` those
 of the 900 MHz database to ``build/dsc_eco900/handoff``, and ``make eco-handoff ECO_BIN=1000`` those of the 1 GHz
 database to ``build/dsc_eco1000/handoff``, timed at 1000 ps. ``make handoff LEVEL=dsc_3x2`` writes those of the 3:2
-derivative to ``build/dsc_3x2/handoff``, timed at 1111.1 ps. All four write the same set of files.
+derivative to ``build/dsc_3x2/handoff``, timed at 1111.1 ps. ``make metal-eco-handoff`` writes those of its
+metal-only revision to ``build/dsc_3x2_metal_eco/handoff``, timed at 1111.1 ps as well. All five write the same set
+of files.
 
 .. list-table::
    :header-rows: 1

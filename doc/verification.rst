@@ -3,8 +3,8 @@ Verification and sign-off
 
 The block is signed off by the installed ``signoff`` command with ``signoff/dsc.toml``, which includes the
 specification's locked limits. Only a whole run that ends in ``SIGNOFF PASS`` signs it off. What the command does not
-judge is covered by a few scripts of our own, listed below. Every miss of either stands in ``signoff/pending`` or
-``signoff/pending`` with its figure.
+judge is covered by a few scripts of our own, listed below. Every miss of either stands in ``signoff/pending`` with
+its figure.
 
 Testbench
 ---------
@@ -264,6 +264,196 @@ H1).
 The block is flat, so flat timing covers one level. It runs in the layout tool's timer on the same netlist and
 parasitics as the hand-off views, so it shows what the chip will see when it reads them.
 
+Metal-only revision
+-------------------
+
+The derivative's metal revision (``dsc_3x2_metal_eco``) reads 0x0D5C0101 in ``ID`` and adds the ``idle`` bit in
+``STATUS[2]`` (:doc:`interface`, section Idle). Its RTL, testbench and reference model are the released ones with
+``eco/dsc_3x2_metal_eco.patch`` applied, and ``rtl/`` and ``tb/`` stay as locked. ``make metal-patch`` copies
+``rtl/`` and ``tb/`` (the reference model and the include files with them) into ``build/dsc_3x2_metal_eco/source``,
+applies the patch there and writes a design file beside the copy that names it, with ``core_clk`` at 1111.1 ps and
+one more run, ``+test=idle``. The sign-off command runs the revision's bench from that design file.
+
+What the patched bench checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model expects 0x0D5C0101 at every read of ``ID``. For ``STATUS`` the bench notes at every core edge
+whether the pins show work held in the cache: a lookup transferred and not yet answered, a credit out, a fill taken
+at one of the two edges before, a notice command waiting, or the tag initialization. An edge counts as drained once
+the cache has been ready and quiet for two edges with every credit home. The register file takes a read at some
+core edge between the start of the data phase and the completion of the access, so we judge every OKAY read of
+``STATUS`` over that window of edges:
+
+- When every edge in the window is held, ``idle`` must read 0, and when every edge is drained, it must read 1.
+- A read whose window lies wholly in the tag initialization must return 0x00001000.
+- The reserved bits must be 0 and both counts at most 16, and ``idle`` may read 1 only with initialization done,
+  16 credits home and no entry in use.
+
+These reads come from the register traffic that runs beside the cache traffic, from every ``STATUS`` check of the
+directed runs, and from the reset and ``idle`` runs below. ``core_reset`` now asserts the core reset alone twice in
+the middle of traffic. The first access after the first reset ends reads ``ID``, and after the second it reads
+``STATUS``, which is judged. The bench then polls ``STATUS`` through the tag initialization, and at least three
+reads must fall inside it. ``fab_reset`` adds two fabric resets during reads. After the first, the first access
+reads ``STATUS``, which must be OKAY and initialized and is judged, and after the second it reads ``ID``.
+
+The run ``+test=idle`` holds one kind of work at a time and reads ``STATUS`` while it is held and after it drains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Step
+     - Work held
+     - ``idle`` read
+   * - Tag initialization
+     - a core reset with no traffic, at least three reads inside the initialization
+     - 0x00001000, then 1
+   * - Hits in flight
+     - one hit every six cycles on each port, 60 reads started at staggered cycles
+     - 0, then 1
+   * - Misses waiting
+     - six misses in the miss buffer with their fills held and every credit home (``STATUS`` shows 16 credits and
+       6 entries)
+     - 0, then 1
+   * - Credits out
+     - six credits kept by the hub with no entry in use (10 credits)
+     - 0, then 1
+   * - Fills queued
+     - 480 fills with no request, one at every edge, so the fill queue is the only work held
+     - 0, then 1
+   * - Notice command waiting
+     - a prepare that waits for its region's previous generation, readable for a draw in flight
+     - 0, then 1
+   * - No work of the cache
+     - a draw in flight alone, and a scrub after a publish (``STATUS[1]`` must show it)
+     - 1
+
+In these steps the bench also fails when a read's window gives no single answer, so none of them can pass on a
+mixed window.
+
+Function and proofs
+~~~~~~~~~~~~~~~~~~~
+
+The figures below are from run E6's trials, through the sign-off command under
+``signoff/dsc_3x2_metal_eco.toml`` and our own targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result (run E6's trials)
+   * - Design
+     - PASS
+   * - Bench
+     - 16 of 16 items, the 12 simulator runs together about 14.6 s
+   * - Coverage
+     - 785 of 785 lines and 289 of 289 branches
+   * - Mutants, all modules and control logic
+     - 29 of 30 and 19 of 20, survivors 26 and 99, the same two as on the released RTL (see Mutants and coverage)
+   * - Patch proof (``make metal-patch-proof``)
+     - equal, exit 0, about 1 minute
+   * - Its twin (``make test-metal-patch-proof``)
+     - differs, exit 1
+
+The patch proof shows that the patch changes nothing but the next state of ``u_regs.rdata_q`` bits 0 and 2. It
+takes the patch's RTL hunks alone and runs the equivalence check in replace mode (from any state, registers paired
+by name) between the patched and the frozen RTL. ``tools/cut_registers.py`` first gives the D input of each of
+the two bits a new free input on both sides (``MUTANT_CUT``), so the check must then find every other register and
+every output equal. The twin runs the same proof on a copy of the patch whose ``ID`` is 0x0D5C0103, which also
+changes bit 1 of the read data, and must find a difference.
+
+The patched bench was also shown to fail. On the frozen RTL it fails all 12 runs. We then broke each of the eight
+terms of ``idle`` in turn, one hand mutant a term, and each was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Term of ``idle`` broken
+     - Runs that failed
+   * - initialization flag
+     - ``idle``, ``core_reset``
+   * - ports' busy flags
+     - ``idle``
+   * - banks' busy flags
+     - ``idle``
+   * - return valids
+     - ``idle``
+   * - miss buffer entries in use
+     - ``idle``, ``directed_d``
+   * - credit count
+     - ``idle``
+   * - fill queue
+     - ``idle``
+   * - command register
+     - ``idle``, ``random``
+
+These mutants were made by hand in scratch copies of the patched RTL and are not kept in the repository, so this
+result can't be repeated from the checkout.
+
+The stage's checks
+~~~~~~~~~~~~~~~~~~
+
+``make metal-eco-checks`` runs on the revision's routed database. Every check runs even when an earlier one fails,
+and the target fails if any of them did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - What it does
+     - Shown to fail on
+   * - Layer report (``make metal-eco-layers``)
+     - Compares every wire segment, patch and via of the final DEF with the base's, by net, layer and coordinates. A
+       via counts on its cut layer and on both metal layers that it joins. Fails when V6, M7, V7, M8, V8 or M9
+       differs in any shape, or when either DEF can't be read in full
+     - the final DEF with one M7 segment moved by a track (``make test-metal-eco-layers``), which must fail on M7
+   * - Wiring (``make metal-eco-wiring``)
+     - The router's rule check and a connectivity check of every net on the final DEF. Fails on any rule marker or
+       wiring fault
+     - the final DEF with the wiring of one new net taken off (``make test-metal-eco-wiring``)
+   * - Timing (``make metal-eco-timing``)
+     - Extracted timing of both modes at SS and FF at 1111.1 ps. Fails on negative setup or hold slack on any path,
+       on a scene with no path through the new nets, on a pin over a slew, load or fanout limit, or on a
+       constraint in the log that matched nothing
+     - the same at 700 ps (``make test-metal-eco-timing``), which must fail setup on a path through the new nets
+   * - Equivalence of the final netlist
+     - Proves the final netlist equal to the patched RTL as the placed netlist's check does, with the patched
+       copy's synthesis stages as hints. Only exit 0 passes
+     - the placed netlist's twin in CI, since both run the same target
+   * - Floorplan check, spare pool
+     - The derivative's floorplan check on the revision's database. A spare whose output drives a net counts as in
+       use and its inputs may leave the tie net. Every unused spare keeps all its inputs on its cluster's tie net,
+       which must reach no other pin
+     - the base's twins (a flipped SRAM, a lowered tag SRAM, a spare moved into the kept-out rows)
+
+The SLVT, bump feed, scan shift, reset and flat timing checks of Our own checks also run on the revision, each
+with its failing twin. The twins of the floorplan check and of the bump feed run on the base's database, and only
+while the base's build is up to date. The reset check simulates the RTL that ``design.json`` names, so in this lane
+it runs on the locked RTL, not on the patched copy.
+
+The sign-off run then holds the revision to its base with the sign-off command's frozen check (every cell of the
+base with its master and place, ports, pins, pin order, outline, clock tree, and V6 to M9), and proves the final
+netlist equal to the patched copy's synthesized netlist (``equiv``) and that netlist equal to the patched RTL
+(``rtl``).
+
+In CI, ``make metal-checks`` also runs the sign-off command's early check on the patched copy's synthesized netlist
+under the revision's configuration, in about 2 minutes.
+
+What is open
+~~~~~~~~~~~~
+
+- A read whose window holds both held and drained edges may read either value, so a wrong ``idle`` in such a
+  window is not seen.
+- The bench bounds the drain time only as :doc:`interface` does, from the last answer, fill, credit and command to
+  the second core edge after. How long the work itself takes is not bounded by these checks.
+- ``idle`` is a new path across the blocks into the register file, and the bench sees it only through ``STATUS``
+  reads at the pins.
+- The turn probe (see Turn order of refused lookups) was not run again on the patched RTL.
+- The reset check was not run on the patched RTL (above).
+
 CI
 --
 
@@ -274,12 +464,20 @@ failing twin, the early sign-off check on the placed DEF, the scan shift check a
 of the 1 GHz bin's RTL patch against the frozen module with its failing twin, and the check that the layout
 scripts call only OpenROAD's commands, with its failing twin. The 3:2 derivative's flow runs as well, to global
 placement with the floorplan check and its twins, equivalence of its placed netlist and its twin, and the early
-sign-off check under ``signoff/dsc_3x2.toml``. Coverage joined at RTL freeze.
+sign-off check under ``signoff/dsc_3x2.toml``. The metal revision's checks run in a lane of their own beside the
+layout, with their log in ``build/metal-checks.log``. The lane makes and synthesizes the patched copy, runs lock,
+design and bench through the sign-off command under ``signoff/dsc_3x2_metal_eco.toml``, the patch proof and its
+failing twin, and the early sign-off check on the copy's synthesized netlist. The revision's mutants and coverage
+run only in ``make signoff``. Coverage joined at RTL freeze.
+
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
 final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, builds its GDS and hand-off views,
 runs the SLVT, bump feed, floorplan, scan, reset and flat timing checks on it at the bin's period with the
 touched-cell check and the equivalence of every round's netlist, and the sign-off command under the bin's own
 configuration. The 1 GHz bin and the 3:2 derivative each run in a lane of their own beside the 870 and 900 MHz
-work; the derivative's lane builds its layout, GDS and hand-off views, runs our checks on it and then the sign-off
-command under ``signoff/dsc_3x2.toml``. Every check runs even when an earlier one fails.
+work. The derivative's lane builds the base's layout to GDS and then signs the base off (hand-off views, our checks
+and the sign-off command under ``signoff/dsc_3x2.toml``) beside the metal revision. For the revision it synthesizes
+the patched copy, builds the revision's database from the base's routed one, runs ``make metal-eco-checks``, the
+patch proof and its twin, and the whole sign-off command under ``signoff/dsc_3x2_metal_eco.toml``. Every check runs
+even when an earlier one fails.
