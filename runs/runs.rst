@@ -394,6 +394,24 @@ and fill.
      - 0 / 5 edges
      - 0
      - 48,730 (756 spares)
+   * - E6
+     - 2e64ebe
+     - the first metal-only revision on a copy of F9 (:doc:`e6_metal_eco`): ``ID`` 0x0D5C0101 and ``STATUS[2]``
+       ``idle`` through 50 spares, 200 nets changed, M1 to M6 and V1 to V5; the stage's own extracted timing, sign-off +40.7 ps
+     - +23.5
+     - +6.8
+     - n/a
+     - 0
+     - 48,730 (50 spares in use)
+   * - S14
+     - 2e64ebe
+     - release run: all five databases rebuilt from a fresh clone, ``dsc_3x2`` and ``dsc_3x2_metal_eco`` signed off
+       (:doc:`s14_signoff`), sign-off command, base
+     - +53.0
+     - +4.5
+     - 0 / 5 edges
+     - 0
+     - 48,730 (756 spares)
 
 Records
 -------
@@ -421,3 +439,5 @@ Records
    h1_hold_cells
    s13_signoff
    f8_spare_pool
+   e6_metal_eco
+   s14_signoff

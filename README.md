@@ -5,8 +5,10 @@ ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to 
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
 the routed database. A 1 GHz speed bin is met on another copy of that database by timing ECO rounds and a logic ECO
-from an RTL patch. A derivative, `dsc_3x2`, lays the same frozen RTL out again for a slot of about 3:2 and is closed
-at 900 MHz from its first layout, without ECO; its picture and pins are in the integration notes.
+from an RTL patch. A derivative, `dsc_3x2`, lays the same frozen RTL out again for a slot of about 3:2 with a pool of
+756 spare cells in its base layers, and is closed at 900 MHz without ECO. Its first metal-only revision,
+`dsc_3x2_metal_eco`, adds an `idle` status bit through 50 of those spares on a copy of the routed base, changing
+M1 to M6 and V1 to V5 only. Their pictures and pins are in the integration notes.
 
 ![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
 
@@ -17,85 +19,91 @@ by `make doc-picture`.
 
 ## Status
 
-Release run S13 (`make signoff` in a fresh clone of commit 9539db5, empty build folder) rebuilt layout R15, the
-1 GHz database of run E5 and the 3:2 derivative's layout of trial F6 line for line and ran every check on four
-databases (run record S13). The figures of the three 2:1 databases below are those of S12 and S13 alike:
+Release run S14 (`make signoff` in a fresh clone of commit 2e64ebe, empty build folder) rebuilt all five databases
+and ran every check on them in 123 minutes; make exited with status 0 (run record S14). R15 and the 1 GHz bin's
+rounds kept their checksums, and the three 2:1 databases gave S13's sign-off figures to the last digit.
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
-  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S12).
+  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S13).
 - The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28
   checks passed and one open item, the command's frozen check. No ECO round needed a change, because R15 already
   meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which stops when the ECO database
-  equals its start, and every own check passed.
+  equals its start (tried again in S14), and every own check passed.
 - The **1 GHz database** (run E5: E3's five sizing rounds, the logic ECO of an RTL patch of the epoch counters' next
-  state and four sizing rounds of E4, and round 11, which gave two of the retire notice's port buffers the SLVT cell
-  of their size; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000` with 29 checks passed, setup
-  +7.8 ps at SS on the notice's paths into the epoch counters, and every own check passed, the proofs of the patch
-  and of every round included.
-- The **3:2 derivative** (`dsc_3x2`, trial F6: the same RTL laid out again on 245.160 by 162.000 um, layout scripts
-  of commit f945f3e and later, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28
-  checks passed (its goals include the die area and aspect), and every own check passed (S13).
+  state, four sizing rounds of E4 and round 11; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000`
+  with 29 checks passed, setup +7.8 ps at SS, and every own check passed, the proofs of the patch and of every round
+  included.
+- The **3:2 derivative** (`dsc_3x2`, trial F9: the same RTL on 245.160 by 162.000 um with 63 clusters of 12 spare
+  cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28 checks passed, and every
+  own check passed. It supersedes release 1.4's layout of the derivative (trial F6).
+- The **metal-only revision** (`dsc_3x2_metal_eco`, run E6: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
+  through 50 spares on a copy of the base, with no cell moved, resized or added) is **signed off**:
+  `SIGNOFF PASS dsc_3x2_metal_eco` with 29 checks passed, its frozen check included (base layers, pins, outline,
+  clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, and every own check passed.
 
-RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3. The outline is
-frozen at 282.852 by 140.400 um (39,712 um2), which 52% utilization gave from the trial layout's routed area; the
-derivation is in the specification (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the
-sign-off figures in [runs/signoff.csv](runs/signoff.csv).
+RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3; the 1 GHz bin and
+the metal revision carry their RTL changes as patches in `eco/`. The outline is frozen at 282.852 by 140.400 um (39,712
+um2), which 52% utilization gave from the trial layout's routed area; the derivation is in the specification
+(Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in
+[runs/signoff.csv](runs/signoff.csv). All figures below are from S14 unless named otherwise.
 
-| Target | Limit | 870 MHz database (R15) | 900 MHz database (E1) | 1 GHz database (E5) | 3:2 derivative (F6) | Source |
+| Target | Limit | 870 MHz (R15) | 900 MHz (E1) | 1 GHz (E5) | 3:2 derivative (F9) | Metal revision (E6) |
 |---|---|---|---|---|---|---|
-| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | bench `test=workload`, S13 |
-| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | bench `test=workload`, S13 |
-| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | bench `test=workload`, S13 |
-| core_clk period | 1.1494 ns, 1.1111 ns, 1.0 ns, 1.1111 ns | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | the configurations |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | +75.5 / +185.5 / +240.5 ps | S13 |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | +17.9 / +11.4 / +6.9 ps | S13 |
-| core_clk skew over registers and SRAMs, SS | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | 31.6 ps | our flat timing, S13 |
-| Insertion delay at SS, core_clk / fab_clk | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | 299.8 / 311.5 ps | our flat timing, S13 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | S13 |
-| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized from the patched RTL) | 48,636 routed (38,167 synthesized) | S13 |
-| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 (296 by E3's rounds, 1,611 by E4's) | no ECO | E1, E5, S13 |
-| SLVT share | at most 35% of cells | 9.6% | 9.6% | 10.1% | 11.4% | our SLVT check, S13 |
-| Utilization | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | 50.8% (52.3% over the rows, by the sign-off command) | S13 |
-| Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | S13 |
-| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | 1.88% / 1.82% | S13 |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | 98.0 / 87.0 mW | S13 |
-| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | S13 |
-| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | S13, and CI |
+| Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
+| Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | 6 |
+| Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 |
+| core_clk period | per level | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | 1.1111 ns |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | +53.0 / +167.6 / +227.4 ps | +40.7 / +168.6 / +228.3 ps |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | +21.9 / +13.4 / +4.5 ps | +22.2 / +14.5 / +5.4 ps |
+| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | 22.6 ps | 22.6 ps |
+| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | 280.0 / 302.0 ps | 280.0 / 302.0 ps |
+| DRC, LVS, routing | no error beyond a stock block's | pass | pass | pass | pass | pass |
+| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized) | 48,730 routed, 756 of them spares (38,167 synthesized) | 48,730, 50 spares in use (37,992 synthesized from the patched RTL) |
+| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 | no ECO | 0 moved, resized, added or removed; 200 nets changed |
+| SLVT share (our check) | at most 35% of cells | 9.6% | 9.6% | 10.1% | 10.9% | 10.9% |
+| Utilization (our check) | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | 50.9% with the pool, 50.7% without | 52.4%, 52.2% (core from the DEF's rows) |
+| Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | the same |
+| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | 1.88% / 1.82% | 1.88% / 1.82% |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | 98.0 / 87.1 mW | 98.0 / 87.1 mW |
+| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) |
+| Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | 100% / 100% (patched RTL) |
+| Masks changed against the base | metal and via layers only | | | | | M1 to M6, V1 to V5 (V6 to M9 kept) |
 
 Open items, with their cause:
 
+- The derivative's base (F9) reads the same `ID` as release 1.4's layout of it (F6), which F9 supersedes, so software
+  can't tell the two apart; only the metal revision reads a new `ID` (0x0D5C0101).
+- The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
+  layers.
+- The metal revision touches M6 on three old nets, whose base wiring reached M6: the router routes a net with wire
+  above the stage's top layer anew. So the masks to make again are M1 to M6 and V1 to V5, not M1 to M5 (run E6).
+- The revision's setup at SS is +23.5 ps in our flat timing against the base's +47.0 ps (+40.7 against +53.0 ps by the
+  sign-off command): the source registers that the new logic reads gained load. The clock to output of
+  `ret0_valid` in the slow model rose from 390.6 ps (rise, base) to 479.7 ps (fall), since its register feeds `idle`.
+  Both are met; the chip must re-time with the revision's own models.
+- The base's hold at FF is +4.5 ps by the sign-off command (+5.1 ps in flat timing), the least of the five databases.
+  The pool pushed port 1's skid registers about 23 um up from their pins; the worst end is `lkp1_req[13]` into
+  `g_port[1].u_port.head_req[13]` (trials F8, F9, S14).
+- The pool has 63 clusters of 12 cells (756) where the plan estimated about 55 and 650, because the 20 um reach is
+  held per zone of rows.
+- The derivative's global route leaves no gcell edge over the adjusted capacity on its first route, but 5 after the
+  step's repair (F6 left 4 and 3), all one track over with free tracks; the hub edge routes clean.
+- `idle` has no drain-time bound in the testbench beyond the interface page's, windows in which either value is
+  allowed accept either, and the turn-bound probe was not run on the patched RTL (verification page).
 - The 1 GHz database meets 1000 ps with little to spare: +7.8 ps at SS by the sign-off command and +5.2 ps in our
-  flat timing. The notice's paths still run through the fixed port buffers of `ntc_done_draw[0]`, `[2]` and `[3]`,
-  which stay RVT because they carried no failing path; the register stage behind `ntc_done` stays the named next
-  step should the bin need more, and was not built.
-- Setup is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target that
-  the tree built from its sinks should keep R11's setup. The balanced tree clocks the register of the worst port
-  path earlier against the mean arrival that the port budget counts from. Timing is met at both periods. It stands
-  in `signoff/pending`.
+  flat timing. The register stage behind `ntc_done` stays the named next step should the bin need more.
+- Setup of R15 is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target
+  that the tree built from its sinks should keep R11's setup. It stands in `signoff/pending`.
 - Surviving mutants 26 and 99 change no output by our reasoning (verification page), but the equivalence check gave
-  no verdict on either within about 45 minutes. Both stand in `signoff/pending`.
+  no verdict on either within about 45 minutes. Both stand in `signoff/pending`; the patched RTL of the revision keeps
+  the same two survivors.
 - The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
-  ECO round needed a change (tried again in S10 to S13 with version 1.6d). It stands in `signoff/pending` with a
-  'tool:' reason, and our own touched-cell check stands in for it. On the 1 GHz database, which differs, the same
-  check passed (8 of 8 items, `logic` no longer kept; 737 cells added, 568 removed, 302 resized, 145 moved by its count).
-- The 1 GHz database's frozen table no longer keeps `logic`, since round 6 adds and removes logic cells; the
-  equivalence checks hold its function (every round against the patched RTL, the final netlist also against the
-  frozen RTL), and our touched-cell check holds the count.
+  ECO round needed a change (tried again in S10 to S14 with version 1.6d). It stands in `signoff/pending` with a
+  'tool:' reason, and our own touched-cell check stands in for it.
 - The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
   same argument, the testbench's checks and the turn probe.
-- The three 2:1 databases keep the hold cells that global route added to them (1,256 on R15 in S12), since their
-  scripts are frozen. Diagnosis H1 found the cause: without `-hold_missed_only` the repair also pads ends that meet
-  the margin (955 of 1,044 cells on R15's tree). The derivative repairs only the misses at global route and has
-  1,166 hold cells in all against R15's 2,342. The tree step's own hold repair may pad the same way and was not
-  measured, and why gated branches slow down more than others on the global routes was not traced.
-- The derivative's hub edge routes clean (no router markers, sign-off's routing check passes), but its global route
-  still leaves 4 gcell edges (first route) and 3 (after repair) one track over the adjusted capacity, all with free
-  tracks, 11 to 15 um above the edge; the review asked for none there before freezing the pin plan (review case W1,
-  trials F4 to F7).
-- The derivative's hold at FF is +6.9 ps by the sign-off command and +8.4 ps in our flat timing, the least of the
-  four databases. The worst end is a port input of port 1 (`lkp1_req[17]` into `g_port[1].u_port.head_req[17]`, S13),
-  and in trials F4, F5 and F7 `scan_in[3]` into the first fabric flop of its chain fell to +1.0 to +1.6 ps after
-  routing, in F6 not.
+- The three 2:1 databases keep the hold cells that global route added to them (1,256 on R15), since their scripts
+  are frozen (diagnosis H1).
 - The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ## Databases
@@ -114,10 +122,38 @@ changed once after RTL freeze, for review case S3 (commit 36d7050): the reservat
 serves only the holder port's oldest refused lookup.
 
 The 3:2 derivative's database is built by make from the same RTL and its own layout scripts in `flow/dsc_3x2`
-(`make gds LEVEL=dsc_3x2`), at 1111.1 ps and without ECO. Its layout is trial F6 of commit f945f3e's scripts; later
-commits changed only documents, comments and make targets around it, and S13 rebuilt the same final DEF (sha256
-257e3767...). Its sign-off configuration is `signoff/dsc_3x2.toml` with the locked `signoff/dsc_3x2.limits.toml`, and
-its bench and workload run at 1111.1 ps from a design file that make writes (`make design-file LEVEL=dsc_3x2`).
+(`make gds LEVEL=dsc_3x2`), at 1111.1 ps and without ECO. Its layout is trial F9, with the spare pool of
+`flow/dsc_3x2/spares.tcl`; S14 rebuilt the trial's final DEF (sha256 aacdd843...). Its sign-off configuration is
+`signoff/dsc_3x2.toml` with the locked `signoff/dsc_3x2.limits.toml`, and its bench and workload run at 1111.1 ps
+from a design file that make writes (`make design-file LEVEL=dsc_3x2`). The metal revision is a copy of that final
+database changed by `make metal-eco` (run E6, DEF 6023e996... in S14). Its RTL and testbench are the patched copy
+that `make metal-patch` writes to `build/dsc_3x2_metal_eco/source` from `eco/dsc_3x2_metal_eco.patch`, and its
+configuration `signoff/dsc_3x2_metal_eco.toml` freezes the base's layers, pins, outline, clock tree and V6 to M9.
+
+## Release 1.5
+
+Release 1.5 is commit RELEASE_COMMIT. Its RTL, patches, layout scripts and sign-off configurations are those of
+commit 2e64ebe, from which release run S14 built all five databases in a fresh clone with an empty build folder, in
+123 minutes, and ran every check; make exited with status 0. R15's final netlist and DEF had the checksums of S8 to
+S13 (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96...), E4's (f4ff19c9...) and E5's
+(cdb4e4a3...), the derivative's DEF was trial F9's (aacdd843...) and the metal revision's 6023e996.... What changed
+since release 1.4:
+
+- The derivative's base has a spare pool (run record F8, trials F8 and F9): 63 clusters of one inverter, buffer,
+  NAND2, NOR2, AND2, OR2, AOI22, OAI22, XOR2, NOR4, NAND4 and a tie cell each, on a grid of about 20 um, placed by
+  `flow/dsc_3x2/spares.tcl` from a query of the rows and fixed before global placement. The floorplan check knows the
+  pool, and its twin moves a spare into the rows kept out under the hub's pins.
+- The first metal-only revision `dsc_3x2_metal_eco` (run record E6): the patch `eco/dsc_3x2_metal_eco.patch` sets
+  `ID` to 0x0D5C0101 and adds `STATUS[2]` `idle`, with its testbench and reference model. `make metal-eco` maps the
+  patched cone onto the pool's types, binds each gate to the nearest free spare, rewires by query and routes only the
+  200 changed nets; `make metal-eco-checks` checks the layers, wiring and timing, proves the netlist, and runs our
+  checks with their twins. The patch proof shows that the patched RTL differs from the frozen RTL only in the next
+  state of `u_regs.rdata_q[0]` and `[2]`, and its twin fails on a patch that changes a third bit.
+- The specification has a section on the metal-only revision, the interface page both revisions' `ID` and the
+  `idle` definition with its stop order, the integration notes a section on spare cells and metal-only revisions,
+  and the design review the table of findings M1 to M5.
+- CI also runs the patched bench's short runs, the patch proof and its twin, the revision's early sign-off check,
+  and the derivative's flow to global placement with the pool and its checks.
 
 ## Release 1.4
 
@@ -222,10 +258,11 @@ database come from `make handoff` and `make eco-handoff` (below); they are gener
 | `tb/` | Self-checking testbench, its reference model, the turn probe, the four-state reset check and the scan check |
 | `model/` | Murphi models of the protocol (`make model`, outside CI) |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Each level's floorplan, pin, power grid, placement and clock tree scripts (`flow/dsc`, `flow/dsc_3x2`), the shared steps, scan and hand-off scripts (`flow/lib`), the ECO round with its diagnosis and fixes, and the floorplan check |
-| `signoff/` | Sign-off configurations of the four databases and the files they share, the locked limits, the ECO bins' limits, the bump feed points and the pending list |
+| `flow/` | Each level's floorplan, pin, power grid, placement and clock tree scripts (`flow/dsc`, `flow/dsc_3x2`), the shared steps, scan and hand-off scripts (`flow/lib`), the ECO round with its diagnosis and fixes, the metal revision's stage (`flow/metal_eco`), and the floorplan check |
+| `signoff/` | Sign-off configurations of the five databases and the files they share, the locked limits, the ECO bins' limits, the bump feed points and the pending list |
 | `doc/` | Specification, interface, integration notes, protocol models, design review, verification |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | RTL patches of the 1 GHz bin and of the metal revision, and the revision's cone with its map and constraints |
 | `tests/` | Bad inputs that our own checks must fail on, and the surviving mutants as patches |
 | `tools/` | Everything that names the team's tools; see [tools/README.rst](tools/README.rst) |
 
@@ -240,8 +277,8 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks for the 2:1 block and for the 3:2 derivative, equivalence of each placed netlist and its failing twin, the early sign-off checks, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin (15 minutes on commit d51c676) |
-| `make signoff` | All four databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, with the 1 GHz bin and the 3:2 derivative (`make level-signoff LEVEL=dsc_3x2`) in lanes of their own (114 minutes in run S13) |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage through the sign-off command, the SLVT check's failing twin, the four-state reset check and its failing twin, synthesis to global placement with its checks for the 2:1 block and for the 3:2 derivative, equivalence of each placed netlist and its failing twin, the early sign-off checks, the scan shift check and its failing twin, the 1 GHz bin's RTL patch proved against the frozen module with its failing twin, and the check that the layout scripts and constraints call only OpenROAD's commands and options, with its failing twin the metal revision's patched bench, its patch proof with its failing twin and its early sign-off check (20 minutes on commit 2e64ebe) |
+| `make signoff` | All five databases from the checkout: the 870 MHz layout to GDS and its hand-off views, our own checks with their failing twins and the sign-off run, then each ECO bin on its own copy, its views, its checks and its own sign-off run, with the 1 GHz bin and the 3:2 derivative with its metal revision (`make derivative-signoff`) in lanes of their own (123 minutes in run S14) |
 | `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
 | `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
 | `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
@@ -258,3 +295,8 @@ models need rumur from Debian.
 | `make outline` | The outline that 52% utilization gives from a routed layout (`OUTLINE_ODB`) |
 | `make power-sources` | The IR check's bump feed points for `signoff/dsc_power.toml`, from the floorplan |
 | `make doc-picture` | The picture above, from the 900 MHz database |
+| `make metal-patch`, `make metal-patch-proof` | The patched copy of RTL and testbench for the metal revision; the proof that it differs from the frozen RTL only in `u_regs.rdata_q[0]` and `[2]` (`make test-metal-patch-proof` must fail) |
+| `make metal-eco` | The metal revision on a copy of the derivative's final database: cone synthesis onto the pool's types, spare binding, rewiring and routing of the changed nets (run record E6) |
+| `make metal-eco-checks`, `make metal-eco-handoff` | Our checks of the revision with their twins; its hand-off views in `build/dsc_3x2_metal_eco/handoff` |
+| `make metal-eco-signoff`, `make derivative-signoff` | The revision's checks, proofs and sign-off run; the base's and the revision's lanes together |
+| `make derivative-picture`, `make metal-eco-picture` | The pictures of the derivative and of the revision in the integration notes |
