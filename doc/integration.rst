@@ -420,8 +420,9 @@ The 3:2 derivative
 
 ``dsc_3x2`` is the same RTL laid out again for a slot of about 3:2, closed at 1111.1 ps (900 MHz) without ECO. It is
 a database of its own, with its own pins, timing models and sign-off (``signoff/dsc_3x2.toml``). Ports, their order,
-modes and port shares are those of ``dsc``, so the chip's RTL and constraints serve both. The layout is trial F6 of
-the runs table, rebuilt by release run S13. The plan and its derivation are in :doc:`spec` (section "Derivative in
+modes and port shares are those of ``dsc``, so the chip's RTL and constraints serve both. The layout is trial F9 of
+the runs table, rebuilt by release run S14. It carries a pool of 756 spare cells (`Spare cells and metal-only
+revisions`_) and supersedes release 1.4's layout, trial F6. The plan and its derivation are in :doc:`spec` (section "Derivative in
 the 3:2 outline").
 
 .. image:: dsc_3x2_layout.png
@@ -478,7 +479,7 @@ Clocks of the derivative
 Flat timing of the hand-off netlist with its SPEF, functional mode, at 1111.1 ps (shift mode gives the same figures).
 The limits are the same as for ``dsc``: at most 350 ps of insertion delay and 40 ps of skew at SS.
 
-.. list-table:: Clock insertion delay and skew of dsc_3x2 (release run S13, the same figures as trial F6)
+.. list-table:: Clock insertion delay and skew of dsc_3x2 (release run S14, the same figures as trial F9)
    :header-rows: 1
 
    * - Clock
@@ -488,36 +489,36 @@ The limits are the same as for ``dsc``: at most 350 ps of insertion delay and 40
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 268.2
-     - 299.8
-     - 31.6
+     - 257.4
+     - 280.0
+     - 22.6
    * - ``core_clk``
      - TT
-     - 197.1
-     - 220.8
-     - 23.7
+     - 188.2
+     - 209.9
+     - 21.8
    * - ``core_clk``
      - FF
-     - 156.4
-     - 176.6
-     - 20.2
+     - 147.7
+     - 172.4
+     - 24.8
    * - ``fab_clk``
      - SS
-     - 309.6
-     - 311.5
-     - 1.9
+     - 299.9
+     - 302.0
+     - 2.1
    * - ``fab_clk``
      - TT
-     - 223.5
-     - 225.3
-     - 1.8
+     - 217.4
+     - 219.4
+     - 2.0
    * - ``fab_clk``
      - FF
-     - 172.8
-     - 174.6
+     - 168.8
+     - 170.7
      - 1.8
 
-The insertion delay is about 30 ps longer than on the 2:1 block. The block is 21.6 um taller, and the return
+The insertion delay is about 11 ps longer than on the 2:1 block. The block is 21.6 um taller, and the return
 registers stand in their fences along the south edge, about 160 um from the clock pin. The fences moved the
 registers' mean arrival from 278.1 to 290.5 ps at the tree step together with the notice trim (trials F3 and F4, placement parasitics). ``fab_clk`` runs behind ``core_clk`` by design: the chain at
 its root holds its mean arrival no earlier than ``core_clk``'s at both corners, for shift mode.
@@ -528,7 +529,7 @@ Port timing of the derivative
 The port shares and loads are those of `Port timing`_ at 1111.1 ps. The slow timing model against flat timing of the
 same netlist and SPEF (``make handoff-arcs LEVEL=dsc_3x2``):
 
-.. list-table:: Port arcs of the slow model and flat timing at 1111.1 ps (trial F6, the database of S13)
+.. list-table:: Port arcs of the slow model and flat timing at 1111.1 ps (trial F9, the database of S14)
    :header-rows: 1
 
    * - Arc
@@ -536,34 +537,34 @@ same netlist and SPEF (``make handoff-arcs LEVEL=dsc_3x2``):
      - Flat timing (ps)
      - Difference (ps)
    * - ``lkp0_valid`` setup
-     - 81.2
-     - 78.8
-     - +2.4
+     - 50.0
+     - 49.5
+     - +0.5
    * - ``lkp1_req[39]`` hold
-     - 189.5
-     - 189.5
+     - 173.6
+     - 173.6
      - 0.0
    * - ``fill_data[0]`` setup
-     - -93.9
-     - -93.9
+     - -85.0
+     - -85.0
      - 0.0
    * - ``fill_valid`` hold
-     - 158.6
-     - 158.6
+     - 136.6
+     - 136.6
      - 0.0
    * - ``ret0_valid`` clock to output, max
-     - 473.2
-     - 480.7
-     - -7.6
+     - 390.6
+     - 399.3
+     - -8.7
    * - ``miss_valid`` clock to output, min
-     - 395.4
-     - 406.1
-     - -10.6
+     - 396.8
+     - 402.4
+     - -5.7
 
 As for ``dsc``, the model leaves out the clock uncertainty and the derate on clock to output, which the chip applies
-to it. Flat timing gives setup +75.8, +182.9 and +239.4 ps and hold +19.2, +12.3 and +8.4 ps at SS, TT and FF, the
-worse of the two modes (S13). The sign-off command gives setup +75.5, +185.5 and +240.5 ps and hold +17.9, +11.4 and
-+6.9 ps, and 34.0 ps of skew by its own count (S13).
+to it. Flat timing gives setup +47.0, +164.3 and +225.2 ps and hold +19.1, +14.1 and +5.1 ps at SS, TT and FF, the
+worse of the two modes (S14). The sign-off command gives setup +53.0, +167.6 and +227.4 ps and hold +21.9, +13.4 and
++4.5 ps (S14). The metal revision's own arcs and timing are in `Spare cells and metal-only revisions`_.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,13 +583,13 @@ pad ends about 20 um to its west.
    * - VDD
      - 1.88% (13.1 mV)
      - 1.12% (7.9 mV)
-     - S13
+     - S14
    * - VSS
      - 1.82% (12.7 mV)
      - 1.18% (8.3 mV)
-     - S13
+     - S14
 
-In the workload at 1111.1 ps (functional mode, TT) the derivative draws 98.0 mW, 87.0 mW of it in the SRAMs (S13),
+In the workload at 1111.1 ps (functional mode, TT) the derivative draws 98.0 mW, 87.1 mW of it in the SRAMs (S14),
 within 0.1 mW of the 2:1 block's 900 MHz database. Both figures are estimates, as for ``dsc``.
 
 Spare cells and metal-only revisions
@@ -649,8 +650,13 @@ The two ``BUFx4f`` are taps for source registers more than 60 um from the spare 
 because the new vias land on the spares' M1 pins, and M6 and V5 because three old nets whose wiring reached M6 were
 routed again on M2 to M5. The revision's setup at SS is lower than the base's because the registers that the new
 logic reads now drive one more pin over a longer wire, which slows their other loads. Its worst path therefore lies
-in the base's logic. Hold closes with no new delay cells. The port arcs of the revision's slow model were not
-compared with flat timing, because the release run ran ``make handoff-arcs`` on the base only.
+in the base's logic. Hold closes with no new delay cells.
+
+The slow model of the revision against flat timing (``make -f Makefile -f tools/metal_eco.mk handoff-arcs
+LEVEL=dsc_3x2 BUILD=build/dsc_3x2_metal_eco`` on S14's views) gives the base's arcs within 0.6 ps, except the clock
+to output of ``ret0_valid``: 479.7 ps in the model and 491.4 ps in flat timing (falling edge), against 390.6 and
+399.3 ps (rising edge) on the base. Its register now also drives a spare of ``idle`` over a long wire. The output
+still keeps its share at 1111.1 ps, and the sign-off command's output setup at SS is +204.5 ps on the worst output.
 
 ``ID``'s low byte is the metal revision, so software can tell the revision (0x0D5C0101) from the base. It can't
 tell the new base (F9) from release 1.4's layout (F6), because both read the released ``ID``. ``STATUS[2]`` reads 0
