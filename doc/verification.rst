@@ -334,15 +334,15 @@ mixed window.
 Function and proofs
 ~~~~~~~~~~~~~~~~~~~
 
-The figures below are from run E6's trials, through the sign-off command under
-``signoff/dsc_3x2_metal_eco.toml`` and our own targets.
+The figures below are from release run S14 (run E6's trials gave the same), through the sign-off command under
+``signoff/dsc_3x2_metal_eco.toml`` and our own targets. The run time of the simulator runs is from the trials.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Check
-     - Result (run E6's trials)
+     - Result (S14)
    * - Design
      - PASS
    * - Bench
@@ -350,7 +350,8 @@ The figures below are from run E6's trials, through the sign-off command under
    * - Coverage
      - 785 of 785 lines and 289 of 289 branches
    * - Mutants, all modules and control logic
-     - 29 of 30 and 19 of 20, survivors 26 and 99, the same two as on the released RTL (see Mutants and coverage)
+     - 29 of 30 and 19 of 20, survivors 26 and 99, the same two mutations as on the released RTL (``'!replay'``
+       stuck at 1 in ``dsc_port`` and ``'fill_grant && !fill_req_answer'`` stuck at 1 in ``dsc_issue``)
    * - Patch proof (``make metal-patch-proof``)
      - equal, exit 0, about 1 minute
    * - Its twin (``make test-metal-patch-proof``)
