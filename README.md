@@ -91,7 +91,7 @@ Open items, with their cause:
 - `idle` has no drain-time bound in the testbench beyond the interface page's, windows in which either value is
   allowed accept either, and the turn-bound probe was not run on the patched RTL (verification page). In the
   revision's lane our four-state reset check simulates the frozen RTL, not the patched copy; the patched RTL's
-  resets are covered by its bench runs and the sign-off command's gate-level simulation only.
+  resets are exercised only by its bench runs (each reset alone in mid-traffic) and their gate-level runs.
 - The 1 GHz database meets 1000 ps with little to spare: +7.8 ps at SS by the sign-off command and +5.2 ps in our
   flat timing. The register stage behind `ntc_done` stays the named next step should the bin need more.
 - Setup of R15 is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target
