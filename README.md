@@ -134,7 +134,7 @@ configuration `signoff/dsc_3x2_metal_eco.toml` freezes the base's layers, pins, 
 
 ## Release 1.5
 
-Release 1.5 is commit RELEASE_COMMIT. Its RTL, patches, layout scripts and sign-off configurations are those of
+Release 1.5 is commit e63c136. Its RTL, patches, layout scripts and sign-off configurations are those of
 commit 2e64ebe, from which release run S14 built all five databases in a fresh clone with an empty build folder, in
 123 minutes, and ran every check; make exited with status 0. R15's final netlist and DEF had the checksums of S8 to
 S13 (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave E3's DEF (40c73c96...), E4's (f4ff19c9...) and E5's
