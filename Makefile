@@ -160,18 +160,18 @@ derivative-picture:
 	$(MAKE) final-image LEVEL=dsc_3x2 FINAL_IMAGE_RESOLUTION=0.35 FINAL_IMAGE_HIDDEN_LAYERS="M4 V4 M5 V5 M6 V6 M7"
 	convert build/dsc_3x2/results/6_final.png -resize 800x -colors 32 PNG8:doc/dsc_3x2_layout.png
 
-# The routed metal revision drawn with the upper routing layers hidden and each spare that it uses marked by a red
-# square (ImageMagick turns the mark colour red)
+# The routed metal revision drawn with the upper routing layers hidden and each spare that it uses marked by a square
+# on M9. ImageMagick turns the marks red: the three colours are the M9 shades left after the reduction to 32 colours,
+# so the picture must be looked at again whenever the drawing changes.
 metal-eco-picture:
-	grep -v '^#' build/dsc_3x2_metal_eco/reports/metal_eco_spares.tsv | cut -f1 > build/dsc_3x2_metal_eco/used_spares.txt
-	$(MAKE) -f tools/flow.mk image DEF_FILE=build/dsc_3x2_metal_eco/results/6_final.def \
-	    IMAGE_FILE=$(abspath build/dsc_3x2_metal_eco/results)/6_final_marked.png IMAGE_RESOLUTION=0.35 \
+	grep -v '^#' $(METAL_BUILD)/reports/metal_eco_spares.tsv | cut -f1 > $(METAL_BUILD)/used_spares.txt
+	$(MAKE) -f tools/flow.mk image DEF_FILE=$(METAL_BUILD)/results/6_final.def \
+	    IMAGE_FILE=$(abspath $(METAL_BUILD)/results)/6_final_marked.png IMAGE_RESOLUTION=0.35 \
 	    IMAGE_HIDDEN_LAYERS="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7" \
-	    IMAGE_MARKS=$(abspath build/dsc_3x2_metal_eco/used_spares.txt) IMAGE_MARK_SIZE=6 \
-	    LOGS=$(abspath build/dsc_3x2_metal_eco/logs)
-	convert build/dsc_3x2_metal_eco/results/6_final_marked.png -resize 800x -colors 32 PNG8:build/dsc_3x2_metal_eco/picture.png
-	convert build/dsc_3x2_metal_eco/picture.png -fuzz 3% -fill "#ff3030" -opaque "#2C340C" -opaque "#1C230A" \
-	    -opaque "#3A4716" PNG8:doc/dsc_3x2_metal_eco_layout.png
+	    IMAGE_MARKS=$(abspath $(METAL_BUILD)/used_spares.txt) IMAGE_MARK_SIZE=6 LOGS=$(abspath $(METAL_BUILD)/logs)
+	convert $(METAL_BUILD)/results/6_final_marked.png -resize 800x -colors 32 PNG8:$(METAL_BUILD)/picture.png
+	convert $(METAL_BUILD)/picture.png -fuzz 3% -fill "#ff3030" -opaque "#2C340C" -opaque "#1C230A" -opaque "#3A4716" \
+	    PNG8:doc/dsc_3x2_metal_eco_layout.png
 
 # Input capacitance of the retire notice's pins in the hand-off models of the 870 MHz and 1 GHz databases, at
 # each corner (make handoff and make eco-handoff ECO_BIN=1000 first)

@@ -157,6 +157,10 @@ since release 1.4:
 - CI also runs the patched bench's short runs, the patch proof and its twin, the revision's early sign-off check,
   and the derivative's flow to global placement with the pool and its checks.
 
+After the release commit, the revision's picture recipe takes its folder from the make variable of the revision's
+build and notes why the three mark colours must be looked at again when the drawing changes; drawn again on S14's
+build, it gave the committed picture pixel for pixel.
+
 ## Release 1.4
 
 Release 1.4 is commit fdd0742. Its RTL, layout scripts and sign-off configurations are those of commit 9539db5,
