@@ -51,7 +51,7 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # Spare-cell pool, placed and fixed before the logic
-source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

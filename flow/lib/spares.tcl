@@ -1,4 +1,4 @@
-# dsc_3x2 spare-cell pool
+# Spare-cell pool
 # A later functional change is to be made in the metal and via layers only, so the base layers carry a pool of
 # spare gates. Each cluster holds one cell of each type in SPARE_CELLS and a tie-low cell (SPARE_TIE_CELL); every
 # input of the cluster's gates is on its tie cell and every output is left open. The clusters stand on a grid
