@@ -170,33 +170,6 @@ proc spare_reach {box points row_height step} {
 set row_height [expr {[dict get [lindex $spare_rows 0] y1] - [dict get [lindex $spare_rows 0] y0]}]
 set sample_step [expr {10 * [dict get [lindex $spare_rows 0] site]}]
 set reach [expr {$spare_pitch - ($row_height + [dict get [lindex $spare_rows 0] site]) / 2}]
-set aims {}
-set zone_lines {}
-set by_area [lmap zone $zones {
-    lassign $zone x0 x1 y0 y1
-    list [expr {($x1 - $x0) * double($y1 - $y0)}] [list $x0 $y0 $x1 $y1]
-}]
-foreach item [lsort -real -decreasing -index 0 $by_area] {
-    set zone [lindex $item 1]
-    lassign $zone x0 y0 x1 y1
-    set width [expr {$x1 - $x0}]
-    set height [expr {$y1 - $y0}]
-    set label "zone [spare_um $x0] to [spare_um $x1] by [spare_um $y0] to [spare_um $y1] um"
-    if {[llength $aims] && [spare_reach $zone $aims $row_height $sample_step] <= $reach} {
-        lappend zone_lines "$label: reached by the clusters of larger zones"
-        continue
-    }
-    lassign [spare_grid $width $height $reach] columns rows
-    for {set j 0} {$j < $rows} {incr j} {
-        for {set i 0} {$i < $columns} {incr i} {
-            lappend aims [list [expr {round($x0 + ($i + 0.5) * $width / $columns)}] \
-                [expr {round($y0 + ($j + 0.5) * $height / $rows)}]]
-        }
-    }
-    lappend zone_lines [format "%s: %d by %d clusters, %.1f by %.1f um apart" $label $columns $rows \
-        [expr {$width / double($columns) / $dbu}] [expr {$height / double($rows) / $dbu}]]
-}
-
 # Cells of a cluster, west to east, with the tie cell in the middle so that its net stays short, in
 # SPARE_CLUSTER_ROWS rows stacked over each other of about equal width
 set kinds {}
@@ -263,62 +236,121 @@ proc spare_common {a b} {
     }
     return $result
 }
-set clusters {}
-foreach aim $aims {
-    lassign $aim aim_x aim_y
-    set best ""
-    for {set index 0} {$index < [llength $spare_rows]} {incr index} {
-        set row [lindex $spare_rows $index]
-        set dy [expr {abs([dict get $row y0] + $cluster_rows * $row_height / 2.0 - $aim_y)}]
-        if {$best ne "" && $dy >= [lindex $best 0]} continue
-        set site [dict get $row site]
-        set origin [dict get $row origin]
-        set spans [dict get $row free]
-        for {set level 1} {$level < $cluster_rows} {incr level} {
-            set y [expr {[dict get $row y0] + $level * $row_height}]
-            set above {}
-            if {[dict exists $rows_at $y]} {
-                foreach other [dict get $rows_at $y] {
-                    lappend above {*}[dict get [lindex $spare_rows $other] free]
+# Each try takes a smaller reach for the grid by what the last one missed, since a cluster that moves
+# further than half a row and half a site from its aim, off a fence or a tap, can leave a site beyond the bound.
+set base_rows $spare_rows
+set grid_reach $reach
+for {set try 1} {$try <= 6} {incr try} {
+    set spare_rows $base_rows
+    set aims {}
+    set zone_lines {}
+    set by_area [lmap zone $zones {
+        lassign $zone x0 x1 y0 y1
+        list [expr {($x1 - $x0) * double($y1 - $y0)}] [list $x0 $y0 $x1 $y1]
+    }]
+    foreach item [lsort -real -decreasing -index 0 $by_area] {
+        set zone [lindex $item 1]
+        lassign $zone x0 y0 x1 y1
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        set label "zone [spare_um $x0] to [spare_um $x1] by [spare_um $y0] to [spare_um $y1] um"
+        if {[llength $aims] && [spare_reach $zone $aims $row_height $sample_step] <= $grid_reach} {
+            lappend zone_lines "$label: reached by the clusters of larger zones"
+            continue
+        }
+        lassign [spare_grid $width $height $grid_reach] columns rows
+        for {set j 0} {$j < $rows} {incr j} {
+            for {set i 0} {$i < $columns} {incr i} {
+                lappend aims [list [expr {round($x0 + ($i + 0.5) * $width / $columns)}] \
+                    [expr {round($y0 + ($j + 0.5) * $height / $rows)}]]
+            }
+        }
+        lappend zone_lines [format "%s: %d by %d clusters, %.1f by %.1f um apart" $label $columns $rows \
+            [expr {$width / double($columns) / $dbu}] [expr {$height / double($rows) / $dbu}]]
+    }
+
+    set clusters {}
+    foreach aim $aims {
+        lassign $aim aim_x aim_y
+        set best ""
+        for {set index 0} {$index < [llength $spare_rows]} {incr index} {
+            set row [lindex $spare_rows $index]
+            set dy [expr {abs([dict get $row y0] + $cluster_rows * $row_height / 2.0 - $aim_y)}]
+            if {$best ne "" && $dy >= [lindex $best 0]} continue
+            set site [dict get $row site]
+            set origin [dict get $row origin]
+            set spans [dict get $row free]
+            for {set level 1} {$level < $cluster_rows} {incr level} {
+                set y [expr {[dict get $row y0] + $level * $row_height}]
+                set above {}
+                if {[dict exists $rows_at $y]} {
+                    foreach other [dict get $rows_at $y] {
+                        lappend above {*}[dict get [lindex $spare_rows $other] free]
+                    }
+                }
+                set spans [spare_common $spans $above]
+            }
+            foreach span $spans {
+                lassign $span lo hi
+                set first [expr {$origin + int(ceil(($lo - $origin) / double($site))) * $site}]
+                set last [expr {$origin + int(floor(($hi - $cluster_width - $origin) / double($site))) * $site}]
+                if {$last < $first} continue
+                set x [expr {$origin + round(($aim_x - $cluster_width / 2.0 - $origin) / $site) * $site}]
+                set x [expr {min(max($x, $first), $last)}]
+                set cost [expr {$dy + abs($x + $cluster_width / 2.0 - $aim_x)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $x]
                 }
             }
-            set spans [spare_common $spans $above]
         }
-        foreach span $spans {
-            lassign $span lo hi
-            set first [expr {$origin + int(ceil(($lo - $origin) / double($site))) * $site}]
-            set last [expr {$origin + int(floor(($hi - $cluster_width - $origin) / double($site))) * $site}]
-            if {$last < $first} continue
-            set x [expr {$origin + round(($aim_x - $cluster_width / 2.0 - $origin) / $site) * $site}]
-            set x [expr {min(max($x, $first), $last)}]
-            set cost [expr {$dy + abs($x + $cluster_width / 2.0 - $aim_x)}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $index $x]
-            }
+        if {$best eq ""} {
+            error "no $cluster_rows rows have [spare_um $cluster_width] um free for a spare cluster"
         }
-    }
-    if {$best eq ""} {
-        error "no $cluster_rows rows have [spare_um $cluster_width] um free for a spare cluster"
-    }
-    lassign $best cost index x
-    set places {}
-    for {set level 0} {$level < $cluster_rows} {incr level} {
-        set y [expr {[dict get [lindex $spare_rows $index] y0] + $level * $row_height}]
-        foreach other [dict get $rows_at $y] {
-            set row [lindex $spare_rows $other]
-            foreach span [dict get $row free] {
-                if {[lindex $span 0] <= $x && $x + $cluster_width <= [lindex $span 1]} {
-                    lset spare_rows $other [dict replace $row free [spare_subtract [dict get $row free] $x [expr {$x + $cluster_width}]]]
-                    lappend places [list $x $y [dict get $row orient]]
-                    break
+        lassign $best cost index x
+        set places {}
+        for {set level 0} {$level < $cluster_rows} {incr level} {
+            set y [expr {[dict get [lindex $spare_rows $index] y0] + $level * $row_height}]
+            foreach other [dict get $rows_at $y] {
+                set row [lindex $spare_rows $other]
+                foreach span [dict get $row free] {
+                    if {[lindex $span 0] <= $x && $x + $cluster_width <= [lindex $span 1]} {
+                        lset spare_rows $other [dict replace $row free [spare_subtract [dict get $row free] $x [expr {$x + $cluster_width}]]]
+                        lappend places [list $x $y [dict get $row orient]]
+                        break
+                    }
                 }
             }
         }
+        if {[llength $places] != $cluster_rows} {
+            error "a spare cluster found [llength $places] of its $cluster_rows rows"
+        }
+        lappend clusters [list $places $cost]
     }
-    if {[llength $places] != $cluster_rows} {
-        error "a spare cluster found [llength $places] of its $cluster_rows rows"
+
+    set centres {}
+    foreach cluster $clusters {
+        lassign [lindex $cluster 0 0] x y
+        lappend centres [list [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_rows * $row_height / 2}]]
     }
-    lappend clusters [list $places $cost]
+    set spacings {}
+    foreach centre $centres {
+        set nearest ""
+        foreach other $centres {
+            if {$other eq $centre} continue
+            set d [expr {abs([lindex $other 0] - [lindex $centre 0]) + abs([lindex $other 1] - [lindex $centre 1])}]
+            if {$nearest eq "" || $d < $nearest} {
+                set nearest $d
+            }
+        }
+        lappend spacings $nearest
+    }
+    set worst 0
+    foreach zone $zones {
+        lassign $zone x0 x1 y0 y1
+        set worst [expr {max($worst, [spare_reach [list $x0 $y0 $x1 $y1] $centres $row_height $sample_step])}]
+    }
+    if {$worst <= $spare_pitch} break
+    set grid_reach [expr {$grid_reach - ($worst - $spare_pitch) - [dict get [lindex $spare_rows 0] site]}]
 }
 
 # Cells, tie nets and supplies
@@ -358,28 +390,6 @@ set_dont_touch [get_nets [lmap net $nets {$net getName}]]
 # Report
 # Cluster count, cells by type, spacing of each cluster to its nearest neighbour, and the greatest distance of a
 # row site from a cluster's centre, sampled every ten sites along every row
-set centres {}
-foreach cluster $clusters {
-    lassign [lindex $cluster 0 0] x y
-    lappend centres [list [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_rows * $row_height / 2}]]
-}
-set spacings {}
-foreach centre $centres {
-    set nearest ""
-    foreach other $centres {
-        if {$other eq $centre} continue
-        set d [expr {abs([lindex $other 0] - [lindex $centre 0]) + abs([lindex $other 1] - [lindex $centre 1])}]
-        if {$nearest eq "" || $d < $nearest} {
-            set nearest $d
-        }
-    }
-    lappend spacings $nearest
-}
-set worst 0
-foreach zone $zones {
-    lassign $zone x0 x1 y0 y1
-    set worst [expr {max($worst, [spare_reach [list $x0 $y0 $x1 $y1] $centres $row_height $sample_step])}]
-}
 set area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -398,6 +408,9 @@ puts $report [format "nearest cluster: %s to %s um apart (centres, Manhattan); m
     [spare_um [tcl::mathfunc::max {*}$moves]]]
 puts $report [format "reach: every row site within %s um of a cluster's centre (sampled every %s um), bound %s um" \
     [spare_um $worst] [spare_um $sample_step] $::env(SPARE_PITCH)]
+if {$try > 1} {
+    puts $report [format "grid reach %s um in try %d, against %s um in the first" [spare_um $grid_reach] $try [spare_um $reach]]
+}
 foreach line $zone_lines {
     puts $report $line
 }
