@@ -52,7 +52,8 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(BLOCK_
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/lib/setup.tcl flow/lib/scan_swap.tcl \
-    flow/lib/step_floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl
+    flow/lib/step_floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl \
+    $(wildcard $(BLOCK_DIR)/bank_row.tcl $(BLOCK_DIR)/r15_pins.tsv)
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= \
 	    $(PNR) -exit flow/lib/step_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
@@ -69,7 +70,8 @@ outline:
 # Global placement and scan chains
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/lib/step_place.tcl $(BLOCK_DIR)/place.tcl flow/lib/scan_stitch.tcl
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/lib/step_place.tcl $(BLOCK_DIR)/place.tcl flow/lib/scan_stitch.tcl \
+    flow/lib/spares.tcl
 	ODB_FILE=$< $(PNR) -exit flow/lib/step_place.tcl > $(LOGS)/3_place.log 2>&1 \
 	    || (tail -20 $(LOGS)/3_place.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log
@@ -203,10 +205,21 @@ check-floorplan: $(CHECK_ODB)
 	ODB_FILE=$(CHECK_ODB) CHECK_DEF= $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|SKIP|check)' $(LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a DEF with SRAM A of bank 2 turned to R0, on one with bank 1's tag SRAM lowered, and on a
-# level with a spare pool (SPARE_CELLS) on one with a spare cell moved into the rows kept out under the hub's pins.
+# The check must fail on a DEF with SRAM A of bank 2 turned to R0 (on a bank-row level, its data SRAM moved 10.8 um
+# west), on one with bank 1's tag SRAM lowered, and on a level with a spare pool (SPARE_CELLS) on one with a spare
+# cell moved under the lowest row.
 test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(BUILD)/tests
+ifneq ($(SRAM_ARRANGEMENT),)
+	$(PYTHON) tests/cases/move_data_sram.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/moved_data_sram.def
+	ODB_FILE= CHECK_DEF=$(BUILD)/tests/moved_data_sram.def \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan_data.log 2>&1; \
+	    status=$$?; grep -E '^FAIL' $(LOGS)/test_check_floorplan_data.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a data SRAM off its place"; exit 1; fi; \
+	    grep -q '^FAIL macro placement' $(LOGS)/test_check_floorplan_data.log \
+	    || (echo "check-floorplan failed for another reason"; exit 1)
+	@echo "check-floorplan fails on the data SRAM off its place, as expected"
+else
 	$(PYTHON) tests/cases/flip_macro.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/flipped_macro.def
 	ODB_FILE= CHECK_DEF=$(BUILD)/tests/flipped_macro.def \
 	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan.log 2>&1; \
@@ -215,6 +228,7 @@ test-check-floorplan: $(RESULTS_DIR)/3_place.odb
 	    grep -q '^FAIL macro orientation' $(LOGS)/test_check_floorplan.log \
 	    || (echo "check-floorplan failed for another reason"; exit 1)
 	@echo "check-floorplan fails on the flipped SRAM, as expected"
+endif
 	$(PYTHON) tests/cases/lower_tag.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/lowered_tag.def
 	ODB_FILE= CHECK_DEF=$(BUILD)/tests/lowered_tag.def \
 	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan_tag.log 2>&1; \

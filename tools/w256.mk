@@ -1,0 +1,50 @@
+# Derivative with 256-bit data SRAMs (dsc_w256): its RTL and test patch on a copy, the copy's design file and its
+# synthesis with the released settings
+
+W256_LEVEL = dsc_w256
+W256_BUILD = build/$(W256_LEVEL)
+W256_PATCH = variants/$(W256_LEVEL).patch
+W256_SOURCE = $(W256_BUILD)/source
+W256_DESIGN = $(W256_BUILD)/design.json
+W256_PERIOD = 1111.1
+W256_MACROS = fakeram7_256x256 fakeram7_128x64
+# The copy's RTL in the order that design.json names the project's
+W256_RTL_FILES := $(addprefix $(W256_SOURCE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: w256-patch w256-synth
+
+# The copy takes the RTL, its SRAM models, the bench, the reference model and their include files, so that the
+# derivative builds alone, and its design file names the copy, with the derivative's clock, macros and layout.
+w256-patch: $(W256_DESIGN)
+
+$(W256_SOURCE)/copied: $(W256_PATCH) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) design.json
+	rm -rf $(W256_SOURCE) && mkdir -p $(W256_SOURCE)
+	touch $@.new
+	cp -r rtl tb $(W256_SOURCE)/
+	patch -d $(W256_SOURCE) -p1 --no-backup-if-mismatch < $(W256_PATCH)
+	mv $@.new $@
+
+$(W256_RTL_FILES) $(W256_SOURCE)/rtl/models/fakeram7_256x256.sv: $(W256_SOURCE)/copied ;
+
+$(W256_DESIGN): $(W256_SOURCE)/copied
+	$(PYTHON) -c 'import json, sys; source, period, macros = sys.argv[1], float(sys.argv[2]), sys.argv[3].split(); \
+	    design = json.load(open("design.json")); bench = design["bench"]; \
+	    design["files"] = [source + "/" + name for name in design["files"]]; \
+	    bench["files"] = [source + "/" + name for name in bench["files"]]; \
+	    bench["inc"] = [source + "/" + name for name in bench["inc"]]; \
+	    design["model"] = source + "/" + design["model"]; \
+	    design["macros"] = macros; \
+	    design["flow"]["config"] = "flow/dsc_w256/config.mk"; \
+	    clock = [entry for entry in design["clocks"] if entry["port"] == "core_clk"][0]; \
+	    clock["period_ns"] = clock["target_ns"] = round(period / 1000, 4); \
+	    json.dump(design, sys.stdout, indent=2); print()' $(W256_SOURCE) $(W256_PERIOD) "$(W256_MACROS)" > $@.tmp
+	mv $@.tmp $@
+	grep -c '$(W256_SOURCE)' $@
+
+# Synthesis of the copy with the released settings: the flow's own step in the derivative's build folder. Its
+# netlist is the sign-off's files.synth, against which the final netlist is proved.
+w256-synth: $(W256_BUILD)/synth/$(DESIGN_NAME).v
+ifneq ($(LEVEL),$(W256_LEVEL))
+$(W256_BUILD)/synth/$(DESIGN_NAME).v: $(W256_DESIGN)
+	$(MAKE) --no-print-directory synth LEVEL=$(W256_LEVEL)
+endif
