@@ -75,94 +75,137 @@ if {$pool && ($without_pool < $lowest || $without_pool > $highest)} {
 verdict utilization $faults [format " (%.1f%%%s%s)" $utilization \
     [expr {$pool ? [format " with the spare pool, %.1f%% without" $without_pool] : ""}] [expr {$routed ? "" : ", not yet routed"}]]
 
-# SRAMs: count, die, grid, overlap, north edge, bank order
-set faults {}
-set grid [$tech getManufacturingGrid]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set m4_pitch [[$tech findLayer M4] getPitchY]
-set expected {fakeram_256x128 8 fakeram7_128x64 4}
-# On the 3:2 derivative each tag SRAM stands on the north edge over its bank's data SRAM B, TAG_GAP above it.
-set tags_over_data_b [expr {[info exists ::env(TAG_GAP)] && $::env(TAG_GAP) ne ""}]
-set counted {}
-foreach inst $macros {
-    dict incr counted [[$inst getMaster] getName]
-}
-foreach {master count} $expected {
-    if {![dict exists $counted $master] || [dict get $counted $master] != $count} {
-        lappend faults "[expr {[dict exists $counted $master] ? [dict get $counted $master] : 0}] of $master, not $count"
-    }
-}
-foreach inst $macros {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-        lappend faults "$name lies outside the die"
-    }
-    set x [$box xMin]
-    set y [$box yMin]
-    if {$x % $grid || $y % $grid || $x % $site_width || $y % $m4_pitch} {
-        lappend faults "$name at ([um $x], [um $y]) is off the site or M4 track grid"
-    }
-    if {[$box yMax] != [$die yMax] && !($tags_over_data_b && [regexp {[./]u_data_[ab][./]} $name])} {
-        lappend faults "$name is not flush with the north edge"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
-        lappend faults "$name is [$inst getPlacementStatus]"
-    }
-    foreach other $macros {
-        if {$other eq $inst || [$other getName] < $name} continue
-        set them [$other getBBox]
-        if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
-            lappend faults "$name overlaps [$other getName]"
-        }
-    }
-}
-for {set bank 0} {$bank < 4} {incr bank} {
+# SRAMs of a bank row from BLOCK_DIR/bank_row.tcl (the derivative with 256-bit data SRAMs): count, and each at
+# the place and in the orientation that its arrangement gives
+set bank_row_level [expr {[info exists ::env(SRAM_ARRANGEMENT)] && $::env(SRAM_ARRANGEMENT) ne ""}]
+if {$bank_row_level} {
+    source [file dirname [info script]]/lib/srams.tcl
+    source $::env(BLOCK_DIR)/bank_row.tcl
+    set faults {}
+    set orient_faults {}
+    set counted {}
     foreach inst $macros {
-        if {[regexp "^u_bank${bank}\[./\](u_data_a|u_data_b|u_tag)\[./\]" [$inst getName] -> role]} {
-            set place($bank,$role) [[$inst getBBox] xMin]
-            set sram_box($bank,$role) [$inst getBBox]
+        dict incr counted [[$inst getMaster] getName]
+    }
+    foreach {master count} {fakeram7_256x256 4 fakeram7_128x64 4} {
+        if {![dict exists $counted $master] || [dict get $counted $master] != $count} {
+            lappend faults "[expr {[dict exists $counted $master] ? [dict get $counted $master] : 0}] of $master, not $count"
         }
     }
+    if {[llength $macros] != 8} {
+        lappend faults "[llength $macros] SRAMs, not 8"
+    }
+    if {[catch {bank_row} places]} {
+        lappend faults $places
+        set places {}
+    }
+    foreach place $places {
+        lassign $place inst x y orient
+        set box [$inst getBBox]
+        if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+            lappend faults [format "%s at (%.3f, %.3f), not at (%.3f, %.3f)" [$inst getName] [um [$box xMin]] [um [$box yMin]] $x $y]
+        }
+        if {[$inst getOrient] ne $orient} {
+            lappend orient_faults "[$inst getName] is [$inst getOrient], not $orient"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
+            lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+        }
+    }
+    verdict "macro placement" $faults " ([llength $macros] SRAMs, $::env(SRAM_ARRANGEMENT) channels)"
+    verdict "macro orientation" $orient_faults
 }
-for {set bank 0} {$bank < 4} {incr bank} {
-    foreach role {u_data_a u_data_b u_tag} {
-        if {![info exists place($bank,$role)]} {
-            lappend faults "no SRAM u_bank$bank/$role"
-        }
-    }
-    if {[info exists place($bank,u_data_a)] && [info exists place($bank,u_tag)] && [info exists place($bank,u_data_b)]} {
-        if {$tags_over_data_b} {
-            foreach role {u_data_a u_data_b} {
-                if {[$sram_box($bank,u_tag) yMin] - [$sram_box($bank,$role) yMax] != round($::env(TAG_GAP) * $dbu)} {
-                    lappend faults "data SRAM $role of bank $bank does not stand $::env(TAG_GAP) um under the tag row"
-                }
-            }
-            if {$place($bank,u_tag) != $place($bank,u_data_b)} {
-                lappend faults "the tag SRAM of bank $bank is not over data SRAM B"
-            }
-            if {!($place($bank,u_data_a) < $place($bank,u_data_b))} {
-                lappend faults "bank $bank is not data A, data B from west to east"
-            }
-        } elseif {!($place($bank,u_data_a) < $place($bank,u_tag) && $place($bank,u_tag) < $place($bank,u_data_b))} {
-            lappend faults "bank $bank is not data A, tag, data B from west to east"
-        }
-        if {$bank > 0 && [info exists place([expr {$bank - 1}],u_data_b)] && $place([expr {$bank - 1}],u_data_b) > $place($bank,u_data_a)} {
-            lappend faults "bank $bank lies west of bank [expr {$bank - 1}]"
-        }
-    }
-}
-verdict "macro placement" $faults " ([llength $macros] SRAMs)"
 
-# SRAM orientation: data A mirrored (pins east), data B and tag upright (pins west)
-set faults {}
-foreach inst $macros {
-    set wanted [expr {[regexp {[./]u_data_a[./]} [$inst getName]] ? "MY" : "R0"}]
-    if {[$inst getOrient] ne $wanted} {
-        lappend faults "[$inst getName] is [$inst getOrient], not $wanted"
+if {!$bank_row_level} {
+    # SRAMs: count, die, grid, overlap, north edge, bank order
+    set faults {}
+    set grid [$tech getManufacturingGrid]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set m4_pitch [[$tech findLayer M4] getPitchY]
+    set expected {fakeram_256x128 8 fakeram7_128x64 4}
+    # On the 3:2 derivative each tag SRAM stands on the north edge over its bank's data SRAM B, TAG_GAP above it.
+    set tags_over_data_b [expr {[info exists ::env(TAG_GAP)] && $::env(TAG_GAP) ne ""}]
+    set counted {}
+    foreach inst $macros {
+        dict incr counted [[$inst getMaster] getName]
     }
+    foreach {master count} $expected {
+        if {![dict exists $counted $master] || [dict get $counted $master] != $count} {
+            lappend faults "[expr {[dict exists $counted $master] ? [dict get $counted $master] : 0}] of $master, not $count"
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name lies outside the die"
+        }
+        set x [$box xMin]
+        set y [$box yMin]
+        if {$x % $grid || $y % $grid || $x % $site_width || $y % $m4_pitch} {
+            lappend faults "$name at ([um $x], [um $y]) is off the site or M4 track grid"
+        }
+        if {[$box yMax] != [$die yMax] && !($tags_over_data_b && [regexp {[./]u_data_[ab][./]} $name])} {
+            lappend faults "$name is not flush with the north edge"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        foreach other $macros {
+            if {$other eq $inst || [$other getName] < $name} continue
+            set them [$other getBBox]
+            if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    for {set bank 0} {$bank < 4} {incr bank} {
+        foreach inst $macros {
+            if {[regexp "^u_bank${bank}\[./\](u_data_a|u_data_b|u_tag)\[./\]" [$inst getName] -> role]} {
+                set place($bank,$role) [[$inst getBBox] xMin]
+                set sram_box($bank,$role) [$inst getBBox]
+            }
+        }
+    }
+    for {set bank 0} {$bank < 4} {incr bank} {
+        foreach role {u_data_a u_data_b u_tag} {
+            if {![info exists place($bank,$role)]} {
+                lappend faults "no SRAM u_bank$bank/$role"
+            }
+        }
+        if {[info exists place($bank,u_data_a)] && [info exists place($bank,u_tag)] && [info exists place($bank,u_data_b)]} {
+            if {$tags_over_data_b} {
+                foreach role {u_data_a u_data_b} {
+                    if {[$sram_box($bank,u_tag) yMin] - [$sram_box($bank,$role) yMax] != round($::env(TAG_GAP) * $dbu)} {
+                        lappend faults "data SRAM $role of bank $bank does not stand $::env(TAG_GAP) um under the tag row"
+                    }
+                }
+                if {$place($bank,u_tag) != $place($bank,u_data_b)} {
+                    lappend faults "the tag SRAM of bank $bank is not over data SRAM B"
+                }
+                if {!($place($bank,u_data_a) < $place($bank,u_data_b))} {
+                    lappend faults "bank $bank is not data A, data B from west to east"
+                }
+            } elseif {!($place($bank,u_data_a) < $place($bank,u_tag) && $place($bank,u_tag) < $place($bank,u_data_b))} {
+                lappend faults "bank $bank is not data A, tag, data B from west to east"
+            }
+            if {$bank > 0 && [info exists place([expr {$bank - 1}],u_data_b)] && $place([expr {$bank - 1}],u_data_b) > $place($bank,u_data_a)} {
+                lappend faults "bank $bank lies west of bank [expr {$bank - 1}]"
+            }
+        }
+    }
+    verdict "macro placement" $faults " ([llength $macros] SRAMs)"
+
+    # SRAM orientation: data A mirrored (pins east), data B and tag upright (pins west)
+    set faults {}
+    foreach inst $macros {
+        set wanted [expr {[regexp {[./]u_data_a[./]} [$inst getName]] ? "MY" : "R0"}]
+        if {[$inst getOrient] ne $wanted} {
+            lappend faults "[$inst getName] is [$inst getOrient], not $wanted"
+        }
+    }
+    verdict "macro orientation" $faults
 }
-verdict "macro orientation" $faults
 
 # Keep-outs: a halo on every SRAM, and no row inside one
 set faults {}
