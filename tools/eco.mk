@@ -101,15 +101,15 @@ endif
 
 # The flow's own targets on the ECO database: make eco-gds, eco-handoff, eco-flat-timing and so on. The ECO
 # build holds no earlier stages, so its final database is taken as it stands (make -o), and the rule above
-# removes the GDS whenever it writes a new one.
+# removes the GDS whenever it writes a new one. A bin with an RTL patch simulates its patched copy.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) PERIOD=$(ECO_PERIOD) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-    CHECK_ODB=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SIM_DIR=$(ECO_BUILD)/sim \
+    $(if $(ECO_PATCH),DESIGN_FILE=$(ECO_DESIGN)) CHECK_ODB=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SIM_DIR=$(ECO_BUILD)/sim \
     -o $(ECO_RESULTS)/6_final.odb
 eco-%: eco
 	$(ECO_MAKE) $*
 
 ECO_CHECKS = slvt-check check-power-sources check-floorplan scan-check reset-check flat-timing
-eco-checks: eco
+eco-checks: eco $(if $(ECO_PATCH),$(ECO_DESIGN))
 	$(ECO_MAKE) gds handoff
 	status=0; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; \

@@ -1,41 +1,38 @@
 #!/usr/bin/env bash
-# Build the testbench and run every run of design.json in Verilator, Poppy or both:
+# Build the testbench and run every run of a design file in Verilator, Poppy or both:
 # tools/run_bench.sh [verilator|poppy|all] [name-filter]
-# Settings from the environment: BENCH_BUILD, BENCH_JOBS, BENCH_STEP (all, build or run), BENCH_EXTRA_FILES
-# and BENCH_PLUSARGS (added to every run).
+# Settings from the environment: BENCH_DESIGN (the design file) and BENCH_CONFIG (the sign-off configuration that
+# gives its SRAM models), BENCH_BUILD, BENCH_JOBS, BENCH_STEP (all, build or run), BENCH_TB_FILES (more files of the
+# design's bench folder) and BENCH_PLUSARGS (added to every run).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 simulators=${1:-all}
 filter=${2:-}
+design=${BENCH_DESIGN:-design.json}
+config=${BENCH_CONFIG:-signoff/dsc.toml}
 build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-8}
 step=${BENCH_STEP:-all}
-read -r -a extra_files <<< "${BENCH_EXTRA_FILES:-}"
+read -r -a tb_files <<< "${BENCH_TB_FILES:-}"
 read -r -a extra_plusargs <<< "${BENCH_PLUSARGS:-}"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$build"
 
 # Runs and the first clock's period, as sign-off takes them
-mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+runs_text=$(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+mapfile -t runs <<< "$runs_text"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
-# RTL, the kit's clock-gate cell, the SRAM models, then the bench
-python3 - > "$build/files.f" <<PY
-import json
-design = json.load(open("design.json"))
-for name in design["files"]:
-    print(name)
-print("$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-print("rtl/models/fakeram7_128x64.sv")
-print("rtl/models/fakeram_256x128.sv")
-for folder in design["bench"]["inc"]:
-    print("+incdir+" + folder)
-for name in design["bench"]["files"]:
-    print(name)
-PY
-[[ ${#extra_files[@]} -gt 0 ]] && printf '%s\n' "${extra_files[@]}" >> "$build/files.f"
+# RTL and SRAM models, the kit's clock-gate cell, then the bench
+tb_options=()
+for name in "${tb_files[@]}"; do
+  tb_options+=(--tb "$name")
+done
+python3 tools/sim_files.py --rtl --models "$design" "$config" > "$build/files.f"
+echo "$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$build/files.f"
+python3 tools/sim_files.py --bench "${tb_options[@]}" "$design" "$config" >> "$build/files.f"
 
 run_name() {
   echo "$1" | sed 's/^+//; s/ +/,/g'
@@ -91,5 +88,9 @@ if [[ $simulators == all || $simulators == poppy ]]; then
   done
 fi
 
+if [[ ${#summary[@]} -eq 0 ]]; then
+  echo "no run of $design matches '$filter'"
+  exit 1
+fi
 printf '%s\n' "${summary[@]}"
 exit $failed

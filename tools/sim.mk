@@ -3,14 +3,23 @@
 
 POPPY = poppy
 SIM_DIR = build/sim
-SIM_FILES = $(RTL_FILES) rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x128.sv \
-    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Every check simulates the level's design file (DESIGN_FILE) with the SRAM models that its sign-off
+# configuration gives, and takes its bench from the design's bench folder, so a patched copy runs on its own
+# RTL and models. The lists are written again on every call. The design file is kept out of the prerequisites
+# and must exist: in the metal revision's calls the only rule for it is the derivative's, which would name the
+# frozen RTL.
+SIM_FILE_LIST = $(PYTHON) tools/sim_files.py $(DESIGN_FILE) $(SIGNOFF_CONFIG)
+SIM_CELL_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: reset-check test-reset-check
 
-$(SIM_DIR)/reset_check.f: design.json
+$(SIM_DIR)/reset_check.f: FORCE
 	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(SIM_FILES) tb/dsc_reset_x_tb.sv > $@
+	$(SIM_FILE_LIST) --rtl --models --tb dsc_reset_x_tb.sv > $@.tmp
+	echo $(SIM_CELL_MODEL) >> $@.tmp
+	mv $@.tmp $@
+	grep -v '^+' $@
 
 reset-check: $(SIM_DIR)/reset_check.f
 	$(POPPY) sim -f $< --top dsc_reset_x_tb --seed 1 > $(SIM_DIR)/reset_check.log 2>&1; \
@@ -23,6 +32,8 @@ test-reset-check: $(SIM_DIR)/reset_check.f
 	    grep -q '^RESET CHECK FAIL' $(SIM_DIR)/reset_check_bad.log \
 	    || (echo "the reset check passed a design that was never reset"; exit 1)
 	@echo "the reset check fails without a reset, as expected"
+
+FORCE:
 
 # Scan shift through every chain of the stitched netlist. The kit gives cell models for its RVT cells only,
 # so copies renamed for the LVT and SLVT cells are made under build/ at run time, and taps, fillers and
@@ -45,9 +56,13 @@ $(SIM_DIR)/cells/done: $(CELL_MODELS)
 	    $(cell)_ASAP7_75t_$(vt))) > $(SIM_DIR)/cells/taps.v
 	touch $@
 
-$(SIM_DIR)/scan_check.f: $(SIM_DIR)/cells/done $(SCAN_NETLIST)
-	printf '%s\n' $(SCAN_NETLIST) rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x128.sv \
-	    $(SIM_DIR)/cells/*.v tb/dsc_scan_tb.sv > $@
+$(SIM_DIR)/scan_check.f: $(SIM_DIR)/cells/done $(SCAN_NETLIST) FORCE
+	echo $(SCAN_NETLIST) > $@.tmp
+	$(SIM_FILE_LIST) --models >> $@.tmp
+	printf '%s\n' $(SIM_DIR)/cells/*.v >> $@.tmp
+	$(SIM_FILE_LIST) --tb dsc_scan_tb.sv >> $@.tmp
+	mv $@.tmp $@
+	grep -v '/cells/' $@
 
 scan-check: $(SIM_DIR)/scan_check.f
 	$(POPPY) sim -f $< --top dsc_scan_tb -nospecify --seed 1 \
@@ -65,17 +80,24 @@ test-scan-check: $(SIM_DIR)/scan_check.f
 	    || (echo "the scan check passed a wrong chain length"; exit 1)
 	@echo "the scan check fails on a wrong chain length, as expected"
 
-# Turn probe: every bench run with the probe bound into the design. It reaches inside the design, which the
-# sign-off bench may not, so it runs here. Both targets share one Verilator build.
+# Turn probe: every bench run of the level's design file with the probe bound into the design. It reaches inside
+# the design, which the sign-off bench may not, so it runs here. Both targets share one Verilator build, which is
+# made again when the checksum of a file that it reads changes.
 TURN_PROBE_DIR = $(SIM_DIR)/turn_probe
 TURN_PROBE_JOBS ?= 4
 TURN_PROBE_BIN = $(TURN_PROBE_DIR)/verilator/Vdsc_tb
-TURN_PROBE_BENCH = BENCH_BUILD=$(TURN_PROBE_DIR) BENCH_JOBS=$(TURN_PROBE_JOBS) \
-    BENCH_EXTRA_FILES=tb/dsc_turn_probe_bind.sv tools/run_bench.sh verilator
+TURN_PROBE_BENCH = BENCH_BUILD=$(TURN_PROBE_DIR) BENCH_JOBS=$(TURN_PROBE_JOBS) BENCH_DESIGN=$(DESIGN_FILE) \
+    BENCH_CONFIG=$(SIGNOFF_CONFIG) BENCH_TB_FILES=dsc_turn_probe_bind.sv tools/run_bench.sh verilator
 
 .PHONY: turn-probe test-turn-probe
 
-$(TURN_PROBE_BIN): design.json $(RTL_FILES) $(wildcard tb/*.sv) tools/run_bench.sh
+$(TURN_PROBE_DIR)/sources.sha: FORCE
+	@mkdir -p $(TURN_PROBE_DIR)
+	$(SIM_FILE_LIST) --sources --rtl --models --bench --tb dsc_turn_probe_bind.sv > $(TURN_PROBE_DIR)/sources.txt
+	sha256sum $$(cat $(TURN_PROBE_DIR)/sources.txt) tools/run_bench.sh tools/sim_files.py > $@.tmp
+	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+$(TURN_PROBE_BIN): $(TURN_PROBE_DIR)/sources.sha
 	BENCH_STEP=build $(TURN_PROBE_BENCH)
 	touch $@
 
