@@ -40,14 +40,16 @@ proc bank_row {} {
         shared {
             set side_gap [expr {2 * $halo}]
             set channel [expr {($core_width - 4 * $data_width - $bridge_gap - 2 * $side_gap) / 2}]
+            # Each tag stands as far from its data SRAM as on R15, which leaves the channel's middle, where R15's
+            # scan and notice pins come down, free.
+            set tag_gap [expr {(30.0 - $tag_width) / 2}]
             set x [expr {$margin + $side_gap}]
             foreach pair {0 1} {
                 set west [expr {2 * $pair}]
                 set east [expr {$west + 1}]
-                set middle [expr {$x + $data_width + $channel / 2}]
                 lappend places [list $west u_data $x MY] \
-                    [list $west u_tag [expr {$middle - $halo - $tag_width}] R0] \
-                    [list $east u_tag [expr {$middle + $halo}] MY] \
+                    [list $west u_tag [expr {$x + $data_width + $tag_gap}] R0] \
+                    [list $east u_tag [expr {$x + $data_width + $channel - $tag_gap - $tag_width}] MY] \
                     [list $east u_data [expr {$x + $data_width + $channel}] R0]
                 set x [expr {$x + 2 * $data_width + $channel + $bridge_gap}]
             }

@@ -34,12 +34,16 @@ export HUB_KEEPOUT = 0
 # Each bank's output register fills its fence along the SRAM's read data pins to this share
 export BANK_BAND_DENSITY = 0.5
 
-# Clock tree and repair, as on the 3:2 derivative, which closed at 900 MHz from its first run. The data SRAMs' clock
-# pins stand at the north edge, where the tag row leaves few tree buffers, so the feed search reaches twice as far.
-export CLOCK_SRAM_RADIUS = 80
-export CLOCK_SRAM_CANDIDATES = 12
+# Clock tree and repair, as on the 3:2 derivative, which closed at 900 MHz from its first run. The outer data SRAMs'
+# clock pins stand in the north corners, far from tree buffers of the registers' arrival: within 80 um the feeds
+# of banks 0 and 3 came 30 ps late and 36 ps early, and flat timing read 41.9 ps of skew at SS.
+export CLOCK_SRAM_RADIUS = 120
+export CLOCK_SRAM_CANDIDATES = 24
 export CLOCK_LATE_PORTS = ntc_*
 export HOLD_SETUP_MARGIN = 20
+# Hold repair aims 15 ps above zero: with 10, the routed layout kept 0.6 ps in shift mode at FF and flat timing
+# read -0.2 ps from scan_in[3] into the fab_clk head of its chain.
+export HOLD_SLACK_MARGIN = 15
 export GRT_HOLD_MISSED_ONLY = 1
 
 # Spare-cell pool (flow/lib/spares.tcl), the 3:2 derivative's, and the clusters that the grid gives here
