@@ -7,7 +7,8 @@ reservation rule for S3 was reviewed with only the requirements and the changed 
 The derivative ``dsc_3x2`` has a table of its own below. Its budgets were reviewed before layout, which gave V1 to V4.
 Its plan (specification, section "Derivative in the 3:2 outline") was written after two trial global routes, F1
 and F2, and then reviewed once by a reader who had only the requirements and that section, which gave W1 to W15.
-The plan of the derivative's metal-only revision was reviewed once more, which gave M1 to M5 in the last table.
+The plan of the derivative's metal-only revision was reviewed once more, which gave M1 to M5. The derivative with
+256-bit data SRAMs, ``dsc_w256``, was reviewed once, which gave N1 to N4 in the last table.
 Each row gives the failing case, its severity, the fix now in the specification or the layout scripts, and the test,
 check or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models of
 :doc:`models`.
@@ -391,3 +392,51 @@ S14 gives the final figures.
        budget of about 965 ps.
      - ``make check-floorplan`` (the pool's lines); run records F8 and E6; the revision's flat timing and sign-off
        ``slack``
+
+Derivative with 256-bit data SRAMs
+----------------------------------
+
+The plan of ``dsc_w256`` (specification, section "Derivative with 256-bit data SRAMs") and its scripts were reviewed
+once, which gave N1 to N4. "Covered by" names the sign-off goal, our own check with its twin, the release run or the
+section that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 27 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - The outline was bounded only by area and aspect. A die within both could put its pins away from the hub's
+       ports, which stand where the pins of layout R15 stand.
+     - The locked limits hold the die at 282.85 to 282.86 um wide and 140.39 to 140.41 um high. The pin script
+       takes the places of R15's pins as they are, and our own check compares each pin of the final DEF with R15's
+       by name, layer and shape, with a twin that moves one pin.
+     - sign-off ``goals`` (die width and height); ``make pin-check`` and ``make test-pin-check``, run in ``make
+       signoff``; the release run
+   * - N2
+     - medium
+     - The scan shift and four-state reset simulations named the root SRAM models and the root design file. The
+       scan check could not elaborate the derivative's netlist, and the reset check passed on the frozen RTL in
+       place of the patched copy.
+     - Both take their source and macro model lists from the level's design file and sign-off configuration, and
+       run on the patched copy and its netlist.
+     - ``make scan-check``, ``make reset-check`` and their twins ``test-scan-check`` and ``test-reset-check`` on
+       ``dsc_w256`` and on the metal revision
+   * - N3
+     - low
+     - The spare script stood in the 3:2 derivative's folder and its place rule did not list it as an input. An edit
+       to it would reach a fresh build of the 3:2 base and leave an existing one as it was.
+     - The script moved to ``flow/lib`` with its history and is an input of each level's place step.
+     - the release run's checksums of the 3:2 derivative's base and of its metal revision
+   * - N4
+     - low
+     - Three figures of the plan were wrong. The address and control pins of a 256x256 take its top 4.56 um, not
+       4.3 um. A shared channel takes 1,322 SRAM pins with both tags' pins, not 1,046. The tag compare drives 3 pins
+       of one SRAM (6 of two on the 2:1 block), not 8 and 16 address pins.
+     - The specification derives the three figures again from the macros' abstracts and the RTL.
+     - specification, section "Derivative with 256-bit data SRAMs"

@@ -212,8 +212,7 @@ into the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0D5C0100 on the base layers of every database; 0x0D5C0101 on the derivative's metal revision 1. The low
-       byte is the metal revision.
+     - [31:16] 0x0D5C, [15:8] base design, [7:0] metal revision (`ID values`_)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -221,7 +220,8 @@ into the core domain.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] initialized, [1] scrub active, [2] idle (metal revision 1 only; reads 0 on the base layers),
+     - [0] initialized, [1] scrub active, [2] idle (the 3:2 derivative's metal revision 1 only; reads 0 in the
+       other databases),
        [12:8] credits, [20:16] miss buffer entries in use
    * - 0x00C
      - ``SCRATCH``
@@ -252,10 +252,50 @@ into the core domain.
      - RO
      - [7:0] consumers left, [8] in flight, d below 16
 
+ID values
+~~~~~~~~~
+
+``ID`` names the database that answers. Bits [31:16] read 0x0D5C in every database. Bits [15:8] name the base
+design, 1 for the released design in both outlines and in both speed bins, and 2 for the design with 256-bit data
+SRAMs. Bits [7:0] are the metal revision, 0 on the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Level
+     - Database
+     - ``ID``
+   * - ``dsc``
+     - 2:1 block at 870 MHz, layout R15
+     - 0x0D5C0100
+   * - ``dsc_eco900``
+     - 900 MHz speed bin, a copy of R15 after timing ECO (run E1)
+     - 0x0D5C0100
+   * - ``dsc_eco1000``
+     - 1 GHz speed bin, a copy of R15 after timing ECO and a logic ECO of the epoch counters (run E5), which keeps
+       the function and ``ID``
+     - 0x0D5C0100
+   * - ``dsc_3x2``
+     - 3:2 derivative's base with the spare pool (trial F9, from release 1.5)
+     - 0x0D5C0100
+   * - ``dsc_3x2`` of release 1.4
+     - 3:2 derivative without spares (trial F6), superseded by F9
+     - 0x0D5C0100
+   * - ``dsc_3x2_metal_eco``
+     - Metal revision 1 of the 3:2 derivative's base (run E6)
+     - 0x0D5C0101
+   * - ``dsc_w256``
+     - Derivative with 256-bit data SRAMs in the outline of R15
+     - 0x0D5C0200
+
+The first five rows read the same value, so ``ID`` can't tell the 870 MHz database and its two speed bins apart,
+the 3:2 derivative's base from release 1.4's layout of it, or the 2:1 block from the 3:2 derivative.
+
 Idle
 ----
 
-``STATUS[2]`` exists on the derivative's metal revision 1 (``ID`` 0x0D5C0101). It reads 1 when the cache holds no
+``STATUS[2]`` exists on the 3:2 derivative's metal revision 1 (``ID`` 0x0D5C0101). It reads 1 when the cache holds no
 work at the core edge where the register file takes the read, which is when all of these hold:
 
 - initialization has finished (``STATUS[0]`` is 1);

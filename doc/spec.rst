@@ -16,7 +16,9 @@ E4). A last round gave two of the retire notice's port buffers the SLVT cell of 
 below holds for the 1 GHz database unchanged. The same RTL is also laid out again as ``dsc_3x2`` in an outline of
 about 3:2 and closed at 900 MHz without ECO (`Derivative in the 3:2 outline`_). That derivative's base layers hold a
 pool of spare cells, and a first metal-only revision of it, which adds an ``idle`` bit to ``STATUS`` and reads ``ID``
-0x0D5C0101, is made through them (`Metal-only revision of the derivative`_).
+0x0D5C0101, is made through them (`Metal-only revision of the derivative`_). A second memory choice for the 2:1
+block's slot, ``dsc_w256``, keeps the outline and pins of layout R15 with one 256x256 data SRAM in each bank in place
+of two 256x128, and reads ``ID`` 0x0D5C0200 (`Derivative with 256-bit data SRAMs`_).
 
 What is seen at the pins and registers is in :doc:`interface`. The rules that the chip around the block must keep
 are in :doc:`integration`. The protocol models are described in :doc:`models`, and the review findings and their
@@ -1000,7 +1002,7 @@ their inputs:
      - ``TIELOx1``
 
 That is 756 cells, 1.6% of the block's cells and 90.9 um2 (0.2% of the core). A cluster is 2.86 um wide in two rows.
-The cells are LVT because the revision can't resize them and its new wires are long. ``flow/dsc_3x2/spares.tcl``
+The cells are LVT because the revision can't resize them and its new wires are long. ``flow/lib/spares.tcl``
 finds the rows, the SRAM halos, the return fences and the taps by query, places the clusters and fixes them before
 global placement, so that the logic places around them. Every gate input is on its cluster's tie net
 (``spare_cNN_tie``) and every output is open, so the pool draws only leakage. The cells are named ``spare_cNN_TYPE``
@@ -1094,3 +1096,332 @@ The sources of ``idle`` lie over the whole south strip and the bank row, up to a
 A register-to-register path at 1111.1 ps has (1111.1 - 33.4 - 25 - 40) / 1.05 = 964 ps, which about four levels of
 small spare gates with 20 um hops and a 250 um run fit easily. In run E6 (release run S14) the worst new path, from ``word_q[1]`` to ``rdata_q[2]``, has +51.1 ps at SS, and
 the new paths hold with +56.5 ps at FF, in the flow's extracted timing.
+
+Derivative with 256-bit data SRAMs
+----------------------------------
+
+The hub slot of the 2:1 block can also take a cache built from wider SRAMs. The level ``dsc_w256`` holds each bank's
+descriptors in one ``fakeram7_256x256`` of 33.25 by 84 um in place of the two ``fakeram_256x128`` of 16.72 by 84 um.
+The block then has eight macros instead of twelve: four data SRAMs and the four tag SRAMs (``fakeram7_128x64``) of
+``dsc``. It drops into the released outline and pins. The die of 282.852 by 140.400 um, the core, every pin and the
+pin order are those of layout R15, and the function, the pipeline and its latency, the throughput, the clocks, the
+modes, the port budgets and the eight scan chains are those of ``dsc``. The base layers carry a spare pool of the
+3:2 derivative's type and rules. Like the 3:2 derivative it is closed at 900 MHz from its first run without ECO, with
+``core_clk`` at 1111.1 ps (33.4 ps of setup uncertainty and 8 ps for hold) and ``fab_clk`` at 2500 ps. The layout
+scripts are in ``flow/dsc_w256`` and use ``flow/lib``, and the released databases and their builds stay as they are.
+The derivative's limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - Die
+     - 282.85 to 282.86 um wide and 140.39 to 140.41 um high, 39,700 to 39,725 um2
+   * - Pins
+     - Each pin at its place on layout R15, with the same name, layer and shape
+   * - Utilization (cells, taps and SRAMs over the core)
+     - 52%, within 2 points either way
+   * - Static IR drop
+     - 3% per rail, with 12 mW per 256x256 SRAM and 2 mW per 128x64 SRAM
+   * - Layers
+     - Signals on M2 to M7, power grid up to M9
+   * - Clock tree at SS
+     - Skew at most 40 ps, insertion delay at most 350 ps
+   * - SLVT
+     - At most 35% of cells
+
+What changes
+~~~~~~~~~~~~
+
+The RTL and test change is one patch, ``variants/dsc_w256.patch``, which make applies to a copy in the level's build
+folder with a design file that names the copy (``make w256-patch``). ``rtl/`` and ``tb/`` stay as locked.
+``dsc_sram_data`` becomes a 256-bit wrapper of one ``fakeram7_256x256`` (``u_bank<b>.u_data.u_macro``), and
+``dsc_bank`` instantiates it once with the enable, write enable and address that the pair shared. The SRAM holds the
+whole descriptor at address {set, way}, and in cycle 4 of the pipeline it is read in place of data SRAMs A and B. The
+patch adds a model of the macro, written from its pin list, and sets ``ID`` to 0x0D5C0200 in the RTL and in the
+reference model. The middle byte of ``ID`` names the base design (1 for the frozen RTL, 2 for this one) and the low
+byte is the metal revision (:doc:`interface`, section "Registers"). ``make w256-patch-proof`` proves the patched RTL
+against the frozen RTL with each bank's data array cut to one 256-bit box on both sides and the frozen ID constant
+put back, so that nothing else may differ. Its twin swaps two fill data bits on their way into the SRAM and must
+fail.
+
+The kit's Liberty views of the two data SRAMs differ only in width. The 256x256 has the 256x128's clock to output
+(218 ps), setup and hold (50 ps), pin capacitances and energy per transition, and the SRAM terms of the budgets stay
+as they are.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die and core are those of R15 (`Floorplan`_), 282.852 by 140.400 um with the core 0.54 um inside the die on the
+south, west and east sides. The data SRAMs stand flush with the north edge from y = 56.4 um as on R15. That is a
+multiple of the 0.048 um M4 pitch, which keeps their pins on tracks.
+
+The released pin rule can't be run again, because it places the north pins between the data SRAMs' edges, and these
+move. The pin script instead places each pin from a table of the pins of R15 (``flow/dsc_w256/r15_pins.tsv``, with
+name, layer and shape, written from R15's DEF by ``flow/lib/def_pins.py``). ``make pin-check`` compares every pin of
+the final DEF with those of R15's final DEF, which ``make signoff`` rebuilds beside it, and fails on any difference.
+Its twin ``make test-pin-check`` moves ``core_clk`` two tracks and must fail on that pin alone. Both run in ``make
+signoff``. The hub edge is thus that of R15, 1,523 pins 0.184 um apart in the hub's
+order, and as on R15 no rows are kept out under them. The north pins stand in the three gaps between the banks of
+R15, each 0.5 um in from the data SRAMs' edges there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Gap on R15
+     - x (um)
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (17)
+     - Banks 0 and 1
+     - 64.47 to 67.49
+   * - ``fab_clk``, ``fab_rst_n``, AHB-Lite, ``core_clk`` and ``core_rst_n`` (90)
+     - Banks 1 and 2
+     - 131.92 to 150.92
+   * - ``ntc_*`` (22)
+     - Banks 2 and 3
+     - 215.35 to 218.36
+
+The pins turn through M5, M3 and M7, which puts about a third of them on M3, and the macros block M1 to M4. No macro
+may therefore stand under these spans.
+
+Bank row
+~~~~~~~~
+
+The bank row sets the width here as on ``dsc``. The core is 282.852 - 2 x 0.54 = 281.772 um wide, and the bridge gap
+and the two side gaps keep the minimum widths they have on ``dsc`` (20 um for the register bridge, twice the 2 um halo
+for each side gap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 256x256
+     - 2:1 block
+   * - Data SRAMs
+     - 4 x 33.25 = 133.0 um
+     - 8 x 16.72 = 133.76 um
+   * - Bridge gap and side gaps
+     - 20 + 2 x 4 = 28 um
+     - 28 um
+   * - Left for channels
+     - 281.772 - 133.0 - 28 = 120.77 um
+     - 120.01 um, four channels of 30 um
+   * - SRAM area
+     - 4 x 33.25 x 84 + 4 x 16.72 x 21.6 = 12,616.6 um2
+     - 12,680.4 um2
+   * - Utilization with layout R7's areas
+     - (7,541.9 + 12,616.6) / 39,408.6 + 0.32% = 51.5%
+     - 51.6%
+
+The wider SRAMs leave 0.76 um more for channels and take 64 um2 less of the core.
+
+Data SRAM pin edge
+~~~~~~~~~~~~~~~~~~
+
+Both data SRAMs bring all their signal pins out as horizontal M4 stubs on one 84 um edge, in the same order, but a
+256x256 puts twice as many pins on it. Heights are from the SRAM's bottom edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - 256x256
+     - 256x128
+   * - ``rd_out``
+     - 256 from 0.048 to 36.792 um, 0.144 um apart
+     - 128 from 0.048 to 36.648 um, 0.288 um apart
+   * - ``wd_in``
+     - 256 from 39.744 to 76.488 um, 0.144 um apart
+     - 128 from 39.216 to 75.816 um, 0.288 um apart
+   * - ``addr_in``, ``we_in``, ``ce_in``, ``clk``
+     - 8 + 3 in the top 4.56 um (from 79.44 um)
+     - 8 + 3 in the top 5.62 um (from 78.384 um)
+   * - Signal pins
+     - 523
+     - 267
+
+The kit's M4 tracks run east to west on a 0.048 um pitch (tech LEF and track grid). A 256x256 thus has a data pin on
+every third M4 track over 76 um of its edge, and a 256x128 on every sixth. The 256 read data bits leave in the lowest
+37 um, about seven wires per um against 20.8 M4 tracks per um.
+
+Arrangements
+~~~~~~~~~~~~
+
+With its pins on one edge, a data SRAM can face a channel of its own or share one with a mirrored neighbour. Both
+fit the row.
+
+- A: one channel per bank. The banks keep the spans of R15, 2 x 16.72 + 30 = 63.44 um, which makes each channel
+  63.44 - 33.25 = 30.19 um wide and leaves the gaps between the banks, with the north pins in them, where they are.
+  Each data SRAM faces its channel, and its tag stands at the top of the channel beside the SRAM's address pins,
+  6.7 um from the SRAM's pin edge. Banks 0 and 1 have the SRAM west of the channel (FN, pins east), and banks 2
+  and 3 are mirrored (N, pins west), so the channels of banks 1 and 2 flank the bridge gap.
+- B: two channels of 120.77 / 2 = 60.39 um, each shared by two mirrored banks (0 and 1, 2 and 3), with both tags at
+  its top and the side gaps at the ends of the row. The bridge gap then stands about where it stands on R15, and the
+  scan and notice pins fall at the middle of the shared channels (37.79 to 98.17 um and 184.67 to 245.05 um). The
+  two tags of a channel must stand far enough apart to leave those pins clear.
+
+The tag has 64 read data, 64 write data and 7 address pins, with write enable, enable and clock, 138 in all. The SRAM
+pins that reach each channel are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+     - 2:1 block
+   * - Data SRAM pins
+     - 256 + 256 + 8 + 3 = 523, from one edge
+     - 2 x 523 = 1,046, from both edges
+     - 2 x 267 = 534, from both edges
+   * - Tag pins
+     - 64 + 64 + 7 + 3 = 138
+     - 2 x 138 = 276
+     - 138
+   * - In all
+     - 661
+     - 1,322
+     - 672
+   * - Per um of channel width
+     - 21.9
+     - 21.9
+     - 22.4
+
+Per um of width the channels of A and B carry the same load, a little less than those of the 2:1 block. In A each
+channel takes its pins from one edge at twice the density, and the bank logic works beside one SRAM. In B the two
+pin edges of a channel are 60 um apart, and its top holds two tags with both data SRAMs' address and clock pins.
+The arrangement is chosen by trial global route, see the run record.
+
+We took A. At global route with the same settings (trials W6 and W5) A had no gcell edge over the adjusted
+capacity and 2.3% of the die over the detailed router's reach, and B had 2 edges and 3.4%. B kept 14 ps more setup
+at SS there (+44.5 against +30.1 ps), which A no longer needs once routed (+53.2 ps). In B the tags stand at R15's
+distance from their data SRAMs (6.64 um), so that the middle 13.7 um of each channel stays free under R15's scan and
+notice pins. A first trial of B with both tags at the channel's middle covered 8 scan pins and 11 notice pins.
+
+Tag compare and bank output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hit verdict drives three pins of the one data SRAM in the same cycle: the way bit of the address
+(``addr_in[0]``), the enable and the write enable. The set bits come from the register that holds the bank's
+operation. On the 2:1 block the same three signals drive six pins on two SRAMs, one of them across the channel about
+23 um from the tag's pin edge. The worst same-cycle path, tag compare and way select to the data SRAM address
+(707 ps at 900 MHz, an estimate on the SRAMs' typical view), loses the second SRAM's load and wire and gains a
+little. In arrangement A the tag's read data lies 7.9 to 21.1 um below those three pins and 6.7 um across from them.
+
+The read data of a bank leaves one edge in about 37 um, at seven wires per um. Each bank's output register
+(``res_data``, 256 flops) therefore stands in an exclusive fence banded along that edge, from the SRAM's halo into
+the channel and from the SRAM's bottom 37 um up, as deep as its flops need at 50% density. On the 2:1 block the same
+256 bits left two facing edges at half that density each. The band stands at the foot of the data band, next to the
+south strip, where the crossbar starts.
+
+On the chosen layout each band is 5.08 um wide and 37 um deep, so the 256 registers fill it to about half.
+
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+A 256x256 is counted at 12 mW, twice a 256x128 for twice the bits, which is the same energy per bit. The tags keep
+their 2 mW. The macros then total 4 x 12 + 4 x 2 = 56 mW, as on the 2:1 block (8 x 6 + 4 x 2), and the macro band's
+density is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Macro power
+     - Density
+   * - One 256x256
+     - 12 mW over 33.25 x 84 um
+     - 4.30 W/mm2
+   * - One 256x128 (2:1 block)
+     - 6 mW over 16.72 x 84 um
+     - 4.27 W/mm2
+   * - One tag SRAM
+     - 2 mW over 16.72 x 21.6 um
+     - 5.54 W/mm2
+   * - Macro band, full width
+     - 56 mW over 281.772 x 84 um
+     - 2.37 W/mm2, as on the 2:1 block
+
+The grid is that of ``dsc`` (`Power grid`_), laid from the macros' edges by query, and its M5, M6 and M8 strap plan
+is fitted again to the new edges. The data band (y = 56.4 to 140.4 um) and the tag row (from y = 118.8 um) keep the
+heights of R15. M6 is therefore dense over the strip and the tag row and half as dense over the data SRAMs, and M8
+takes its 2 um straps on 6.48 um over the band, as on R15. The M5 straps on their 5.4 um pitch cross the M4 supply
+rails of a 256x256 about six times over its 33.25 um width, where a 256x128 had three. The die is that of R15, and
+with it the bump sites, and the committed feed points are those of ``dsc``. The IR drop must stay within 3% on each
+rail, on the sign-off's basis of the workload's activity with each SRAM's Liberty power plus the limit's 12 mW per
+256x256 and 2 mW per 128x64. The SRAMs have only a typical view, so the IR figures are estimates.
+
+The sign-off run S15 gives the IR drop of each rail on the chosen layout (see the run record).
+
+
+Clock tree
+~~~~~~~~~~
+
+The tree serves eight SRAM clock pins instead of twelve. Each stands at the top of its macro's pin edge, 0.26 um
+below the top of a 256x256 and 0.22 um below that of a tag (0.41 um on a 256x128), and the SRAM ends of the tree lie
+along the north edge as on R15. Each SRAM is clocked through a BUFx12f at its clock pin, fed beside a free tree
+buffer and aimed 5 ps before the latest register, and the registers behind the notice pins are held no earlier than
+the registers' mean arrival, as on the 3:2 derivative. The feed search reaches farther than the 40 um of the 3:2
+derivative (``CLOCK_SRAM_RADIUS`` in the level's settings), because the clock pins of the outer data SRAMs stand
+toward the north corners, away from the tree buffers. The limits are those of ``dsc``. At SS the spread
+of arrivals over each clock's registers and SRAM clock pins is at most 40 ps and the insertion delay at most 350 ps,
+measured by ``make flat-timing`` on the final netlist and its parasitics.
+
+Within 80 um the tree step found no feed of the registers' arrival for the data SRAMs of banks 0 and 3, which
+came 30 ps late and 36 ps early, and flat timing read 41.9 ps of spread (trial W3). The search reaches 120 um with
+24 candidates on this level. On the chosen layout (W6) flat timing gives 24.6 ps of spread at SS, with core_clk
+arriving between 257.1 and 281.7 ps and fab_clk between 280.2 and 281.4 ps.
+
+
+Budgets at 900 MHz
+~~~~~~~~~~~~~~~~~~
+
+The budgets of `Budgets at the slow corner`_ follow from the period, the uncertainty, the capturing element's setup,
+the skew and the derates. The 256x256 has the timing of the 256x128, and the 900 MHz column of those budgets holds
+for this derivative. The crossbar ends at a register and has 964 ps (`Budgets at 1111.1 ps`_). The port paths meet
+the pins of R15 and a south strip of its depth. The tag compare path gains a little (above), and the fill write slot
+writes one SRAM edge instead of two.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Each flop is scanned into eight chains as on ``dsc``, balanced to within 1%, stitched by location after global
+placement and re-ordered by the clock tree's leaf buffers, with the ``fab_clk`` flops at the head of one chain
+followed by a lockup latch. The spare pool is that of the 3:2 derivative (`Spare pool`_): clusters of the same
+twelve LVT cells on a grid that keeps each row site within 20 um (Manhattan) of a cluster's centre, fixed before
+global placement and dont_touch, with the gate inputs on the cluster's tie net, the outputs open and no flip-flop.
+``flow/lib/spares.tcl`` places them on the rows of this floorplan. Where a cluster pushed off its aim would leave a
+row site beyond the reach, the script lays the grid again with the reach lowered by the miss, up to six times. The
+floorplan check holds the pool as on the 3:2 derivative, with the number of clusters that this floorplan gives.
+
+On this floorplan the first grid left a row site 20.25 um from a cluster, and the second took 71 clusters (852
+cells) within 19.44 um. The pool adds 0.3 points of utilization (51.1% with it, 50.8% without, on W6).
+
+
+Shared with the released block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - On ``dsc_w256``
+   * - RTL, testbench and reference model
+     - The frozen sources with the patch, which changes ``dsc_sram_data``, the data SRAM instance in ``dsc_bank`` and
+       ``ID``, and adds the macro's model
+   * - Constraints
+     - The functional and shift SDC of ``dsc``, at 1111.1 ps
+   * - Die, core, pins and pin order
+     - Those of R15
+   * - Tag SRAMs
+     - The same macro, at the height it has on R15, at the top of a channel
+   * - Power grid and bump feed points
+     - The rules and feed points of ``dsc``
+   * - Layout steps and settings
+     - ``flow/lib`` and the settings of ``dsc``, with the 3:2 derivative's clock, hold repair and spare pool settings
+   * - Sign-off
+     - The part common to all levels, with the level's configuration and locked limits
+
+The bank row, the output register fences and the data SRAMs' abstract and views are new on this derivative.

@@ -413,6 +413,71 @@ and fill.
      - 0
      - 48,730 (756 spares)
 
+The derivative ``dsc_w256`` runs the patched copy at 1111.1 ps on R15's die with R15's pins, with the flow's timing
+at SS for setup and at FF for hold, at 8 threads (:doc:`w1_w256_floorplan`). Overflow counts the gcell edges over the
+adjusted capacity after the global route step's repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 22 10 10 10 6 10
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS 1111.1 ps
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+   * - W1
+     - 80bf4a9
+     - global route, one channel a bank in R15's bank span (:doc:`w1_w256_floorplan`)
+     - +37.3 (global route)
+     - +10.0 (global route)
+     - 0
+     - --
+     - 51,230
+   * - W2
+     - 80bf4a9, ``SRAM_ARRANGEMENT`` shared
+     - global route, two shared channels with both tags over R15's scan and notice pins
+     - +25.6 (global route)
+     - +10.0 (global route)
+     - 1 edge
+     - --
+     - 50,528
+   * - W3
+     - 80bf4a9
+     - GDS and hand-off views of W1; flat timing fails the 40 ps clock spread (41.9 ps)
+     - +64.0
+     - +5.5, shift +2.0
+     - 0
+     - 0
+     - 51,230
+   * - W4
+     - 80bf4a9, ``CLOCK_SRAM_RADIUS`` 120
+     - GDS from W1's placement, SRAM feeds searched within 120 um; flat timing fails shift hold at FF by 0.2 ps
+     - +54.4
+     - +6.0, shift +0.6
+     - 0
+     - 0
+     - 50,749
+   * - W5
+     - 56e1d47, ``SRAM_ARRANGEMENT`` shared
+     - global route, shared channels with the tags clear of R15's pins
+     - +44.5 (global route)
+     - +15.1 (global route)
+     - 2 edges
+     - --
+     - 51,424
+   * - W6
+     - 56e1d47
+     - GDS from W1's placement, hold repair aimed at 15 ps; the 256-bit derivative's layout, own checks pass
+     - +53.2
+     - +10.5, shift +8.3
+     - 0
+     - 0
+     - 51,032 (852 spares)
+
 Records
 -------
 
@@ -441,3 +506,4 @@ Records
    f8_spare_pool
    e6_metal_eco
    s14_signoff
+   w1_w256_floorplan
