@@ -15,7 +15,8 @@ and the grid on M8 and M9 are those of R15 in every database, and so is the logi
 port pins see a buffer of the same size in every database, at another threshold on those two pins of the 1 GHz
 one. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart.
 The 3:2 derivative ``dsc_3x2`` is a fourth database with its own outline and pins, described in its own section
-(`The 3:2 derivative`_).
+(`The 3:2 derivative`_). The derivative ``dsc_w256`` with 256-bit data SRAMs is a fifth, which takes R15's outline
+and pins (`The 256-bit derivative`_).
 
 Hub edge
 --------
@@ -245,40 +246,10 @@ table, since their layout is the same and the arcs don't depend on the period (r
 differs from its flat timing by the same amounts (S10 on E3, S11 on the database after its logic ECO and E5 after
 round 11, with the same six arcs to 0.1 ps): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
 0.3 ps of R15's but for ``lkp0_valid`` setup (115.4 ps against 146.9 ps): the ECO resized cells on its path into
-``lkp_ready``, whose flat timing went from 142.9 ps (R15, at either period) to 111.6 ps. The model differs from flat timing by at most 7.1 ps, and it reads the clock-to-output of
-``miss_valid`` early by that much, so a hold check at the chip against the model has 7 ps in hand.
-
-.. list-table:: SS model against flat timing, layout R15 (run S8)
-   :header-rows: 1
-
-   * - Arc (worst edge)
-     - Model (ps)
-     - Flat timing (ps)
-     - Difference (ps)
-   * - ``lkp0_valid`` setup, fall
-     - 146.9
-     - 142.9
-     - +4.1
-   * - ``lkp1_req[39]`` hold, rise
-     - 147.4
-     - 147.4
-     - 0.0
-   * - ``fill_data[0]`` setup, fall
-     - -28.2
-     - -28.2
-     - 0.0
-   * - ``fill_valid`` hold, fall
-     - 130.7
-     - 130.7
-     - 0.0
-   * - ``ret0_valid`` clock to output, max, rise
-     - 386.5
-     - 389.8
-     - -3.3
-   * - ``miss_valid`` clock to output, min, fall
-     - 357.3
-     - 364.4
-     - -7.1
+``lkp_ready``, whose flat timing went from 142.9 ps (R15, at either period) to 111.6 ps. R15's model differs from
+flat timing by +4.1, 0.0, 0.0, 0.0, -3.3 and -7.1 ps on the six arcs. It reads the clock-to-output of
+``miss_valid`` 7.1 ps early, so a hold check at the chip against the model has 7 ps in hand. R15's six arcs stand
+beside those of the 256-bit derivative in `Port arcs of the 256-bit derivative`_.
 
 Power
 -----
@@ -671,6 +642,211 @@ Software then polls ``STATUS`` until ``idle`` reads 1. Fills for requests alread
 must keep flowing during the poll, because misses complete only with their fills and a waiting command may complete
 only after later retirements. A reset or clock stop before ``idle`` reads 1 loses the work held (`Resets`_).
 
+The 256-bit derivative
+----------------------
+
+``dsc_w256`` is the same RTL with each bank's two 256x128 data SRAMs replaced by one ``fakeram7_256x256``, laid out
+in the outline of R15 and closed at 1111.1 ps (900 MHz) without ECO. It drops into R15's slot. The die of 282.852 by
+140.4 um, the core, every pin with its name, layer and shape, and the pin order are those of R15, and so are the
+ports, modes, port shares, constraints, the eight scan chains and the bump feed points. The chip's floorplan, hub
+placement, bump map and constraints therefore serve both databases. The netlist, parasitics and timing models are
+the derivative's own, and the chip must time it with them. The layout is trial W6 of the run record "W1 to W6: the
+256-bit derivative's floorplan", built at commit 56e1d47, and sign-off run S15 judged it. The plan is in
+:doc:`spec` (section "Derivative with 256-bit data SRAMs").
+
+.. image:: dsc_w256_layout.png
+   :alt: Routed 256-bit derivative without its upper routing layers
+
+Each data SRAM stands flush on the north edge in R15's span of its bank and faces a channel of its own, 30.19 um
+wide, with the bank's tag SRAM at the top of the channel. Banks 0 and 1 have their data SRAM west of the channel and
+banks 2 and 3 are mirrored, so the north pins keep R15's gaps between the banks. Each bank's output register
+(``res_data``) stands in a fence along its data SRAM's read pins. The base layers carry a spare pool of the 3:2
+derivative's kind (`Spare cells and metal-only revisions`_), 71 clusters of 12 cells.
+
+.. list-table:: What differs from R15
+   :header-rows: 1
+
+   * - Item
+     - R15 (``dsc``, ``dsc_eco900``)
+     - ``dsc_w256`` (W6)
+   * - ``ID``
+     - 0x0D5C0100
+     - 0x0D5C0200
+   * - Data SRAMs
+     - eight ``fakeram_256x128``, two a bank (``u_data_a``, ``u_data_b``)
+     - four ``fakeram7_256x256``, one a bank (``u_bank<b>.u_data.u_macro``)
+   * - Tag SRAMs
+     - four ``fakeram7_128x64``
+     - the same, at R15's height
+   * - Clock pins of ``core_clk``
+     - 9,196, 12 of them SRAMs
+     - 9,192, 8 of them SRAMs
+   * - Macro power in the IR check
+     - 8 x 6 + 4 x 2 = 56 mW
+     - 4 x 12 + 4 x 2 = 56 mW
+   * - Spare cells
+     - none
+     - 852 in 71 clusters
+
+The 256x256's Liberty view has the 256x128's clock to output, setup, hold, pin capacitances and energy per
+transition, and the limits count it at 12 mW, twice a 256x128 for twice the bits. The macros therefore add up to the
+2:1 block's 56 mW in the IR check. Software tells the derivative from R15 by ``ID`` (:doc:`interface`, section "ID
+values").
+
+``make pin-check LEVEL=dsc_w256`` compares every pin of the final DEF with R15's by name, layer and shape. On W6 it
+found 1,652 pins against 1,652, 0 missing, 0 extra and 0 differing. That run compared them with the committed table
+of R15's pins (``flow/dsc_w256/r15_pins.tsv``, written from R15's DEF by ``flow/lib/def_pins.py``), which the pin
+script also reads. In ``make signoff`` the check compares them with R15's final DEF, which the same run rebuilds.
+Its twin ``make test-pin-check LEVEL=dsc_w256`` moves ``core_clk`` two tracks and failed on that pin alone, as it
+must.
+
+W6 has 51,032 cells when routed, 10.0% of them SLVT (5,085). The cells, taps and SRAMs take 51.1% of the core with
+the spare pool and 50.8% without it.
+
+Clocks of the 256-bit derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are those of ``dsc`` (`Clocks`_). Flat timing of W6's hand-off netlist with its SPEF at 1111.1 ps
+(``make flat-timing LEVEL=dsc_w256``, functional mode, and shift mode gives the same figures):
+
+.. list-table:: Clock insertion delay and skew of dsc_w256 (layout W6)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest arrival (ps)
+     - Latest arrival (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 257.1
+     - 281.7
+     - 24.6
+   * - ``core_clk``
+     - TT
+     - 186.6
+     - 204.8
+     - 18.2
+   * - ``core_clk``
+     - FF
+     - 146.2
+     - 164.6
+     - 18.5
+   * - ``fab_clk``
+     - SS
+     - 280.2
+     - 281.4
+     - 1.3
+   * - ``fab_clk``
+     - TT
+     - 203.5
+     - 204.5
+     - 1.1
+   * - ``fab_clk``
+     - FF
+     - 158.4
+     - 159.6
+     - 1.3
+
+The eight SRAM clock pins arrive between 259.8 and 267.9 ps at SS, inside the registers' spread. The latest
+arrival of ``core_clk`` at SS is 12.5 ps later than on R15 (281.7 against 269.2 ps). The clock pins of the outer data
+SRAMs stand toward the north corners, away from the tree buffers, so their feeds are searched within 120 um of them.
+Within 80 um the spread came to 41.9 ps (trial W3).
+
+Port arcs of the 256-bit derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-arcs LEVEL=dsc_w256`` sets the six port arcs of the derivative's SS model beside flat timing of the
+same netlist and SPEF. The table puts them beside R15's, so that the hub can time the derivative again with its
+model. R15's figures are from run S8 at 1149.4 ps and the derivative's from W6 at 1111.1 ps. The arcs don't depend on
+the period (`Port timing`_). Each figure is taken at the edge that flat timing finds worst, and for four arcs that
+edge differs between the two layouts, as the first column says.
+
+.. list-table:: SS model against flat timing, R15 (run S8) and dsc_w256 (layout W6)
+   :header-rows: 1
+
+   * - Arc, worst edge on R15 and on ``dsc_w256``
+     - R15 model (ps)
+     - R15 flat timing (ps)
+     - ``dsc_w256`` model (ps)
+     - ``dsc_w256`` flat timing (ps)
+   * - ``lkp0_valid`` setup, fall and rise
+     - 146.9
+     - 142.9
+     - 60.6
+     - 60.1
+   * - ``lkp1_req[39]`` hold, rise and fall
+     - 147.4
+     - 147.4
+     - 160.7
+     - 160.7
+   * - ``fill_data[0]`` setup, fall and rise
+     - -28.2
+     - -28.2
+     - -60.2
+     - -60.2
+   * - ``fill_valid`` hold, fall on both
+     - 130.7
+     - 130.7
+     - 135.4
+     - 135.4
+   * - ``ret0_valid`` clock to output, max, rise on both
+     - 386.5
+     - 389.8
+     - 544.4
+     - 582.9
+   * - ``miss_valid`` clock to output, min, fall and rise
+     - 357.3
+     - 364.4
+     - 458.8
+     - 462.0
+
+The derivative's model differs from its flat timing by +0.5, 0.0, 0.0, 0.0, -38.5 and -3.2 ps.
+
+``ret0_valid`` is the derivative's weak output. Its clock to output is 582.9 ps in flat timing against R15's
+389.8 ps, and the model reads it 38.5 ps early. The register stands far from its pin, and the path runs from
+``u_return_xbar.ret_valid[0]`` through three small inverters (``INVx1``, ``INVx1`` and ``INVx2``, with slews near
+120 ps) to it. W6 has no fences for the return registers, which the 3:2 derivative has along its south edge. The
+output still meets its share, since the port budgets count from the registers' mean clock arrival and the sign-off
+command's worst output setup at SS over all outputs is +170.6 ps (``ret1_data[106]``, S15). A hub that times the derivative must use the derivative's model,
+not R15's, and should add 38.5 ps to the model's clock to output of ``ret0_valid``, or take the flat figure.
+
+Timing and power of the 256-bit derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block the uncertainties and derates are those of ``dsc`` at 1111.1 ps (`Port timing`_). Flat timing of
+W6 gives setup +55.2, +170.7 and +229.0 ps and hold +21.1, +11.3 and +8.5 ps at SS, TT and FF, the worse of the two
+modes (hold is worst in shift mode at every corner).
+
+Sign-off run S15 (``signoff run signoff/dsc_w256.toml -j 6`` on W6's database) ended in ``SIGNOFF PASS``. The
+sign-off command gives setup +54.1, +171.1 and +228.9 ps and hold +22.4, +13.8 and +9.5 ps at SS, TT and FF, the
+worse of the two modes. Its tightest setup ends at every corner are the retire notice's paths into
+``u_epoch.count_q``.
+
+The bumps are those of ``dsc`` (`Power`_), and so are the committed feed points. The worst VDD drop lies at bank
+1's tag SRAM and the worst VSS drop at bank 0's data SRAM, the westmost.
+
+.. list-table:: Static IR drop of dsc_w256 in the workload at TT, against 3% of 0.7 V
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Left for the chip
+     - Run
+   * - VDD
+     - 1.24% (8.69 mV)
+     - 1.76% (12.3 mV)
+     - S15
+   * - VSS
+     - 1.88% (13.2 mV)
+     - 1.12% (7.8 mV)
+     - S15
+
+In the workload at 1111.1 ps (functional mode, TT) the derivative draws 87.6 mW, 76.5 mW of it in the SRAMs (S15).
+The 2:1 block's 900 MHz database draws 98.1 mW, 87.1 mW of it in the SRAMs (S9 and S11). The limits add the same
+56 mW for the macros on both, but four data SRAMs with the 256x128's energy per transition take half the power of
+eight in the Liberty views. Both figures are estimates, as for ``dsc``.
+
 Resets
 ------
 
@@ -755,7 +931,8 @@ timing, and flat timing of the hand-off views differs from it by a few ps.
 Figures that are estimates
 --------------------------
 
-The SRAMs (``fakeram7_128x64`` and ``fakeram_256x128``) have a typical view only, which every corner uses with twice
+The SRAMs (``fakeram7_128x64``, ``fakeram_256x128`` and, on ``dsc_w256``, ``fakeram7_256x256``) have a typical view
+only, which every corner uses with twice
 the cells' derate. Every figure that rests on them is an estimate:
 
 - setup and hold of paths that start or end at an SRAM, at every corner, and the port arcs that pass through one
@@ -770,8 +947,8 @@ Hand-off views
 of the 900 MHz database to ``build/dsc_eco900/handoff``, and ``make eco-handoff ECO_BIN=1000`` those of the 1 GHz
 database to ``build/dsc_eco1000/handoff``, timed at 1000 ps. ``make handoff LEVEL=dsc_3x2`` writes those of the 3:2
 derivative to ``build/dsc_3x2/handoff``, timed at 1111.1 ps. ``make metal-eco-handoff`` writes those of its
-metal-only revision to ``build/dsc_3x2_metal_eco/handoff``, timed at 1111.1 ps as well. All five write the same set
-of files.
+metal-only revision to ``build/dsc_3x2_metal_eco/handoff``, and ``make handoff LEVEL=dsc_w256`` those of the 256-bit
+derivative to ``build/dsc_w256/handoff``, both timed at 1111.1 ps as well. All six write the same set of files.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +956,8 @@ of files.
    * - File
      - Contents
    * - ``dsc.gds``
-     - Layout with the standard cells merged in. The two SRAM cells are empty, because the kit has no layout for
-       them, so the chip must merge its own.
+     - Layout with the standard cells merged in. The SRAM cells are empty, because the kit has no layout for them,
+       so the chip must merge its own.
    * - ``dsc.lef``
      - Abstract with the signal and supply pins and the blockages
    * - ``dsc.v``

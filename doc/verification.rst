@@ -114,9 +114,9 @@ same port, when the kept entry goes to a lookup that is not the holder's head, a
 reservation disagrees with the head that it found. ``+turn_bound=N`` sets the bound in place of three. The probe
 reaches inside the design, which the sign-off command does not allow in its bench (the design check fails on a
 hierarchical name or a ``bind`` into ``dut``, and the bench also runs on netlists). It is therefore left out of
-``design.json`` and runs as our own check, ``make turn-probe``, outside CI, because building the bench with it takes
-about nine minutes. In all eleven runs the
-heads saw at most three kept entries go to other ports and the refused lookups at most nine.
+``design.json`` and runs as our own check, ``make turn-probe``, outside CI, because it takes 3 to 6 minutes at
+four jobs. In all eleven runs the heads saw at most three kept entries go to other ports and the refused lookups at
+most nine.
 
 The miss streams of ``directed_c`` have a hub delay of 150 to 250 cycles, so the count bound also gives a bound in
 cycles, which the run asserts on every lookup from transfer to answer:
@@ -199,11 +199,13 @@ Our own checks
      - Shown to fail on
    * - Four-state reset check (``make reset-check``)
      - Holds both resets, releases them, and fails on any unknown control output through the tag initialization,
-       in the four-state simulator
+       in the four-state simulator, on the RTL and SRAM models of the level's design file and sign-off
+       configuration
      - a run that never asserts the resets (``make test-reset-check``)
    * - Scan shift check (``make scan-check``)
      - Shifts a pseudo-random stream through each of the eight chains of the stitched netlist at 10 ns, with both
-       clocks in phase, and compares each output with its input one chain length later
+       clocks in phase, and compares each output with its input one chain length later. The SRAM models are those
+       of the level's sign-off configuration
      - chain 0 given one flop too many (``make test-scan-check``)
    * - Floorplan check (``make check-floorplan``)
      - Holds the placed design (in CI) and the final one (in ``make signoff``) and the flow's settings to
@@ -225,9 +227,14 @@ Our own checks
        hold to zero, and the skew and insertion delay of each functional clock at SS to 40 ps and 350 ps
      - the slow functional session at a 900 ps period (``make test-flat-timing``)
    * - Turn probe (``make turn-probe``)
-     - Follows each port's head inside the design in every run, and fails past three kept entries to other ports
-       for one head, past three for each older refused lookup, or when the kept entry goes to another lookup
+     - Follows each port's head inside the design in every run of the level's design file, and fails past three
+       kept entries to other ports for one head, past three for each older refused lookup, or when the kept entry
+       goes to another lookup
      - the RTL before the head reservation, and ``+turn_bound=2`` on the current RTL (``make test-turn-probe``)
+   * - Pins against R15 (``make pin-check LEVEL=dsc_w256``)
+     - Compares every pin of the final DEF with those of R15 by name, layer and shape, and fails on a missing, extra
+       or differing pin
+     - ``core_clk`` moved two tracks, which must fail on that pin alone (``make test-pin-check LEVEL=dsc_w256``)
    * - Equivalence of the placed netlist (in CI)
      - Proves the placed netlist equal to the RTL with scan held off, the scan output removed from both sides and
        X in the reference kept strict
@@ -256,10 +263,11 @@ Our own checks
      - Two Murphi models of the protocol, outside CI
      - each review fix switched off (``make model-faults``)
 
-Every check above but the ECO ones also runs on the 3:2 derivative (``LEVEL=dsc_3x2``), at its period of 1111.1
-ps and with its own failing twins. The hold diagnosis (``make hold-diagnosis``) is a report, not a check: it runs
-the global route step again on a tree database and splits each hold end's change by cause and end class (run record
-H1).
+Every check above but the ECO ones and the pin check also runs on the 3:2 derivative (``LEVEL=dsc_3x2``) and on
+the 256-bit derivative (``LEVEL=dsc_w256``), at their period of 1111.1 ps and with their own failing twins. The pin
+check is the 256-bit derivative's alone. The hold diagnosis (``make hold-diagnosis``) is a report, not a check: it
+runs the global route step again on a tree database and splits each hold end's change by cause and end class (run
+record H1).
 
 The block is flat, so flat timing covers one level. It runs in the layout tool's timer on the same netlist and
 parasitics as the hand-off views, so it shows what the chip will see when it reads them.
@@ -432,8 +440,8 @@ and the target fails if any of them did.
 
 The SLVT, bump feed, scan shift, reset and flat timing checks of Our own checks also run on the revision, each
 with its failing twin. The twins of the floorplan check and of the bump feed run on the base's database, and only
-while the base's build is up to date. The reset check simulates the RTL that ``design.json`` names, so in this lane
-it runs on the locked RTL, not on the patched copy.
+while the base's build is up to date. The reset check simulates the revision's patched copy, from the design file
+beside it (`Simulations of patched copies`_).
 
 The sign-off run then holds the revision to its base with the sign-off command's frozen check (every cell of the
 base with its master and place, ports, pins, pin order, outline, clock tree, and V6 to M9), and proves the final
@@ -452,33 +460,184 @@ What is open
   the second core edge after. How long the work itself takes is not bounded by these checks.
 - ``idle`` is a new path across the blocks into the register file, and the bench sees it only through ``STATUS``
   reads at the pins.
-- The turn probe (see Turn order of refused lookups) was not run again on the patched RTL.
-- The reset check was not run on the patched RTL (above).
+- The turn probe runs outside CI and ``make signoff``, and it was run on the patched copy once
+  (`Simulations of patched copies`_).
+
+256-bit data SRAM derivative
+----------------------------
+
+The derivative ``dsc_w256`` keeps the released RTL and bench but for two things. Each bank's data array is one
+256x256 SRAM (``u_bank<b>.u_data.u_macro``) in place of the pair ``u_data_a`` and ``u_data_b``, and ``ID`` reads
+0x0D5C0200. ``variants/dsc_w256.patch`` makes both changes, and ``rtl/`` and ``tb/`` stay as locked. ``make
+w256-patch`` copies ``rtl/`` and ``tb/`` into ``build/dsc_w256/source``, applies the patch there and writes a design
+file beside the copy that names it, with ``core_clk`` at 1111.1 ps. In the bench the patch changes only the ``ID``
+value that the reference model expects, so the derivative runs the released bench's eleven runs.
+
+Function figures
+~~~~~~~~~~~~~~~~
+
+The figures below come from the sign-off command's lock, design, bench, mutants and coverage checks under
+``signoff/dsc_w256.toml`` with four jobs, on commit 43bce86 plus uncommitted files. The verdict of that run is
+PARTIAL, because only these checks ran, and each of them passed. The full sign-off run S15 on layout W6 (commit
+56e1d47) gave the same figures and ended in ``SIGNOFF PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Check
+     - ``dsc_w256``
+     - Released (S14)
+   * - Bench
+     - 15 of 15 items, all 11 runs pass
+     - 15 of 15 (``dsc_3x2``)
+   * - Workload figures
+     - 4,000 lookups per 1,000 cycles, longest hit 6 cycles, 1,205 lookups per 1,000 cycles over all runs, 18,404
+       cycles
+     - those of ``dsc_3x2``, which runs at the same period
+   * - Mutants, all modules and control logic
+     - 29 of 30 and 19 of 20, survivors 26 and 99
+     - 29 of 30 and 19 of 20, survivors 26 and 99
+   * - Coverage
+     - 785 of 785 lines and 289 of 289 branches
+     - the same
+
+The two survivors are the released ones (``'!replay'`` stuck at 1 in ``dsc_port`` and ``'fill_grant &&
+!fill_req_answer'`` stuck at 1 in ``dsc_issue``, see `Mutants and coverage`_). Neither touches the patched lines, and
+both stay in ``signoff/pending``. One more mutant was proved equivalent and replaced (number 2, ``a_error`` stuck at 1
+in ``u_bank3.b_tag_en``). Mutant 17 was set aside by the sign-off command's rule for RAM pins and then replaced. It
+inverts address bit 0 at the new macro of bank 1, which exchanges the two ways' words for every read and write
+alike, so no output can show it.
+
+Patch proof
+~~~~~~~~~~~
+
+``make w256-patch-proof`` proves that the patch changes nothing outside the data array and the ``ID`` constant. It
+takes the patch's RTL hunks alone and compares the patched copy with the frozen RTL in the equivalence check's
+replace mode, in which every power-up of the patched side must behave like some power-up of the frozen side.
+``tools/w256_cut.py`` first cuts the data array on both sides at one 256-bit black box, ``dsc_data_cut u_data``:
+
+- On the frozen side, the pair of 128-bit instances becomes one box with the pair's enable, write enable and
+  address, the whole of ``fill_data`` and the whole of ``data_rd``. The two halves always take the same enable,
+  write enable and address, so the pair is one array of 256 words of 256 bits by construction.
+- On the patched side, the one instance of the 256-bit wrapper becomes the same box with the patch's own
+  connections.
+
+The script fails when it doesn't find the frozen pair's text exactly once, or when an instance of the wrapper
+remains. The box's 266 inputs are compared on both sides, and its 256 outputs are paired by name. The patched copy's
+``ID_VALUE`` is set back to the frozen value once the script has checked that the line holds 0x0D5C0200 and that it
+is the only difference in ``dsc_regs.sv``. With the constant set back, every output and every bit of the register
+file's read data stays compared. Cutting the two read data bits that differ (8 and 9) would instead have freed those
+bits for every register read. The bench checks the ``ID`` value itself, since its reference model expects
+0x0D5C0200 at every read of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result (commit 43bce86 plus uncommitted files)
+   * - ``make w256-patch-proof``
+     - equal, exit 0, 1,140 outputs, 1,364 box input pins and 9,451 registers on each side, 5.8 s in the check
+       and 13 s for the target
+   * - ``make test-w256-patch-proof``
+     - differs at ``u_bank*.u_data.wdata[127]`` and ``[128]``, exit 1, 32 s in the check and 39 s for the target
+
+The twin applies a copy of the patch in which fill data bits 127 and 128 are swapped on their way into the data
+SRAM, and it must find a difference. The same target then checks that the cut refuses a ``dsc_regs.sv`` with a
+second change (``CONFIG_VALUE``) and a frozen copy whose pair is already gone (exit 1 each). In a single trial that
+is not kept as a target, read data bits 127 and 128 were swapped instead, and the check found that difference too,
+at ``u_bank0.res_data[128]`` (exit 1). That trial shows that the box outputs are paired by name.
+
+The proof does not cover the wrapper ``dsc_sram_data`` or the macro's model, since both lie inside the cut. The
+patch changes only the wrapper's widths and macro name, and the pin connections are the released ones. The macro's
+model was written from its pin list. The bench, and the sign-off command's gate simulation and RTL equivalence in
+the full run, check both.
+
+Simulations of patched copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state reset check, the scan shift check and the turn probe take their RTL, bench and SRAM models from the
+level's design file and from the ``[[macro]]`` models of its sign-off configuration (``tools/sim_files.py``). Each
+level therefore simulates its own sources, which for ``dsc_w256``, the metal revision and the 1 GHz bin are their
+patched copies (:doc:`design_review`, finding N2). Before that, the reset check of a patched level ran on the frozen
+RTL, and the scan check could not elaborate the derivative's netlist. The checks of the copies ran on commit 43bce86
+plus uncommitted files, and those of layout W6's netlist on commit 56e1d47.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Sources
+     - Result
+   * - Reset check
+     - ``dsc_w256``'s copy
+     - PASS, and the twin without reset FAIL
+   * - Reset check
+     - the metal revision's copy
+     - PASS, and the twin FAIL
+   * - Reset check
+     - the 1 GHz bin's copy (``build/dsc_eco1000``)
+     - PASS, and the twin FAIL
+   * - Scan shift check
+     - W6's final netlist with the copy's SRAM models
+     - PASS, 8 chains of 1,158 to 1,159 flops, 0 bits wrong, and the twin with chain 0 one flop longer FAIL
+   * - Turn probe
+     - ``dsc_w256``'s copy
+     - 11 runs, BENCH PASS, longest wait from refusal to acceptance 248 cycles (``directed_c``), and at
+       ``+turn_bound=2`` the probe asserts in ``directed_c``
+   * - Turn probe
+     - the metal revision's copy
+     - 12 runs with ``idle``, BENCH PASS, longest wait 248 cycles, and at ``+turn_bound=2`` the probe asserts in
+       ``directed_c``
+
+The longest wait is that of the released RTL (`Testbench`_). The turn probe took 3 to 6 minutes for each level at
+four jobs.
+
+Layout checks
+~~~~~~~~~~~~~
+
+The derivative's layout runs the checks of `Our own checks`_ with their failing twins at 1111.1 ps, the pin check
+among them. Its floorplan check also holds each SRAM at its place in the bank row, and a twin moves one data SRAM off
+that place. The figures of layout W6 (pins, flat timing, clocks and the SLVT share) and of sign-off run S15 are in
+:doc:`integration` (section "The 256-bit derivative").
 
 CI
 --
 
-CI runs ``make test`` on every landing: lock, design, bench, mutants and coverage through the sign-off command,
-the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with timing at
-both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL and its
-failing twin, the early sign-off check on the placed DEF, the scan shift check and its failing twin, and the proof
-of the 1 GHz bin's RTL patch against the frozen module with its failing twin, and the check that the layout
-scripts call only OpenROAD's commands, with its failing twin. The 3:2 derivative's flow runs as well, to global
-placement with the floorplan check and its twins, equivalence of its placed netlist and its twin, and the early
-sign-off check under ``signoff/dsc_3x2.toml``. The metal revision's checks run in a lane of their own beside the
-layout, with their log in ``build/metal-checks.log``. The lane makes and synthesizes the patched copy, runs lock,
+CI runs ``make test`` on every landing, in six lanes side by side with their logs in ``build/ci``. Each lane's
+thread count is pinned from the processor count, about a fifth of it for the function checks and for each flow, so
+that together they stay within it. The lanes run lock, design, bench, mutants and coverage through the sign-off
+command, the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with
+timing at both periods, the floorplan check and its failing twin, equivalence of the placed netlist with the RTL and
+its failing twin, the early sign-off check on the placed DEF, the scan shift check and its failing twin, the proof
+of the 1 GHz bin's RTL patch against the frozen module with its failing twin, and the check that the layout scripts
+call only OpenROAD's commands, with its failing twin. The 3:2 derivative's flow runs as well, to global placement
+with the floorplan check and its twins, equivalence of its placed netlist and its twin, and the early sign-off check
+under ``signoff/dsc_3x2.toml``.
+
+The metal revision's checks run in a lane of their own. The lane makes and synthesizes the patched copy, runs lock,
 design and bench through the sign-off command under ``signoff/dsc_3x2_metal_eco.toml``, the patch proof and its
 failing twin, and the early sign-off check on the copy's synthesized netlist. The revision's mutants and coverage
-run only in ``make signoff``. Coverage joined at RTL freeze.
+run only in ``make signoff``. The 256-bit derivative has two lanes. One runs lock, design and bench through the
+sign-off command under ``signoff/dsc_w256.toml`` on the patched copy, with the patch proof and its failing twin. The
+other runs the derivative's flow to global placement with the floorplan check and its twins, equivalence of the
+placed netlist and its twin and the early sign-off check, and then the reset and scan shift checks with their twins
+on the copy and its placed netlist. Coverage joined at RTL freeze.
 
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
 final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, builds its GDS and hand-off views,
 runs the SLVT, bump feed, floorplan, scan, reset and flat timing checks on it at the bin's period with the
 touched-cell check and the equivalence of every round's netlist, and the sign-off command under the bin's own
-configuration. The 1 GHz bin and the 3:2 derivative each run in a lane of their own beside the 870 and 900 MHz
-work. The derivative's lane builds the base's layout to GDS and then signs the base off (hand-off views, our checks
-and the sign-off command under ``signoff/dsc_3x2.toml``) beside the metal revision. For the revision it synthesizes
-the patched copy, builds the revision's database from the base's routed one, runs ``make metal-eco-checks``, the
-patch proof and its twin, and the whole sign-off command under ``signoff/dsc_3x2_metal_eco.toml``. Every check runs
-even when an earlier one fails.
+configuration. The 1 GHz bin, the 3:2 derivative and the 256-bit derivative each run in a lane of their own beside
+the 870 and 900 MHz work. The 3:2 derivative's lane builds the base's layout to GDS and then signs the base off
+(hand-off views, our checks and the sign-off command under ``signoff/dsc_3x2.toml``) beside the metal revision. For
+the revision it synthesizes the patched copy, builds the revision's database from the base's routed one, runs ``make
+metal-eco-checks``, the patch proof and its twin, and the whole sign-off command under
+``signoff/dsc_3x2_metal_eco.toml``. The 256-bit derivative's lane makes and synthesizes the patched copy, builds the
+derivative's layout to GDS with its hand-off views, runs our checks of it with their twins and the whole sign-off
+command under ``signoff/dsc_w256.toml``, and then the patch proof and its twin. Once every lane has ended, ``make
+signoff`` compares the derivative's pins with those of the R15 database that the same run built (``make
+pin-check``), and runs the check's twin. Every check runs even when an earlier one fails.
