@@ -477,6 +477,14 @@ adjusted capacity after the global route step's repair.
      - 0
      - 0
      - 51,032 (852 spares)
+   * - S15
+     - 56e1d47
+     - sign-off of W6 (:doc:`s15_signoff`), sign-off command
+     - +54.1
+     - +9.5
+     - 0
+     - 0
+     - 51,032 (852 spares)
 
 Records
 -------
@@ -507,3 +515,4 @@ Records
    e6_metal_eco
    s14_signoff
    w1_w256_floorplan
+   s15_signoff
