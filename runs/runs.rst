@@ -485,6 +485,15 @@ adjusted capacity after the global route step's repair.
      - 0
      - 0
      - 51,032 (852 spares)
+   * - S16
+     - 705f834 (scripts of 56e1d47)
+     - release run: all six databases rebuilt from a fresh clone, ``dsc_w256`` signed off (:doc:`s16_signoff`),
+       sign-off command
+     - +54.1
+     - +9.5
+     - 0
+     - 0
+     - 51,032 (852 spares)
 
 Records
 -------
@@ -516,3 +525,4 @@ Records
    s14_signoff
    w1_w256_floorplan
    s15_signoff
+   s16_signoff
