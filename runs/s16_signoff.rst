@@ -73,5 +73,4 @@ and each twin failed as it must::
 Not checked
 -----------
 
-The turn probe ran in no lane of S16; it ran by hand on both patched copies before (verification page). The
-lock check compared the locked limits with the project's lock, which the clone reached beside the checkout.
+The turn probe ran in no lane of S16; it ran by hand on both patched copies before (verification page).

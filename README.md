@@ -21,16 +21,17 @@ by `make doc-picture`.
 
 ## Status
 
-Release run S14 (`make signoff` in a fresh clone of commit 2e64ebe, empty build folder) rebuilt all five databases
-and ran every check on them in 123 minutes; make exited with status 0 (run record S14). R15 and the 1 GHz bin's
-rounds kept their checksums, and the three 2:1 databases gave S13's sign-off figures to the last digit.
+Release run S16 (`make signoff` in a fresh clone of commit 705f834, whose scripts are those of 56e1d47, with an empty
+build folder) rebuilt all six databases and ran every check on them in 78 minutes; make exited with status 0 (run
+record S16). R15, the 1 GHz bin's rounds, the 3:2 derivative and its metal revision kept their checksums, and the
+five released databases gave S14's sign-off figures to the last digit.
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
   `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S13).
 - The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28
   checks passed and one open item, the command's frozen check. No ECO round needed a change, because R15 already
   meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which stops when the ECO database
-  equals its start (tried again in S14), and every own check passed.
+  equals its start (tried again in S14 and S16), and every own check passed.
 - The **1 GHz database** (run E5: E3's five sizing rounds, the logic ECO of an RTL patch of the epoch counters' next
   state, four sizing rounds of E4 and round 11; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000`
   with 29 checks passed, setup +7.8 ps at SS, and every own check passed, the proofs of the patch and of every round
@@ -40,8 +41,9 @@ rounds kept their checksums, and the three 2:1 databases gave S13's sign-off fig
   own check passed. It supersedes release 1.4's layout of the derivative (trial F6).
 - The **256-bit derivative** (`dsc_w256`, layout W6: the patched RTL with one `fakeram7_256x256` a bank, on R15's
   die with R15's pins, one 30.19 um channel a bank, 71 spare clusters, closed at 1111.1 ps without ECO) is **signed
-  off**: `SIGNOFF PASS dsc_w256` with 29 checks passed in run S15 on its development build (commit 56e1d47), and every
-  own check passed, the pin comparison with R15 included.
+  off**: `SIGNOFF PASS dsc_w256` with 28 checks passed in S16 (29 in S15 on its development build), and every
+  own check passed, the pin comparison with R15's final DEF included; release run S16 rebuilt it from clean with
+  the same DEF and the same figures.
 - The **metal-only revision** (`dsc_3x2_metal_eco`, run E6: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
   through 50 spares on a copy of the base, with no cell moved, resized or added) is **signed off**:
   `SIGNOFF PASS dsc_3x2_metal_eco` with 29 checks passed, its frozen check included (base layers, pins, outline,
@@ -51,9 +53,10 @@ RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, fo
 the metal revision carry their RTL changes as patches in `eco/`. The outline is frozen at 282.852 by 140.400 um (39,712
 um2), which 52% utilization gave from the trial layout's routed area; the derivation is in the specification
 (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv). All figures below are from S14 unless named otherwise.
+[runs/signoff.csv](runs/signoff.csv). All figures below are from S16 (the same as S14 for the five released databases)
+unless named otherwise.
 
-| Target | Limit | 870 MHz (R15) | 900 MHz (E1) | 1 GHz (E5) | 3:2 derivative (F9) | Metal revision (E6) | 256-bit derivative (W6, S15) |
+| Target | Limit | 870 MHz (R15) | 900 MHz (E1) | 1 GHz (E5) | 3:2 derivative (F9) | Metal revision (E6) | 256-bit derivative (W6) |
 |---|---|---|---|---|---|---|---|
 | Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
 | Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
@@ -81,8 +84,8 @@ Open items, with their cause:
   389.8 ps on R15, and its slow model reads it 38.5 ps early: the register stands far from its pin behind three small
   inverters, since the layout has no return fences. It meets the port budget, but the hub must re-time with the
   derivative's own model and add that margin (integration notes).
-- The 256-bit derivative's pins were compared with R15's committed table in S15; the comparison with R15's final
-  DEF runs only in the release run.
+- The 256-bit derivative's layout has no return fences, and its south strip follows R15's, so the hub edge was not
+  looked at beyond the pin comparison and the global route's overflow (none).
 
 - The derivative's base (F9) reads the same `ID` as release 1.4's layout of it (F6), which F9 supersedes, so software
   can't tell the two apart; only the metal revision reads a new `ID` (0x0D5C0101).
@@ -112,7 +115,7 @@ Open items, with their cause:
   no verdict on either within about 45 minutes. Both stand in `signoff/pending`; the patched RTL of the revision keeps
   the same two survivors.
 - The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
-  ECO round needed a change (tried again in S10 to S14 with version 1.6d). It stands in `signoff/pending` with a
+  ECO round needed a change (tried again in S10 to S16 with version 1.6d). It stands in `signoff/pending` with a
   'tool:' reason, and our own touched-cell check stands in for it.
 - The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
   same argument, the testbench's checks and the turn probe.
@@ -150,6 +153,35 @@ The 256-bit derivative's database is built by make from the patched copy that `m
 spare pool of `flow/lib/spares.tcl`, each bank's output register fenced along its data SRAM's read pins, and every
 pin taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`). Its configuration is
 `signoff/dsc_w256.toml` with the locked `signoff/dsc_w256.limits.toml`.
+
+## Release 1.6
+
+Release 1.6 is the commit that names it in this section. Its RTL, patches, layout scripts and sign-off
+configurations are those of commit 56e1d47, from which release run S16 built all six databases in a fresh clone
+of 705f834 (documents only besides) with an empty build folder, in 78 minutes, and ran every check; make exited with
+status 0. R15's final netlist and DEF kept their checksums (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave
+E3's, E4's and E5's DEFs (40c73c96..., f4ff19c9..., cdb4e4a3...), the 3:2 derivative's DEF was F9's (aacdd843...)
+and its revision's E6's (6023e996...). What changed since release 1.5:
+
+- The derivative `dsc_w256` (run records W1 to W6, S15, S16): the patch `variants/dsc_w256.patch` makes
+  `dsc_sram_data` a 256-bit wrapper of one `fakeram7_256x256` with our own model of it, `dsc_bank` instantiates it
+  once, and `ID` reads 0x0D5C0200; the bench runs in full on the copy with only its expected `ID` changed. The patch
+  proof shows the patched RTL equal to the frozen RTL outside the data array and `ID`, with each bank's data array
+  cut at one 256-bit black box on both sides, and its twin fails on two swapped fill data bits.
+- Its layout keeps R15's die and every pin (a table from R15's DEF, compared with R15's final DEF by `make
+  pin-check` with a twin that moves a pin), gives each bank a 30.19 um channel in R15's bank span (chosen at global
+  route over two shared channels), fences each bank's output register along its data SRAM's read pins and carries
+  the 3:2 derivative's spare pool (71 clusters). The floorplan check holds each SRAM at its arrangement's place.
+- The spare script moved to `flow/lib/spares.tcl` with its history and is an input of every level's place step; it
+  lays the grid again when a moved cluster leaves a row site beyond the reach (review N3).
+- The reset check, the scan check and the turn probe take their files from the level's design file and the SRAM
+  models of its sign-off configuration, so the 256-bit derivative, the metal revision and the 1 GHz bin simulate
+  their own RTL and netlists (review N2).
+- The specification has a section on the derivative, the interface page every level's `ID`, the integration notes
+  the derivative as a drop-in with its port arcs beside R15's, and the design review the findings N1 to N4.
+- CI runs in six lanes at thread counts pinned from `nproc` (433 s on commit 56e1d47, on a loaded machine, against
+  1,218 s), with the derivative's patched bench, patch proof and twin and its flow to global placement with checks.
+  `make signoff` runs four lanes and took 78 minutes against S14's 123.
 
 ## Release 1.5
 
