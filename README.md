@@ -156,7 +156,7 @@ pin taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`). Its co
 
 ## Release 1.6
 
-Release 1.6 is the commit that names it in this section. Its RTL, patches, layout scripts and sign-off
+Release 1.6 is commit 4cb3743. Its RTL, patches, layout scripts and sign-off
 configurations are those of commit 56e1d47, from which release run S16 built all six databases in a fresh clone
 of 705f834 (documents only besides) with an empty build folder, in 78 minutes, and ran every check; make exited with
 status 0. R15's final netlist and DEF kept their checksums (118cb25d..., 93e68017...), the 1 GHz bin's rounds gave
