@@ -210,10 +210,9 @@ Against R15
 R15 was laid out for 1149.4 ps and meets 1111.1 ps by +24.4 ps at SS in the 900 MHz round's own timing, with
 +10.4 ps of hold at FF, no overflow and 48,691 cells. W6, laid out for 1111.1 ps from the start, routes with +53.2 ps
 and +10.5 ps, no overflow and 51,032 cells: the 852 spares, and about 1,500 more buffers of the tree step's setup
-repair, which mended the notice paths that the new bank row lengthened (W1's placement). Its hold cells (1,307 in the
-tree and global route steps) are about as many as the 1,256 that R15's global route added. Both layouts have their
-tightest gcells over the data SRAMs, where the crossbar crosses on M6, at 119% to 120% of the detailed router's
-reach.
+repair, which mended the notice paths that the new bank row lengthened (W1's placement). R15's global route added
+1,256 hold cells, and W6's tree and global route steps together added 1,307. R15's congestion map was not read again
+for this comparison.
 
 Not checked
 -----------
