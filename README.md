@@ -179,8 +179,8 @@ and its revision's E6's (6023e996...). What changed since release 1.5:
   their own RTL and netlists (review N2).
 - The specification has a section on the derivative, the interface page every level's `ID`, the integration notes
   the derivative as a drop-in with its port arcs beside R15's, and the design review the findings N1 to N4.
-- CI runs in six lanes at thread counts pinned from `nproc` (433 s on commit 56e1d47, on a loaded machine, against
-  1,218 s), with the derivative's patched bench, patch proof and twin and its flow to global placement with checks.
+- CI runs in six lanes at thread counts pinned from `nproc` (325 s in a clean clone of daf3165 with an empty HOME,
+  against 1,218 s), with the derivative's patched bench, patch proof and twin and its flow to global placement with checks.
   `make signoff` runs four lanes and took 78 minutes against S14's 123.
 
 ## Release 1.5
@@ -335,7 +335,7 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|---|
-| `make test` | What CI runs, in six lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative (433 s on commit 56e1d47, on a loaded machine) |
+| `make test` | What CI runs, in six lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative (325 s in a clean clone of commit daf3165 with an empty HOME) |
 | `make signoff` | All six databases from the checkout in four lanes: the 870 MHz layout to GDS, its hand-off views, our own checks with their failing twins, its sign-off run and the 900 MHz bin; the 1 GHz bin; the 3:2 derivative with its metal revision (`make derivative-signoff`); the 256-bit derivative (`make w256-signoff`); then the 256-bit derivative's pins against R15's (`make pin-check test-pin-check LEVEL=dsc_w256`) |
 | `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
 | `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
