@@ -24,42 +24,11 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 source [file dirname [info script]]/../lib/srams.tcl
 
 # Bank row
-# Each bank is data SRAM A (pins east), a channel, and data SRAM B (pins west). The gap between
-# banks 1 and 2 holds the register bridge and needs rows of 16 um between the halos, so it takes
-# 20 um; the rest of the spare width goes in equal parts to the gaps between banks 0 and 1 and
-# between banks 2 and 3, which carry routes only.
-set channel $::env(BANK_CHANNEL)
-set data_width [width_um [bank_sram 0 u_data_a]]
-set bank_width [expr {2 * $data_width + $channel}]
-set spare [expr {$die_width - 2 * $margin - 4 * $bank_width}]
-set bridge_gap 20.0
-set side_gap [expr {($spare - $bridge_gap) / 2}]
-if {$side_gap < 2 * $::env(MACRO_HALO)} {
-    error "the die is [format %.2f $die_width] um wide and the bank row needs [format %.2f [expr {4 * $bank_width + $bridge_gap + 4 * $::env(MACRO_HALO) + 2 * $margin}]] um"
-}
-set gaps [list 0 $side_gap $bridge_gap $side_gap]
-
-set x $margin
-for {set bank 0} {$bank < 4} {incr bank} {
-    set x [expr {$x + [lindex $gaps $bank]}]
-    set data_a [bank_sram $bank u_data_a]
-    set data_b [bank_sram $bank u_data_b]
-    set tag [bank_sram $bank u_tag]
-
-    set a_x [expr {round($x / $site_width) * $site_width}]
-    set b_x [expr {round(($x + $data_width + $channel) / $site_width) * $site_width}]
-    set tag_x [expr {round(($x + $data_width + ($channel - [width_um $tag]) / 2) / $site_width) * $site_width}]
-
-    place_macro -macro_name [$data_a getName] -location [list $a_x [expr {$die_height - [height_um $data_a]}]] \
-        -orientation MY -exact
-    place_macro -macro_name [$data_b getName] -location [list $b_x [expr {$die_height - [height_um $data_b]}]] \
-        -orientation R0 -exact
-    place_macro -macro_name [$tag getName] -location [list $tag_x [expr {$die_height - [height_um $tag]}]] \
-        -orientation R0 -exact
-    foreach inst [list $data_a $data_b $tag] {
-        $inst setPlacementStatus FIRM
-    }
-    set x [expr {$x + $bank_width}]
+source $::env(BLOCK_DIR)/bank_row.tcl
+foreach place [bank_row] {
+    lassign $place inst x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
 }
 
 # Rows and taps

@@ -12,10 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # SRAM band and the tag row at its top
 set band_bottom [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set tag_bottom $band_bottom
+set sram_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+        lappend sram_masters [$master getName]
     }
     if {[$master getName] eq "fakeram7_128x64"} {
         set tag_bottom [expr {min($tag_bottom, [[$inst getBBox] yMin] / double($dbu))}]
@@ -66,7 +68,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram_256x128} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
