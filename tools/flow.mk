@@ -53,7 +53,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(DESIGN_NAME).v flow/lib/setup.tcl flow/lib/scan_swap.tcl \
     flow/lib/step_floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl \
-    $(wildcard $(BLOCK_DIR)/bank_row.tcl $(BLOCK_DIR)/r15_pins.tsv)
+    $(wildcard $(BLOCK_DIR)/bank_row.tcl $(BLOCK_DIR)/r15_pins.tsv) $(FLOORPLAN_SOURCES)
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS)
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ODB_FILE= \
 	    $(PNR) -exit flow/lib/step_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
@@ -71,7 +71,7 @@ outline:
 place: $(RESULTS_DIR)/3_place.odb
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/lib/step_place.tcl $(BLOCK_DIR)/place.tcl flow/lib/scan_stitch.tcl \
-    flow/lib/spares.tcl
+    flow/lib/spares.tcl flow/lib/spares.mk
 	ODB_FILE=$< $(PNR) -exit flow/lib/step_place.tcl > $(LOGS)/3_place.log 2>&1 \
 	    || (tail -20 $(LOGS)/3_place.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log

@@ -23,20 +23,11 @@ metal-patch: $(METAL_DESIGN)
 
 # Inside the revision's own make calls (BUILD is its folder) the copy and its synthesis are taken as they stand.
 ifneq ($(abspath $(METAL_BUILD)),$(abspath $(BUILD)))
-$(METAL_DESIGN): $(METAL_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
+$(METAL_DESIGN): $(METAL_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json flow/lib/copy_design.py
 	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
 	cp -r rtl tb $(METAL_SOURCE)/
 	patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
-	$(PYTHON) -c 'import json, sys; source, period, runs = sys.argv[1], float(sys.argv[2]), sys.argv[3:]; \
-	    design = json.load(open("design.json")); bench = design["bench"]; \
-	    design["files"] = [source + "/" + name for name in design["files"]]; \
-	    bench["files"] = [source + "/" + name for name in bench["files"]]; \
-	    bench["inc"] = [source + "/" + name for name in bench["inc"]]; \
-	    bench["plusargs"] += [" ".join(runs)] if runs else []; \
-	    design["model"] = source + "/" + design["model"]; \
-	    clock = [entry for entry in design["clocks"] if entry["port"] == "core_clk"][0]; \
-	    clock["period_ns"] = clock["target_ns"] = round(period / 1000, 4); \
-	    json.dump(design, sys.stdout, indent=2); print()' $(METAL_SOURCE) $(METAL_PERIOD) $(METAL_EXTRA_RUNS) > $@.tmp
+	$(PYTHON) flow/lib/copy_design.py $(METAL_SOURCE) $(METAL_PERIOD) --runs $(METAL_EXTRA_RUNS) > $@.tmp
 	mv $@.tmp $@
 	grep -c '$(METAL_SOURCE)' $@
 
@@ -51,14 +42,19 @@ metal-patch-synth: $(METAL_BUILD)/synth/$(DESIGN_NAME).v
 # The patched RTL against the frozen RTL by the mutant proof of flow.mk, with the two bits' D cut to free inputs on
 # both sides: a pass shows that every other register and output keeps its function. $(1) the patch, whose RTL
 # hunks alone are applied; the verdict goes to the proof's log.
+# The hunks of patch $(1) that change rtl/, into $(2), which must not be empty; the bench's hunks stay out of a
+# proof of the RTL.
+define rtl_hunks
+$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+    files = re.split(r"(?m)^(?=diff )", text); \
+    sys.stdout.write("".join(part for part in files if re.search(r"(?m)^\+\+\+ b/rtl/", part)))' $(1) > $(2)
+test -s $(2)
+endef
+
 METAL_PROOF_DIR = $(METAL_BUILD)/patch
 define metal_patch_proof
 @mkdir -p $(METAL_PROOF_DIR)
-$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-    files = re.split(r"(?m)^(?=diff )", text); \
-    sys.stdout.write("".join(part for part in files if re.search(r"(?m)^\+\+\+ b/rtl/", part)))' $(1) \
-    > $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
-test -s $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
+$(call rtl_hunks,$(1),$(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch)
 $(MAKE) --no-print-directory mutant-eqcheck MUTANT_PATCH=$(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch \
     MUTANT_MODE=replace MUTANT_CUT="$(METAL_CUT)" EQ_DIR=$(METAL_PROOF_DIR)/eqcheck \
     > $(METAL_PROOF_DIR)/$(basename $(notdir $(1))).log 2>&1; \

@@ -26,18 +26,8 @@ $(W256_SOURCE)/copied: $(W256_PATCH) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv
 
 $(W256_RTL_FILES) $(W256_SOURCE)/rtl/models/fakeram7_256x256.sv: $(W256_SOURCE)/copied ;
 
-$(W256_DESIGN): $(W256_SOURCE)/copied
-	$(PYTHON) -c 'import json, sys; source, period, macros = sys.argv[1], float(sys.argv[2]), sys.argv[3].split(); \
-	    design = json.load(open("design.json")); bench = design["bench"]; \
-	    design["files"] = [source + "/" + name for name in design["files"]]; \
-	    bench["files"] = [source + "/" + name for name in bench["files"]]; \
-	    bench["inc"] = [source + "/" + name for name in bench["inc"]]; \
-	    design["model"] = source + "/" + design["model"]; \
-	    design["macros"] = macros; \
-	    design["flow"]["config"] = "flow/dsc_w256/config.mk"; \
-	    clock = [entry for entry in design["clocks"] if entry["port"] == "core_clk"][0]; \
-	    clock["period_ns"] = clock["target_ns"] = round(period / 1000, 4); \
-	    json.dump(design, sys.stdout, indent=2); print()' $(W256_SOURCE) $(W256_PERIOD) "$(W256_MACROS)" > $@.tmp
+$(W256_DESIGN): $(W256_SOURCE)/copied flow/lib/copy_design.py
+	$(PYTHON) flow/lib/copy_design.py $(W256_SOURCE) $(W256_PERIOD) --macros $(W256_MACROS) --flow flow/$(W256_LEVEL)/config.mk > $@.tmp
 	mv $@.tmp $@
 	grep -c '$(W256_SOURCE)' $@
 

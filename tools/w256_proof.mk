@@ -15,11 +15,7 @@ W256_RTL_NAMES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 # the proof's log.
 define w256_patch_proof
 @mkdir -p $(W256_PROOF_DIR)
-$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-    files = re.split(r"(?m)^(?=diff )", text); \
-    sys.stdout.write("".join(part for part in files if re.search(r"(?m)^\+\+\+ b/rtl/", part)))' $(1) \
-    > $(W256_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
-test -s $(W256_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
+$(call rtl_hunks,$(1),$(W256_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch)
 rm -rf $(W256_PROOF_DIR)/$(basename $(notdir $(1))) && mkdir -p $(W256_PROOF_DIR)/$(basename $(notdir $(1)))/frozen \
     $(W256_PROOF_DIR)/$(basename $(notdir $(1)))/patched
 cp -r rtl $(W256_PROOF_DIR)/$(basename $(notdir $(1)))/frozen/
