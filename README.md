@@ -183,6 +183,15 @@ and its revision's E6's (6023e996...). What changed since release 1.5:
   against 1,218 s), with the derivative's patched bench, patch proof and twin and its flow to global placement with checks.
   `make signoff` runs four lanes and took 78 minutes against S14's 123.
 
+After the release commit, the layout scripts that `dsc_w256` had copied from the 2:1 block are shared instead: the
+2:1 block's bank row moved to `flow/dsc/bank_row.tcl`, its grid takes the SRAM masters from the design, and the
+derivative's floorplan, grid and congestion report source the 2:1 block's. The spare settings stand once in
+`flow/lib/spares.mk`, and one script writes the patched copies' design files (`flow/lib/copy_design.py`). Rebuilt
+from S16's netlists, the floorplan DEFs of `dsc` and `dsc_w256` are byte for byte S16's (c6252085...,
+6eb985a8...), every level's exported settings and both copies' design files are unchanged, both patch proofs and
+their twins give the same verdicts, and CI passed in 339 s on commit e457e3b. The release run was not repeated on
+these commits.
+
 ## Release 1.5
 
 Release 1.5 is commit e63c136. Its RTL, patches, layout scripts and sign-off configurations are those of
