@@ -38,7 +38,11 @@ def pin_timing_groups(text, pin):
     match = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), text)
     if not match:
         raise KeyError("pin %s is not in the model" % pin)
-    body = text[match.end() - 1:group_end(text, match.end() - 1)]
+    return body_timing_groups(text[match.end() - 1:group_end(text, match.end() - 1)])
+
+
+def body_timing_groups(body):
+    """The timing groups in the body of one pin group."""
     groups = []
     for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
         block = body[timing.end() - 1:group_end(body, timing.end() - 1)]
