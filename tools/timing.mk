@@ -72,3 +72,71 @@ handoff-arcs:
 	    $(ARCS_NAME).txt > $(ARCS_NAME).rpt || (cat $(ARCS_NAME).rpt; exit 1)
 	@echo "slow timing model of $(HANDOFF) against flat timing at $(PERIOD) ps:"
 	@cat $(ARCS_NAME).rpt
+
+# Arc table: every signal port's arcs of a layout against R15's (flow/lib/arc_table.py). Flat timing of each
+# level's hand-off netlist and SPEF writes its port arcs at SS and FF (port-arcs), one corner a session, and the
+# table sets them and the SS and FF models of both levels side by side. It fails on an arc worse than R15's by more
+# than ARC_TOLERANCE_PS, on a port that one side lacks and on an arc that it can't read.
+ARC_DIR = $(BUILD)/arcs
+ARC_REFERENCE_LEVEL ?= dsc
+ARC_REFERENCE = build/$(ARC_REFERENCE_LEVEL)
+ARC_TOLERANCE_PS ?= 20
+ARC_THREADS ?= 4
+
+.PHONY: port-arcs arc-table test-arc-table
+
+define port_arcs_session
+	@echo "port arcs of $(HANDOFF) at the $(1) corner: $(ARC_DIR)/flat_$(1).txt"
+	NETLIST=$(HANDOFF)/$(DESIGN_NAME).v SPEF_FILE=$(HANDOFF)/$(DESIGN_NAME)_$(1).spef LIB_FILES="$(2)" \
+	    SDC_FILE=$(SDC_FILE) PERIOD=$(PERIOD) ARCS_FILE=$(ARC_DIR)/flat_$(1).txt \
+	    $(PNR) -threads $(ARC_THREADS) -exit flow/lib/port_arcs.tcl > $(ARC_DIR)/flat_$(1).log 2>&1 \
+	    || (tail -20 $(ARC_DIR)/flat_$(1).log; exit 1)
+	! grep -E '$(SDC_FAULTS)' $(ARC_DIR)/flat_$(1).log
+endef
+
+port-arcs: $(ARC_DIR)/flat_slow.txt $(ARC_DIR)/flat_fast.txt
+
+$(ARC_DIR)/flat_slow.txt: $(HANDOFF)/$(DESIGN_NAME)_slow.spef flow/lib/port_arcs.tcl flow/lib/handoff_sdc.tcl
+	@mkdir -p $(ARC_DIR)
+	$(call port_arcs_session,slow,$(SLOW_LIB_FILES))
+
+$(ARC_DIR)/flat_fast.txt: $(HANDOFF)/$(DESIGN_NAME)_fast.spef flow/lib/port_arcs.tcl flow/lib/handoff_sdc.tcl
+	@mkdir -p $(ARC_DIR)
+	$(call port_arcs_session,fast,$(FAST_LIB_FILES))
+
+# The table of this level against the reference, R15 unless ARC_REFERENCE_LEVEL names another level. Both levels'
+# hand-off views must stand (make handoff for each).
+ARC_REFERENCE_NAME ?= R15
+ARC_LAYOUT_NAME ?= $(LEVEL)
+arc-table: port-arcs
+	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL)
+	$(PYTHON) flow/lib/arc_table.py --tolerance $(ARC_TOLERANCE_PS) --table $(ARC_DIR)/arc_table.tsv \
+	    --reference $(ARC_REFERENCE_NAME) $(ARC_REFERENCE)/handoff $(ARC_REFERENCE)/arcs \
+	    --layout $(ARC_LAYOUT_NAME) $(HANDOFF) $(ARC_DIR) > $(ARC_DIR)/arc_table.rpt; \
+	    status=$$?; grep -v '^FAIL arc ' $(ARC_DIR)/arc_table.rpt; \
+	    grep '^FAIL arc ' $(ARC_DIR)/arc_table.rpt | head -20; exit $$status
+
+# Failing twin: the reference against itself must pass, and against a copy of its views whose SS model has
+# ret0_valid's latest clock to output 25 ps later must fail on that arc alone.
+ARC_TWIN_DIR = $(ARC_REFERENCE)/arcs/twin
+ARC_TWIN_PORT = ret0_valid
+ARC_TWIN_KIND = clock_to_out_max
+test-arc-table:
+	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL)
+	rm -rf $(ARC_TWIN_DIR) && mkdir -p $(ARC_TWIN_DIR)
+	$(PYTHON) flow/lib/arc_table.py --tolerance $(ARC_TOLERANCE_PS) --table $(ARC_TWIN_DIR)/self.tsv \
+	    --reference $(ARC_REFERENCE_NAME) $(ARC_REFERENCE)/handoff $(ARC_REFERENCE)/arcs \
+	    --layout $(ARC_REFERENCE_NAME) $(ARC_REFERENCE)/handoff $(ARC_REFERENCE)/arcs > $(ARC_TWIN_DIR)/self.rpt \
+	    || (tail -5 $(ARC_TWIN_DIR)/self.rpt; echo "the arc table failed the reference against itself"; exit 1)
+	for file in $(DESIGN_NAME)_fast.lib $(DESIGN_NAME)_func.sdc; do \
+	    ln -s $(abspath $(ARC_REFERENCE))/handoff/$$file $(ARC_TWIN_DIR)/$$file || exit 1; done
+	$(PYTHON) flow/lib/liberty_worsen.py $(ARC_REFERENCE)/handoff/$(DESIGN_NAME)_slow.lib $(ARC_TWIN_PORT) \
+	    $(ARC_TWIN_KIND) 25 $(ARC_TWIN_DIR)/$(DESIGN_NAME)_slow.lib
+	$(PYTHON) flow/lib/arc_table.py --tolerance $(ARC_TOLERANCE_PS) --table $(ARC_TWIN_DIR)/twin.tsv \
+	    --reference $(ARC_REFERENCE_NAME) $(ARC_REFERENCE)/handoff $(ARC_REFERENCE)/arcs \
+	    --layout twin $(ARC_TWIN_DIR) $(ARC_REFERENCE)/arcs > $(ARC_TWIN_DIR)/twin.rpt; \
+	    status=$$?; grep '^FAIL\|^result' $(ARC_TWIN_DIR)/twin.rpt; \
+	    test $$status -eq 1 && test "$$(grep -c '^FAIL' $(ARC_TWIN_DIR)/twin.rpt)" = 1 \
+	    && grep -q '^FAIL arc $(ARC_TWIN_PORT) $(ARC_TWIN_KIND) model_ss: .* 25.0 ps worse$$' $(ARC_TWIN_DIR)/twin.rpt \
+	    || (echo "the arc table did not fail on $(ARC_TWIN_PORT) $(ARC_TWIN_KIND) alone"; exit 1)
+	@echo "the arc table passes the reference against itself and fails on the worsened arc alone, as expected"
