@@ -237,6 +237,80 @@ if {[info exists ::env(HUB_KEEPOUT)] && $::env(HUB_KEEPOUT) ne ""} {
     }
 }
 
+# Port bands: on a level with BLOCK_DIR/port_bands.tcl, a fence port_band_NAME for each interface that it names,
+# at the interface's pins: along the edge the fence overlaps the pins' span, across it no more than PORT_BAND_REACH
+# from the die's edge that the pins stand on. Every cell that the band's pattern matches is in the fence's group
+# and, once placed, inside the fence.
+if {[file exists $::env(BLOCK_DIR)/port_bands.tcl]} {
+    source $::env(BLOCK_DIR)/port_bands.tcl
+    set band_faults {}
+    set cell_count 0
+    set farthest 0.0
+    set bands [port_bands]
+    foreach band $bands {
+        lassign $band name pin_pattern cell_pattern
+        set region [$block findRegion port_band_$name]
+        if {$region eq "NULL"} {
+            lappend band_faults "no fence port_band_$name"
+            continue
+        }
+        set boxes [$region getBoundaries]
+        if {[llength $boxes] != 1} {
+            lappend band_faults "fence port_band_$name has [llength $boxes] boxes, not one"
+            continue
+        }
+        set box [lindex $boxes 0]
+        set west 1e12
+        set east -1e12
+        set sides {}
+        foreach bterm [$block getBTerms] {
+            if {![regexp $pin_pattern [$bterm getName]]} continue
+            set pin [[lindex [$bterm getBPins] 0] getBBox]
+            set west [expr {min($west, [$pin xMin])}]
+            set east [expr {max($east, [$pin xMax])}]
+            lappend sides [expr {[$pin yMin] <= [$die yMin] ? "south" : ([$pin yMax] >= [$die yMax] ? "north" : "other")}]
+        }
+        set sides [lsort -unique $sides]
+        if {[llength $sides] != 1 || $sides eq "other"} {
+            lappend band_faults "the pins of $name are not on the south or north edge alone"
+            continue
+        }
+        if {[$box xMax] <= $west || [$box xMin] >= $east} {
+            lappend band_faults [format "port_band_%s spans %.2f to %.2f um, off its pins at %.2f to %.2f um" $name \
+                [um [$box xMin]] [um [$box xMax]] [um $west] [um $east]]
+        }
+        set reach [expr {$sides eq "south" ? [um [expr {[$box yMax] - [$die yMin]}]] : [um [expr {[$die yMax] - [$box yMin]}]]}]
+        set farthest [expr {max($farthest, $reach)}]
+        if {$reach > $::env(PORT_BAND_REACH)} {
+            lappend band_faults [format "port_band_%s reaches %.2f um from the %s edge, more than %s um" $name $reach $sides \
+                $::env(PORT_BAND_REACH)]
+        }
+        set group [$block findGroup port_band_$name]
+        set members {}
+        if {$group ne "NULL"} {
+            foreach inst [$group getInsts] {
+                dict set members [$inst getName] 1
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {![regexp $cell_pattern [string map {\\ ""} [$inst getName]]]} continue
+            incr cell_count
+            if {![dict exists $members [$inst getName]]} {
+                lappend band_faults "[$inst getName] is not in the group port_band_$name"
+            }
+            if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+                set cell [$inst getBBox]
+                if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] \
+                    || [$cell yMax] > [$box yMax]} {
+                    lappend band_faults "[$inst getName] stands outside port_band_$name"
+                }
+            }
+        }
+    }
+    verdict "port bands" $band_faults [format " (%d fences, %d cells, the farthest reaching %.2f um from its edge)" \
+        [llength $bands] $cell_count $farthest]
+}
+
 # South strip: the partial blockage at the strip's density while it stands, and the placed cells within
 # the strip. Placement removes the blockage before legalization, so a placed design is judged by its cells
 # under the SRAM row, fillers and decaps left out.

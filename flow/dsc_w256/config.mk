@@ -32,13 +32,32 @@ export BANK_BAND_DENSITY = 0.5
 # of banks 0 and 3 came 30 ps late and 36 ps early, and flat timing read 41.9 ps of skew at SS.
 export CLOCK_SRAM_RADIUS = 120
 export CLOCK_SRAM_CANDIDATES = 24
-export CLOCK_LATE_PORTS = ntc_*
 export HOLD_SETUP_MARGIN = 20
+# The 3:2 derivative clocks the registers behind its notice pins late (CLOCK_LATE_PORTS), which W6 took over: their
+# hold arcs then came out 84 ps worse than R15's. Here the notice band brings those registers to their pins instead.
 # Hold repair aims 15 ps above zero: with 10, the routed layout kept 0.6 ps in shift mode at FF and flat timing
 # read -0.2 ps from scan_in[3] into the fab_clk head of its chain.
 export HOLD_SLACK_MARGIN = 15
 export GRT_HOLD_MISSED_ONLY = 1
+# Hold repair pads with HB1xp67 alone: HB3xp67 and HB4xp67 fall about a third slower than they rise at SS, so
+# that a chain of them opened ret1_data[161]'s rise and fall 117 ps apart, where R15's lie 30 ps apart.
+export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_R
 
 # Spare-cell pool
 include flow/lib/spares.mk
 export SPARE_CLUSTERS = 71
+
+# Port bands (port_bands.tcl): the port registers of each interface fill their fence at its pins to this share
+export PORT_BAND_DENSITY = 0.5
+export PORT_BAND_MIN_WIDTH = 6.0
+
+# Port arcs held to R15's (make w256-arc-sdc): the port-arc ECO on the routed database and the reports after it
+# time a mode at each corner with that corner's targets, R15's arcs within the arc table's tolerance less a margin,
+# beside the functional and shift modes.
+export PORT_ARC_SDC ?= constraints/dsc_w256_arcs_%s.sdc
+# The floorplan check's bound on how far a port band reaches in from its pins' edge
+export PORT_BAND_REACH = 40
+# Every output pin is driven by a kept x4 buffer or inverter (flow/lib/port_buffers.tcl)
+export PORT_OUTPUT_DRIVER = x4
+# Rounds of the port-arc ECO on the routed database (flow/lib/step_arc_eco.tcl)
+export ARC_ECO_ROUNDS = 3

@@ -8,7 +8,8 @@ model SS, model FF, flat SS and flat FF, each the worse of the rising and fallin
 since a later or longer arc leaves the chip less of the cycle, and an earlier output less hold.
 
 The table fails on an arc worse than the reference's by more than the tolerance, on a port that one side lacks,
-on an arc that one side has and the other lacks, and on an arc that it can't read: a value that the model or flat
+on an arc that one side has and the other lacks, on a port whose arcs relate to another clock in the models of the
+two sides, and on an arc that it can't read: a value that the model or flat
 timing lacks where the other source has the arc. A port without any arc on both sides passes only if it is a clock
 port, held constant by set_case_analysis or an input that drives nothing, on both sides.
 """
@@ -72,7 +73,8 @@ def read_model(path, loads):
             for table in names:
                 if table in tables:
                     arcs.setdefault(kind, []).append(table_value(tables[table], templates, conditions))
-        pins[name] = {"direction": direction.group(1) if direction else None,
+        related = sorted(set(re.findall(r'related_pin\s*:\s*"?(\w+)"?\s*;', body)))
+        pins[name] = {"direction": direction.group(1) if direction else None, "clocks": related,
                       "arcs": {kind: worst(values, kind) for kind, values in arcs.items()}}
     return pins
 
@@ -158,7 +160,7 @@ def read_side(handoff, arcs_dir, design):
     flat_ff, clocks_ff, unloaded_ff = read_flat(os.path.join(arcs_dir, "flat_fast.txt"), max_delays)
     ports = set(model_ss) | set(model_ff) | set(flat_ss) | set(flat_ff) | clocks
     side = {"ports": {}, "clocks": clocks | clocks_ff, "constants": constants, "unloaded": unloaded & unloaded_ff,
-            "problems": []}
+            "problems": [], "clocks_of": {}}
     for port in ports:
         values = {}
         for source, table in (("model_ss", model_ss), ("model_ff", model_ff), ("flat_ss", flat_ss),
@@ -167,6 +169,8 @@ def read_side(handoff, arcs_dir, design):
                 side["problems"].append("%s is missing from %s" % (port, source))
                 continue
             entry = table.get(port, {})
+            if "direction" in entry:
+                side["clocks_of"].setdefault(port, set()).update(entry["clocks"])
             arcs = entry["arcs"] if "direction" in entry else entry
             for kind, value in arcs.items():
                 values.setdefault(kind, {})[source] = value
@@ -196,6 +200,15 @@ def main():
         failures.append("port %s: %s has it, %s lacks it" % (port, reference_name, layout_name))
     for port in sorted(set(layout["ports"]) - set(reference["ports"])):
         failures.append("port %s: %s has it, %s lacks it" % (port, layout_name, reference_name))
+
+    # The arcs of a port must relate to the same clock on both sides, or their values don't compare.
+    for port in sorted(set(reference["ports"]) & set(layout["ports"])):
+        theirs = reference["clocks_of"].get(port, set())
+        ours = layout["clocks_of"].get(port, set())
+        if theirs != ours:
+            failures.append("port %s: its arcs relate to %s in %s and to %s in %s"
+                            % (port, "/".join(sorted(theirs)) or "no clock", reference_name,
+                               "/".join(sorted(ours)) or "no clock", layout_name))
 
     rows = []
     worse = []

@@ -27,6 +27,42 @@ foreach bterm [$block getBTerms] {
     lappend port_nets [$bterm getNet]
 }
 
+set inserted [llength $buffered]
+
+# Output drivers: with PORT_OUTPUT_DRIVER set (a drive strength such as x4), every output that a buffer or an
+# inverter drives gets that cell at that strength, kept like a port buffer. The port's pin then sees a strong cell
+# with a short edge, and hold repair, which may not touch the port's net, pads the path ahead of it, where the
+# delay cells drive small loads and rise and fall alike. On W6, hold cells that drove ret1_data[179] left it
+# 155 ps to fall and 122 ps to rise at SS.
+set resized 0
+set drivers 0
+if {[info exists ::env(PORT_OUTPUT_DRIVER)] && $::env(PORT_OUTPUT_DRIVER) ne ""} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT" || [$net isDoNotTouch]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] || ![is_buffer $iterm]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)x[0-9p]+(_ASAP7_75t_)([RLS]+)$} $name -> function suffix vt]} {
+                error "output [$bterm getName]: its driver [$inst getName] is a $name, not a plain buffer or inverter"
+            }
+            set master [[ord::get_db] findMaster ${function}$::env(PORT_OUTPUT_DRIVER)${suffix}$vt]
+            if {$master eq "NULL"} {
+                error "no cell ${function}$::env(PORT_OUTPUT_DRIVER)${suffix}$vt for output [$bterm getName]"
+            }
+            if {$master ne [$inst getMaster]} {
+                $inst swapMaster $master
+                incr resized
+            }
+            lappend buffered $inst
+            lappend port_nets $net
+            incr drivers
+        }
+    }
+    puts "output drivers: $drivers outputs driven by a kept $::env(PORT_OUTPUT_DRIVER) cell, $resized resized"
+}
+
 # Later repairs would take the buffers out again, or hang logic on the port's side of one: setup repair
 # with a 30 ps margin put two gates on ntc_done_draw[3] beside its buffer (layout R14).
 if {[llength $buffered]} {
@@ -36,4 +72,4 @@ if {[llength $buffered]} {
     }
 }
 global_connect
-puts "port buffers: [llength $buffered] inserted"
+puts "port buffers: $inserted inserted"

@@ -24,9 +24,9 @@ report_checks -path_delay max -format end -group_path_count 3 -digits 1
 
 # Setup at the slow corner, hold at both, in both modes
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-# Hold repair alone may use the kit's delay cells, in RVT. The platform's pattern bars them with the
+# Hold repair alone may use the kit's delay cells, in RVT, or those that HOLD_DELAY_CELLS names. The platform's pattern bars them with the
 # other thin cells, and with plain buffers layout R11 took 6,367 hold cells, up to four on one path.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set delay_cells [get_lib_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : "*/HB*xp67_ASAP7_75t_R"}]]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 set_dont_use $delay_cells

@@ -30,7 +30,7 @@ source $here/report_stage.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set delay_cells [get_lib_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : "*/HB*xp67_ASAP7_75t_R"}]]
 unset_dont_use $delay_cells
 # By default the repair also pads ends that already meet the margin on the routed estimates: on layout R15,
 # 955 of its 1,044 hold cells went to such ends. GRT_HOLD_MISSED_ONLY = 1 gives cells to the ends under the
