@@ -71,10 +71,13 @@ outline:
 place: $(RESULTS_DIR)/3_place.odb
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/lib/setup.tcl flow/lib/step_place.tcl $(BLOCK_DIR)/place.tcl flow/lib/scan_stitch.tcl \
-    flow/lib/spares.tcl flow/lib/spares.mk
+    flow/lib/spares.tcl flow/lib/spares.mk $(wildcard $(BLOCK_DIR)/port_bands.tcl)
 	ODB_FILE=$< $(PNR) -exit flow/lib/step_place.tcl > $(LOGS)/3_place.log 2>&1 \
 	    || (tail -20 $(LOGS)/3_place.log; exit 1)
 	! grep -E '$(SDC_FAULTS)' $(LOGS)/3_place.log
+
+# The port-arc constraints of a level that holds its port arcs to a reference layout's, one file a corner
+PORT_ARC_SDC_FILES = $(if $(PORT_ARC_SDC),$(foreach corner,slow fast,$(subst %s,$(corner),$(PORT_ARC_SDC))))
 
 # A layout step on both corners in laypnr, stopping on a constraint that matches nothing: $(1) is the step's
 # script in flow/lib, $(2) the name of its log
@@ -88,28 +91,41 @@ endef
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/port_buffers.tcl \
-    flow/lib/modes.tcl flow/lib/step_cts.tcl flow/lib/cts.tcl flow/lib/clock_tree.tcl $(SHIFT_SDC_FILE)
+    flow/lib/modes.tcl flow/lib/step_cts.tcl flow/lib/cts.tcl flow/lib/clock_tree.tcl $(SHIFT_SDC_FILE) \
+    $(PORT_ARC_SDC_FILES)
 	$(call layout_step,cts,4_cts)
 	cat $(REPORTS_DIR)/4_cts.summary.rpt
 
 # Global route and repair on its estimates; it stops on overflow
 global-route: $(RESULTS_DIR)/5_1_grt.odb
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/step_grt.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/step_grt.tcl \
+    $(PORT_ARC_SDC_FILES)
 	$(call layout_step,grt,5_1_grt)
 	cat $(REPORTS_DIR)/5_1_grt.summary.rpt
 
 # Detailed route
 route: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/lib/step_route.tcl
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/lib/step_route.tcl \
+    $(PORT_ARC_SDC_FILES)
 	$(call layout_step,route,5_2_route)
 	cat $(REPORTS_DIR)/5_2_route.summary.rpt
+
+# Port-arc ECO on the routed database, for a level that holds its port arcs to a reference layout's
+.PHONY: arc-eco
+arc-eco: $(RESULTS_DIR)/5_3_arc_eco.odb
+
+$(RESULTS_DIR)/5_3_arc_eco.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl \
+    flow/lib/report_extracted.tcl flow/lib/step_arc_eco.tcl $(PORT_ARC_SDC_FILES)
+	$(call layout_step,arc_eco,5_3_arc_eco)
+	cat $(REPORTS_DIR)/5_3_arc_eco.rounds.rpt $(REPORTS_DIR)/5_3_arc_eco.summary.rpt
 
 # Fillers, supplies, the router's rule check and the final database
 finish: $(RESULTS_DIR)/6_final.odb
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/lib/step_finish.tcl
+$(RESULTS_DIR)/6_final.odb: $(if $(PORT_ARC_SDC),$(RESULTS_DIR)/5_3_arc_eco.odb,$(RESULTS_DIR)/5_route.odb) flow/lib/setup.tcl flow/lib/report_stage.tcl flow/lib/modes.tcl flow/lib/report_extracted.tcl flow/lib/step_finish.tcl \
+    $(PORT_ARC_SDC_FILES)
 	$(call layout_step,finish,6_finish)
 	$(PYTHON) flow/lib/cell_counts.py $(RESULTS_DIR)/6_final.v $(SLVT_TARGET_PCT) > $(REPORTS_DIR)/6_final_cells.rpt
 	cat $(REPORTS_DIR)/6_final_cells.rpt $(REPORTS_DIR)/6_final.summary.rpt
@@ -237,6 +253,16 @@ endif
 	    grep -q '^FAIL macro placement' $(LOGS)/test_check_floorplan_tag.log \
 	    || (echo "check-floorplan failed for another reason"; exit 1)
 	@echo "check-floorplan fails on the lowered tag SRAM, as expected"
+ifneq ($(wildcard $(BLOCK_DIR)/port_bands.tcl),)
+	$(PYTHON) tests/cases/move_port_band.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/moved_port_band.def
+	ODB_FILE= CHECK_DEF=$(BUILD)/tests/moved_port_band.def \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(LOGS)/test_check_floorplan_band.log 2>&1; \
+	    status=$$?; grep -E '^FAIL' $(LOGS)/test_check_floorplan_band.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan passed a port band off its pins"; exit 1; fi; \
+	    grep -q '^FAIL port bands: port_band_return1 spans' $(LOGS)/test_check_floorplan_band.log \
+	    || (echo "check-floorplan failed for another reason"; exit 1)
+	@echo "check-floorplan fails on the port band off its pins, as expected"
+endif
 ifneq ($(SPARE_CELLS),)
 	$(PYTHON) tests/cases/move_spare.py $(RESULTS_DIR)/3_place.def $(BUILD)/tests/moved_spare.def
 	ODB_FILE= CHECK_DEF=$(BUILD)/tests/moved_spare.def \

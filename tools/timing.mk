@@ -109,7 +109,7 @@ $(ARC_DIR)/flat_fast.txt: $(HANDOFF)/$(DESIGN_NAME)_fast.spef flow/lib/port_arcs
 ARC_REFERENCE_NAME ?= R15
 ARC_LAYOUT_NAME ?= $(LEVEL)
 arc-table: port-arcs
-	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL)
+	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL) BUILD=$(ARC_REFERENCE)
 	$(PYTHON) flow/lib/arc_table.py --tolerance $(ARC_TOLERANCE_PS) --table $(ARC_DIR)/arc_table.tsv \
 	    --reference $(ARC_REFERENCE_NAME) $(ARC_REFERENCE)/handoff $(ARC_REFERENCE)/arcs \
 	    --layout $(ARC_LAYOUT_NAME) $(HANDOFF) $(ARC_DIR) > $(ARC_DIR)/arc_table.rpt; \
@@ -122,7 +122,7 @@ ARC_TWIN_DIR = $(ARC_REFERENCE)/arcs/twin
 ARC_TWIN_PORT = ret0_valid
 ARC_TWIN_KIND = clock_to_out_max
 test-arc-table:
-	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL)
+	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL) BUILD=$(ARC_REFERENCE)
 	rm -rf $(ARC_TWIN_DIR) && mkdir -p $(ARC_TWIN_DIR)
 	$(PYTHON) flow/lib/arc_table.py --tolerance $(ARC_TOLERANCE_PS) --table $(ARC_TWIN_DIR)/self.tsv \
 	    --reference $(ARC_REFERENCE_NAME) $(ARC_REFERENCE)/handoff $(ARC_REFERENCE)/arcs \
@@ -140,3 +140,12 @@ test-arc-table:
 	    && grep -q '^FAIL arc $(ARC_TWIN_PORT) $(ARC_TWIN_KIND) model_ss: .* 25.0 ps worse$$' $(ARC_TWIN_DIR)/twin.rpt \
 	    || (echo "the arc table did not fail on $(ARC_TWIN_PORT) $(ARC_TWIN_KIND) alone"; exit 1)
 	@echo "the arc table passes the reference against itself and fails on the worsened arc alone, as expected"
+
+# Port arcs against the level's port-arc targets on a placed or globally routed database (flow/lib/arc_estimate.tcl),
+# to judge a trial before detailed routing
+ARC_ESTIMATE_ODB ?= $(RESULTS_DIR)/5_1_grt.odb
+.PHONY: arc-estimate
+arc-estimate:
+	ODB_FILE=$(ARC_ESTIMATE_ODB) CORNERS='slow fast' ARC_ESTIMATE_FILE=$(REPORTS_DIR)/arc_estimate.rpt \
+	    $(PNR) -exit flow/lib/arc_estimate.tcl > $(LOGS)/arc_estimate.log 2>&1 || (tail -20 $(LOGS)/arc_estimate.log; exit 1)
+	cat $(REPORTS_DIR)/arc_estimate.rpt
