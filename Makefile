@@ -16,18 +16,19 @@ SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL_JOBS ?= 6
 
-.PHONY: test function-checks metal-checks signoff derivative-signoff metal-eco-signoff level-signoff w256-signoff pin-check \
+.PHONY: test turn-probes function-checks metal-checks signoff derivative-signoff metal-eco-signoff level-signoff w256-signoff pin-check \
     test-pin-check design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
     slvt-check test-slvt-check doc-picture derivative-picture metal-eco-picture w256-picture r15-pins
 
-# What CI runs on every landing, in six lanes side by side, each with its log in build/ci: the function checks of
-# the released RTL with the router-command, SLVT and 1 GHz patch checks; the metal revision's checks; the 256-bit
-# derivative's bench runs and patch proof; and the flow of the 2:1 block, the 3:2 derivative and the 256-bit
-# derivative to global placement with their checks. The lanes' thread counts are pinned from the processor count
+# What CI runs on every landing, in seven lanes side by side, each with its log in build/ci: the function checks
+# of the released RTL with the router-command, SLVT and 1 GHz patch checks; the metal revision's checks; the 256-bit
+# derivative's bench runs and patch proof; the flow of the 2:1 block, the 3:2 derivative and the 256-bit derivative
+# to global placement with their checks; and the turn probe with its twin on the frozen RTL and both patched copies,
+# at two jobs. The lanes' thread counts are pinned from the processor count
 # (CI_THREADS), about a fifth for the function checks and for each flow, so that together they stay within it.
 CI_THREADS ?= $(shell nproc)
 CI_SHARE = $(shell echo $$(( $(CI_THREADS) / 5 > 2 ? $(CI_THREADS) / 5 : 2 )))
-CI_LANES = function metal w256 dsc dsc_3x2 dsc_w256
+CI_LANES = function metal w256 dsc dsc_3x2 dsc_w256 turn
 .PHONY: $(addprefix ci-,$(CI_LANES))
 
 test:
@@ -51,6 +52,9 @@ ci-function:
 	$(MAKE) eco-patch-proof test-eco-patch-proof ECO_BIN=1000 EQ_THREADS=2 || status=1; \
 	$(MAKE) test-slvt-check || status=1; \
 	exit $$status
+
+ci-turn:
+	$(MAKE) turn-probes TURN_PROBE_JOBS=2
 
 ci-metal:
 	$(MAKE) metal-checks NUM_CORES=2 METAL_JOBS=2
@@ -79,6 +83,16 @@ ci-dsc_w256:
 	    || status=1; \
 	exit $$status
 
+# The turn probe of review case S3 (make turn-probe) with its failing twin, on the frozen RTL and on the patched
+# copies of the metal revision and of the 256-bit derivative, one after the other, each in its own simulation folder
+turn-probes: metal-patch w256-patch
+	status=0; \
+	$(MAKE) turn-probe test-turn-probe || status=1; \
+	$(MAKE) turn-probe test-turn-probe DESIGN_FILE=$(METAL_DESIGN) SIGNOFF_CONFIG=$(METAL_CONFIG) \
+	    SIM_DIR=$(METAL_BUILD)/sim || status=1; \
+	$(MAKE) turn-probe test-turn-probe LEVEL=$(W256_LEVEL) SIM_DIR=$(W256_BUILD)/sim || status=1; \
+	exit $$status
+
 # The metal revision's patched copy, its bench runs, the patch proof with its failing twin and the early sign-off
 # check on the copy's synthesized netlist
 METAL_CONFIG = signoff/dsc_3x2_metal_eco.toml
@@ -98,9 +112,9 @@ function-checks:
 # the derivative with 256-bit data SRAMs from its patched copy to its sign-off (build/signoff_dsc_w256.log); the 2:1
 # block's layout to GDS with its hand-off views, then our checks of the 870 MHz database, its sign-off run (report in
 # $(BUILD)/signoff.log, figures to runs/signoff.csv) and the 900 MHz bin; and the 1 GHz bin's rounds, checks and
-# sign-off, which start from the 870 MHz database (report in its build folder). The pins of the 256-bit derivative
-# are compared with R15's once both layouts stand. Every check runs even when an earlier one fails, and the target
-# fails if any of them did.
+# sign-off, which start from the 870 MHz database (report in its build folder). The pins and the port arcs of the
+# 256-bit derivative are compared with R15's once both layouts stand (make pin-check, make arc-table). Every check
+# runs even when an earlier one fails, and the target fails if any of them did.
 signoff:
 	@mkdir -p build
 	status=0; \
@@ -119,6 +133,7 @@ signoff:
 	wait $$w256 || status=1; \
 	cat build/signoff_dsc_w256.log; \
 	$(MAKE) pin-check test-pin-check LEVEL=$(W256_LEVEL) || status=1; \
+	$(MAKE) arc-table test-arc-table LEVEL=$(W256_LEVEL) || status=1; \
 	exit $$status
 
 # The derivative's base to GDS, then its checks and sign-off beside the metal revision's, which starts from the
