@@ -59,5 +59,9 @@ export PORT_ARC_SDC ?= constraints/dsc_w256_arcs_%s.sdc
 export PORT_BAND_REACH = 40
 # Every output pin is driven by a kept x4 buffer or inverter (flow/lib/port_buffers.tcl)
 export PORT_OUTPUT_DRIVER = x4
-# Rounds of the port-arc ECO on the routed database (flow/lib/step_arc_eco.tcl)
+# Rounds of the port-arc ECO on the routed database (flow/lib/step_arc_eco.tcl), and the setup slack that its hold
+# repair keeps against bounds eased by HOLD_SETUP_MARGIN (20): 14 lets an output's latest clock to output reach
+# R15's plus the table's full 20 ps, so that the earliest can be padded to its target. With 20, hold repair stopped 6
+# to 9 ps short on 243 return outputs (trial A9); with 14, on 146 (A12), and no more outputs came out late.
 export ARC_ECO_ROUNDS = 3
+export ARC_ECO_SETUP_MARGIN = 14

@@ -6,7 +6,8 @@
 # A round pads the ends that miss their hold target and sizes those that miss their setup target, by the resizer
 # in place: the clock tree, the registers and the logic stay, and only new and resized cells may move. The targets'
 # bounds give way by the flow's own margins (flow/lib/arc_constraints.py), which the repairs here keep: setup by
-# HOLD_SETUP_MARGIN, hold by HOLD_SLACK_MARGIN. Rounds stop when the arcs modes meet both, or after ARC_ECO_ROUNDS.
+# ARC_ECO_SETUP_MARGIN where it is set, else HOLD_SETUP_MARGIN, and hold by HOLD_SLACK_MARGIN. Rounds stop when the
+# arcs modes meet both, or after ARC_ECO_ROUNDS.
 
 set here [file dirname [info script]]
 set ::clock_tree_built 1
@@ -15,7 +16,7 @@ set_propagated_clock [all_clocks]
 set ::port_arc_modes 1
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set setup_margin $::env(HOLD_SETUP_MARGIN)
+set setup_margin [expr {[info exists ::env(ARC_ECO_SETUP_MARGIN)] ? $::env(ARC_ECO_SETUP_MARGIN) : $::env(HOLD_SETUP_MARGIN)}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 proc arc_scene_slack {} {
