@@ -1130,6 +1130,9 @@ The derivative's limits are:
      - Skew at most 40 ps, insertion delay at most 350 ps
    * - SLVT
      - At most 35% of cells
+   * - Port arcs (release 1.7)
+     - Each port's setup and hold, and earliest and latest clock to output, in the SS and FF models and in flat
+       timing, no more than 20 ps worse than R15's (`Port arcs`_)
 
 What changes
 ~~~~~~~~~~~~
@@ -1399,6 +1402,38 @@ floorplan check holds the pool as on the 3:2 derivative, with the number of clus
 On this floorplan the first grid left a row site 20.25 um from a cluster, and the second took 71 clusters (852
 cells) within 19.44 um. The pool adds 0.3 points of utilization (51.1% with it, 50.8% without, on W6).
 
+
+Port arcs
+~~~~~~~~~
+
+A drop-in keeps R15's timing at the hub as well as its pins. Every port arc is compared with R15's: setup and hold
+of each input, and the earliest and latest clock to output of each output, from the SS and FF models and from flat
+timing of the same netlist and SPEF, and none may be worse by more than 20 ps. Worse means later for setup, hold and
+the latest clock to output, and earlier for the earliest clock to output, which the hub's hold rests on. The arc
+table (``make arc-table LEVEL=dsc_w256``) makes the comparison.
+
+The first layout W6 kept every pin but left the port registers where placement put them, and 1,212 ports missed.
+Layout W7 replaces it (run record "A1 to A11: the 256-bit derivative's port arcs against R15's"):
+
+- Port bands. The registers that each hub interface's inputs reach, and that drive its outputs through logic alone,
+  stand in a fence at the interface's pins, as the 3:2 derivative's return registers do along its south edge:
+  return, lookup skid, miss and fill on the south edge, and the notice registers with the draw slots' consumer
+  counts that the retire notice reaches, under bank 3's tag SRAM below the notice pins. ``flow/dsc_w256/port_bands.tcl``
+  names them and the floorplan check holds them at their pins. The registers behind the notice pins are not clocked
+  late as on the 3:2 derivative.
+- Output drivers. Every output pin is driven by a kept x4 buffer or inverter, and hold padding uses ``HB1xp67``
+  alone, whose rise and fall differ by 7% where the larger delay cells' differ by a third.
+- Targets and a port-arc ECO. R15's arcs, within the 20 ps less 6 ps, become port delays per corner
+  (``constraints/dsc_w256_arcs_slow.sdc`` and ``_fast.sdc``, generated from R15's views by ``make w256-arc-sdc``). After
+  detailed routing, up to three rounds of repair on extracted wires pad the ports that leave too early and size
+  those that leave too late, in place (``flow/lib/step_arc_eco.tcl``). On estimated wires the padding overshot,
+  since the extracted clock reached the port registers about 28 ps earlier at SS than estimated.
+
+Two properties of R15 bound what a layout can reach. Where R15's registers stood far from their pins, its outputs
+leave late (310 return outputs 500 ps or more after the edge at SS) and the derivative must be padded to leave no
+earlier. And R15's SS model reads its flat clock to output up to 83 ps early on its long output wires, while the
+table compares model with model and flat with flat: for ``scan_out[6]`` no clock to output of a layout whose model
+and flat timing agree lies within 20 ps of both.
 
 Shared with the released block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

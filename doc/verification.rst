@@ -114,8 +114,11 @@ same port, when the kept entry goes to a lookup that is not the holder's head, a
 reservation disagrees with the head that it found. ``+turn_bound=N`` sets the bound in place of three. The probe
 reaches inside the design, which the sign-off command does not allow in its bench (the design check fails on a
 hierarchical name or a ``bind`` into ``dut``, and the bench also runs on netlists). It is therefore left out of
-``design.json`` and runs as our own check, ``make turn-probe``, outside CI, because it takes 3 to 6 minutes at
-four jobs. In all eleven runs the heads saw at most three kept entries go to other ports and the refused lookups at
+``design.json`` and runs as our own check, ``make turn-probe``. ``make turn-probes`` runs it with its twin on the
+frozen RTL and on the patched copies of the metal revision and of ``dsc_w256``, in CI's lane ``turn``: about 6 minutes
+for all three at four jobs, most of it the three builds (run on the working tree of commit 7db0630, 35 runs with
+BENCH PASS and no probe error, the longest wait 248 cycles in ``directed_c`` on each, and each twin failing at
+``+turn_bound=2``). In all eleven runs the heads saw at most three kept entries go to other ports and the refused lookups at
 most nine.
 
 The miss streams of ``directed_c`` have a hub delay of 150 to 250 cycles, so the count bound also gives a bound in
@@ -212,9 +215,11 @@ Our own checks
        utilization (52% within two points once routed, and down to 48% before the clock tree and hold buffers),
        keep-outs, pin sides and order, macro orientation, scan chains and routing layers. For ``dsc_3x2`` it
        also holds the tag row on the north edge over data SRAM B, the data SRAMs 2.16 um under it, and no row
-       within 4.32 um of the hub edge
-     - a DEF with one data SRAM flipped, and one with bank 1's tag SRAM lowered by 2.16 um
-       (``make test-check-floorplan``)
+       within 4.32 um of the hub edge. For ``dsc_w256`` it also holds each port band of ``port_bands.tcl``: the
+       fence overlapping its pins along their edge and reaching no more than 40 um in from it, and every register of
+       the band's interface in its group and inside it
+     - a DEF with one data SRAM flipped, and one with bank 1's tag SRAM lowered by 2.16 um; for ``dsc_w256`` also
+       one with port 1's return band moved 60 um east, off its pins (``make test-check-floorplan``)
    * - SLVT share (``make slvt-check``)
      - Counts the cells of each threshold in the final netlist and fails above 35% of the cells
      - a five-cell netlist with three SLVT cells (``make test-slvt-check``)
@@ -226,15 +231,23 @@ Our own checks
      - Times the hand-off netlist with its SPEF alone, one session for each corner and mode, and holds setup and
        hold to zero, and the skew and insertion delay of each functional clock at SS to 40 ps and 350 ps
      - the slow functional session at a 900 ps period (``make test-flat-timing``)
-   * - Turn probe (``make turn-probe``)
+   * - Turn probe (``make turn-probe``; ``make turn-probes`` in CI)
      - Follows each port's head inside the design in every run of the level's design file, and fails past three
        kept entries to other ports for one head, past three for each older refused lookup, or when the kept entry
-       goes to another lookup
+       goes to another lookup. ``make turn-probes`` runs it with its twin on the frozen RTL and on the patched
+       copies of the metal revision and of ``dsc_w256``
      - the RTL before the head reservation, and ``+turn_bound=2`` on the current RTL (``make test-turn-probe``)
    * - Pins against R15 (``make pin-check LEVEL=dsc_w256``)
      - Compares every pin of the final DEF with those of R15 by name, layer and shape, and fails on a missing, extra
        or differing pin
      - ``core_clk`` moved two tracks, which must fail on that pin alone (``make test-pin-check LEVEL=dsc_w256``)
+   * - Port arcs against R15 (``make arc-table LEVEL=dsc_w256``, in ``make signoff``)
+     - Sets every signal port's setup and hold, and earliest and latest clock to output, from the SS and FF models
+       and from flat timing of the same netlist and SPEF, beside R15's, and fails on an arc worse than R15's by
+       more than 20 ps, on a port that one side lacks, on arcs that relate to another clock, and on an arc that a
+       source can't give
+     - R15 against a copy of its views with ``ret0_valid``'s latest clock to output 25 ps later in the SS model,
+       which must fail on that arc alone, and R15 against itself, which must pass (``make test-arc-table``)
    * - Equivalence of the placed netlist (in CI)
      - Proves the placed netlist equal to the RTL with scan held off, the scan output removed from both sides and
        X in the reference kept strict
@@ -460,8 +473,8 @@ What is open
   the second core edge after. How long the work itself takes is not bounded by these checks.
 - ``idle`` is a new path across the blocks into the register file, and the bench sees it only through ``STATUS``
   reads at the pins.
-- The turn probe runs outside CI and ``make signoff``, and it was run on the patched copy once
-  (`Simulations of patched copies`_).
+- The turn probe runs in CI on the frozen RTL and on both patched copies, but not on a netlist, since it reaches
+  inside the design by name.
 
 256-bit data SRAM derivative
 ----------------------------
