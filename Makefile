@@ -132,8 +132,10 @@ signoff:
 	cat build/signoff_dsc_3x2.log build/signoff_dsc_3x2_metal_eco.log; \
 	wait $$w256 || status=1; \
 	cat build/signoff_dsc_w256.log; \
-	$(MAKE) pin-check test-pin-check LEVEL=$(W256_LEVEL) || status=1; \
-	$(MAKE) arc-table test-arc-table LEVEL=$(W256_LEVEL) || status=1; \
+	$(MAKE) pin-check LEVEL=$(W256_LEVEL) || status=1; \
+	$(MAKE) test-pin-check LEVEL=$(W256_LEVEL) || status=1; \
+	$(MAKE) arc-table LEVEL=$(W256_LEVEL) || status=1; \
+	$(MAKE) test-arc-table LEVEL=$(W256_LEVEL) || status=1; \
 	exit $$status
 
 # The derivative's base to GDS, then its checks and sign-off beside the metal revision's, which starts from the
