@@ -109,18 +109,20 @@ function-checks:
 
 # Every level from RTL to sign-off, in four lanes side by side: the 3:2 derivative's layout and then its checks and
 # sign-off beside the metal revision's (reports in build/signoff_dsc_3x2.log and build/signoff_dsc_3x2_metal_eco.log);
-# the derivative with 256-bit data SRAMs from its patched copy to its sign-off (build/signoff_dsc_w256.log); the 2:1
-# block's layout to GDS with its hand-off views, then our checks of the 870 MHz database, its sign-off run (report in
-# $(BUILD)/signoff.log, figures to runs/signoff.csv) and the 900 MHz bin; and the 1 GHz bin's rounds, checks and
-# sign-off, which start from the 870 MHz database (report in its build folder). The pins and the port arcs of the
+# the 2:1 block's layout to GDS with its hand-off views, then our checks of the 870 MHz database, its sign-off run
+# (report in $(BUILD)/signoff.log, figures to runs/signoff.csv) and the 900 MHz bin; the 1 GHz bin's rounds, checks and
+# sign-off, which start from the 870 MHz database (report in its build folder); and the derivative with 256-bit data
+# SRAMs from its patched copy to its sign-off (build/signoff_dsc_w256.log). The last starts once the 2:1 block is
+# routed, so that three flat layouts do not route at once: with all four lanes from the start, the machine's 47 GB
+# ran out and the kernel ended a sign-off router process. The pins and the port arcs of the
 # 256-bit derivative are compared with R15's once both layouts stand (make pin-check, make arc-table). Every check
 # runs even when an earlier one fails, and the target fails if any of them did.
 signoff:
 	@mkdir -p build
 	status=0; \
 	( $(MAKE) derivative-signoff > build/signoff_dsc_3x2.log 2>&1 ) & derivative=$$!; \
-	( $(MAKE) w256-signoff > build/signoff_dsc_w256.log 2>&1 ) & w256=$$!; \
 	$(MAKE) gds handoff || status=1; \
+	( $(MAKE) w256-signoff > build/signoff_dsc_w256.log 2>&1 ) & w256=$$!; \
 	( $(MAKE) eco-signoff ECO_BIN=1000 > $(BUILD)/signoff_eco1000.log 2>&1 ) & lane=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --record > $(BUILD)/signoff.log 2>&1 || status=1; \
