@@ -650,9 +650,11 @@ in the outline of R15 and closed at 1111.1 ps (900 MHz) without ECO. It drops in
 140.4 um, the core, every pin with its name, layer and shape, and the pin order are those of R15, and so are the
 ports, modes, port shares, constraints, the eight scan chains and the bump feed points. The chip's floorplan, hub
 placement, bump map and constraints therefore serve both databases. The netlist, parasitics and timing models are
-the derivative's own, and the chip must time it with them. The layout is trial W6 of the run record "W1 to W6: the
-256-bit derivative's floorplan", built at commit 56e1d47, and sign-off run S15 judged it. The plan is in
-:doc:`spec` (section "Derivative with 256-bit data SRAMs").
+the derivative's own, and the chip must time it with them. Since release 1.7 the layout is W7 (run record "A1 to
+A12: the 256-bit derivative's port arcs against R15's"), which holds the port arcs to R15's far closer than the first
+layout W6 (run record "W1 to W6: the 256-bit derivative's floorplan") and supersedes it; both read the same ``ID``.
+Release run S17 built W7 from commit f551e57 and judged it. The plan is in :doc:`spec` (section "Derivative with
+256-bit data SRAMs").
 
 .. image:: dsc_w256_layout.png
    :alt: Routed 256-bit derivative without its upper routing layers
@@ -660,15 +662,18 @@ the derivative's own, and the chip must time it with them. The layout is trial W
 Each data SRAM stands flush on the north edge in R15's span of its bank and faces a channel of its own, 30.19 um
 wide, with the bank's tag SRAM at the top of the channel. Banks 0 and 1 have their data SRAM west of the channel and
 banks 2 and 3 are mirrored, so the north pins keep R15's gaps between the banks. Each bank's output register
-(``res_data``) stands in a fence along its data SRAM's read pins. The base layers carry a spare pool of the 3:2
-derivative's kind (`Spare cells and metal-only revisions`_), 71 clusters of 12 cells.
+(``res_data``) stands in a fence along its data SRAM's read pins. The registers of each hub interface stand in a fence
+at its pins on the south edge (return, lookup skid, miss and fill), and the notice registers with the draw slots'
+consumer counts in one under bank 3's tag SRAM, 24 um below the notice pins (`Port arcs of the 256-bit
+derivative`_). The base layers carry a spare pool of the 3:2 derivative's kind (`Spare cells and metal-only
+revisions`_), 71 clusters of 12 cells.
 
 .. list-table:: What differs from R15
    :header-rows: 1
 
    * - Item
      - R15 (``dsc``, ``dsc_eco900``)
-     - ``dsc_w256`` (W6)
+     - ``dsc_w256`` (W7)
    * - ``ID``
      - 0x0D5C0100
      - 0x0D5C0200
@@ -693,23 +698,24 @@ transition, and the limits count it at 12 mW, twice a 256x128 for twice the bits
 2:1 block's 56 mW in the IR check. Software tells the derivative from R15 by ``ID`` (:doc:`interface`, section "ID
 values").
 
-``make pin-check LEVEL=dsc_w256`` compares every pin of the final DEF with R15's by name, layer and shape. On W6 it
-found 1,652 pins against 1,652, 0 missing, 0 extra and 0 differing. That run compared them with the committed table
-of R15's pins (``flow/dsc_w256/r15_pins.tsv``, written from R15's DEF by ``flow/lib/def_pins.py``), which the pin
-script also reads. In ``make signoff`` the check compares them with R15's final DEF, which the same run rebuilds.
+``make pin-check LEVEL=dsc_w256`` compares every pin of the final DEF with R15's by name, layer and shape. On W7 it
+found 1,652 pins against 1,652, 0 missing, 0 extra and 0 differing (S17), as on W6 (S16). The pin script reads the
+committed table of R15's pins (``flow/dsc_w256/r15_pins.tsv``, written from R15's DEF by ``flow/lib/def_pins.py``),
+and in ``make signoff`` the check compares them with R15's final DEF, which the same run rebuilds.
 Its twin ``make test-pin-check LEVEL=dsc_w256`` moves ``core_clk`` two tracks and failed on that pin alone, as it
 must.
 
-W6 has 51,032 cells when routed, 10.0% of them SLVT (5,085). The cells, taps and SRAMs take 51.1% of the core with
-the spare pool and 50.8% without it.
+W7 has 54,960 cells when routed, 9.8% of them SLVT (5,411), about 3,500 more than W6's 51,032 for the padding that
+holds its outputs no earlier than R15's. The cells, taps and SRAMs take 51.8% of the core with the spare pool and
+51.5% without it (S17).
 
 Clocks of the 256-bit derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limits are those of ``dsc`` (`Clocks`_). Flat timing of W6's hand-off netlist with its SPEF at 1111.1 ps
-(``make flat-timing LEVEL=dsc_w256``, functional mode, and shift mode gives the same figures):
+The limits are those of ``dsc`` (`Clocks`_). Flat timing of W7's hand-off netlist with its SPEF at 1111.1 ps
+(``make flat-timing LEVEL=dsc_w256`` in S17, functional mode, and shift mode gives the same figures):
 
-.. list-table:: Clock insertion delay and skew of dsc_w256 (layout W6)
+.. list-table:: Clock insertion delay and skew of dsc_w256 (layout W7, S17)
    :header-rows: 1
 
    * - Clock
@@ -719,109 +725,147 @@ The limits are those of ``dsc`` (`Clocks`_). Flat timing of W6's hand-off netlis
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 257.1
-     - 281.7
-     - 24.6
+     - 236.8
+     - 267.5
+     - 30.8
    * - ``core_clk``
      - TT
-     - 186.6
-     - 204.8
-     - 18.2
+     - 176.0
+     - 192.7
+     - 16.7
    * - ``core_clk``
      - FF
-     - 146.2
-     - 164.6
-     - 18.5
+     - 137.3
+     - 155.5
+     - 18.2
    * - ``fab_clk``
      - SS
-     - 280.2
-     - 281.4
-     - 1.3
+     - 272.7
+     - 275.3
+     - 2.6
    * - ``fab_clk``
      - TT
-     - 203.5
-     - 204.5
-     - 1.1
+     - 196.8
+     - 199.4
+     - 2.7
    * - ``fab_clk``
      - FF
-     - 158.4
-     - 159.6
-     - 1.3
+     - 152.1
+     - 154.7
+     - 2.6
 
-The eight SRAM clock pins arrive between 259.8 and 267.9 ps at SS, inside the registers' spread. The latest
-arrival of ``core_clk`` at SS is 12.5 ps later than on R15 (281.7 against 269.2 ps). The clock pins of the outer data
-SRAMs stand toward the north corners, away from the tree buffers, so their feeds are searched within 120 um of them.
-Within 80 um the spread came to 41.9 ps (trial W3).
+The latest arrival of ``core_clk`` at SS is 1.7 ps earlier than on R15 (267.5 against 269.2 ps); on W6 it was 12.5 ps
+later (281.7 ps). The spread is wider than W6's 24.6 ps, since the port bands put about 2,100 registers on the south
+edge, farthest from the clock pin, and still within the 40 ps limit. The clock pins of the outer data SRAMs stand
+toward the north corners, away from the tree buffers, so their feeds are searched within 120 um of them. Within
+80 um the spread came to 41.9 ps on W6's placement (trial W3).
 
 Port arcs of the 256-bit derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-arcs LEVEL=dsc_w256`` sets the six port arcs of the derivative's SS model beside flat timing of the
-same netlist and SPEF. The table puts them beside R15's, so that the hub can time the derivative again with its
-model. R15's figures are from run S8 at 1149.4 ps and the derivative's from W6 at 1111.1 ps. The arcs don't depend on
-the period (`Port timing`_). Each figure is taken at the edge that flat timing finds worst, and for four arcs that
-edge differs between the two layouts, as the first column says.
+The plan holds every port arc of the derivative to R15's (:doc:`spec`, section "Port arcs"). ``make arc-table
+LEVEL=dsc_w256`` sets each signal port's setup and hold, and earliest and latest clock to output, from the SS and FF
+models and from flat timing of the same netlist and SPEF, beside R15's, with the pins and clock ports switching at
+zero slew, the clock uncertainty left out and no OCV derate on clock to output, as the models are written. An arc is
+worse where it is later, or for the earliest clock to output earlier, and fails above 20 ps. ``make signoff`` runs it
+with its twin once both layouts stand.
 
-.. list-table:: SS model against flat timing, R15 (run S8) and dsc_w256 (layout W6)
+.. list-table:: Ports whose arcs are more than 20 ps worse than R15's
    :header-rows: 1
 
-   * - Arc, worst edge on R15 and on ``dsc_w256``
-     - R15 model (ps)
-     - R15 flat timing (ps)
-     - ``dsc_w256`` model (ps)
-     - ``dsc_w256`` flat timing (ps)
-   * - ``lkp0_valid`` setup, fall and rise
-     - 146.9
-     - 142.9
-     - 60.6
-     - 60.1
-   * - ``lkp1_req[39]`` hold, rise and fall
-     - 147.4
-     - 147.4
-     - 160.7
-     - 160.7
-   * - ``fill_data[0]`` setup, fall and rise
-     - -28.2
-     - -28.2
-     - -60.2
-     - -60.2
-   * - ``fill_valid`` hold, fall on both
-     - 130.7
-     - 130.7
-     - 135.4
-     - 135.4
-   * - ``ret0_valid`` clock to output, max, rise on both
-     - 386.5
-     - 389.8
-     - 544.4
-     - 582.9
-   * - ``miss_valid`` clock to output, min, fall and rise
-     - 357.3
-     - 364.4
-     - 458.8
-     - 462.0
+   * - Interface
+     - Ports with arcs
+     - W6 (S16)
+     - W7 (S17)
+   * - Return, ``ret0`` to ``ret3``
+     - 1,056
+     - 823
+     - 275
+   * - Lookup, ``lkp0`` to ``lkp3``
+     - 168
+     - 111
+     - 58
+   * - Miss
+     - 36
+     - 27
+     - 12
+   * - Fill
+     - 263
+     - 172
+     - 32
+   * - Notices
+     - 22
+     - 19
+     - 5
+   * - Register bus
+     - 85
+     - 49
+     - 4
+   * - Scan
+     - 16
+     - 11 (and ``scan_in[3]``, ``scan_in[4]`` on another clock)
+     - 7
+   * - Resets
+     - 2
+     - 0
+     - 0
+   * - All, and the arcs among them
+     - 1,648
+     - 1,212, 3,450 arcs
+     - 393, 679 arcs
 
-The derivative's model differs from its flat timing by +0.5, 0.0, 0.0, 0.0, -38.5 and -3.2 ps.
+The worst arc of each interface on W7 in each source, as R15/W7 in ps and how much W7 is worse (S17):
 
-``ret0_valid`` is the derivative's weak output. Its clock to output is 582.9 ps in flat timing against R15's
-389.8 ps, and the model reads it 38.5 ps early. The register stands far from its pin, and the path runs from
-``u_return_xbar.ret_valid[0]`` through three small inverters (``INVx1``, ``INVx1`` and ``INVx2``, with slews near
-120 ps) to it. W6 has no fences for the return registers, which the 3:2 derivative has along its south edge. The
-output still meets its share, since the port budgets count from the registers' mean clock arrival and the sign-off
-command's worst output setup at SS over all outputs is +170.6 ps (``ret1_data[106]``, S15). A hub that times the derivative must use the derivative's model,
-not R15's, and should add 38.5 ps to the model's clock to output of ``ret0_valid``, or take the flat figure.
+.. code-block:: text
+
+   interface     SS model                                 SS flat                                  FF model                                 FF flat
+   return        ret1_data[46] latest 401.6/469.2 +67.6   ret1_data[245] latest 643.6/708.5 +64.9  ret1_data[46] latest 212.0/251.2 +39.1   ret1_data[173] earliest 354.1/327.2 +26.9
+   lookup        lkp1_req[38] setup -20.9/37.0 +57.9      lkp1_req[38] setup -20.9/37.0 +57.9      lkp1_req[38] setup -40.7/-13.2 +27.5     lkp1_req[38] setup -40.7/-13.2 +27.5
+   miss          miss_req[10] latest 424.4/462.3 +37.9    miss_req[0] earliest 421.9/395.4 +26.6   miss_req[10] latest 228.2/244.4 +16.3    miss_req[0] earliest 229.7/215.2 +14.4
+   fill          fill_data[148] setup -68.0/-18.5 +49.5   fill_data[148] setup -68.0/-18.5 +49.5   fill_data[148] setup -56.2/-34.2 +22.0   fill_data[148] setup -56.2/-34.2 +22.0
+   notices       ntc_done_draw[3] setup 94.7/139.6 +44.9  ntc_done_draw[3] setup 94.7/139.6 +44.9  ntc_done_draw[3] setup 47.1/80.2 +33.0   ntc_done_draw[3] setup 47.1/80.1 +33.0
+   register bus  ahb_hrdata[10] latest 438.9/467.6 +28.7  ahb_hrdata[18] earliest 421.0/394.5 +26.5 ahb_hrdata[26] latest 285.5/298.9 +13.4  ahb_hrdata[31] earliest 233.2/218.5 +14.8
+   scan          scan_out[6] latest 409.5/457.8 +48.3     scan_in[0] setup -98.2/-51.5 +46.7       scan_out[6] latest 222.6/260.8 +38.2     scan_in[0] setup -66.7/-42.9 +23.8
+   resets        core_rst_n setup -181.2/-168.7 +12.5     core_rst_n setup 41.3/53.0 +11.7         core_rst_n setup -114.5/-98.1 +16.3      core_rst_n setup 21.4/34.8 +13.4
+
+What the hub must still re-time. The table does not pass, so a hub that was closed against R15's model must time
+the derivative again with the derivative's own models for the 393 ports, which ``build/dsc_w256/arcs/arc_table.tsv``
+lists with every arc of both layouts:
+
+- Inputs whose setup is later: 58 lookup ports (up to 57.9 ps at SS), 32 fill ports (49.5 ps), the retire notice
+  (44.9 ps) and the scan inputs (46.7 ps). Each port's data reaches two or more registers, one clock gate apart,
+  and the input's hold cells, which the functional budget needs, stand ahead of the fork, so the register that sets
+  setup is not the one that sets hold. Their hold is within 20 ps of R15's.
+- Return outputs, 275 ports: 133 leave later than R15's latest by more than 20 ps and 148 earlier than R15's
+  earliest by more than 20 ps (at most 28.3 ps), six of them both in different sources. R15's own slow outputs
+  leave up to 703 ps after the edge at SS in flat timing; the derivative pads them, and where the padded path's
+  rise and fall lie further apart than R15's (up to 70.0 ps against a median of 32 ps on both layouts), or R15's
+  model and flat timing disagree, no clock to output fits both ends of the window.
+- Miss, register-bus and scan outputs, a few ports each, by the same two causes.
+- ``scan_out[6]``: R15's SS model reads its own flat clock to output 83 ps early, so no layout whose model and flat
+  timing agree can come within 20 ps of both.
+
+Where the derivative is better than R15 the table does not count it: the latest clock to output of 52% of the return
+outputs in flat timing at SS, and of the lookup and fill outputs, is earlier than R15's.
+
+The models carry no OCV derate on clock to output, on either layout, because the chip applies its own to the model;
+flat timing here leaves it out in the same way. W6's weak output ``ret0_valid`` (582.9 ps in flat timing against
+R15's 389.8 ps, read 38.5 ps early by its model) now leaves at 393.2 ps in flat timing at SS and its model reads
+389.2 ps: its register stands in the return band at its pin and drives it through a kept ``INVx4``.
 
 Timing and power of the 256-bit derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside the block the uncertainties and derates are those of ``dsc`` at 1111.1 ps (`Port timing`_). Flat timing of
-W6 gives setup +55.2, +170.7 and +229.0 ps and hold +21.1, +11.3 and +8.5 ps at SS, TT and FF, the worse of the two
-modes (hold is worst in shift mode at every corner).
+W7 gives setup +31.7, +157.5 and +220.3 ps and hold +34.3, +20.1 and +15.2 ps at SS, TT and FF, the worse of the two
+modes (hold is worst in shift mode at SS and TT), against W6's +55.2 / +170.7 / +229.0 and +21.1 / +11.3 / +8.5 ps.
 
-Sign-off run S15 (``signoff run signoff/dsc_w256.toml -j 6`` on W6's database) ended in ``SIGNOFF PASS``. The
-sign-off command gives setup +54.1, +171.1 and +228.9 ps and hold +22.4, +13.8 and +9.5 ps at SS, TT and FF, the
-worse of the two modes. Its tightest setup ends at every corner are the retire notice's paths into
-``u_epoch.count_q``.
+Release run S17's sign-off run on W7 (``signoff run signoff/dsc_w256.toml -j 6``) ended in ``SIGNOFF PASS``. The
+sign-off command gives setup +36.7, +159.7 and +222.2 ps and hold +34.7, +20.2 and +12.4 ps at SS, TT and FF, the
+worse of the two modes (W6 in S15: +54.1 / +171.1 / +228.9 and +22.4 / +13.8 / +9.5 ps). Its tightest setup ends at
+every corner are the retire notice's paths into ``u_epoch.count_q``, whose registers now stand in the notice band;
+its worst output setup at SS is +142.3 ps (``ret1_data[183]``) and its worst output hold +41.4 ps at FF
+(``ret0_data[29]``).
 
 The bumps are those of ``dsc`` (`Power`_), and so are the committed feed points. The worst VDD drop lies at bank
 1's tag SRAM and the worst VSS drop at bank 0's data SRAM, the westmost.
@@ -834,15 +878,16 @@ The bumps are those of ``dsc`` (`Power`_), and so are the committed feed points.
      - Left for the chip
      - Run
    * - VDD
-     - 1.24% (8.69 mV)
+     - 1.24% (8.7 mV)
      - 1.76% (12.3 mV)
-     - S15
+     - S17 (W7; S15 on W6 the same)
    * - VSS
-     - 1.88% (13.2 mV)
-     - 1.12% (7.8 mV)
-     - S15
+     - 1.89% (13.2 mV)
+     - 1.11% (7.8 mV)
+     - S17 (W7; S15 on W6 1.88%)
 
-In the workload at 1111.1 ps (functional mode, TT) the derivative draws 87.6 mW, 76.5 mW of it in the SRAMs (S15).
+In the workload at 1111.1 ps (functional mode, TT) the derivative draws 88.1 mW, 76.5 mW of it in the SRAMs (S17 on
+W7; 87.6 mW on W6 in S15).
 The 2:1 block's 900 MHz database draws 98.1 mW, 87.1 mW of it in the SRAMs (S9 and S11). The limits add the same
 56 mW for the macros on both, but four data SRAMs with the 256x128's energy per transition take half the power of
 eight in the Liberty views. Both figures are estimates, as for ``dsc``.

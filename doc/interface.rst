@@ -286,11 +286,15 @@ SRAMs. Bits [7:0] are the metal revision, 0 on the base layers.
      - Metal revision 1 of the 3:2 derivative's base (run E6)
      - 0x0D5C0101
    * - ``dsc_w256``
-     - Derivative with 256-bit data SRAMs in the outline of R15
+     - Derivative with 256-bit data SRAMs in the outline of R15, layout W7 with port bands (from release 1.7)
+     - 0x0D5C0200
+   * - ``dsc_w256`` of release 1.6
+     - The same derivative's layout W6, superseded by W7
      - 0x0D5C0200
 
 The first five rows read the same value, so ``ID`` can't tell the 870 MHz database and its two speed bins apart,
-the 3:2 derivative's base from release 1.4's layout of it, or the 2:1 block from the 3:2 derivative.
+the 3:2 derivative's base from release 1.4's layout of it, or the 2:1 block from the 3:2 derivative. The last two
+read the same value too, so software can't tell W7 from W6; only their port timing differs.
 
 Idle
 ----

@@ -1413,7 +1413,7 @@ the latest clock to output, and earlier for the earliest clock to output, which 
 table (``make arc-table LEVEL=dsc_w256``) makes the comparison.
 
 The first layout W6 kept every pin but left the port registers where placement put them, and 1,212 ports missed.
-Layout W7 replaces it (run record "A1 to A11: the 256-bit derivative's port arcs against R15's"):
+Layout W7 replaces it (run record "A1 to A12: the 256-bit derivative's port arcs against R15's"):
 
 - Port bands. The registers that each hub interface's inputs reach, and that drive its outputs through logic alone,
   stand in a fence at the interface's pins, as the 3:2 derivative's return registers do along its south edge:

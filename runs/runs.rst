@@ -494,6 +494,104 @@ adjusted capacity after the global route step's repair.
      - 0
      - 0
      - 51,032 (852 spares)
+   * - W7
+     - dd52eaa (A12's settings)
+     - GDS and hand-off views with port bands, kept x4 output drivers and the port-arc ECO; supersedes W6
+       (:doc:`a1_port_arcs`); own checks pass, the arc table fails (679 arcs of 393 ports)
+     - +31.7
+     - +15.2, shift +15.2
+     - 0
+     - 0
+     - 54,960 (852 spares)
+   * - S17
+     - f551e57
+     - release run: all six databases rebuilt, ``dsc_w256`` (W7) signed off; ``dsc``'s routing check ended
+       for want of memory, the arc table failed and its twin did not run (:doc:`s17_signoff`), sign-off command
+     - +36.7
+     - +12.4
+     - 0
+     - 0
+     - 54,960 (852 spares)
+
+Release 1.7 holds the derivative's port arcs to R15's (:doc:`a1_port_arcs`). Trials A1 to A12 start from W6's
+synthesized copy and floorplan at the commits of the change; "Port arcs" is what the trial was judged by: port
+paths that miss their targets on global-route estimates (``make arc-estimate``) or, once routed, arcs and ports
+outside R15's 20 ps in the arc table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 30 10 10 16 14
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS 1111.1 ps
+     - Hold WNS
+     - Port arcs
+     - Cells
+   * - A1
+     - 0459c7b plus port bands
+     - global route, port bands at the pins, no arc targets
+     - +40.6 (global route)
+     - +15.0 (global route)
+     - 572 late, 1,787 early paths
+     - 49,936
+   * - A4
+     - plus arc targets
+     - global route, targets timed in the tree and global-route steps
+     - -14.9 (tree)
+     - +15.0 (tree)
+     - 1,459 late, 16 early paths
+     - 54,837
+   * - A5
+     - plus kept x4 output drivers
+     - global route, bounds eased by the flow's hold margins
+     - -22.4 (global route)
+     - +15.0
+     - 392 late, 0 early paths
+     - 54,074
+   * - A6
+     - plus notice band
+     - global route, the epoch counters in the notice band, no late notice clocks
+     - -7.4 (global route)
+     - +12.1
+     - 350 late, 1 early paths
+     - 53,297
+   * - A7
+     - plus ``HOLD_DELAY_CELLS``
+     - GDS and hand-off views, HB1xp67 alone, targets from global route on
+     - +10.2
+     - +9.7, shift +6.3
+     - 2,562 arcs, 1,189 ports
+     - 54,828
+   * - A8
+     - plus the port-arc ECO
+     - A7 with three ECO rounds after detailed route
+     - +16.9
+     - +15.1
+     - 1,368 arcs, 718 ports
+     - 55,368
+   * - A9
+     - 7db0630
+     - targets timed by the ECO alone
+     - +31.6
+     - +15.2
+     - 900 arcs, 493 ports
+     - 54,811
+   * - A10
+     - 7db0630 plus zero margins
+     - A9's route, the ECO at unrelaxed targets and zero margins
+     - +31.3
+     - +9.0, shift +1.3
+     - 1,216 arcs, 600 ports
+     - 55,373
+   * - A12
+     - dd52eaa
+     - A9's route, the ECO's hold repair keeping 14 ps of eased setup slack: layout W7
+     - +32.7
+     - +15.2
+     - 679 arcs, 393 ports
+     - 54,960
 
 Records
 -------
@@ -526,3 +624,5 @@ Records
    w1_w256_floorplan
    s15_signoff
    s16_signoff
+   a1_port_arcs
+   s17_signoff
