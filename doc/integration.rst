@@ -653,7 +653,8 @@ placement, bump map and constraints therefore serve both databases. The netlist,
 the derivative's own, and the chip must time it with them. Since release 1.7 the layout is W7 (run record "A1 to
 A12: the 256-bit derivative's port arcs against R15's"), which holds the port arcs to R15's far closer than the first
 layout W6 (run record "W1 to W6: the 256-bit derivative's floorplan") and supersedes it; both read the same ``ID``.
-Release run S17 built W7 from commit f551e57 and judged it. The plan is in :doc:`spec` (section "Derivative with
+Release run S17 built W7 from commit f551e57 and judged it; release run S18, from commit 3d00fb3, rebuilt the same
+DEF and netlist and gave the same figures, so each figure below marked S17 stands for S18 too. The plan is in :doc:`spec` (section "Derivative with
 256-bit data SRAMs").
 
 .. image:: dsc_w256_layout.png

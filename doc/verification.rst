@@ -647,12 +647,14 @@ final database for each ECO speed bin, 900 MHz and 1 GHz, runs its rounds, build
 runs the SLVT, bump feed, floorplan, scan, reset and flat timing checks on it at the bin's period with the
 touched-cell check and the equivalence of every round's netlist, and the sign-off command under the bin's own
 configuration. The 1 GHz bin, the 3:2 derivative and the 256-bit derivative each run in a lane of their own beside
-the 870 and 900 MHz work. The 3:2 derivative's lane builds the base's layout to GDS and then signs the base off
+the 870 and 900 MHz work; the 256-bit derivative's lane starts once the 870 MHz layout is routed, since with three
+flat layouts routing at once the machine's 47 GB ran out in release run S17, and release run S18 still came within
+1 GB of it. The 3:2 derivative's lane builds the base's layout to GDS and then signs the base off
 (hand-off views, our checks and the sign-off command under ``signoff/dsc_3x2.toml``) beside the metal revision. For
 the revision it synthesizes the patched copy, builds the revision's database from the base's routed one, runs ``make
 metal-eco-checks``, the patch proof and its twin, and the whole sign-off command under
 ``signoff/dsc_3x2_metal_eco.toml``. The 256-bit derivative's lane makes and synthesizes the patched copy, builds the
 derivative's layout to GDS with its hand-off views, runs our checks of it with their twins and the whole sign-off
 command under ``signoff/dsc_w256.toml``, and then the patch proof and its twin. Once every lane has ended, ``make
-signoff`` compares the derivative's pins with those of the R15 database that the same run built (``make
-pin-check``), and runs the check's twin. Every check runs even when an earlier one fails.
+signoff`` compares the derivative's pins and port arcs with those of the R15 database that the same run built (``make
+pin-check``, ``make arc-table``), and runs each check's twin in a make call of its own. Every check runs even when an earlier one fails.

@@ -183,9 +183,10 @@ The layout W7 takes A12's settings (commit dd52eaa).
 Layout W7
 ---------
 
-W7 is the flow of commit dd52eaa: A12's settings, built from clean in release runs S17 (commit f551e57) and S18,
-which gave A12's final DEF and netlist (ee084e7d..., 78bb73bd...) and its arc table line for line. It passes
-sign-off and every own check of release 1.6 (run record S17): setup +36.7 ps and hold +12.4 ps by the sign-off
+W7 is the flow of commit dd52eaa: A12's settings, built from clean in release runs S17 (commit f551e57) and S18
+(commit 3d00fb3), which both gave A12's final DEF and netlist (ee084e7d..., 78bb73bd...); S17's arc table repeats
+A12's line for line, and S18's has the same count and the same worst arcs. It passes sign-off and every own check of
+release 1.6 (run records S17 and S18): setup +36.7 ps and hold +12.4 ps by the sign-off
 command, 54,960 cells, 9.8% SLVT, 51.8% utilization with the pool and 51.5% without, ``core_clk`` skew 30.8 ps and
 insertion 236.8 to 267.5 ps at SS, every pin as on R15. The port-arc ECO on W7's routed database:
 

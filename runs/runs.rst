@@ -512,6 +512,17 @@ adjusted capacity after the global route step's repair.
      - 0
      - 0
      - 54,960 (852 spares)
+   * - S18
+     - 3d00fb3 (scripts of c405073)
+     - release run of release 1.7: all six databases rebuilt with their checksums, W7 the same DEF as in S17;
+       ``dsc``, ``dsc_eco1000``, ``dsc_3x2``, ``dsc_3x2_metal_eco`` and ``dsc_w256`` pass, ``dsc_eco900`` open on its
+       'tool:' row; every own check and twin as required; the arc table fails (679 arcs of 393 ports), make exit 2
+       (:doc:`s18_signoff`), sign-off command
+     - +36.7
+     - +12.4
+     - 0
+     - 0
+     - 54,960 (852 spares)
 
 Release 1.7 holds the derivative's port arcs to R15's (:doc:`a1_port_arcs`). Trials A1 to A12 start from W6's
 synthesized copy and floorplan at the commits of the change; "Port arcs" is what the trial was judged by: port
@@ -626,3 +637,4 @@ Records
    s16_signoff
    a1_port_arcs
    s17_signoff
+   s18_signoff

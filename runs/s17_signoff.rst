@@ -6,7 +6,7 @@ S17 is ``make signoff`` in a fresh clone of commit f551e57 with an empty build f
 lane builds layout W7 (run record "A1 to A12") with the port bands, the kept output drivers and the port-arc ECO
 step; after every lane the derivative's pins and, new, its port arcs are compared with R15's. It took 75 minutes
 (4,524 s), and make ended with exit status 2: the arc table failed, as expected from trial A12, and the 2:1 block's
-sign-off run failed one check that could not run (below). Release run S18 repeats it on the next commit.
+sign-off run failed one check that could not run (below). Release run S18 repeated it from commit 3d00fb3.
 
 Rebuilds
 --------

@@ -10,7 +10,9 @@ from an RTL patch. A derivative, `dsc_3x2`, lays the same frozen RTL out again f
 `dsc_3x2_metal_eco`, adds an `idle` status bit through 50 of those spares on a copy of the routed base, changing
 M1 to M6 and V1 to V5 only. A second derivative, `dsc_w256`, holds each bank's data in one 256x256 SRAM (eight
 macros in all), drops into the released block's outline with every pin where R15 has it, and is closed at 900 MHz
-without ECO; its `ID` reads 0x0D5C0200. Their pictures and pins are in the integration notes.
+without timing ECO; its `ID` reads 0x0D5C0200. Since release 1.7 its layout W7 fences each hub interface's registers
+at their pins and is repaired after routing towards R15's port arcs, which 393 of its 1,648 ports still miss by more
+than 20 ps. Their pictures and pins are in the integration notes.
 
 ![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
 
@@ -21,17 +23,19 @@ by `make doc-picture`.
 
 ## Status
 
-Release run S16 (`make signoff` in a fresh clone of commit 705f834, whose scripts are those of 56e1d47, with an empty
-build folder) rebuilt all six databases and ran every check on them in 78 minutes; make exited with status 0 (run
-record S16). R15, the 1 GHz bin's rounds, the 3:2 derivative and its metal revision kept their checksums, and the
-five released databases gave S14's sign-off figures to the last digit.
+Release run S18 (`make signoff` in a fresh clone of commit 3d00fb3, whose scripts are those of c405073, with an
+empty build folder) rebuilt all six databases and ran every check on them in 156 minutes (9,331 s); make exited with
+status 2, because the 256-bit derivative's arc table fails, as it must while 393 of its ports miss R15's arcs (run
+record S18). Every other check passed and every failing twin failed. R15, the 1 GHz bin's rounds, the 3:2 derivative
+and its metal revision kept their checksums, and the 256-bit derivative's new layout W7 gave the same DEF and netlist
+as in S17.
 
 - The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
-  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (also in S8 to S13).
+  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (S18; also in S8 to S16).
 - The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28
   checks passed and one open item, the command's frozen check. No ECO round needed a change, because R15 already
   meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which stops when the ECO database
-  equals its start (tried again in S14 and S16), and every own check passed.
+  equals its start (tried again in S14, S16, S17 and S18), and every own check passed.
 - The **1 GHz database** (run E5: E3's five sizing rounds, the logic ECO of an RTL patch of the epoch counters' next
   state, four sizing rounds of E4 and round 11; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000`
   with 29 checks passed, setup +7.8 ps at SS, and every own check passed, the proofs of the patch and of every round
@@ -39,11 +43,13 @@ five released databases gave S14's sign-off figures to the last digit.
 - The **3:2 derivative** (`dsc_3x2`, trial F9: the same RTL on 245.160 by 162.000 um with 63 clusters of 12 spare
   cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28 checks passed, and every
   own check passed. It supersedes release 1.4's layout of the derivative (trial F6).
-- The **256-bit derivative** (`dsc_w256`, layout W6: the patched RTL with one `fakeram7_256x256` a bank, on R15's
-  die with R15's pins, one 30.19 um channel a bank, 71 spare clusters, closed at 1111.1 ps without ECO) is **signed
-  off**: `SIGNOFF PASS dsc_w256` with 28 checks passed in S16 (29 in S15 on its development build), and every
-  own check passed, the pin comparison with R15's final DEF included; release run S16 rebuilt it from clean with
-  the same DEF and the same figures.
+- The **256-bit derivative** (`dsc_w256`, layout W7: the patched RTL with one `fakeram7_256x256` a bank, on R15's
+  die with R15's pins, one 30.19 um channel a bank, 71 spare clusters, each hub interface's registers fenced at its
+  pins, closed at 1111.1 ps, with a port-arc ECO after routing) is **signed off**: `SIGNOFF PASS dsc_w256` with 28
+  checks passed in S17 and S18, and every own check of release 1.6 passed, the pin comparison with R15's final DEF
+  included. Its **port arcs are not held to R15's**: the arc table finds 679 arcs of 393 ports more than 20 ps worse
+  than R15's (W6: 3,450 of 1,212), so a hub closed against R15 must time those ports again with W7's models
+  (integration notes). W7 supersedes W6 (release 1.6); both read `ID` 0x0D5C0200.
 - The **metal-only revision** (`dsc_3x2_metal_eco`, run E6: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
   through 50 spares on a copy of the base, with no cell moved, resized or added) is **signed off**:
   `SIGNOFF PASS dsc_3x2_metal_eco` with 29 checks passed, its frozen check included (base layers, pins, outline,
@@ -53,42 +59,54 @@ RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, fo
 the metal revision carry their RTL changes as patches in `eco/`. The outline is frozen at 282.852 by 140.400 um (39,712
 um2), which 52% utilization gave from the trial layout's routed area; the derivation is in the specification
 (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv). All figures below are from S16 (the same as S14 for the five released databases)
-unless named otherwise.
+[runs/signoff.csv](runs/signoff.csv). All figures below are from S18 (the same as S14 for the five released databases,
+and as S17 for W7) unless named otherwise.
 
-| Target | Limit | 870 MHz (R15) | 900 MHz (E1) | 1 GHz (E5) | 3:2 derivative (F9) | Metal revision (E6) | 256-bit derivative (W6) |
+| Target | Limit | 870 MHz (R15) | 900 MHz (E1) | 1 GHz (E5) | 3:2 derivative (F9) | Metal revision (E6) | 256-bit derivative (W7) |
 |---|---|---|---|---|---|---|---|
 | Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
 | Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
 | Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 |
 | core_clk period | per level | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | 1.1111 ns | 1.1111 ns |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | +53.0 / +167.6 / +227.4 ps | +40.7 / +168.6 / +228.3 ps | +54.1 / +171.1 / +228.9 ps |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | +21.9 / +13.4 / +4.5 ps | +22.2 / +14.5 / +5.4 ps | +22.4 / +13.8 / +9.5 ps |
-| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | 22.6 ps | 22.6 ps | 24.6 ps |
-| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | 280.0 / 302.0 ps | 280.0 / 302.0 ps | 281.7 / 281.4 ps |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | +53.0 / +167.6 / +227.4 ps | +40.7 / +168.6 / +228.3 ps | +36.7 / +159.7 / +222.2 ps |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | +21.9 / +13.4 / +4.5 ps | +22.2 / +14.5 / +5.4 ps | +34.7 / +20.2 / +12.4 ps |
+| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | 22.6 ps | 22.6 ps | 30.8 ps |
+| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | 280.0 / 302.0 ps | 280.0 / 302.0 ps | 267.5 / 275.3 ps |
 | DRC, LVS, routing | no error beyond a stock block's | pass | pass | pass | pass | pass | pass |
-| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized) | 48,730 routed, 756 of them spares (38,167 synthesized) | 48,730, 50 spares in use (37,992 synthesized from the patched RTL) | 51,032 routed, 852 of them spares (38,099 synthesized from the patched RTL) |
-| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 | no ECO | 0 moved, resized, added or removed; 200 nets changed | no ECO |
-| SLVT share (our check) | at most 35% of cells | 9.6% | 9.6% | 10.1% | 10.9% | 10.9% | 10.0% |
-| Utilization (our check) | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | 50.9% with the pool, 50.7% without | 52.4%, 52.2% (core from the DEF's rows) | 51.1% with the pool, 50.8% without |
+| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized) | 48,730 routed, 756 of them spares (38,167 synthesized) | 48,730, 50 spares in use (37,992 synthesized from the patched RTL) | 54,960 routed, 852 of them spares (38,099 synthesized from the patched RTL) |
+| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 | no ECO | 0 moved, resized, added or removed; 200 nets changed | no timing ECO; the port-arc ECO step added 3,514 cells |
+| SLVT share (our check) | at most 35% of cells | 9.6% | 9.6% | 10.1% | 10.9% | 10.9% | 9.8% |
+| Utilization (our check) | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | 50.9% with the pool, 50.7% without | 52.4%, 52.2% (core from the DEF's rows) | 51.8% with the pool, 51.5% without |
 | Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | the same | 282.852 by 140.4 um (width 282.85 to 282.86 um, height 140.39 to 140.41 um), 39,712.4 um2 |
-| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | 1.88% / 1.82% | 1.88% / 1.82% | 1.24% / 1.88% |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | 98.0 / 87.1 mW | 98.0 / 87.1 mW | 87.6 / 76.5 mW |
+| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | 1.88% / 1.82% | 1.88% / 1.82% | 1.24% / 1.89% |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | 98.0 / 87.1 mW | 98.0 / 87.1 mW | 88.1 / 76.5 mW |
 | Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 (patched RTL) |
 | Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | 100% / 100% (patched RTL) | 100% / 100% (patched RTL) |
 | Masks changed against the base | metal and via layers only | | | | | M1 to M6, V1 to V5 (V6 to M9 kept) | |
+| Port arcs against R15's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 393 of 1,648 ports miss (679 arcs, worst 67.6 ps); W6: 1,212 |
 
 Open items, with their cause:
 
-- The 256-bit derivative's `ret0_valid` leaves its register 582.9 ps after the clock edge in flat timing, against
-  389.8 ps on R15, and its slow model reads it 38.5 ps early: the register stands far from its pin behind three small
-  inverters, since the layout has no return fences. It meets the port budget, but the hub must re-time with the
-  derivative's own model and add that margin (integration notes).
-- The 256-bit derivative's layout has no return fences, and its south strip follows R15's, so the hub edge was not
-  looked at beyond the pin comparison and the global route's overflow (none).
+- The 256-bit derivative's arc table fails: 679 arcs of 393 ports are more than 20 ps worse than R15's, so
+  `make signoff` exits non-zero. 58 lookup and 32 fill inputs need their data up to 57.9 ps earlier at SS (the data
+  reaches two registers behind different clock gates, with the hold cells ahead of the fork); 133 return outputs
+  leave up to 67.6 ps later than R15's latest and 148 up to 28.3 ps earlier than its earliest (padding that opens
+  rise and fall wider than R15's window); a few miss, register-bus, notice and scan ports by the same causes. For
+  `scan_out[6]` no clean layout can pass, since R15's SS model reads its own flat clock to output 83 ps early. The hub
+  must time those ports with W7's models; the full list is the table's output (run record A1 to A12, integration
+  notes).
+- The port-arc ECO added 3,514 cells of padding (HB1xp67 and buffers), so W7 has 54,960 cells against W6's 51,032,
+  at 51.8% utilization.
+- In release run S17 the 2:1 block's routing check ended for want of memory (the kernel killed one router process
+  while five sign-off runs and the derivative's layout ran side by side), so `dsc` read `SIGNOFF FAIL` there on a
+  check that did not run. Commit c405073 starts the 256-bit derivative's lane once the 2:1 block is routed, and S18
+  passed `dsc` on the same database; but S18 still used up to 46.4 GB of the machine's 47 GB while four sign-off
+  runs ran side by side, so `make signoff` has under 1 GB of margin and must run alone. S18 took 156 minutes against
+  S17's 75, mostly in the sign-off runs; why was not looked into.
 
 - The derivative's base (F9) reads the same `ID` as release 1.4's layout of it (F6), which F9 supersedes, so software
-  can't tell the two apart; only the metal revision reads a new `ID` (0x0D5C0101).
+  can't tell the two apart; only the metal revision reads a new `ID` (0x0D5C0101). Likewise the 256-bit derivative's
+  layout W7 reads 0x0D5C0200 as W6 of release 1.6 did, which it supersedes.
 - The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
   layers.
 - The metal revision touches M6 on three old nets, whose base wiring reached M6: the router routes a net with wire
@@ -105,8 +123,8 @@ Open items, with their cause:
 - The derivative's global route leaves no gcell edge over the adjusted capacity on its first route, but 5 after the
   step's repair (F6 left 4 and 3), all one track over with free tracks; the hub edge routes clean.
 - `idle` has no drain-time bound in the testbench beyond the interface page's, and windows in which either value is
-  allowed accept either (verification page). The turn-bound probe ran by hand on both patched copies (the revision's
-  and the 256-bit derivative's) and passed, but no make lane runs it.
+  allowed accept either (verification page). The turn-bound probe runs in CI on the frozen RTL and both patched
+  copies, but not on netlists.
 - The 1 GHz database meets 1000 ps with little to spare: +7.8 ps at SS by the sign-off command and +5.2 ps in our
   flat timing. The register stage behind `ntc_done` stays the named next step should the bin need more.
 - Setup of R15 is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target
@@ -115,7 +133,7 @@ Open items, with their cause:
   no verdict on either within about 45 minutes. Both stand in `signoff/pending`; the patched RTL of the revision keeps
   the same two survivors.
 - The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
-  ECO round needed a change (tried again in S10 to S16 with version 1.6d). It stands in `signoff/pending` with a
+  ECO round needed a change (tried again in S10 to S18 with version 1.6d). It stands in `signoff/pending` with a
   'tool:' reason, and our own touched-cell check stands in for it.
 - The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
   same argument, the testbench's checks and the turn probe.
@@ -154,6 +172,34 @@ spare pool of `flow/lib/spares.tcl`, each bank's output register fenced along it
 pin taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`). Its configuration is
 `signoff/dsc_w256.toml` with the locked `signoff/dsc_w256.limits.toml`.
 
+## Release 1.7
+
+Release 1.7 is the commit that adds this section. Its RTL, patches, layout scripts and sign-off configurations are
+those of commit c405073; release run S18 built all six databases from commit 3d00fb3 (c405073 and documents) in a
+fresh clone with an empty build folder in 156 minutes and ran every check; make exited with status 2, because the
+256-bit derivative's arc table fails, and on nothing else.
+Every released database kept its checksum: R15 (118cb25d..., 93e68017...), E3, E4 and E5 (40c73c96...,
+f4ff19c9..., cdb4e4a3...), F9 (aacdd843...) and E6 (6023e996...). What changed since release 1.6:
+
+- Arc table (`make arc-table LEVEL=dsc_w256`, run record A1 to A12): flat timing of every signal port of R15 and of
+  the derivative at SS and FF (`flow/lib/port_arcs.tcl`) beside both SS and FF models (`flow/lib/arc_table.py`); it
+  fails on an arc more than 20 ps worse, on a port that one side lacks, on arcs of another clock and on an arc it
+  can't read. Its twin compares R15 with a copy of its SS model whose `ret0_valid` leaves 25 ps later, and fails on
+  that arc alone. On W6 it failed on 3,450 arcs of 1,212 ports.
+- Layout W7 of `dsc_w256` supersedes W6 and reads the same `ID`: the registers of the return, lookup skid, miss and
+  fill interfaces stand in fences at their pins, and the notice registers with the epoch counters in one below the
+  notice pins (`flow/dsc_w256/port_bands.tcl`; the floorplan check holds them there, and its twin fails on a band
+  moved off its pins); no late notice clocks; every output pin driven by a kept x4 cell; hold padding with
+  HB1xp67 alone; targets from R15's arcs (`make w256-arc-sdc`, generated `constraints/dsc_w256_arcs_*.sdc`) met by a
+  port-arc ECO step on the routed database (`flow/lib/step_arc_eco.tcl`). W7 is signed off and passes every own
+  check; its arc table still fails on 679 arcs of 393 ports (open items).
+- The turn probe of review case S3 runs with its twin on the frozen RTL and both patched copies in CI's seventh lane
+  (`make turn-probes`).
+- `make signoff` runs the pin check, the arc table and their twins after both layouts stand, each on its own, and
+  starts the 256-bit derivative's lane once the 2:1 block is routed.
+- The integration notes set the derivative's arc table beside R15's by interface and list what the hub must time
+  again; the specification states the port-arc limit and how W7 meets it.
+
 ## Release 1.6
 
 Release 1.6 is commit 4cb3743. Its RTL, patches, layout scripts and sign-off
@@ -190,7 +236,8 @@ derivative's floorplan, grid and congestion report source the 2:1 block's. The s
 from S16's netlists, the floorplan DEFs of `dsc` and `dsc_w256` are byte for byte S16's (c6252085...,
 6eb985a8...), every level's exported settings and both copies' design files are unchanged, both patch proofs and
 their twins give the same verdicts, and CI passed in 339 s on commit e457e3b. The release run was not repeated on
-these commits.
+these commits within release 1.6; release runs S17 and S18 of release 1.7 ran on scripts that hold them, and every
+released database but W6, which W7 supersedes, kept its checksum.
 
 ## Release 1.5
 
@@ -323,7 +370,7 @@ database come from `make handoff` and `make eco-handoff` (below); they are gener
 | `rtl/` | SystemVerilog RTL, one module per file, and the project's SRAM models in `rtl/models/` |
 | `tb/` | Self-checking testbench, its reference model, the turn probe, the four-state reset check and the scan check |
 | `model/` | Murphi models of the protocol (`make model`, outside CI) |
-| `constraints/` | SDC of the functional and shift modes |
+| `constraints/` | SDC of the functional and shift modes, and the 256-bit derivative's port-arc targets (generated) |
 | `flow/` | Each level's floorplan, pin, power grid, placement and clock tree scripts (`flow/dsc`, `flow/dsc_3x2`, `flow/dsc_w256`), the shared steps, scan, spare pool, pin and hand-off scripts (`flow/lib`), the ECO round with its diagnosis and fixes, the metal revision's stage (`flow/metal_eco`), and the floorplan check |
 | `signoff/` | Sign-off configurations of the six databases and the files they share, the locked limits, the ECO bins' limits, the bump feed points and the pending list |
 | `doc/` | Specification, interface, integration notes, protocol models, design review, verification |
@@ -344,8 +391,8 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|---|
-| `make test` | What CI runs, in six lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative (325 s in a clean clone of commit daf3165 with an empty HOME) |
-| `make signoff` | All six databases from the checkout in four lanes: the 870 MHz layout to GDS, its hand-off views, our own checks with their failing twins, its sign-off run and the 900 MHz bin; the 1 GHz bin; the 3:2 derivative with its metal revision (`make derivative-signoff`); the 256-bit derivative (`make w256-signoff`); then the 256-bit derivative's pins against R15's (`make pin-check test-pin-check LEVEL=dsc_w256`) |
+| `make test` | What CI runs, in seven lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative; and the turn probe with its twin on the frozen RTL and both patched copies (890 s in a clean clone of commit dd52eaa with an empty HOME, beside a release run) |
+| `make signoff` | All six databases from the checkout in four lanes: the 870 MHz layout to GDS, its hand-off views, our own checks with their failing twins, its sign-off run and the 900 MHz bin; the 1 GHz bin; the 3:2 derivative with its metal revision (`make derivative-signoff`); the 256-bit derivative (`make w256-signoff`, started once the 870 MHz layout is routed; the run needs the machine's 47 GB to itself, 156 minutes in S18); then the 256-bit derivative's pins and port arcs against R15's with their twins (`make pin-check`, `test-pin-check`, `arc-table`, `test-arc-table`, each with `LEVEL=dsc_w256`) |
 | `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
 | `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
 | `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
@@ -356,7 +403,7 @@ models need rumur from Debian.
 | `make eco-patch-proof ECO_BIN=1000` | The patched `dsc_epoch` proved equal to the frozen one; `make test-eco-patch-proof ECO_BIN=1000` must find the inverted select |
 | `make eco-cause ECO_BIN=1000` | The three worst paths from the retire notice into the epoch counters on the bin's hand-off views |
 | `make eco-diagnose ECO_BIN=1000` | The frozen database timed at the bin's period at every corner and mode, its failing ends in classes, and the hold that each delay cell on their paths serves |
-| `make turn-probe` | Every bench run of the level's design file with the turn probe inside the RTL, three to six minutes at four jobs; `make test-turn-probe` must fail |
+| `make turn-probe` | Every bench run of the level's design file with the turn probe inside the RTL, three to six minutes at four jobs; `make test-turn-probe` must fail; `make turn-probes` runs both on the frozen RTL and on both patched copies (CI) |
 | `make model` | Both protocol models, about ten minutes; `make model-faults` shows each fault caught |
 | `make place-reports` | The flow to global placement, with timing at both periods, congestion and a picture |
 | `make outline` | The outline that 52% utilization gives from a routed layout (`OUTLINE_ODB`) |
@@ -370,4 +417,6 @@ models need rumur from Debian.
 | `make w256-patch`, `make w256-patch-proof` | The patched copy of RTL and testbench for the 256-bit derivative; the proof that it equals the frozen RTL outside the data array and `ID` (`make test-w256-patch-proof` must fail) |
 | `make ... LEVEL=dsc_w256` | Any flow target for the 256-bit derivative, from `flow/dsc_w256` into `build/dsc_w256`; `make w256-signoff` runs its layout, checks, sign-off run and patch proof |
 | `make pin-check LEVEL=dsc_w256` | Every pin of its final DEF against R15's (`PIN_REFERENCE`, R15's final DEF by default); `make test-pin-check` must fail on a moved pin |
+| `make arc-table LEVEL=dsc_w256` | Every port's setup, hold and earliest and latest clock to output, SS and FF, model and flat timing, against R15's (`build/dsc`); fails on an arc more than 20 ps worse; `make test-arc-table` must fail on R15 with one arc 25 ps worse and pass R15 against itself |
+| `make w256-arc-sdc LEVEL=dsc_w256`, `make arc-estimate`, `make arc-eco` | The port-arc targets from R15's views (generated `constraints/dsc_w256_arcs_*.sdc`); port paths that miss them on estimated wires; the port-arc ECO step between route and finish |
 | `make w256-picture`, `make r15-pins` | The 256-bit derivative's picture in the integration notes; its pin table from R15's final DEF |
