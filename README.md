@@ -174,7 +174,7 @@ pin taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`). Its co
 
 ## Release 1.7
 
-Release 1.7 is the commit that adds this section. Its RTL, patches, layout scripts and sign-off configurations are
+Release 1.7 is commit db821b3. Its RTL, patches, layout scripts and sign-off configurations are
 those of commit c405073; release run S18 built all six databases from commit 3d00fb3 (c405073 and documents) in a
 fresh clone with an empty build folder in 156 minutes and ran every check; make exited with status 2, because the
 256-bit derivative's arc table fails, and on nothing else.
