@@ -638,8 +638,9 @@ sign-off command under ``signoff/dsc_w256.toml`` on the patched copy, with the p
 other runs the derivative's flow to global placement with the floorplan check and its twins, equivalence of the
 placed netlist and its twin and the early sign-off check, and then the reset and scan shift checks with their twins
 on the copy and its placed netlist. The seventh lane, ``turn``, runs the turn probe with its twin on the frozen RTL
-and on both patched copies at two jobs; it is the slowest lane, and CI took 890 s in a clean clone of commit dd52eaa
-with an empty HOME while a release run shared the machine. Coverage joined at RTL freeze.
+and on both patched copies at two jobs; it is the slowest lane. CI took 890 s in a clean clone of commit dd52eaa
+with an empty HOME while a release run shared the machine, and 1,818 s in a clean clone of commit aa59be4 on a later
+machine, where the other six lanes ended after 9 minutes and the turn lane after 30, over CI's aim of 20 minutes. Coverage joined at RTL freeze.
 
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the
