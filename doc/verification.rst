@@ -639,8 +639,9 @@ other runs the derivative's flow to global placement with the floorplan check an
 placed netlist and its twin and the early sign-off check, and then the reset and scan shift checks with their twins
 on the copy and its placed netlist. The seventh lane, ``turn``, runs the turn probe with its twin on the frozen RTL
 and on both patched copies at two jobs; it is the slowest lane. CI took 890 s in a clean clone of commit dd52eaa
-with an empty HOME while a release run shared the machine, and 1,818 s in a clean clone of commit aa59be4 on a later
-machine, where the other six lanes ended after 9 minutes and the turn lane after 30, over CI's aim of 20 minutes. Coverage joined at RTL freeze.
+with an empty HOME while a release run shared the machine, and 1,818 s and 2,328 s in clean clones of commits aa59be4
+and 7f709bc on a later machine, where the turn lane ended 21 and 29 minutes after the other six, over CI's aim of
+20 minutes. Coverage joined at RTL freeze.
 
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the

@@ -95,9 +95,9 @@ Open items, with their cause:
   `scan_out[6]` no clean layout can pass, since R15's SS model reads its own flat clock to output 83 ps early. The hub
   must time those ports with W7's models; the full list is the table's output (run record A1 to A12, integration
   notes).
-- CI takes 30 minutes (1,818 s in a clean clone of commit aa59be4 with an empty HOME), over its aim of 20: the turn
-  lane runs the probe and its twin on three RTL copies one after another at two jobs, and runs alone for its last
-  21 minutes. Splitting it into three lanes, or giving it the cores that the other lanes free, would change the
+- CI takes 30 to 39 minutes (1,818 s and 2,328 s in clean clones of commits aa59be4 and 7f709bc with an empty HOME),
+  over its aim of 20: the turn lane runs the probe and its twin on three RTL copies one after another at two jobs, and
+  runs alone for its last 21 to 29 minutes. Splitting it into three lanes, or giving it the cores that the other lanes free, would change the
   Makefile after release run S18, so it waits for the next release run.
 - The port-arc ECO added 3,514 cells of padding (HB1xp67 and buffers), so W7 has 54,960 cells against W6's 51,032,
   at 51.8% utilization.
@@ -395,7 +395,7 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|---|
-| `make test` | What CI runs, in seven lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative; and the turn probe with its twin on the frozen RTL and both patched copies (1,818 s in a clean clone of commit aa59be4 with an empty HOME on this session's machine: the other six lanes ended after 9 minutes and the turn lane after 30; 890 s on commit dd52eaa on an earlier machine) |
+| `make test` | What CI runs, in seven lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative; and the turn probe with its twin on the frozen RTL and both patched copies (1,818 s and 2,328 s in clean clones of commits aa59be4 and 7f709bc with an empty HOME on this session's machine, the turn lane last by 21 and 29 minutes; 890 s on commit dd52eaa on an earlier machine) |
 | `make signoff` | All six databases from the checkout in four lanes: the 870 MHz layout to GDS, its hand-off views, our own checks with their failing twins, its sign-off run and the 900 MHz bin; the 1 GHz bin; the 3:2 derivative with its metal revision (`make derivative-signoff`); the 256-bit derivative (`make w256-signoff`, started once the 870 MHz layout is routed; the run needs the machine's 47 GB to itself, 156 minutes in S18); then the 256-bit derivative's pins and port arcs against R15's with their twins (`make pin-check`, `test-pin-check`, `arc-table`, `test-arc-table`, each with `LEVEL=dsc_w256`) |
 | `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
 | `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
