@@ -658,5 +658,6 @@ metal-eco-checks``, the patch proof and its twin, and the whole sign-off command
 ``signoff/dsc_3x2_metal_eco.toml``. The 256-bit derivative's lane makes and synthesizes the patched copy, builds the
 derivative's layout to GDS with its hand-off views, runs our checks of it with their twins and the whole sign-off
 command under ``signoff/dsc_w256.toml``, and then the patch proof and its twin. Once every lane has ended, ``make
-signoff`` compares the derivative's pins and port arcs with those of the R15 database that the same run built (``make
-pin-check``, ``make arc-table``), and runs each check's twin in a make call of its own. Every check runs even when an earlier one fails.
+signoff`` compares the derivative's pins and port arcs with those of the R15 database that the same run built
+(``make pin-check``, ``make arc-table``), and runs each check's twin in a make call of its own. Every check runs even
+when an earlier one fails.

@@ -97,8 +97,8 @@ Open items, with their cause:
   notes).
 - CI takes 30 to 39 minutes (1,818 s and 2,328 s in clean clones of commits aa59be4 and 7f709bc with an empty HOME),
   over its aim of 20: the turn lane runs the probe and its twin on three RTL copies one after another at two jobs, and
-  runs alone for its last 21 to 29 minutes. Splitting it into three lanes, or giving it the cores that the other lanes free, would change the
-  Makefile after release run S18, so it waits for the next release run.
+  runs alone for its last 21 to 29 minutes. Splitting it into three lanes, or giving it the cores that the other
+  lanes free, would change the Makefile after release run S18, so it waits for the next release run.
 - The port-arc ECO added 3,514 cells of padding (HB1xp67 and buffers), so W7 has 54,960 cells against W6's 51,032,
   at 51.8% utilization.
 - In release run S17 the 2:1 block's routing check ended for want of memory (the kernel killed one router process
