@@ -80,8 +80,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Resets
-# core_rst_n and fab_rst_n are asynchronous and reach only the first stages of their synchronizers,
-# in their own domain and in the other. The delay at the pin only gives their paths a start point.
+# core_rst_n and fab_rst_n are asynchronous and each reaches only the first stage of its own domain's
+# synchronizer, and the other domain takes the synchronized reset. The delay at the pin only gives their paths a
+# start point.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n fab_rst_n}]
