@@ -156,7 +156,8 @@ check or run that covers it. Test names are the testbench's runs (``+test=NAME``
      - medium
      - The order of turns and the first holder were not given, and the bound of three needs port order after the
        holder.
-     - Port order after the holder, port 0 first after reset.
+     - Port order after the holder. After reset, and when the turn passes with no head waiting, the first holder
+       is free.
      - the pipeline model; the turn probe
    * - T6
      - medium

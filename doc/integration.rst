@@ -908,7 +908,8 @@ reused id from a new one, so it would install the old data under the new key.
 The command processor, the lookup clients and the driver restart with the core. A core reset returns every region
 to generation 0 with no readable previous generation and every draw slot to idle. The driver therefore reloads each
 region's copy 0, the command processor discards retirements of draws begun before the reset, and the clients discard
-lookups in flight. Lookups, fills and commands transferred in the two cycles before the reset takes effect are lost.
+lookups in flight. Lookups, fills and commands transferred at the first three core edges that sample ``core_rst_n``
+low are lost, and the ready outputs are low from the fourth.
 
 A fabric reset alone leaves the cache running and drops a register access in progress.
 

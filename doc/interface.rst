@@ -37,7 +37,7 @@ Ports
      - Answer to a lookup of port p; no back-pressure
    * - ``miss_valid``, ``miss_req[33:0]``, ``miss_credit``
      - out/out/in
-     - Miss request to the L2 hub, one credit returned per ``miss_credit`` pulse
+     - Miss request to the L2 hub, one credit at every edge that samples ``miss_credit`` high
    * - ``fill_valid``, ``fill_ready``, ``fill_id[3:0]``, ``fill_err``, ``fill_data[255:0]``
      - in/out/in/in/in
      - Fill from the L2 hub
@@ -89,8 +89,8 @@ port accepts a lookup every cycle.
 ``ret<p>_err`` is low whenever ``ret<p>_valid`` is low. ``ret<p>_tag`` and ``ret<p>_data`` change only in a cycle
 with ``ret<p>_valid`` high and hold their value otherwise. They are not reset.
 
-``lkp<p>_ready`` is low during reset and initialization (below). Otherwise it falls only while the port's input
-queue and outstanding lookups are full, and a lookup is never dropped.
+``lkp<p>_ready`` is low during reset and initialization (below). Otherwise it is low only while both entries of the
+port's input queue are taken, and a lookup is never dropped.
 
 Misses and fills
 ----------------
@@ -100,19 +100,20 @@ waiting lookups. A second lookup of a key that is already waiting joins it and n
 that finds the buffer full, or its key's waiter list full, is refused and replayed by its port until it is
 accepted, so it only waits longer. When misses from several ports wait for a free entry, the ports take turns: the
 port whose turn it is keeps the next freed entry for its oldest refused lookup, and the turn passes to the next port
-with a refused lookup once that lookup is accepted. Within a port, refused lookups are replayed oldest first, and a
+with a refused lookup once that lookup is accepted. After reset, and when the turn passes with no refused lookup
+waiting, the port that takes it first is free. Within a port, refused lookups are replayed oldest first, and a
 younger lookup never takes the kept entry. While a lookup is the oldest refused one of its port, at most three kept
 entries go to other ports before it is accepted.
 
 Each new key sends one request on ``miss_valid``/``miss_req``, whose id is the buffer entry. A request is sent only
-with a credit. The credit count is 16 after reset, falls by one per request and rises by one per ``miss_credit``
-pulse. Pulses that would raise it above 16 are dropped and counted in ``DROPPED_CREDITS``. A pulse in a cycle in
+with a credit. The credit count is 16 after reset, falls by one per request and rises by one at every edge that
+samples ``miss_credit`` high. Pulses that would raise it above 16 are dropped and counted in ``DROPPED_CREDITS``. A pulse in a cycle in
 which a request leaves is counted after that request, so it is kept even when the count was 16. The order in which
 waiting keys are sent is free. ``miss_req`` holds its value between requests.
 
 The hub answers every request with one fill carrying the request's id, in any order. A fill whose id has no request
 outstanding is dropped and counted in ``DROPPED_FILLS``. ``fill_ready`` is low while the two-entry fill queue is
-full. A fill frees its entry when it starts, and then answers every waiter, at most one per port per cycle.
+full. A fill frees its entry when it starts, and then answers every waiter, at most one per port per cycle, lowest tag first.
 
 A fill is installed in its set only when its generation is readable for its region at the time of the write (the
 current generation, or the previous one while the region is live), ``fill_err`` is low, the key is not already in
@@ -152,7 +153,8 @@ The command channel carries, in order:
      - Accepted with no effect
 
 Region arguments use the low log2(``NUM_REGIONS``) bits of ``ntc_cmd_arg``, and the other bits are ignored.
-``ntc_cmd_ready`` falls after every transfer and rises at the edge where the command completes. A publish updates
+``ntc_cmd_ready`` falls after every transfer and rises at the edge where the command completes. A command completes
+at the first edge after its transfer at which it need not wait. A publish updates
 the table at that edge, so a lookup transferred at that edge or later sees the new generation.
 
 ``ntc_done`` retires one consumer of a draw. ``ntc_done_ready`` is high whenever the core is out of reset and
@@ -177,7 +179,8 @@ Requests that meet
      - Never in the same cycle. Both are answered, in a free order.
    * - A lookup and a publish of its region
      - A lookup transferred at or after the edge where the publish completes sees the new generation. One
-       transferred earlier is checked against the old one.
+       transferred earlier that has left its port's input queue by that edge is checked against the old one. One
+       transferred earlier that still waits in its port's input queue at that edge may see either generation.
    * - Retirement and begin of the same slot in one cycle
      - The retirement acts first. If it was the slot's last consumer, the begin completes at that edge.
    * - Retirement and publish in one cycle
@@ -229,15 +232,16 @@ into the core domain.
      - 32 bits, reset 0
    * - 0x010
      - ``DROPPED_CREDITS``
-     - RC
-     - [15:0] count, saturating; any write clears it
+     - WC
+     - [15:0] count, saturating; a read leaves it, any write clears it. An event in the cycle of a clearing write is
+       counted after the clear.
    * - 0x014
      - ``DROPPED_FILLS``
-     - RC
+     - WC
      - as above
    * - 0x018
      - ``DROPPED_RETIRES``
-     - RC
+     - WC
      - as above
    * - 0x100 + 4k
      - ``REGION_STATE_k``
@@ -340,8 +344,10 @@ A core reset returns every region to generation 0 and state none with an empty m
 credit count to 16, and empties the miss buffer, the ports' outstanding lookups, the turn for free entries and the
 fill queue. After its release the cache spends 128 cycles
 invalidating the tags. Until then ``lkp<p>_ready``, ``fill_ready``, ``ntc_cmd_ready`` and ``ntc_done_ready`` are
-low and ``ret<p>_valid`` and ``miss_valid`` are low. Lookups, fills and commands transferred in the two cycles
-before the reset takes effect are lost, which is why the hub, the command processor and the lookup clients are
+low and ``ret<p>_valid`` and ``miss_valid`` are low. The ready outputs then rise together and are high at the 131st
+core edge after the first edge that samples ``core_rst_n`` high. On assertion, the ready outputs stay high at the
+first three core edges that sample ``core_rst_n`` low, and are low from the fourth. Lookups, fills and commands
+transferred at those three edges are lost, which is why the hub, the command processor and the lookup clients are
 reset with ``core_rst_n`` (see the integration notes). The register bridge keeps its register contents only through
 a fabric reset; a core reset clears the counters and ``SCRATCH``.
 

@@ -131,8 +131,8 @@ It stays the head while its replay is on its way, until it is accepted by taking
 or by a hit in its bank on the replay. Each refusal gives one replay. The port whose turn it is holds a reservation
 for its head: while it stands, the head's replay is served first and every other miss, younger lookups of the same
 port included, leaves one free entry. The turn passes one cycle after the head is accepted, and in that cycle the
-kept entry stays kept. It goes to the next port with a head in port order after the holder, and to port 0 first
-after reset. A freed entry can be taken from the cycle after its fill starts. At each bank replays go ahead of new
+kept entry stays kept. It goes to the next port with a head in port order after the holder. After reset, and when it passes
+with no head waiting, the port that takes it first is free. A freed entry can be taken from the cycle after its fill starts. At each bank replays go ahead of new
 lookups and take turns among the ports, so the holder's replay reaches the miss buffer a few cycles after its
 refusal. A head therefore waits for at most three other ports' turns. A turn normally ends with the next freed
 entry and the holder's replay, but a head refused because its key's eight waiter places are taken keeps the turn,
