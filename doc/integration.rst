@@ -911,7 +911,9 @@ region's copy 0, the command processor discards retirements of draws begun befor
 lookups in flight. Lookups, fills and commands transferred at the first three core edges that sample ``core_rst_n``
 low are lost, and the ready outputs are low from the fourth.
 
-A fabric reset alone leaves the cache running and drops a register access in progress.
+A fabric reset alone leaves the cache running and drops a register access in progress. A transfer addressed at the
+first or second ``fab_clk`` edge after ``fab_rst_n`` rises gets ERROR and is not performed, so a master that starts at
+once after the reset must repeat it.
 
 Driver rules
 ------------

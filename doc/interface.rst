@@ -106,7 +106,8 @@ younger lookup never takes the kept entry. While a lookup is the oldest refused 
 entries go to other ports before it is accepted.
 
 Each new key sends one request on ``miss_valid``/``miss_req``, whose id is the buffer entry. A request is sent only
-with a credit. The credit count is 16 after reset, falls by one per request and rises by one at every edge that
+with a credit. The credit count is 16 after reset, falls by one at the edge where a request leaves (the edge that
+samples ``miss_valid`` high) and rises by one at every edge that
 samples ``miss_credit`` high. Pulses that would raise it above 16 are dropped and counted in ``DROPPED_CREDITS``. A pulse in a cycle in
 which a request leaves is counted after that request, so it is kept even when the count was 16. The order in which
 waiting keys are sent is free. ``miss_req`` holds its value between requests.
@@ -352,11 +353,12 @@ reset with ``core_rst_n`` (see the integration notes). The register bridge keeps
 a fabric reset; a core reset clears the counters and ``SCRATCH``.
 
 A fabric reset alone resets the AHB-Lite slave and drops a register access in progress. A write in progress is then
-either done or not done. The cache keeps running and its registers keep their values. ``ahb_hreadyout`` is low while
-the slave is in reset, until two ``fab_clk`` cycles after ``fab_rst_n`` rises, so a transfer that the master starts
-in that window waits and is then performed.
+either done or not done. The cache keeps running and its registers keep their values. The slave is in reset from
+the second ``fab_clk`` edge after ``fab_rst_n`` falls to the second edge after it rises. ``ahb_hreadyout`` is high
+then, and a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n``
+rises gets ERROR and is not performed. One addressed at the third edge or later is performed as usual.
 
 While the core domain is in reset, as seen through its synchronizer in the fabric domain, every AHB-Lite transfer
 gets an ERROR response. That window starts at most two ``fab_clk`` cycles after the core reset takes effect and
 ends at most two ``fab_clk`` cycles after it is released. A transfer that starts in either transition gets ERROR or
-OKAY, and an OKAY transfer is performed.
+OKAY. An OKAY transfer is performed, and one that gets ERROR is not performed after the reset.

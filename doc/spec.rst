@@ -143,7 +143,9 @@ port keeps missing. A reservation that any lookup of the holder's port could use
 while the oldest one's replay was on its way, so one lookup had no bound.
 
 The credit link sends one request a cycle for an entry that has not been sent, round robin, while it holds a credit.
-It holds 16 credits after reset because the hub's request queue holds 16.
+It holds 16 credits after reset because the hub's request queue holds 16. The count takes a request at the edge
+where it leaves on ``miss_valid``, one edge after the link loads it, so that a credit pulse in between is judged
+against the true count. The decision to send subtracts the request that is loaded but has not left.
 
 Fill path
 ~~~~~~~~~
@@ -220,7 +222,12 @@ queue agree.
 Each reset is synchronized into the other domain. The two halves of the register bridge form a four-phase request
 and acknowledge handshake whose idle state is its reset state, and both halves are held in reset while either reset
 is asserted. A fabric reset alone therefore drops a half-finished register access and leaves the cache running. An
-AHB-Lite access while the core domain is in reset gets an ERROR response.
+AHB-Lite access while the core domain is in reset gets an ERROR response, and so does one addressed while the slave
+itself is still in reset, since its reset ends two cycles after ``fab_rst_n`` rises and a master may start at once.
+Neither half acts on a handshake level raised before its own reset. The fabric half raises a request only after it
+has seen the acknowledge low. The core half ignores a request that is still high when the core reset ends until it
+has fallen, because the fabric half drops it only after the core reset has crossed to it and back (up to about
+9.8 ns), longer than a reset of the minimum width.
 
 Units
 -----
