@@ -131,8 +131,8 @@ It stays the head while its replay is on its way, until it is accepted by taking
 or by a hit in its bank on the replay. Each refusal gives one replay. The port whose turn it is holds a reservation
 for its head: while it stands, the head's replay is served first and every other miss, younger lookups of the same
 port included, leaves one free entry. The turn passes one cycle after the head is accepted, and in that cycle the
-kept entry stays kept. It goes to the next port with a head in port order after the holder, and to port 0 first
-after reset. A freed entry can be taken from the cycle after its fill starts. At each bank replays go ahead of new
+kept entry stays kept. It goes to the next port with a head in port order after the holder. After reset, and when it passes
+with no head waiting, the port that takes it first is free. A freed entry can be taken from the cycle after its fill starts. At each bank replays go ahead of new
 lookups and take turns among the ports, so the holder's replay reaches the miss buffer a few cycles after its
 refusal. A head therefore waits for at most three other ports' turns. A turn normally ends with the next freed
 entry and the holder's replay, but a head refused because its key's eight waiter places are taken keeps the turn,
@@ -143,7 +143,9 @@ port keeps missing. A reservation that any lookup of the holder's port could use
 while the oldest one's replay was on its way, so one lookup had no bound.
 
 The credit link sends one request a cycle for an entry that has not been sent, round robin, while it holds a credit.
-It holds 16 credits after reset because the hub's request queue holds 16.
+It holds 16 credits after reset because the hub's request queue holds 16. The count takes a request at the edge
+where it leaves on ``miss_valid``, one edge after the link loads it, so that a credit pulse in between is judged
+against the true count. The decision to send subtracts the request that is loaded but has not left.
 
 Fill path
 ~~~~~~~~~
@@ -220,7 +222,12 @@ queue agree.
 Each reset is synchronized into the other domain. The two halves of the register bridge form a four-phase request
 and acknowledge handshake whose idle state is its reset state, and both halves are held in reset while either reset
 is asserted. A fabric reset alone therefore drops a half-finished register access and leaves the cache running. An
-AHB-Lite access while the core domain is in reset gets an ERROR response.
+AHB-Lite access while the core domain is in reset gets an ERROR response, and so does one addressed while the slave
+itself is still in reset, since its reset ends two cycles after ``fab_rst_n`` rises and a master may start at once.
+Neither half acts on a handshake level raised before its own reset. The fabric half raises a request only after it
+has seen the acknowledge low. The core half ignores a request that is still high when the core reset ends until it
+has fallen, because the fabric half drops it only after the core reset has crossed to it and back (up to about
+9.8 ns), longer than a reset of the minimum width.
 
 Units
 -----
