@@ -215,9 +215,10 @@ diff --git a/rtl/dsc_regs.sv b/rtl/dsc_regs.sv
              W_DROPPED_CREDITS: read_value = {16'd0, dropped_q[0]};
              W_DROPPED_FILLS: read_value = {16'd0, dropped_q[1]};
 diff --git a/tb/dsc_ahb_pkg.sv b/tb/dsc_ahb_pkg.sv
+index 836c5f5..61a3a90 100644
 --- a/tb/dsc_ahb_pkg.sv
 +++ b/tb/dsc_ahb_pkg.sv
-@@ -48,6 +48,9 @@ package dsc_ahb_pkg;
+@@ -49,6 +49,9 @@ package dsc_ahb_pkg;
      bit error [int];
      bit aborted [int];
      logic [31:0] rdata [int];
@@ -225,25 +226,26 @@ diff --git a/tb/dsc_ahb_pkg.sv b/tb/dsc_ahb_pkg.sv
 +    longint unsigned data_cycle [int];
 +    longint unsigned done_cycle [int];
  
-     bit in_reset = 1;
-     bit checks_on = 0;
-@@ -84,6 +87,7 @@ package dsc_ahb_pkg;
-       error[id] = response_error;
+     // Edge after the fabric reset's release that sampled each address phase, and the time each transfer ended
+     int address_edge [int];
+@@ -92,6 +95,7 @@ package dsc_ahb_pkg;
        aborted[id] = reset_abort;
        rdata[id] = data;
+       done_time[id] = $realtime;
 +      done_cycle[id] = core_cycle;
      endfunction
  
      // A fabric reset drops what is on the bus; the tests see it as aborted
-@@ -185,6 +189,7 @@ package dsc_ahb_pkg;
-       end
-       if (address_valid) begin
+@@ -196,6 +200,7 @@ package dsc_ahb_pkg;
+         address_edge[address_phase.id] = settle_cycles;
+         address_cycle[address_phase.id] = fab_cycle;
          data_phase = address_phase;
 +        data_cycle[address_phase.id] = core_cycle;
          data_valid = address_phase.trans == TRANS_NONSEQ || address_phase.trans == TRANS_SEQ;
          if (!data_valid)
            finish(address_phase.id, 0, 0, 0);
 diff --git a/tb/dsc_driver_pkg.sv b/tb/dsc_driver_pkg.sv
+index 1997232..feb17f6 100644
 --- a/tb/dsc_driver_pkg.sv
 +++ b/tb/dsc_driver_pkg.sv
 @@ -17,6 +17,9 @@ package dsc_driver_pkg;
@@ -393,6 +395,7 @@ diff --git a/tb/dsc_driver_pkg.sv b/tb/dsc_driver_pkg.sv
  
      function void manage_draws();
 diff --git a/tb/dsc_ref_pkg.sv b/tb/dsc_ref_pkg.sv
+index 46a6515..5d08909 100644
 --- a/tb/dsc_ref_pkg.sv
 +++ b/tb/dsc_ref_pkg.sv
 @@ -13,7 +13,8 @@ package dsc_ref_pkg;
@@ -421,6 +424,7 @@ diff --git a/tb/dsc_ref_pkg.sv b/tb/dsc_ref_pkg.sv
    localparam logic [1:0] OP_BEGIN = 2'd0;
    localparam logic [1:0] OP_PREPARE = 2'd1;
 diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
+index 3132f95..6df197e 100644
 --- a/tb/dsc_tb.sv
 +++ b/tb/dsc_tb.sv
 @@ -35,6 +35,9 @@ module dsc_tb;
@@ -433,7 +437,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
  
    dsc_env env;
    dsc_ahb_master ahb;
-@@ -369,17 +372,98 @@ module dsc_tb;
+@@ -402,17 +405,98 @@ module dsc_tb;
                       size));
    endtask
  
@@ -535,7 +539,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
    endtask
  
    // Every register whose content the model knows, read while the cache is quiet
-@@ -415,6 +499,7 @@ module dsc_tb;
+@@ -448,6 +532,7 @@ module dsc_tb;
      bit error;
      bit aborted;
      int resets_before;
@@ -543,7 +547,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      int step;
      step = 0;
      wait (ahb != null);
-@@ -432,6 +517,9 @@ module dsc_tb;
+@@ -465,6 +550,9 @@ module dsc_tb;
        ahb_access(0, REG_ID, 0, 3'd2, value, error, aborted);
        if (!error && !aborted && value !== ID_VALUE)
          fail($sformatf("ID read %08h", value));
@@ -553,7 +557,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
        ahb_access(0, REG_REGION + 12'(4 * (step % NUM_REGIONS)), 0, 3'd2, value, error, aborted);
        ahb_access(0, REG_CONFIG | 12'h002, 0, 3'd2, value, error, aborted);
        if (!error && !aborted)
-@@ -631,18 +719,22 @@ module dsc_tb;
+@@ -664,18 +752,22 @@ module dsc_tb;
      check_quiet_registers();
    endtask
  
@@ -579,7 +583,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      background_registers = 1;
      core_cycles(1500);
      `WAIT_CORE(env.hub.in_l2.size() > 0 && env.hub.link_queue.size() > 0, 3000,
-@@ -665,16 +757,22 @@ module dsc_tb;
+@@ -698,16 +790,22 @@ module dsc_tb;
  
      // Lookups and a begin wait at the ports, so they transfer in the first cycle that ready is high
      release_core_reset();
@@ -606,7 +610,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
  
      // A replayed write or stale acknowledge would show here; SCRATCH was reset with the core
      ok_reads = 0;
-@@ -702,16 +800,22 @@ module dsc_tb;
+@@ -735,7 +833,14 @@ module dsc_tb;
      background_registers = 1;
      core_cycles(2500);
      stop_background();
@@ -622,6 +626,8 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      check_quiet_registers();
    endtask
  
+@@ -832,10 +937,9 @@ module dsc_tb;
+ 
    // A fabric reset in the middle of an access, then an access at the moment it ends
    task automatic fab_reset_during(bit write, logic [11:0] address, logic [31:0] wdata, bit first_write,
 -                                  logic [31:0] first_wdata, output logic [31:0] rdata, output bit error,
@@ -633,7 +639,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      longint unsigned transfers_before;
      busy_id = ahb.push(write, address, wdata, 3'd2, 1, TRANS_NONSEQ);
      `WAIT_CORE(ahb.data_valid || ahb.done.exists(busy_id), 400, "an access in its data phase")
-@@ -721,7 +825,7 @@ module dsc_tb;
+@@ -845,7 +949,7 @@ module dsc_tb;
      fab_cycles(6);
      if (env.transfers == transfers_before)
        fail("no lookup transferred during the fabric reset");
@@ -641,8 +647,17 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
 +    first_id = ahb.push(first_write, first_address, first_wdata, 3'd2, 1, TRANS_NONSEQ);
      release_fab_reset();
      ahb_wait(first_id);
+ 
+@@ -855,7 +959,7 @@ module dsc_tb;
+                first_write ? "write" : "read", ahb.address_edge[first_id]);
+       if (first_write)
+         reg_check(REG_SCRATCH);
+-      first_id = ahb.push(first_write, REG_SCRATCH, first_wdata, 3'd2, 1, TRANS_NONSEQ);
++      first_id = ahb.push(first_write, first_address, first_wdata, 3'd2, 1, TRANS_NONSEQ);
+       ahb_wait(first_id);
+     end
      rdata = ahb.rdata[first_id];
-@@ -733,6 +837,7 @@ module dsc_tb;
+@@ -867,6 +971,7 @@ module dsc_tb;
      logic [31:0] value;
      bit error;
      bit aborted;
@@ -650,7 +665,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      // Steady lookups from one long draw, so traffic never pauses around the resets
      random_setup(0);
      env.random_draws = 0;
-@@ -745,7 +850,7 @@ module dsc_tb;
+@@ -879,7 +984,7 @@ module dsc_tb;
      reg_check(REG_SCRATCH);
  
      // Write in flight; the first access after the reset reads SCRATCH
@@ -659,7 +674,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      if (error || aborted || (value !== 32'hAAAA_5555 && value !== 32'h1234_5678))
        fail($sformatf("first read after the fabric reset: %s, SCRATCH %08h", error ? "ERROR" : "OKAY", value));
      env.model.scratch = value;
-@@ -755,7 +860,7 @@ module dsc_tb;
+@@ -889,7 +994,7 @@ module dsc_tb;
      reg_check(REG_CONFIG);
  
      // Read in flight; the first access after the reset writes SCRATCH
@@ -668,7 +683,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      if (error || aborted)
        fail($sformatf("first write after the fabric reset got %s", error ? "ERROR" : "aborted"));
      else
-@@ -763,6 +868,18 @@ module dsc_tb;
+@@ -897,6 +1002,18 @@ module dsc_tb;
      reg_check(REG_SCRATCH);
      reg_check(REG_ID);
  
@@ -684,10 +699,10 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
 +    if (error || aborted || value !== ID_VALUE)
 +      fail($sformatf("first ID read after the fabric reset: %s, %08h", error ? "ERROR" : "OKAY", value));
 +
-     // A fabric reset with the bus idle
+     // A fabric reset with the bus idle. The read waits until the slave has left its reset.
      assert_fab_reset();
      fab_cycles(3);
-@@ -1841,6 +1958,172 @@ module dsc_tb;
+@@ -2157,6 +2274,172 @@ module dsc_tb;
      check_quiet_registers();
    endtask
  
@@ -860,7 +875,7 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
    task automatic finish_run();
      if (finished)
        return;
-@@ -1850,6 +2133,8 @@ module dsc_tb;
+@@ -2166,6 +2449,8 @@ module dsc_tb;
               env.board.transferred, env.board.answered, ahb.completed, error_count);
      $display("test %s: longest wait from transfer to answer %0d cycles (port %0d, transferred at cycle %0d)",
               test_name, env.board.run_max_latency, env.board.run_max_latency_port, env.board.run_max_latency_cycle);
@@ -869,11 +884,11 @@ diff --git a/tb/dsc_tb.sv b/tb/dsc_tb.sv
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -1876,6 +2161,7 @@ module dsc_tb;
+@@ -2188,6 +2473,7 @@ module dsc_tb;
        "directed_c": test_directed_c();
        "directed_d": test_directed_d();
        "generations": test_generations();
 +      "idle": test_idle();
-       default: fail($sformatf("unknown test %s", test_name));
+       default: fail($sformatf("unknown test %s", name));
      endcase
-     finish_run();
+   endtask
