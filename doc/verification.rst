@@ -11,15 +11,19 @@ Testbench
 
 The self-checking testbench (``tb/dsc_tb.sv``) was written from :doc:`interface` by an engineer who did not write
 the RTL. It drives the four lookup ports, a hub model with a 16-deep request queue and fills in any order, a command
-processor and driver model, and an AHB-Lite master. Its reference model predicts every answer, register and
-counter. The hub model reads the driver's two heap copies when it serves a request and flags a fill read from a copy
-that the driver has overwritten (R5).
+processor and driver model, and an AHB-Lite master. The master sits alone on the bus, where HREADY is the slave's
+own HREADYOUT, or with ``+shared_bus`` on a bus with other slaves, where HREADY comes from the default slave until
+this slave is selected. The reference model predicts every answer, register and counter. The hub model reads the
+driver's two heap copies when it serves a request and flags a fill read from a copy that the driver has overwritten
+(R5).
 
-The runs are named in ``design.json``. The workload run prints the throughput and latency figures and gives the
-activity for the power check. The directed runs cover the review findings and the protocol models' cases, as
-:doc:`design_review` and :doc:`models` name them. Every run prints the longest wait of a lookup from its transfer
-to its answer. The figures below are from the RTL with the head reservation, in the simulator that the sign-off
-command uses. The longest wait from a lookup's first refusal to its acceptance comes from the turn probe (below).
+The runs are named in ``design.json``. A run can name several tests, separated by commas, and between them both
+domains go back into reset with a new environment. The workload run prints the throughput and latency figures and
+gives the activity for the power check. The directed runs cover the review findings and the protocol models' cases,
+as :doc:`design_review` and :doc:`models` name them. Every run prints the longest wait of a lookup from its transfer
+to its answer. The figures below are from the RTL with the mended reset window and credit count (commit fefa517), in
+the simulator that the sign-off command uses. The eight runs of one test give the figures that they gave on the RTL
+before it. The longest wait from a lookup's first refusal to its acceptance comes from the turn probe (below).
 
 .. list-table::
    :header-rows: 1
@@ -46,25 +50,28 @@ command uses. The longest wait from a lookup's first refusal to its acceptance c
      - 18,598
      - 491
      - 82
-   * - ``core_reset``
-     - Core resets under traffic, with the hub discarding requests that were dequeued before them (S1, S2)
-     - 7,131
+   * - ``core_reset,core_reset_min``
+     - Core resets under traffic, with the hub discarding requests that were dequeued before them (S1, S2), then
+       minimum-width core resets around a register write
+     - 12,624
      - 400
      - 121
-   * - ``fab_reset``
-     - Fabric resets during register accesses while the cache runs
-     - 3,211
-     - 334
+   * - ``fab_reset,fab_reset_window``
+     - Fabric resets during register accesses while the cache runs, then transfers addressed at the first edges
+       after a fabric reset on a shared bus
+     - 3,755
+     - 347
      - 71
    * - ``regs``
      - Every register, error responses and the drop counters
      - 70,718
      - 78
      - none refused
-   * - ``directed_a``
-     - Hits beside fill answers (R1), a full miss buffer, withheld credits and full waiter lists (R2), epochs (R4)
-     - 5,885
-     - 241
+   * - ``directed_a,credit_extra``
+     - Hits beside fill answers (R1), a full miss buffer, withheld credits and full waiter lists (R2), epochs (R4),
+       then an extra credit pulse and pulses beside requests
+     - 7,452
+     - 555
      - 140
    * - ``directed_b``
      - Scrubs beside fills, fills that install nothing, scrubs under load
@@ -89,7 +96,79 @@ command uses. The longest wait from a lookup's first refusal to its acceptance c
      - 329
      - 82
 
-The eleven runs take 14 to 16 s together in the sign-off command's bench check.
+The eleven runs took 14 to 16 s together in the sign-off command's bench check before the reset window and credit
+count were mended. On the mended RTL, at four jobs, they took 8.6 s of simulation and the check 62 s with its build.
+
+Reset window and credit count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three tests cover the register bridge around resets and the credit count of the miss link. They run behind older
+tests rather than in runs of their own, because the sign-off command allows twelve runs and the metal revision's
+design file adds its ``idle`` run to the eleven of ``design.json``.
+
+``fab_reset_window`` runs on a shared bus. With ``fab_rst_n`` low for four fabric cycles and the bus idle, it
+addresses a write and a read of ``SCRATCH`` at the first, second and third edge after ``fab_rst_n`` rises, the write
+first in one pass and the read first in the next. Each transfer must end either with ERROR and nothing done, or
+with OKAY and done, and one addressed at the third edge or later must end OKAY. ``SCRATCH`` is read back after every
+pass. In every run the master also checks that HREADYOUT is high from the fourth edge that samples ``fab_rst_n``
+low, and that the slave is ready and OKAY whenever no transfer of its own is in the data phase. We take the fourth
+edge because the core's ready outputs fall at the fourth edge of a core reset, and a transfer cut off in its wait
+state keeps HREADYOUT low until the third. ``fab_reset`` retries a first access that gets ERROR at the first two
+edges, after checking that a refused write left ``SCRATCH`` alone.
+
+``credit_extra`` first measures the edges from a lookup's transfer to its miss request on an idle cache. It then
+sends a second lookup with the hub keeping its credits, and places one ``miss_credit`` pulse at the edge that loads
+``miss_valid``, while all 16 credits are home. 24 more lookups then miss on distinct keys. The pulse must be dropped
+and counted in ``DROPPED_CREDITS`` before any credit returns, exactly 16 requests must leave, and ``STATUS`` must
+show 0 credits and 9 entries in use. Once the hub returns its credits, the other nine keys are sent and each key is
+requested once. In a second part the hub answers every request with a pulse in the request's own cycle, which is
+kept, so the count stays at 16 while four ports miss. Forty ``STATUS`` reads beside that traffic must show 16
+credits. The hub model fails any request that arrives while the block holds no credit.
+
+``core_reset_min`` holds ``core_rst_n`` low for 7.55 ns, the integration notes' minimum of three cycles of both
+clocks. A word write is addressed at a fabric edge from two before the fall to two after it, and the fall lies
+1.1 ns or 0.5 ns before that edge, or 0.1 ns or 0.7 ns after it. After the tag initialization ``SCRATCH`` must read
+0, or the written value if the write ended OKAY after the release. Eight more trials write ``DROPPED_CREDITS``
+while the hub sends a credit pulse at every edge from the third after the release, and the count must not lose a
+pulse.
+
+On the RTL before the mend (commit 10009f5) each test failed in the simulator, ``fab_reset_window`` with
+
+.. code-block:: text
+
+   ERROR cycle 8: ahb_hreadyout 0 4 fabric cycles into the fabric reset
+   ERROR cycle 218: write of SCRATCH at edge 1 after the fabric reset ended OKAY, then SCRATCH reads 3c3c0000, not 5eed0000
+   ERROR cycle 248: read of SCRATCH at edge 1 after the fabric reset got OKAY with 00000000, SCRATCH holds 3c3c0000
+
+``credit_extra`` with
+
+.. code-block:: text
+
+   ERROR cycle 214: miss request id 2 sent without a credit
+   ERROR cycle 389: 17 miss requests on 16 credits after an extra pulse, expected 16
+   ERROR cycle 407: register 010 read 00000000, expected 1
+   ERROR cycle 707: STATUS 00100f01 shows 15 credits while every request meets a credit pulse
+
+and ``core_reset_min`` in 7 of its 20 ``SCRATCH`` trials, the first of them
+
+.. code-block:: text
+
+   ERROR cycle 339: write of 5a000000 to 00c at edge -2 of a core reset falling -1.10 ns from edge 0 ended ERROR 6.05 ns after the release, SCRATCH reads 5a000000 after the reset
+
+The HREADYOUT check failed every other run there as well, at the fabric reset that starts it. The same
+``SCRATCH`` trials failed with ``core_clk`` at 1.1111 ns. On the mended RTL all eleven runs pass, and so do the
+twelve of the metal revision's copy and the eleven of the ``dsc_w256`` copy.
+
+These tests leave three things open:
+
+- The counter trials of ``core_reset_min`` also passed on the RTL before the mend. A refused write that lands at
+  the first core edge after the release clears a counter that has counted nothing yet, and an event in the cycle of
+  a clearing write is counted after the clear, so such a write can't be seen at the pins. The trials catch only a
+  write that lands later.
+- A count that is one low only between the load of ``miss_valid`` and the request leaving shows in ``STATUS`` only
+  when the register file takes the read in such a cycle. On the RTL before the mend 5 of the 40 reads did.
+- The pulse of ``credit_extra`` is placed from the measured lead of the lookup path. If the request then leaves at
+  another edge, the test fails as a fault of the bench.
 
 Turn order of refused lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
