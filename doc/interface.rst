@@ -353,10 +353,10 @@ reset with ``core_rst_n`` (see the integration notes). The register bridge keeps
 a fabric reset; a core reset clears the counters and ``SCRATCH``.
 
 A fabric reset alone resets the AHB-Lite slave and drops a register access in progress. A write in progress is then
-either done or not done. The cache keeps running and its registers keep their values. The slave is in reset from
-the second ``fab_clk`` edge after ``fab_rst_n`` falls to the second edge after it rises. ``ahb_hreadyout`` is high
-then, and a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n``
-rises gets ERROR and is not performed. One addressed at the third edge or later is performed as usual.
+either done or not done. The cache keeps running and its registers keep their values. ``ahb_hreadyout`` is high
+from the third ``fab_clk`` edge that samples ``fab_rst_n`` low, and a transfer whose address phase is sampled at the
+first or second edge after ``fab_rst_n`` rises gets ERROR and is not performed. One addressed at the third edge or
+later is performed as usual.
 
 While the core domain is in reset, as seen through its synchronizer in the fabric domain, every AHB-Lite transfer
 gets an ERROR response. That window starts at most two ``fab_clk`` cycles after the core reset takes effect and
