@@ -9,6 +9,7 @@ proc is_buffer {iterm} {
 
 set buffered {}
 set port_nets {}
+set kept_inputs {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fab_clk}} continue
@@ -20,7 +21,15 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
-    if {!$meets_logic} continue
+
+    # An input that placement already buffered keeps its net as it is. Setup repair on the mended RTL remapped
+    # gates of ntc_done_draw[2] and [3] onto the pin's side of placement's buffer, where no cell stood between.
+    if {!$meets_logic} {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend kept_inputs $net
+        }
+        continue
+    }
     set name [regsub -all {[][]} [$bterm getName] _]
     lappend buffered [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
         -buffer_name port_buffer_$name -net_name port_net_$name]
@@ -71,5 +80,8 @@ if {[llength $buffered]} {
         $net setDoNotTouch 1
     }
 }
+foreach net $kept_inputs {
+    $net setDoNotTouch 1
+}
 global_connect
-puts "port buffers: $inserted inserted"
+puts "port buffers: $inserted inserted, [llength $kept_inputs] buffered inputs kept"
