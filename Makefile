@@ -20,15 +20,15 @@ SIGNOFF_FULL_JOBS ?= 6
     test-pin-check design-file own-checks notice-pin-caps power-sources check-power-sources test-check-power-sources \
     slvt-check test-slvt-check doc-picture derivative-picture metal-eco-picture w256-picture r15-pins
 
-# What CI runs on every landing, in seven lanes side by side, each with its log in build/ci: the function checks
+# What CI runs on every landing, in nine lanes side by side, each with its log in build/ci: the function checks
 # of the released RTL with the router-command, SLVT and 1 GHz patch checks; the metal revision's checks; the 256-bit
 # derivative's bench runs and patch proof; the flow of the 2:1 block, the 3:2 derivative and the 256-bit derivative
-# to global placement with their checks; and the turn probe with its twin on the frozen RTL and both patched copies,
-# at two jobs. The lanes' thread counts are pinned from the processor count
+# to global placement with their checks; and the turn probe with its twin on the frozen RTL and on each patched copy,
+# a lane each at two jobs, since one after the other they kept CI at 30 to 39 minutes. The lanes' thread counts are pinned from the processor count
 # (CI_THREADS), about a fifth for the function checks and for each flow, so that together they stay within it.
 CI_THREADS ?= $(shell nproc)
 CI_SHARE = $(shell echo $$(( $(CI_THREADS) / 5 > 2 ? $(CI_THREADS) / 5 : 2 )))
-CI_LANES = function metal w256 dsc dsc_3x2 dsc_w256 turn
+CI_LANES = function metal w256 dsc dsc_3x2 dsc_w256 turn turn_metal turn_w256
 .PHONY: $(addprefix ci-,$(CI_LANES))
 
 test:
@@ -54,7 +54,14 @@ ci-function:
 	exit $$status
 
 ci-turn:
-	$(MAKE) turn-probes TURN_PROBE_JOBS=2
+	$(MAKE) turn-probe test-turn-probe TURN_PROBE_JOBS=2
+
+ci-turn_metal:
+	$(MAKE) turn-probe test-turn-probe TURN_PROBE_JOBS=2 DESIGN_FILE=$(METAL_DESIGN) SIGNOFF_CONFIG=$(METAL_CONFIG) \
+	    SIM_DIR=$(METAL_BUILD)/sim
+
+ci-turn_w256:
+	$(MAKE) turn-probe test-turn-probe TURN_PROBE_JOBS=2 LEVEL=$(W256_LEVEL) SIM_DIR=$(W256_BUILD)/sim
 
 ci-metal:
 	$(MAKE) metal-checks NUM_CORES=2 METAL_JOBS=2
