@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Binding of the metal revision's cone to free spare cells.
 
-    plan.py CONE.v PORTS.map SPARES.tsv REGISTERS.tsv SOURCE_SLACK.tsv PLAN.txt USED.tsv TAP_CELL TAP_REACH_UM
+    plan.py CONE.v PORTS.map SPARES.tsv REGISTERS.tsv SOURCE_SLACK.tsv PLAN.txt USED.tsv TAP_CELLS TAP_REACH_UM
 
 PORTS.map is the cone's map with every port numbered (cone_ports.py).
 
@@ -15,9 +15,15 @@ the registers on the longest paths get the nearest spares and the shortest new w
 Each takes the free spare of its master nearest (Manhattan) to its goal; ties go to the spare whose name sorts
 first.
 
-A register that stands farther than TAP_REACH_UM from the spare that reads it gets a tap where the free TAP_CELL
-(the pool's buffer) nearest to the register stands at most half as far: the buffer takes the register's output and
-drives the long wire to the gate in its place. A register's output is then never loaded with a long wire, which slows its other paths and its edges.
+A register that stands farther than TAP_REACH_UM from the spare that reads it gets a tap where the free cell of
+TAP_CELLS (a comma-separated list: the pool's buffer, and two-input AND or OR gates, which buffer with both inputs on
+one net) nearest to the register stands at most half as far: the tap takes the register's output and drives the
+long wire to the gate in its place. A cell earlier in the list wins a tie. A register's output is then never loaded with a long wire, which slows its other paths and its edges.
+A gate whose output reaches a load (a gate or a rewired register) farther than TAP_REACH_UM gets a tap by the same
+rule, nearest to the gate, and its far loads read the tap. On the derivative's layout F10 the reduction tree of
+idle ran from one cluster to another over 110 to 127 um wires driven by NOR4xp75 outputs, which gave 0.57 ns slews
+and missed setup at SS by 96 ps, and the buffers around the bank registers that the tree reads were all taken, which
+left their outputs with 0.37 ns slews.
 
 Lines of the plan, for flow/metal_eco/patch.tcl:
     use SPARE MASTER GATE         the spare that stands for the cone's gate
@@ -31,7 +37,7 @@ import re
 import sys
 
 OUTPUT_PIN = "Y"
-TAP_INPUT = "A"
+TAP_INPUTS = {"BUF": ["A"], "AND2": ["A", "B"], "OR2": ["A", "B"]}
 SPRING_ROUNDS = 200
 
 
@@ -137,7 +143,10 @@ def nearest(names, candidates, goals, distance, priority):
 
 def main():
     cone_path, map_path, spares_path, registers_path, slack_path, plan_path, used_path = sys.argv[1:8]
-    tap_cell, tap_reach = sys.argv[8], float(sys.argv[9]) * 1000
+    tap_cells, tap_reach = sys.argv[8].split(","), float(sys.argv[9]) * 1000
+    for cell in tap_cells:
+        if not any(cell.startswith(kind) for kind in TAP_INPUTS):
+            sys.exit(f"plan: tap cell {cell} is not a buffer, AND2 or OR2")
     ports, aliases, gates = read_cone(cone_path)
     port_map = {}
     for port, register, pin in read_map(map_path):
@@ -278,6 +287,11 @@ def main():
                 used_rows.append((spare["name"], master, int(spare["x"]), int(spare["y"]), name, gate_level,
                                   distance(spare, goals[name]), spare["tie_net"]))
 
+    def nearest_tap(here):
+        found = [(distance(item, here), order, item["name"], item) for order, cell in enumerate(tap_cells)
+                 for item in free.get(cell, [])]
+        return min(found, key=lambda entry: entry[:3])[3] if found else None
+
     # Taps: a register farther than the reach from the spare that reads it drives a free buffer of the pool
     # nearest to it, and the buffer drives the long wire.
     taps = {}
@@ -291,33 +305,62 @@ def main():
             here = (int(register["x"]), int(register["y"]))
             if distance(spare, here) <= tap_reach or net in taps:
                 continue
-            buffers = free.get(tap_cell, [])
-            if not buffers:
-                sys.exit(f"plan: no free {tap_cell} left to tap {register['name']}")
-            tap = min(buffers, key=lambda item: (distance(item, here), item["name"]))
+            tap = nearest_tap(here)
+            if tap is None:
+                sys.exit(f"plan: no free tap cell left to tap {register['name']}")
             if distance(tap, here) > distance(spare, here) / 2:
                 continue
-            buffers.remove(tap)
+            free[tap["master"]].remove(tap)
             taps[net] = tap
-            used_rows.append((tap["name"], tap_cell, int(tap["x"]), int(tap["y"]), f"tap:{rtl_name(register['name'])}",
-                              0, distance(tap, here), tap["tie_net"]))
+            used_rows.append((tap["name"], tap["master"], int(tap["x"]), int(tap["y"]),
+                              f"tap:{rtl_name(register['name'])}", 0, distance(tap, here), tap["tie_net"]))
 
-    def tapped(net):
+    # Gate taps: far loads of a gate's output read a free buffer nearest to the gate
+    gate_taps = {}
+    far_loads = {}
+    for name in sorted(gates, key=lambda gate: (level(gate), gate)):
+        spare = bound[name]
+        here = (int(spare["x"]), int(spare["y"]))
+        net = resolve(gates[name][1][OUTPUT_PIN])
+        ends = [(load, (int(bound[load]["x"]), int(bound[load]["y"]))) for load in loads.get(net, [])]
+        if net in outputs:
+            register, _ = register_of(outputs[net])
+            ends.append(("end", (int(register["x"]), int(register["y"]))))
+        far = [(load, place) for load, place in ends if distance({"x": place[0], "y": place[1]}, here) > tap_reach]
+        if not far:
+            continue
+        tap = nearest_tap(here)
+        if tap is None:
+            sys.exit(f"plan: no free tap cell left to tap gate {name}")
+        reach = max(distance({"x": place[0], "y": place[1]}, here) for _, place in far)
+        if distance(tap, here) > reach / 2:
+            continue
+        free[tap["master"]].remove(tap)
+        gate_taps[net] = tap
+        far_loads[net] = {load for load, _ in far}
+        used_rows.append((tap["name"], tap["master"], int(tap["x"]), int(tap["y"]), f"tap:{name}", level(name),
+                          distance(tap, here), tap["tie_net"]))
+
+    def tapped(net, load):
         net = resolve(net)
+        if net in gate_taps and load in far_loads[net]:
+            return f"new:tap_{gate_taps[net]['name']}"
         return f"new:tap_{taps[net]['name']}" if net in taps else reference(net)
 
-    for net, tap in sorted(taps.items(), key=lambda item: item[1]["name"]):
-        lines.append(f"use {tap['name']} {tap_cell} tap")
-        lines.append(f"pin {tap['name']} {TAP_INPUT} {reference(net)}")
+    for net, tap in sorted(list(taps.items()) + list(gate_taps.items()), key=lambda item: item[1]["name"]):
+        lines.append(f"use {tap['name']} {tap['master']} tap")
+        kind = next(kind for kind in TAP_INPUTS if tap["master"].startswith(kind))
+        for pin in TAP_INPUTS[kind]:
+            lines.append(f"pin {tap['name']} {pin} {reference(net)}")
         lines.append(f"pin {tap['name']} {OUTPUT_PIN} new:tap_{tap['name']}")
     for name in sorted(gates, key=lambda gate: (level(gate), gate)):
         spare = bound[name]
         lines.append(f"use {spare['name']} {gates[name][0]} {name}")
         for pin, net in sorted(gates[name][1].items()):
-            lines.append(f"pin {spare['name']} {pin} {reference(net) if pin == OUTPUT_PIN else tapped(net)}")
+            lines.append(f"pin {spare['name']} {pin} {reference(net) if pin == OUTPUT_PIN else tapped(net, name)}")
     for net, port in sorted(outputs.items(), key=lambda item: item[1]):
         register, _ = register_of(port)
-        lines.append(f"end {register['name']} D {reference(net)}")
+        lines.append(f"end {register['name']} D {tapped(net, 'end')}")
 
     with open(plan_path, "w") as plan:
         plan.write("\n".join(lines) + "\n")
@@ -330,7 +373,7 @@ def main():
     for row in used_rows:
         counts[row[1]] = counts.get(row[1], 0) + 1
     print(f"plan: {len(used_rows)} spares bound in {len({row[7] for row in used_rows})} clusters, "
-          f"{len(outputs)} registers rewired, {len(taps)} registers tapped; "
+          f"{len(outputs)} registers rewired, {len(taps)} registers and {len(gate_taps)} gates tapped; "
           + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     print(f"plan: mean distance from target {sum(row[6] for row in used_rows) / len(used_rows) / 1000:.1f} um, "
           f"largest {max(row[6] for row in used_rows) / 1000:.1f} um")
