@@ -37,12 +37,15 @@ METAL_ECO_CONE_SDC = eco/dsc_3x2_metal_eco_cone.sdc
 METAL_ECO_POOL = $(foreach index,$(shell seq 2 2 $(words $(SPARE_CELLS))),$(word $(index),$(SPARE_CELLS)))
 METAL_ECO_CONE_LIBS = $(foreach lib,$(LIB_FILES),$(if $(findstring _LVT_SS_,$(notdir $(lib))),$(lib)))
 METAL_ECO_CONE_LEFS = $(filter %_L_1x_220121a.lef,$(SC_LEF))
-# A register farther than the reach (um) from the spare that reads it drives the long wire through the pool's
-# buffer. ret_valid[2]'s output with 82 um of new wire broke the slew limit at SS (382 ps against 320, trial T5
-# of run M1). At 40 um 15 registers took taps and one tap's wire met its cluster's tie net in a router violation
-# that stayed (trial T7); at 60 um two did, and every output kept under the limits.
-METAL_ECO_TAP_CELL = BUFx4f_ASAP7_75t_L
-METAL_ECO_TAP_REACH = 60
+# A register farther than the reach (um) from the spare that reads it, or a gate farther than it from a load,
+# drives the long wire through a tap: the pool's buffer, or a free AND2 or OR2 with both inputs on the net.
+# ret_valid[2]'s output with 82 um of new wire broke the slew limit at SS (382 ps against 320, trial T5 of run
+# M1); at 60 um with buffers alone the base F9 kept every output under the limits. On the base F10 the bank
+# registers under the idle tree share few buffers, and u_bank1.a_error drove 57 um at 375 ps. At 45 um with the
+# gates as taps every pin met the limits and the changed nets routed clean (run E9); 40 um left seven pins over,
+# because earlier taps took the cells near the bank registers.
+METAL_ECO_TAP_CELL = BUFx4f_ASAP7_75t_L,AND2x2_ASAP7_75t_L,OR2x2_ASAP7_75t_L
+METAL_ECO_TAP_REACH = 45
 # Spares by name prefix, and the new nets' prefix
 METAL_ECO_SPARE_PREFIX = spare_
 METAL_ECO_NET_PREFIX = metal_eco_
