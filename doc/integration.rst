@@ -2,11 +2,12 @@ Integration notes
 =================
 
 ``dsc`` is one flat block of 282.852 by 140.4 um with its 12 SRAMs in a row along the north edge. The chip gets it
-as databases of one layout. The 870 MHz database is layout R15, built from the RTL and layout scripts of commit
-4678177 with ``core_clk`` at 1149.4 ps, and it is frozen. The 900 MHz database is made from a copy of it by
-``make eco`` and is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R15 itself. The 1 GHz
-database is made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,612 cells; it is
-timed with ``core_clk`` at 1000 ps and meets it (below). A timing ECO may only resize cells, swap
+as databases of one layout. Since release 1.8 the 870 MHz database is layout R16, built from the RTL of commit
+fefa517, which mends the register bridge's reset window and the credit count, with R15's layout scripts and one
+change to the port buffer step, with ``core_clk`` at 1149.4 ps. The 900 MHz database is made from a copy of it by
+``make eco`` and is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R16 itself (run E7). The
+1 GHz database is made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,404 cells; it is
+timed with ``core_clk`` at 1000 ps and misses it by 149.4 ps at SS on R16 (run E8), so it is not signed off. A timing ECO may only resize cells, swap
 their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of the epoch counters'
 next state that keeps their function, whose cells round 6 copies into the database in place of the old ones.
 Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers, clock tree
@@ -17,6 +18,13 @@ one. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of the
 The 3:2 derivative ``dsc_3x2`` is a fourth database with its own outline and pins, described in its own section
 (`The 3:2 derivative`_). The derivative ``dsc_w256`` with 256-bit data SRAMs is a fifth, which takes R15's outline
 and pins (`The 256-bit derivative`_).
+
+R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10, E9 and W8 keep those of F9,
+E6 and W7. The detailed figures of the sections below (port arcs and timing models, clock insertion and skew by
+group, IR drop maps, power by group, hold cells) were measured on R15, E5, F9, E6 and W7 in release 1.7 and were not
+measured again; where a section names a release 1.8 figure it says so. The sign-off figures of every release 1.8
+database are in the README's table (run record S20), and the hub must take its port timing from the release 1.8
+hand-off views (``make handoff``, ``make eco-handoff``), not from the tables here.
 
 Hub edge
 --------
@@ -134,8 +142,8 @@ input reaches our pin, or after an output leaves it. Every input is driven by a 
      - 8 fF
 
 At 1000 ps the retire notices are the tightest inputs: the paths from ``ntc_done_draw`` and ``ntc_done_valid``
-into the epoch counters (``u_epoch.count_q``) meet setup at SS by +7.8 ps in the sign-off command's timing and by
-+9.6 ps in flat timing of the 1 GHz database (E5 and S12). Release 1.1's database (E3) missed by 25.0 ps there
+into the epoch counters (``u_epoch.count_q``) met setup at SS by +7.8 ps in the sign-off command's timing and by
++9.6 ps in flat timing of the 1 GHz database on R15 (E5 and S12); on R16 they miss by 149.4 ps (E8, S20). Release 1.1's database (E3) missed by 25.0 ps there
 (S10); the logic ECO of release 1.2 took the counters' next state to one gate (-1.8 ps, S11), and round 11 of
 release 1.3 gave the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT ``BUFx2``. The 55%
 outside share therefore holds at 1000 ps with the margin above, and not much more.
@@ -380,7 +388,9 @@ The patched ``dsc_epoch`` has the ports, registers and function of the frozen on
 the two modules equal, every round's netlist from round 6 on equal to the patched RTL, and the final netlist equal
 to the frozen RTL as well. The interface of the 1 GHz database is therefore the frozen design's, cycle for cycle.
 
-It meets 1000 ps at every corner and mode. The sign-off command gives setup +7.8, +130.3 and +190.3 ps and hold
+On R15 it met 1000 ps at every corner and mode; on R16 (E8) setup at SS is -149.4 ps, +10.9 ps at TT and
++94.8 ps at FF, and hold +24.2, +17.9 and +9.4 ps (S20). On R15 the sign-off command gave setup +7.8, +130.3 and
++190.3 ps and hold
 +27.7, +18.1 and +10.2 ps at SS, TT and FF (E5's sign-off run and S12); the tightest ends are the retire notice's
 paths into ``u_epoch.count_q`` through the port buffers that stayed RVT. Our flat timing of the hand-off views
 gives setup +5.2 ps at SS (a tag SRAM read into ``u_fill.vict_cur[2]``; the notice's worst is +9.6 ps) and hold
