@@ -698,7 +698,7 @@ that place. The figures of layout W6 (pins, flat timing, clocks and the SLVT sha
 CI
 --
 
-CI runs ``make test`` on every landing, in seven lanes side by side with their logs in ``build/ci``. Each lane's
+CI runs ``make test`` on every landing, in nine lanes side by side with their logs in ``build/ci``. Each lane's
 thread count is pinned from the processor count, about a fifth of it for the function checks and for each flow, so
 that together they stay within it. The lanes run lock, design, bench, mutants and coverage through the sign-off
 command, the SLVT check's failing twin, the reset check and its failing twin, synthesis to global placement with
@@ -716,11 +716,11 @@ run only in ``make signoff``. The 256-bit derivative has two lanes. One runs loc
 sign-off command under ``signoff/dsc_w256.toml`` on the patched copy, with the patch proof and its failing twin. The
 other runs the derivative's flow to global placement with the floorplan check and its twins, equivalence of the
 placed netlist and its twin and the early sign-off check, and then the reset and scan shift checks with their twins
-on the copy and its placed netlist. The seventh lane, ``turn``, runs the turn probe with its twin on the frozen RTL
-and on both patched copies at two jobs; it is the slowest lane. CI took 890 s in a clean clone of commit dd52eaa
-with an empty HOME while a release run shared the machine, and 1,818 s and 2,328 s in clean clones of commits aa59be4
-and 7f709bc on a later machine, where the turn lane ended 21 and 29 minutes after the other six, over CI's aim of
-20 minutes. Coverage joined at RTL freeze.
+on the copy and its placed netlist. The last three lanes, ``turn``, ``turn_metal`` and ``turn_w256``, each run the
+turn probe with its twin at two jobs, on the frozen RTL, the metal revision's copy and the 256-bit derivative's copy.
+Until commit 75ea846 one lane ran the three one after the other, and CI took 1,818 s and 2,328 s in clean clones of
+commits aa59be4 and 7f709bc, with that lane ending 21 and 29 minutes after the other six. CI was not timed again after the split.
+Coverage joined at RTL freeze.
 
 ``make signoff`` runs outside CI. It rebuilds the layout from the checkout to GDS and the hand-off views, runs every
 check above on the final database with its failing twin, and then the whole sign-off command. It then copies the

@@ -607,6 +607,55 @@ outside R15's 20 ps in the arc table.
 Records
 -------
 
+Release 1.8 lays every database out again on the RTL that mends the register bridge's reset window and the credit
+count (:doc:`s20_signoff`). WNS and hold are at each database's own period, at SS and FF, from the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 40 16 14 10
+
+   * - Run
+     - Commit
+     - Stage
+     - Setup WNS
+     - Hold WNS
+     - Cells
+   * - T1
+     - 2cfe4bd
+     - first layout of the mended RTL: the 2:1 block and the 3:2 derivative stop in the clock tree step, where the
+       scan chain's input hangs on the kept net of ``ahb_hreadyout``
+     - -
+     - -
+     - -
+   * - T2
+     - fefa517
+     - the 2:1 block to sign-off with the old testbench: the electrical check fails on ``ntc_done_draw[2]`` and
+       ``[3]``, which meet logic beside placement's buffer
+     - met (figure not kept)
+     - met
+     - -
+   * - S19
+     - 32fc191
+     - ``make signoff`` in a fresh clone: ``dsc``, ``dsc_3x2`` and ``dsc_w256`` pass; the metal revision fails slack
+       (-39.1 ps) and slew (19 pins); the 1 GHz bin fails slack (-149.4 ps); stopped before its end
+     - R16 +47.8, W8 +41.3
+     - R16 +9.7, W8 +9.7
+     - 49,260 (R16)
+   * - E9
+     - b6d1e1e
+     - the metal revision with gate taps and AND2 or OR2 taps at 45 um (trials in :doc:`s20_signoff`)
+     - +54.1
+     - +7.3
+     - 48,741, 92 spares in use
+   * - S20
+     - b6d1e1e
+     - release run of release 1.8: ``dsc``, ``dsc_3x2`` and ``dsc_3x2_metal_eco`` pass, ``dsc_eco900``
+       open on its 'tool:' row, ``dsc_eco1000`` fails slack (-149.4 ps), ``dsc_w256``'s run ended for want of memory
+       and was repeated alone; the arc table fails (3,286 arcs of 1,116 ports); make exit 2 (:doc:`s20_signoff`)
+     - R16 +47.8, E8 -149.4, E9 +54.1
+     - R16 +9.7, E9 +7.3
+     - 49,260 (R16)
+
 .. toctree::
 
    p1_fill_write_slot
@@ -638,3 +687,4 @@ Records
    a1_port_arcs
    s17_signoff
    s18_signoff
+   s20_signoff

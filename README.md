@@ -4,17 +4,17 @@
 ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to the L2 hub, a generation table and
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
-the routed database. A 1 GHz speed bin is met on another copy of that database by timing ECO rounds and a logic ECO
-from an RTL patch. A derivative, `dsc_3x2`, lays the same frozen RTL out again for a slot of about 3:2 with a pool of
-756 spare cells in its base layers, and is closed at 900 MHz without ECO. Its first metal-only revision,
-`dsc_3x2_metal_eco`, adds an `idle` status bit through 50 of those spares on a copy of the routed base, changing
+the routed database. A 1 GHz speed bin takes another copy of that database through timing ECO rounds and a logic
+ECO from an RTL patch; on the layout of release 1.8 its rounds still fall short by 149 ps. A derivative,
+`dsc_3x2`, lays the same RTL out again for a slot of about 3:2 with a pool of 756 spare cells in its base layers, and is closed at 900 MHz without ECO. Its first metal-only revision,
+`dsc_3x2_metal_eco`, adds an `idle` status bit through 92 of those spares on a copy of the routed base, changing
 M1 to M6 and V1 to V5 only. A second derivative, `dsc_w256`, holds each bank's data in one 256x256 SRAM (eight
-macros in all), drops into the released block's outline with every pin where R15 has it, and is closed at 900 MHz
-without timing ECO; its `ID` reads 0x0D5C0200. Since release 1.7 its layout W7 fences each hub interface's registers
-at their pins and is repaired after routing towards R15's port arcs, which 393 of its 1,648 ports still miss by more
-than 20 ps. Their pictures and pins are in the integration notes.
+macros in all), drops into the released block's outline with every pin where the 2:1 block has it, and is closed at
+900 MHz without timing ECO; its `ID` reads 0x0D5C0200. Its layout fences each hub interface's registers at their pins
+and is repaired after routing towards the 2:1 block's port arcs, which 1,116 of its 1,648 ports miss by more than 20 ps since the 2:1 block's layout moved to R16. Their pictures and pins are in the
+integration notes.
 
-![Routed 900 MHz layout (ECO run E1 on layout R15)](doc/dsc_layout.png)
+![Routed 900 MHz layout (ECO run E7 on layout R16)](doc/dsc_layout.png)
 
 The SRAMs stand in one row on the north edge, banks 0 to 3 from west to east, with each bank's tag SRAM and logic
 in the channel between its two data SRAMs. The south strip holds the ports, the crossbar and the miss and fill logic
@@ -23,158 +23,191 @@ by `make doc-picture`.
 
 ## Status
 
-Release run S18 (`make signoff` in a fresh clone of commit 3d00fb3, whose scripts are those of c405073, with an
-empty build folder) rebuilt all six databases and ran every check on them in 156 minutes (9,331 s); make exited with
-status 2, because the 256-bit derivative's arc table fails, as it must while 393 of its ports miss R15's arcs (run
-record S18). Every other check passed and every failing twin failed. R15, the 1 GHz bin's rounds, the 3:2 derivative
-and its metal revision kept their checksums, and the 256-bit derivative's new layout W7 gave the same DEF and netlist
-as in S17.
+All six databases carry the RTL of commit fefa517, which mends three faults at the register bridge and the credit
+link, so each was laid out again or had its ECO run again. Release run S20 (`make signoff` in a fresh clone of
+commit b6d1e1e with an empty build folder) built them and ran every check in 78 minutes; make exited with status
+2, because the 1 GHz bin misses setup and the 256-bit derivative's arc table fails and its sign-off run was ended by the kernel for want of memory (repeated alone, below) (run record S20). Every other check passed and every
+failing twin failed.
 
-- The **870 MHz database** (layout R15, RTL and layout scripts of commit 4678177) is **signed off**:
-  `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (S18; also in S8 to S16).
-- The **900 MHz database** (the ECO's copy of R15, run E1) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28
-  checks passed and one open item, the command's frozen check. No ECO round needed a change, because R15 already
-  meets 1.1111 ns. Our touched-cell check stands in for the command's frozen check, which stops when the ECO database
-  equals its start (tried again in S14, S16, S17 and S18), and every own check passed.
-- The **1 GHz database** (run E5: E3's five sizing rounds, the logic ECO of an RTL patch of the epoch counters' next
-  state, four sizing rounds of E4 and round 11; 1,612 cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000`
-  with 29 checks passed, setup +7.8 ps at SS, and every own check passed, the proofs of the patch and of every round
-  included.
-- The **3:2 derivative** (`dsc_3x2`, trial F9: the same RTL on 245.160 by 162.000 um with 63 clusters of 12 spare
-  cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28 checks passed, and every
-  own check passed. It supersedes release 1.4's layout of the derivative (trial F6).
-- The **256-bit derivative** (`dsc_w256`, layout W7: the patched RTL with one `fakeram7_256x256` a bank, on R15's
-  die with R15's pins, one 30.19 um channel a bank, 71 spare clusters, each hub interface's registers fenced at its
-  pins, closed at 1111.1 ps, with a port-arc ECO after routing) is **signed off**: `SIGNOFF PASS dsc_w256` with 28
-  checks passed in S17 and S18, and every own check of release 1.6 passed, the pin comparison with R15's final DEF
-  included. Its **port arcs are not held to R15's**: the arc table finds 679 arcs of 393 ports more than 20 ps worse
-  than R15's (W6: 3,450 of 1,212), so a hub closed against R15 must time those ports again with W7's models
-  (integration notes). W7 supersedes W6 (release 1.6); both read `ID` 0x0D5C0200.
-- The **metal-only revision** (`dsc_3x2_metal_eco`, run E6: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
-  through 50 spares on a copy of the base, with no cell moved, resized or added) is **signed off**:
+- The **870 MHz database** (layout R16: the mended RTL with the layout scripts of R15, but for the port buffer step,
+  commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (S19, S20).
+- The **900 MHz database** (the ECO's copy of R16, run E7) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28 checks passed and one open item, the command's frozen check. No ECO round needed a
+  change, because R16 already meets 1.1111 ns (+30.0 ps at SS in the round's timing). Our touched-cell check stands in
+  for the command's frozen check, which stops when the ECO database equals its start, and every own check passed.
+- The **1 GHz database** (run E8: the eleven rounds of runs E3 to E5, written for R15, run as they stand on R16; 1,404
+  cells touched) is **not signed off**: `SIGNOFF FAIL dsc_eco1000` with 28 checks passed and the slack check failed (OPEN with the pending rows added after S20), with setup at SS -149.4 ps on 40 endpoints from the retire notice
+  pins into the epoch counters (our flat timing -151.8 ps). Every other own check passed, the proofs of the patch and
+  of every round included. Its rounds must be tuned for R16 (open items).
+- The **3:2 derivative** (`dsc_3x2`, layout F10: the mended RTL with F9's scripts on 245.160 by 162.000 um, 63
+  clusters of 12 spare cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28
+  checks passed, and every own check passed.
+- The **256-bit derivative** (`dsc_w256`, layout W8: the patched mended RTL with W7's scripts, one
+  `fakeram7_256x256` a bank, on the 2:1 block's die with its pins, each hub interface's registers fenced at its pins,
+  closed at 1111.1 ps, with a port-arc ECO after routing) is **signed off**: `SIGNOFF PASS dsc_w256` with 28 checks passed (S19, and S20's repeated run), and every own check passed, the
+  pin comparison with R16's final DEF included. Its **port arcs are not held to the 2:1 block's**: the arc table finds 3,286 arcs of 1,116 ports more
+  than 20 ps worse than R16's (W7 against R15: 679 of 393). Its targets were generated from R15's views, and R16's own
+  arcs differ from R15's, so a hub must time the derivative with W8's models (open items).
+- The **metal-only revision** (`dsc_3x2_metal_eco`, run E9: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
+  through 92 spares of F10, 36 of them as taps, with no cell moved, resized or added) is **signed off**:
   `SIGNOFF PASS dsc_3x2_metal_eco` with 29 checks passed, its frozen check included (base layers, pins, outline,
   clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, and every own check passed.
 
-RTL freeze holds the RTL of commit 36d7050. It changed once after the freeze, for review case S3; the 1 GHz bin and
-the metal revision carry their RTL changes as patches in `eco/`. The outline is frozen at 282.852 by 140.400 um (39,712
+RTL freeze holds the RTL of commit 36d7050. It changed after the freeze for review case S3, and in release 1.8 for
+the bridge and credit faults (commits 2cfe4bd and fefa517); the 1 GHz bin, the metal revision and the 256-bit
+derivative carry their RTL changes as patches in `eco/` and `variants/`. The outline is frozen at 282.852 by 140.400 um (39,712
 um2), which 52% utilization gave from the trial layout's routed area; the derivation is in the specification
 (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv). All figures below are from S18 (the same as S14 for the five released databases,
-and as S17 for W7) unless named otherwise.
+[runs/signoff.csv](runs/signoff.csv). All figures below are from S20 (the same as S19 for R16, E8, F10 and W8) unless
+named otherwise.
 
-| Target | Limit | 870 MHz (R15) | 900 MHz (E1) | 1 GHz (E5) | 3:2 derivative (F9) | Metal revision (E6) | 256-bit derivative (W7) |
+| Target | Limit | 870 MHz (R16) | 900 MHz (E7) | 1 GHz (E8) | 3:2 derivative (F10) | Metal revision (E9) | 256-bit derivative (W8) |
 |---|---|---|---|---|---|---|---|
 | Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
 | Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
 | Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 |
 | core_clk period | per level | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | 1.1111 ns | 1.1111 ns |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +43.7 / +174.0 / +239.3 ps | +27.5 / +157.9 / +223.2 ps | +7.8 / +130.3 / +190.3 ps | +53.0 / +167.6 / +227.4 ps | +40.7 / +168.6 / +228.3 ps | +36.7 / +159.7 / +222.2 ps |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +27.8 / +18.1 / +10.2 ps | +27.8 / +18.1 / +10.2 ps | +27.7 / +18.1 / +10.2 ps | +21.9 / +13.4 / +4.5 ps | +22.2 / +14.5 / +5.4 ps | +34.7 / +20.2 / +12.4 ps |
-| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 24.4 ps | 24.4 ps | 24.4 ps | 22.6 ps | 22.6 ps | 30.8 ps |
-| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 269.2 / 275.8 ps | 269.2 / 275.8 ps | 269.3 / 275.6 ps | 280.0 / 302.0 ps | 280.0 / 302.0 ps | 267.5 / 275.3 ps |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +47.8 / +174.9 / +241.5 ps | +31.6 / +158.7 / +225.4 ps | **-149.4** / +10.9 / +94.8 ps | +54.5 / +175.2 / +236.9 ps | +54.1 / +175.1 / +236.1 ps | +41.3 / +165.8 / +232.1 ps |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.9 / +9.4 ps | +25.4 / +14.9 / +7.9 ps | +25.2 / +15.0 / +7.3 ps | +21.0 / +11.9 / +9.7 ps |
+| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 23.5 ps | 23.5 ps | 23.2 ps | 18.1 ps | 18.1 ps | 30.7 ps |
+| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 297.6 / 314.1 ps | 297.6 / 314.1 ps | 297.7 / 314.1 ps | 288.3 / 304.7 ps | 288.3 / 304.7 ps | 288.3 / 283.7 ps |
 | DRC, LVS, routing | no error beyond a stock block's | pass | pass | pass | pass | pass | pass |
-| Cells | about 48,000 | 48,691 routed (38,153 synthesized) | 48,691, 0 touched | 48,860 (38,302 synthesized) | 48,730 routed, 756 of them spares (38,167 synthesized) | 48,730, 50 spares in use (37,992 synthesized from the patched RTL) | 54,960 routed, 852 of them spares (38,099 synthesized from the patched RTL) |
-| ECO instances touched | at most 4% (1,947) | | 0 | 1,612 | no ECO | 0 moved, resized, added or removed; 200 nets changed | no timing ECO; the port-arc ECO step added 3,514 cells |
-| SLVT share (our check) | at most 35% of cells | 9.6% | 9.6% | 10.1% | 10.9% | 10.9% | 9.8% |
-| Utilization (our check) | 52% +- 2, fixing the outline | 50.9% | 50.9% | 51.0% | 50.9% with the pool, 50.7% without | 52.4%, 52.2% (core from the DEF's rows) | 51.8% with the pool, 51.5% without |
+| Cells | about 48,000 | 49,260 routed (38,001 synthesized) | 49,260, 0 touched | 49,541 (38,111 synthesized) | 48,741 routed, 756 of them spares (38,451 synthesized) | 48,741, 92 spares in use (38,163 synthesized from the patched RTL) | 54,875 routed, 852 of them spares (38,162 synthesized from the patched RTL) |
+| ECO instances touched | at most 4% (1,970) | | 0 | 1,404 | no ECO | 0 moved, resized, added or removed; 239 nets changed | no timing ECO; the port-arc ECO step added 3,180 cells |
+| SLVT share (our check) | at most 35% of cells | 14.0% | 14.0% | 13.9% | 11.0% | 11.0% | 9.8% |
+| Utilization (our check) | 52% +- 2, fixing the outline | 51.2% | 51.2% | 51.3% | 51.0% with the pool, 50.8% without | 52.5%, 52.3% (core from the DEF's rows) | 51.8% with the pool, 51.5% without |
 | Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | the same | 282.852 by 140.4 um (width 282.85 to 282.86 um, height 140.39 to 140.41 um), 39,712.4 um2 |
-| Static IR drop, VDD / VSS | at most 3% | 1.38% / 1.96% | 1.40% / 1.99% | 1.48% / 2.09% | 1.88% / 1.82% | 1.88% / 1.82% | 1.24% / 1.89% |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.8 / 86.1 mW | 98.1 / 87.1 mW | 102.6 / 90.4 mW | 98.0 / 87.1 mW | 98.0 / 87.1 mW | 88.1 / 76.5 mW |
+| Static IR drop, VDD / VSS | at most 3% | 1.39% / 1.97% | 1.41% / 2.00% | 1.49% / 2.10% | 1.88% / 1.82% | 1.88% / 1.82% | 1.24% / 1.89% |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.9 / 86.1 mW | 98.2 / 87.0 mW | 102.7 / 90.3 mW | 98.0 / 87.0 mW | 98.1 / 87.0 mW | 88.1 / 76.5 mW |
 | Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 (patched RTL) |
 | Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | 100% / 100% (patched RTL) | 100% / 100% (patched RTL) |
 | Masks changed against the base | metal and via layers only | | | | | M1 to M6, V1 to V5 (V6 to M9 kept) | |
-| Port arcs against R15's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 393 of 1,648 ports miss (679 arcs, worst 67.6 ps); W6: 1,212 |
+| Port arcs against the 2:1 block's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 1,116 of 1,648 ports miss (3,286 arcs, worst 257.7 ps) against R16; W7 against R15: 393 |
 
 Open items, with their cause:
 
-- The 256-bit derivative's arc table fails: 679 arcs of 393 ports are more than 20 ps worse than R15's, so
-  `make signoff` exits non-zero. 58 lookup and 32 fill inputs need their data up to 57.9 ps earlier at SS (the data
-  reaches two registers behind different clock gates, with the hold cells ahead of the fork); 133 return outputs
-  leave up to 67.6 ps later than R15's latest and 148 up to 28.3 ps earlier than its earliest (padding that opens
-  rise and fall wider than R15's window); a few miss, register-bus, notice and scan ports by the same causes. For
-  `scan_out[6]` no clean layout can pass, since R15's SS model reads its own flat clock to output 83 ps early. The hub
-  must time those ports with W7's models; the full list is the table's output (run record A1 to A12, integration
-  notes).
-- CI takes 30 to 39 minutes (1,818 s and 2,328 s in clean clones of commits aa59be4 and 7f709bc with an empty HOME),
-  over its aim of 20: the turn lane runs the probe and its twin on three RTL copies one after another at two jobs, and
-  runs alone for its last 21 to 29 minutes. Splitting it into three lanes, or giving it the cores that the other
-  lanes free, would change the Makefile after release run S18, so it waits for the next release run.
-- The port-arc ECO added 3,514 cells of padding (HB1xp67 and buffers), so W7 has 54,960 cells against W6's 51,032,
-  at 51.8% utilization.
-- In release run S17 the 2:1 block's routing check ended for want of memory (the kernel killed one router process
-  while five sign-off runs and the derivative's layout ran side by side), so `dsc` read `SIGNOFF FAIL` there on a
-  check that did not run. Commit c405073 starts the 256-bit derivative's lane once the 2:1 block is routed, and S18
-  passed `dsc` on the same database; but S18 still used up to 46.4 GB of the machine's 47 GB while four sign-off
-  runs ran side by side, so `make signoff` has under 1 GB of margin and must run alone. S18 took 156 minutes against
-  S17's 75, mostly in the sign-off runs; why was not looked into.
-
-- The derivative's base (F9) reads the same `ID` as release 1.4's layout of it (F6), which F9 supersedes, so software
-  can't tell the two apart; only the metal revision reads a new `ID` (0x0D5C0101). Likewise the 256-bit derivative's
-  layout W7 reads 0x0D5C0200 as W6 of release 1.6 did, which it supersedes.
+- The 1 GHz bin misses setup at SS by 149.4 ps (40 endpoints, our flat timing -151.8 ps), so `make signoff` fails
+  on it. Its eleven rounds were written for R15 (runs E3 to E5) and run as they stand on R16: round 6, the logic ECO
+  of the epoch patch, leaves -389.8 ps, and the sizing rounds, which may change only the copied cells and those on
+  failing paths of that class, stop at -154.1 ps. The failing paths run from the retire notice pins through the
+  copied cone into the epoch counters, as on R15 before round 7. The rounds must be tuned for R16 (the port tap and
+  the copied cells' places of round 6 first); the bin stands in `signoff/pending` (run record S20).
+- The 256-bit derivative's arc table fails on 3,286 arcs of 1,116 ports, worst 257.7 ps
+  (`ret1_data[115]` latest clock to output, SS model). W8 was repaired towards targets generated from R15's views
+  (`constraints/dsc_w256_arcs_*.sdc`), and the table compares it with the 2:1 block in `build/dsc`, which is R16,
+  whose own arcs differ from R15's (the notice inputs' setup at SS is -93.4 ps on R16). The port-arc ECO also left
+  its setup targets at -1,510.7 ps in every round, against W7's -37.9 ps, which was not looked into, and `scan_in[3]`
+  and `[4]` reach chains of the other clock on the two sides. Generating the targets again from R16 (`make
+  w256-arc-sdc`) and laying W8 out again is the next work; until then the hub must time the derivative with W8's
+  models (run record S20).
+- In S20 the kernel ended the 256-bit derivative's sign-off run for want of memory, while the 900 MHz and 1 GHz
+  bins' checks and sign-off runs shared the machine, and the run was repeated alone at four jobs on the same
+  database (run record S20). `make signoff` used up to 46.6 GB of the machine's 47 GB in S19, so it must run alone,
+  and even then its lanes can exceed the memory. S17 lost a router process the same way.
+- Every database reads the same `ID` as the layout it supersedes (R16 as R15, F10 as F9 and F6, E9 as E6, W8 as W7
+  and W6), so software can't tell whether the bridge and credit mends of release 1.8 are in, or which layout of a
+  derivative it talks to.
+- SLVT cells are 14.0% of R16 against 9.6% of R15, well under the 35% cap; the cause was not looked into.
+- The tests of release 1.8 leave three points open (verification page): a write answered ERROR that lands at the
+  first core edge after a core reset can't be seen at the pins in a counter, a count one low between the load of
+  `miss_valid` and the request leaving shows in `STATUS` only if a read falls in that cycle, and the extra credit
+  pulse is placed by a measured lead from lookup to request.
+- CI runs the turn probe in three lanes since commit 75ea846, one for each RTL copy, to come under its
+  20-minute aim; CI was not timed on the release 1.8 commits before they landed (it took 1,818 s and 2,328 s with
+  one turn lane on commits aa59be4 and 7f709bc).
+- The port-arc ECO added 3,180 cells of padding (HB1xp67 and buffers), so W8 has 54,875 cells at 51.8% utilization.
 - The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
   layers.
-- The metal revision touches M6 on three old nets, whose base wiring reached M6: the router routes a net with wire
-  above the stage's top layer anew. So the masks to make again are M1 to M6 and V1 to V5, not M1 to M5 (run E6).
-- The revision's setup at SS is +23.5 ps in our flat timing against the base's +47.0 ps (+40.7 against +53.0 ps by the
-  sign-off command): the source registers that the new logic reads gained load. The clock to output of
-  `ret0_valid` in the slow model rose from 390.6 ps (rise, base) to 479.7 ps (fall), since its register feeds `idle`.
-  Both are met; the chip must re-time with the revision's own models.
-- The base's hold at FF is +4.5 ps by the sign-off command (+5.1 ps in flat timing), the least of the five databases.
-  The pool pushed port 1's skid registers about 23 um up from their pins; the worst end is `lkp1_req[13]` into
-  `g_port[1].u_port.head_req[13]` (trials F8, F9, S14).
+- The metal revision touches M6 on old nets whose base wiring reached M6: the router routes a net with wire above
+  the stage's top layer anew. So the masks to make again are M1 to M6 and V1 to V5, not M1 to M5 (runs E6 and E9).
+- The metal revision uses 92 spares, 36 of them as taps, against E6's 50 on F9, and its hold at FF is +7.3 ps by the
+  sign-off command, the least of the six databases. The chip must re-time with the revision's own models.
 - The pool has 63 clusters of 12 cells (756) where the plan estimated about 55 and 650, because the 20 um reach is
   held per zone of rows.
-- The derivative's global route leaves no gcell edge over the adjusted capacity on its first route, but 5 after the
-  step's repair (F6 left 4 and 3), all one track over with free tracks; the hub edge routes clean.
+- The derivative's global route leaves a few gcell edges one track over the adjusted capacity after the step's
+  repair (F6 and F9 left 3 to 5 edges, with free tracks); the hub edge routes clean. F10 was not counted again.
 - `idle` has no drain-time bound in the testbench beyond the interface page's, and windows in which either value is
   allowed accept either (verification page). The turn-bound probe runs in CI on the frozen RTL and both patched
   copies, but not on netlists.
-- The 1 GHz database meets 1000 ps with little to spare: +7.8 ps at SS by the sign-off command and +5.2 ps in our
-  flat timing. The register stage behind `ntc_done` stays the named next step should the bin need more.
-- Setup of R15 is lower than on layout R11 at every corner (+43.7 against +58.1 ps at SS), which misses the target
+- Setup of R16 is lower than on layout R11 at every corner (+47.8 against +58.1 ps at SS), which misses the target
   that the tree built from its sinks should keep R11's setup. It stands in `signoff/pending`.
 - Surviving mutants 26 and 99 change no output by our reasoning (verification page), but the equivalence check gave
-  no verdict on either within about 45 minutes. Both stand in `signoff/pending`; the patched RTL of the revision keeps
-  the same two survivors.
+  no verdict on either within about 45 minutes. Both stand in `signoff/pending`; the patched copies keep the same
+  two survivors.
 - The sign-off command's frozen check stops when the 900 MHz ECO database equals its start, which it does because no
-  ECO round needed a change (tried again in S10 to S18 with version 1.6d). It stands in `signoff/pending` with a
+  ECO round needed a change (tried again in S10 to S20 with version 1.6d). It stands in `signoff/pending` with a
   'tool:' reason, and our own touched-cell check stands in for it.
 - The turn bound of review case S3 is proved in the pipeline model for two ports; the block's four ports rest on the
   same argument, the testbench's checks and the turn probe.
-- The three 2:1 databases keep the hold cells that global route added to them (1,256 on R15), since their scripts
-  are frozen (diagnosis H1).
+- The three 2:1 databases keep the hold cells that global route added to them, since their scripts are R15's
+  (diagnosis H1).
 - The SRAM timing and power views are typical only, so SRAM paths, power and IR drop are estimates.
 
 ## Databases
 
-The 870 MHz database is layout R15, built by make from the RTL and layout scripts of commit 4678177, which stay as
-they are from then on. Three builds from clean at eight threads gave the same final netlist and DEF (run record S8).
-The 900 MHz database is the ECO's copy of it after its rounds (`make eco`, run E1), which needed no change. The 1 GHz
-database is another copy after the 1 GHz bin's eleven rounds (`make eco ECO_BIN=1000`): five that resized 296 cells
-(run E3, the same DEF in S10 to S12, sha256 40c73c96...), a logic ECO that copies the next state of the patched
-`dsc_epoch` into the database (596 cells added, 568 removed), four sizing rounds (run E4, the same DEF in S11 and
-S12, sha256 f4ff19c9...), and round 11, which gives the port buffers of `ntc_done_draw[1]` and `ntc_done_valid` the
-SLVT `BUFx2` in place (run E5). The patch lives in `eco/dsc_epoch.patch`; `rtl/` stays as locked, and make applies the patch to
-a copy in the bin's build folder with a design file of its own, from which the bin's sign-off configuration reads
-the RTL and its synthesized netlist. The RTL
-changed once after RTL freeze, for review case S3 (commit 36d7050): the reservation of a freed miss buffer entry now
-serves only the holder port's oldest refused lookup.
+The 870 MHz database is layout R16, built by make from the RTL of commit fefa517 and the layout scripts of R15
+(commit 4678177) with one change, the port buffer step of commit 32fc191, which keeps the net of every input that
+placement buffered. S19 and S20 gave the same final netlist and DEF (sha256 0afc06a5... and c6f69be7...). The 900 MHz
+database is the ECO's copy of it after its rounds (`make eco`, run E7), which needed no change, so its DEF is R16's.
+The 1 GHz database is another copy after the 1 GHz bin's eleven rounds (`make eco ECO_BIN=1000`, run E8, DEF
+dee16a57... in S19 and S20): five sizing rounds, a logic ECO that copies the next state of the patched `dsc_epoch`
+into the database (686 cells added, 517 removed), four sizing rounds and round 11, which gives the notice port
+buffers on failing paths the SLVT cell of their size. The rounds are the scripts of runs E3 to E5, written for R15;
+on R16 they fall short (Status). The patch lives in `eco/dsc_epoch.patch`; `rtl/` holds the released RTL, and make
+applies the patch to a copy in the bin's build folder with a design file of its own, from which the bin's sign-off
+configuration reads the RTL and its synthesized netlist. The RTL changed after RTL freeze for review case S3 (commit
+36d7050) and for the bridge and credit faults of release 1.8 (commits 2cfe4bd and fefa517).
 
 The 3:2 derivative's database is built by make from the same RTL and its own layout scripts in `flow/dsc_3x2`
-(`make gds LEVEL=dsc_3x2`), at 1111.1 ps and without ECO. Its layout is trial F9, with the spare pool of
-`flow/lib/spares.tcl`; S14 rebuilt the trial's final DEF (sha256 aacdd843...). Its sign-off configuration is
+(`make gds LEVEL=dsc_3x2`), at 1111.1 ps and without ECO. Its layout is F10, F9's scripts on the mended RTL, with the
+spare pool of `flow/lib/spares.tcl` (DEF bfbd5268... in S19 and S20). Its sign-off configuration is
 `signoff/dsc_3x2.toml` with the locked `signoff/dsc_3x2.limits.toml`, and its bench and workload run at 1111.1 ps
 from a design file that make writes (`make design-file LEVEL=dsc_3x2`). The metal revision is a copy of that final
-database changed by `make metal-eco` (run E6, DEF 6023e996... in S14). Its RTL and testbench are the patched copy
+database changed by `make metal-eco` (run E9, DEF f6e85e54... in S20). Its RTL and testbench are the patched copy
 that `make metal-patch` writes to `build/dsc_3x2_metal_eco/source` from `eco/dsc_3x2_metal_eco.patch`, and its
 configuration `signoff/dsc_3x2_metal_eco.toml` freezes the base's layers, pins, outline, clock tree and V6 to M9.
 
 The 256-bit derivative's database is built by make from the patched copy that `make w256-patch` writes to
 `build/dsc_w256/source` from `variants/dsc_w256.patch`, and its own layout scripts in `flow/dsc_w256`
-(`make gds LEVEL=dsc_w256`), at 1111.1 ps and without ECO. Its layout is trial W6 (run record W1 to W6), with the
-spare pool of `flow/lib/spares.tcl`, each bank's output register fenced along its data SRAM's read pins, and every
-pin taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`). Its configuration is
-`signoff/dsc_w256.toml` with the locked `signoff/dsc_w256.limits.toml`.
+(`make gds LEVEL=dsc_w256`), at 1111.1 ps and without timing ECO. Its layout is W8, W7's scripts on the mended RTL
+(DEF bc79d4e0..., netlist d370d7e7... in S19 and S20), with the spare pool, port bands, kept x4 output drivers and the
+port-arc ECO step. Every pin is taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`), which R16 keeps
+pin for pin, and its port-arc targets are the ones generated from R15's views (`constraints/dsc_w256_arcs_*.sdc`),
+so the arc table compares it with R16. Its configuration is `signoff/dsc_w256.toml` with the locked
+`signoff/dsc_w256.limits.toml`.
+
+No ECO script or patch fell out of use with the new layouts: every round, the logic ECO and the metal revision's
+stage ran on the new databases in S20.
+
+## Release 1.8
+
+Release 1.8 is commit RELCOMMIT. Its RTL, patches, layout scripts and sign-off configurations are those of commit
+b6d1e1e, from which release run S20 built all six databases in a fresh clone with an empty build folder, in
+78 minutes, and ran every check; make exited with status 2, because the 1 GHz bin misses setup, the 256-bit
+derivative's arc table fails and its sign-off run ran out of memory (repeated alone on the same build). Every
+database is a new layout or a new ECO run, since the RTL changed in all of them. Release 1.8 is therefore signed off
+for the 870 MHz database, the 3:2 derivative, its metal revision and the 256-bit derivative, but not for the 900 MHz
+bin (its 'tool:' row) or the 1 GHz bin. What changed since release 1.7:
+
+- RTL (commits 2cfe4bd and fefa517), the same in all six databases:
+  - The AHB-Lite slave drives `hreadyout` high while it is in reset, and answers a transfer addressed at the first
+    or second `fab_clk` edge after `fab_rst_n` rises with ERROR, so it no longer answers OKAY for a transfer that
+    it did not make, whatever drives `hready`. Its state is encoded so that `hreadyout` is a register's true value.
+  - The credit link's count, which decides drops and which `STATUS[12:8]` shows, takes a request at the edge where
+    it leaves on `miss_valid`. A credit pulse one edge before a request leaves at full count is dropped and counted,
+    and at most 16 requests are outstanding.
+  - The core half of the register bridge ignores a `br_req` that is still high when the core reset ends until it
+    has fallen, so a write answered ERROR around a core reset of the minimum width is not made after it.
+- Testbench: `fab_reset_window`, `credit_extra` and `core_reset_min` run behind `fab_reset`, `directed_a` and
+  `core_reset` (the sign-off command allows twelve runs), a shared-bus option drives `hready` from a default slave,
+  and the AHB-Lite master checks the new reset rule. Each new test fails on the RTL of release 1.7 (verification
+  page). The metal revision's patch carries the same testbench.
+- Layout: an input that placement already buffered keeps its net (`flow/lib/port_buffers.tcl`), since setup repair
+  had hung logic on the pin's side of such a buffer and the sign-off command's port-buffer check failed.
+- Metal revision: the plan taps long gate outputs as well as far registers, and a tap may be a free AND2 or OR2 with
+  both inputs on one net, at a reach of 45 um (run record E9).
+- Documents: the interface's reset window, credit count, register access codes and nine more statements at the pins,
+  the specification's reasons, the integration notes' reset section and the constraints' reset comment.
+- CI runs the turn probe in three lanes, one for each RTL copy (commit 75ea846).
 
 ## Release 1.7
 
@@ -395,8 +428,8 @@ models need rumur from Debian.
 
 | Command | What it does |
 |---|---|---|
-| `make test` | What CI runs, in seven lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative; and the turn probe with its twin on the frozen RTL and both patched copies (1,818 s and 2,328 s in clean clones of commits aa59be4 and 7f709bc with an empty HOME on this session's machine, the turn lane last by 21 and 29 minutes; 890 s on commit dd52eaa on an earlier machine) |
-| `make signoff` | All six databases from the checkout in four lanes: the 870 MHz layout to GDS, its hand-off views, our own checks with their failing twins, its sign-off run and the 900 MHz bin; the 1 GHz bin; the 3:2 derivative with its metal revision (`make derivative-signoff`); the 256-bit derivative (`make w256-signoff`, started once the 870 MHz layout is routed; the run needs the machine's 47 GB to itself, 156 minutes in S18); then the 256-bit derivative's pins and port arcs against R15's with their twins (`make pin-check`, `test-pin-check`, `arc-table`, `test-arc-table`, each with `LEVEL=dsc_w256`) |
+| `make test` | What CI runs, in nine lanes side by side at thread counts pinned from `nproc`: lock, design, bench, mutants and coverage through the sign-off command, the router-command and SLVT checks' failing twins and the 1 GHz bin's RTL patch proof with its twin; the metal revision's patched bench, patch proof with its twin and early check; the 256-bit derivative's patched bench and its patch proof with its twin; and for the 2:1 block, the 3:2 derivative and the 256-bit derivative the flow to global placement with the floorplan check, equivalence of the placed netlist, their failing twins and the early check, with the four-state reset and scan shift checks and their twins on the 2:1 block and the 256-bit derivative; and the turn probe with its twin on the frozen RTL and on each patched copy, a lane each (1,818 s and 2,328 s with one turn lane in clean clones of commits aa59be4 and 7f709bc; not timed since the turn lane was split) |
+| `make signoff` | All six databases from the checkout in four lanes: the 870 MHz layout to GDS, its hand-off views, our own checks with their failing twins, its sign-off run and the 900 MHz bin; the 1 GHz bin; the 3:2 derivative with its metal revision (`make derivative-signoff`); the 256-bit derivative (`make w256-signoff`, started once the 870 MHz layout is routed; the run needs the machine's 47 GB to itself and ran out of it in S20, 78 minutes in S20); then the 256-bit derivative's pins and port arcs against the 2:1 block's with their twins (`make pin-check`, `test-pin-check`, `arc-table`, `test-arc-table`, each with `LEVEL=dsc_w256`) |
 | `make ... LEVEL=dsc_3x2` | Any flow target for the 3:2 derivative, from `flow/dsc_3x2` into `build/dsc_3x2`, for example `make handoff LEVEL=dsc_3x2` or `make flat-timing LEVEL=dsc_3x2` |
 | `make hold-diagnosis` | The global route step again on a tree database, with each hold end's change from the tree step and the hold cells of each repair by end class (run record H1) |
 | `make handoff` | Hand-off views of the 870 MHz database in `build/dsc/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, a SPEF for each corner, and the SDC of each mode |
@@ -407,7 +440,7 @@ models need rumur from Debian.
 | `make eco-patch-proof ECO_BIN=1000` | The patched `dsc_epoch` proved equal to the frozen one; `make test-eco-patch-proof ECO_BIN=1000` must find the inverted select |
 | `make eco-cause ECO_BIN=1000` | The three worst paths from the retire notice into the epoch counters on the bin's hand-off views |
 | `make eco-diagnose ECO_BIN=1000` | The frozen database timed at the bin's period at every corner and mode, its failing ends in classes, and the hold that each delay cell on their paths serves |
-| `make turn-probe` | Every bench run of the level's design file with the turn probe inside the RTL, three to six minutes at four jobs; `make test-turn-probe` must fail; `make turn-probes` runs both on the frozen RTL and on both patched copies (CI) |
+| `make turn-probe` | Every bench run of the level's design file with the turn probe inside the RTL, three to six minutes at four jobs; `make test-turn-probe` must fail; `make turn-probes` runs both on the frozen RTL and on both patched copies one after the other (CI gives each copy a lane) |
 | `make model` | Both protocol models, about ten minutes; `make model-faults` shows each fault caught |
 | `make place-reports` | The flow to global placement, with timing at both periods, congestion and a picture |
 | `make outline` | The outline that 52% utilization gives from a routed layout (`OUTLINE_ODB`) |
@@ -420,7 +453,7 @@ models need rumur from Debian.
 | `make derivative-picture`, `make metal-eco-picture` | The pictures of the derivative and of the revision in the integration notes |
 | `make w256-patch`, `make w256-patch-proof` | The patched copy of RTL and testbench for the 256-bit derivative; the proof that it equals the frozen RTL outside the data array and `ID` (`make test-w256-patch-proof` must fail) |
 | `make ... LEVEL=dsc_w256` | Any flow target for the 256-bit derivative, from `flow/dsc_w256` into `build/dsc_w256`; `make w256-signoff` runs its layout, checks, sign-off run and patch proof |
-| `make pin-check LEVEL=dsc_w256` | Every pin of its final DEF against R15's (`PIN_REFERENCE`, R15's final DEF by default); `make test-pin-check` must fail on a moved pin |
-| `make arc-table LEVEL=dsc_w256` | Every port's setup, hold and earliest and latest clock to output, SS and FF, model and flat timing, against R15's (`build/dsc`); fails on an arc more than 20 ps worse; `make test-arc-table` must fail on R15 with one arc 25 ps worse and pass R15 against itself |
-| `make w256-arc-sdc LEVEL=dsc_w256`, `make arc-estimate`, `make arc-eco` | The port-arc targets from R15's views (generated `constraints/dsc_w256_arcs_*.sdc`); port paths that miss them on estimated wires; the port-arc ECO step between route and finish |
+| `make pin-check LEVEL=dsc_w256` | Every pin of its final DEF against the 2:1 block's (`PIN_REFERENCE`, the final DEF in `build/dsc` by default, R16 since release 1.8); `make test-pin-check` must fail on a moved pin |
+| `make arc-table LEVEL=dsc_w256` | Every port's setup, hold and earliest and latest clock to output, SS and FF, model and flat timing, against the 2:1 block's (`build/dsc`, R16); fails on an arc more than 20 ps worse; `make test-arc-table` must fail on the 2:1 block with one arc 25 ps worse and pass it against itself |
+| `make w256-arc-sdc LEVEL=dsc_w256`, `make arc-estimate`, `make arc-eco` | The port-arc targets from the 2:1 block's views, committed from R15's (generated `constraints/dsc_w256_arcs_*.sdc`); port paths that miss them on estimated wires; the port-arc ECO step between route and finish |
 | `make w256-picture`, `make r15-pins` | The 256-bit derivative's picture in the integration notes; its pin table from R15's final DEF |
