@@ -180,7 +180,7 @@ stage ran on the new databases in S20.
 
 ## Release 1.8
 
-Release 1.8 is commit RELCOMMIT. Its RTL, patches, layout scripts and sign-off configurations are those of commit
+Release 1.8 is commit 3b4fa52. Its RTL, patches, layout scripts and sign-off configurations are those of commit
 b6d1e1e, from which release run S20 built all six databases in a fresh clone with an empty build folder, in
 78 minutes, and ran every check; make exited with status 2, because the 1 GHz bin misses setup, the 256-bit
 derivative's arc table fails and its sign-off run ran out of memory (repeated alone on the same build). Every
