@@ -322,7 +322,7 @@ test-eqcheck: $(RESULTS_DIR)/3_place.odb
 	($(call eq_run,$(EQ_TEST_DIR))); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "eqcheck ended with $$status on the swapped gate, not 1"; exit 1; fi; \
 	    port=$$(awk '{print $$NF}' $(EQ_TEST_DIR)/swapped.txt); \
-	    grep -q "Found difference for PO: $$port" $(EQ_TEST_DIR)/eqcheck.log \
+	    grep -qF "Found difference for PO: $$port" $(EQ_TEST_DIR)/eqcheck.log \
 	    || (echo "eqcheck found no difference at $$port"; exit 1)
 	@echo "eqcheck finds the swapped gate, as expected"
 
