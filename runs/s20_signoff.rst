@@ -12,7 +12,9 @@ S20 is ``make signoff`` in a fresh clone of commit b6d1e1e with an empty build f
 under ``/var/cache``), eight layout threads, four for our checks and six sign-off jobs, as in S18. It took 78 minutes (4,650 s), and make
 ended with exit status 2: the 1 GHz bin failed setup, the 256-bit derivative's sign-off run was ended by the kernel
 for want of memory and its lane failed with it, and the arc table failed. Every own check but the 1 GHz bin's flat
-timing passed, and every failing twin failed (the arc table's and the pin check's included). The 256-bit
+timing passed, and every failing twin failed (the arc table's and the pin check's included) but one: the metal
+revision's patch-proof twin got no verdict from the equivalence check (exit 2) where it must fail (see the README's
+open items). The 256-bit
 derivative's sign-off run was then repeated alone on S20's build at four jobs (below).
 
 Before S20

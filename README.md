@@ -26,8 +26,10 @@ by `make doc-picture`.
 All six databases carry the RTL of commit fefa517, which mends three faults at the register bridge and the credit
 link, so each was laid out again or had its ECO run again. Release run S20 (`make signoff` in a fresh clone of
 commit b6d1e1e with an empty build folder) built them and ran every check in 78 minutes; make exited with status
-2, because the 1 GHz bin misses setup and the 256-bit derivative's arc table fails and its sign-off run was ended by the kernel for want of memory (repeated alone, below) (run record S20). Every other check passed and every
-failing twin failed.
+2, because the 1 GHz bin misses setup, the 256-bit derivative's arc table fails, its sign-off run was ended by the
+kernel for want of memory (repeated alone, below) and the metal revision's patch-proof twin got no verdict (run record
+S20). Every other check passed and every other failing twin failed. CI fails in the metal lane on that twin (open
+items).
 
 - The **870 MHz database** (layout R16: the mended RTL with the layout scripts of R15, but for the port buffer step,
   commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (S19, S20).
@@ -50,7 +52,7 @@ failing twin failed.
 - The **metal-only revision** (`dsc_3x2_metal_eco`, run E9: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
   through 92 spares of F10, 36 of them as taps, with no cell moved, resized or added) is **signed off**:
   `SIGNOFF PASS dsc_3x2_metal_eco` with 29 checks passed, its frozen check included (base layers, pins, outline,
-  clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, and every own check passed.
+  clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, and every own check passed but the patch proof's twin (open items).
 
 RTL freeze holds the RTL of commit 36d7050. It changed after the freeze for review case S3, and in release 1.8 for
 the bridge and credit faults (commits 2cfe4bd and fefa517); the 1 GHz bin, the metal revision and the 256-bit
@@ -91,6 +93,13 @@ Open items, with their cause:
   failing paths of that class, stop at -154.1 ps. The failing paths run from the retire notice pins through the
   copied cone into the epoch counters, as on R15 before round 7. The rounds must be tuned for R16 (the port tap and
   the copied cells' places of round 6 first); the bin stands in `signoff/pending` (run record S20).
+- The metal revision's patch proof passes, but its twin (the patch with `ID` bit 1 set as well) gets no verdict
+  from the equivalence check (exit 2, "no relation between the registers was found") in S20 and in CI, where it
+  must fail, so `make test` fails in the metal lane. The swapped-gate twin on `ahb_hresp` gets no verdict either,
+  while the one on `ret1_tag[0]` is found. The cause seems to be the mended AHB-Lite slave: its state register no
+  longer has a constant reset value (in reset a transfer still moves it to ERROR), so the check can't reach a
+  register access from the reset. A state register with a constant reset and the refused transfer kept apart would
+  mend it, and needs a new release run.
 - The 256-bit derivative's arc table fails on 3,286 arcs of 1,116 ports, worst 257.7 ps
   (`ret1_data[115]` latest clock to output, SS model). W8 was repaired towards targets generated from R15's views
   (`constraints/dsc_w256_arcs_*.sdc`), and the table compares it with the 2:1 block in `build/dsc`, which is R16,
@@ -111,9 +120,10 @@ Open items, with their cause:
   first core edge after a core reset can't be seen at the pins in a counter, a count one low between the load of
   `miss_valid` and the request leaving shows in `STATUS` only if a read falls in that cycle, and the extra credit
   pulse is placed by a measured lead from lookup to request.
-- CI runs the turn probe in three lanes since commit 75ea846, one for each RTL copy, to come under its
-  20-minute aim; CI was not timed on the release 1.8 commits before they landed (it took 1,818 s and 2,328 s with
-  one turn lane on commits aa59be4 and 7f709bc).
+- CI runs the turn probe in three lanes since commit 75ea846, one for each RTL copy. In a clean clone of commit
+  4333180 with an empty HOME it ended in 604 s, failing the metal lane (the twin above) and the three flow lanes,
+  whose swapped-gate twin found no AND2 on an output; commits 30dde67 and 9b9dc23 mend the latter, and the 2:1 block's
+  twin then passes. CI was not run again after them.
 - The port-arc ECO added 3,180 cells of padding (HB1xp67 and buffers), so W8 has 54,875 cells at 51.8% utilization.
 - The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
   layers.
