@@ -18,8 +18,8 @@ first.
 A register that stands farther than TAP_REACH_UM from the spare that reads it gets a tap where the free cell of
 TAP_CELLS (a comma-separated list: the pool's buffer, and two-input AND or OR gates, which buffer with both inputs on
 one net) nearest to the register stands at most half as far: the tap takes the register's output and drives the
-long wire to the gate in its place. A cell earlier in the list wins a tie. A register's output is then never loaded with a long wire, which slows its other paths and its edges.
-A gate whose output reaches a load (a gate or a rewired register) farther than TAP_REACH_UM gets a tap by the same
+long wire to the gate in its place. A cell earlier in the list wins a tie. A register's output is then never
+loaded with a long wire, which slows its other paths and its edges. A gate whose output reaches a load (a gate or a rewired register) farther than TAP_REACH_UM gets a tap by the same
 rule, nearest to the gate, and its far loads read the tap. On the derivative's layout F10 the reduction tree of
 idle ran from one cluster to another over 110 to 127 um wires driven by NOR4xp75 outputs, which gave 0.57 ns slews
 and missed setup at SS by 96 ps, and the buffers around the bank registers that the tree reads were all taken, which
@@ -287,13 +287,28 @@ def main():
                 used_rows.append((spare["name"], master, int(spare["x"]), int(spare["y"]), name, gate_level,
                                   distance(spare, goals[name]), spare["tie_net"]))
 
-    def nearest_tap(here):
+    def place(cell):
+        return int(cell["x"]), int(cell["y"])
+
+    def gap(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    # The free tap cell nearest to a long wire's driver, if it stands at most half as far as the wire's far end
+    def take_tap(here, reach, what, tap_level):
         found = [(distance(item, here), order, item["name"], item) for order, cell in enumerate(tap_cells)
                  for item in free.get(cell, [])]
-        return min(found, key=lambda entry: entry[:3])[3] if found else None
+        if not found:
+            sys.exit(f"plan: no free tap cell left to tap {what}")
+        tap = min(found, key=lambda entry: entry[:3])[3]
+        if distance(tap, here) > reach / 2:
+            return None
+        free[tap["master"]].remove(tap)
+        used_rows.append((tap["name"], tap["master"], *place(tap), f"tap:{what}", tap_level, distance(tap, here),
+                          tap["tie_net"]))
+        return tap
 
-    # Taps: a register farther than the reach from the spare that reads it drives a free buffer of the pool
-    # nearest to it, and the buffer drives the long wire.
+    # Taps: a register farther than the reach from the spare that reads it drives the free tap cell nearest to
+    # it, and the tap drives the long wire.
     taps = {}
     for name in sorted(gates, key=lambda gate: (level(gate), gate)):
         spare = bound[name]
@@ -302,44 +317,29 @@ def main():
             if pin == OUTPUT_PIN or ports.get(net) != "input" or register_of(net)[1] != "QN":
                 continue
             register = register_of(net)[0]
-            here = (int(register["x"]), int(register["y"]))
+            here = place(register)
             if distance(spare, here) <= tap_reach or net in taps:
                 continue
-            tap = nearest_tap(here)
-            if tap is None:
-                sys.exit(f"plan: no free tap cell left to tap {register['name']}")
-            if distance(tap, here) > distance(spare, here) / 2:
-                continue
-            free[tap["master"]].remove(tap)
-            taps[net] = tap
-            used_rows.append((tap["name"], tap["master"], int(tap["x"]), int(tap["y"]),
-                              f"tap:{rtl_name(register['name'])}", 0, distance(tap, here), tap["tie_net"]))
+            tap = take_tap(here, distance(spare, here), rtl_name(register["name"]), 0)
+            if tap:
+                taps[net] = tap
 
-    # Gate taps: far loads of a gate's output read a free buffer nearest to the gate
+    # Gate taps: far loads of a gate's output read the free tap cell nearest to the gate
     gate_taps = {}
     far_loads = {}
     for name in sorted(gates, key=lambda gate: (level(gate), gate)):
-        spare = bound[name]
-        here = (int(spare["x"]), int(spare["y"]))
+        here = place(bound[name])
         net = resolve(gates[name][1][OUTPUT_PIN])
-        ends = [(load, (int(bound[load]["x"]), int(bound[load]["y"]))) for load in loads.get(net, [])]
+        ends = {load: gap(place(bound[load]), here) for load in loads.get(net, [])}
         if net in outputs:
-            register, _ = register_of(outputs[net])
-            ends.append(("end", (int(register["x"]), int(register["y"]))))
-        far = [(load, place) for load, place in ends if distance({"x": place[0], "y": place[1]}, here) > tap_reach]
+            ends["end"] = gap(place(register_of(outputs[net])[0]), here)
+        far = {load for load, length in ends.items() if length > tap_reach}
         if not far:
             continue
-        tap = nearest_tap(here)
-        if tap is None:
-            sys.exit(f"plan: no free tap cell left to tap gate {name}")
-        reach = max(distance({"x": place[0], "y": place[1]}, here) for _, place in far)
-        if distance(tap, here) > reach / 2:
-            continue
-        free[tap["master"]].remove(tap)
-        gate_taps[net] = tap
-        far_loads[net] = {load for load, _ in far}
-        used_rows.append((tap["name"], tap["master"], int(tap["x"]), int(tap["y"]), f"tap:{name}", level(name),
-                          distance(tap, here), tap["tie_net"]))
+        tap = take_tap(here, max(ends[load] for load in far), name, level(name))
+        if tap:
+            gate_taps[net] = tap
+            far_loads[net] = far
 
     def tapped(net, load):
         net = resolve(net)
