@@ -44,7 +44,7 @@ METAL_ECO_CONE_LEFS = $(filter %_L_1x_220121a.lef,$(SC_LEF))
 # registers under the idle tree share few buffers, and u_bank1.a_error drove 57 um at 375 ps. At 45 um with the
 # gates as taps every pin met the limits and the changed nets routed clean (run E9); 40 um left seven pins over,
 # because earlier taps took the cells near the bank registers.
-METAL_ECO_TAP_CELL = BUFx4f_ASAP7_75t_L,AND2x2_ASAP7_75t_L,OR2x2_ASAP7_75t_L
+METAL_ECO_TAP_CELLS = BUFx4f_ASAP7_75t_L,AND2x2_ASAP7_75t_L,OR2x2_ASAP7_75t_L
 METAL_ECO_TAP_REACH = 45
 # Spares by name prefix, and the new nets' prefix
 METAL_ECO_SPARE_PREFIX = spare_
@@ -102,7 +102,7 @@ $(METAL_ECO_DIR)/source_slack.tsv: $(METAL_ECO_CONE_DIR)/cone.v flow/metal_eco/s
 $(METAL_ECO_DIR)/plan.txt: $(METAL_ECO_CONE_DIR)/cone.v $(METAL_ECO_DIR)/source_slack.tsv flow/metal_eco/plan.py
 	@mkdir -p $(METAL_ECO_REPORTS)
 	$(PYTHON) flow/metal_eco/plan.py $< $(METAL_ECO_CONE_DIR)/ports.map $(METAL_ECO_DIR)/spares.tsv $(METAL_ECO_DIR)/registers.tsv \
-	    $(METAL_ECO_DIR)/source_slack.tsv $@ $(METAL_ECO_REPORTS)/metal_eco_spares.tsv $(METAL_ECO_TAP_CELL) \
+	    $(METAL_ECO_DIR)/source_slack.tsv $@ $(METAL_ECO_REPORTS)/metal_eco_spares.tsv $(METAL_ECO_TAP_CELLS) \
 	    $(METAL_ECO_TAP_REACH) | tee $(METAL_ECO_REPORTS)/metal_eco_plan.rpt
 
 # The netlist edit on the base database, and the changed nets by kind
