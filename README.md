@@ -219,6 +219,11 @@ bin (its 'tool:' row) or the 1 GHz bin. What changed since release 1.7:
   the specification's reasons, the integration notes' reset section and the constraints' reset comment.
 - CI runs the turn probe in three lanes, one for each RTL copy (commit 75ea846).
 
+After the release commit, the equivalence check's swapped-gate twin takes an inverter on an output where no AND2
+drives one, and looks the port up as a fixed string (commits 30dde67 and 9b9dc23; the 2:1 block's twin passes on
+S20's placed netlist), and the metal revision's plan takes both kinds of tap in one step (commit 9aa6817; on S20's
+inputs the plan and the spare list are S20's byte for byte). The release run was not repeated on these commits.
+
 ## Release 1.7
 
 Release 1.7 is commit db821b3. Its RTL, patches, layout scripts and sign-off configurations are
