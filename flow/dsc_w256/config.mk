@@ -51,8 +51,8 @@ export SPARE_CLUSTERS = 71
 export PORT_BAND_DENSITY = 0.5
 export PORT_BAND_MIN_WIDTH = 6.0
 
-# Port arcs held to R15's (make w256-arc-sdc): the port-arc ECO on the routed database and the reports after it
-# time a mode at each corner with that corner's targets, R15's arcs within the arc table's tolerance less a margin,
+# Port arcs held to R16's (make w256-arc-sdc): the port-arc ECO on the routed database and the reports after it
+# time a mode at each corner with that corner's targets, R16's arcs within the arc table's tolerance less a margin,
 # beside the functional and shift modes.
 export PORT_ARC_SDC ?= constraints/dsc_w256_arcs_%s.sdc
 # The floorplan check's bound on how far a port band reaches in from its pins' edge

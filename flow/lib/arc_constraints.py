@@ -69,7 +69,7 @@ def main():
     parser.add_argument("--hold-margin", type=float, default=0.0,
                         help="hold slack that the flow's hold repair adds (HOLD_SLACK_MARGIN)")
     parser.add_argument("--design", default="dsc")
-    parser.add_argument("--name", default="R15", help="the reference's name, for the file's header")
+    parser.add_argument("--name", default="R16", help="the reference's name, for the file's header")
     options = parser.parse_args()
 
     settings, late, early = sdc_settings(options.sdc, options.period)

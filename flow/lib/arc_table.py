@@ -1,4 +1,4 @@
-"""Arc table: every signal port's arcs of a layout against those of a reference layout (R15).
+"""Arc table: every signal port's arcs of a layout against those of a reference layout (R16).
 
 For each side it reads the SS and FF timing models and functional SDC of a hand-off folder, and flat timing's port
 arcs at SS and FF (flow/lib/port_arcs.tcl) of the same netlist and SPEF. Each input has a setup and a hold arc, each
