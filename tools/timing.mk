@@ -73,9 +73,9 @@ handoff-arcs:
 	@echo "slow timing model of $(HANDOFF) against flat timing at $(PERIOD) ps:"
 	@cat $(ARCS_NAME).rpt
 
-# Arc table: every signal port's arcs of a layout against R15's (flow/lib/arc_table.py). Flat timing of each
+# Arc table: every signal port's arcs of a layout against R16's (flow/lib/arc_table.py). Flat timing of each
 # level's hand-off netlist and SPEF writes its port arcs at SS and FF (port-arcs), one corner a session, and the
-# table sets them and the SS and FF models of both levels side by side. It fails on an arc worse than R15's by more
+# table sets them and the SS and FF models of both levels side by side. It fails on an arc worse than R16's by more
 # than ARC_TOLERANCE_PS, on a port that one side lacks and on an arc that it can't read.
 ARC_DIR = $(BUILD)/arcs
 ARC_REFERENCE_LEVEL ?= dsc
@@ -104,9 +104,9 @@ $(ARC_DIR)/flat_fast.txt: $(HANDOFF)/$(DESIGN_NAME)_fast.spef flow/lib/port_arcs
 	@mkdir -p $(ARC_DIR)
 	$(call port_arcs_session,fast,$(FAST_LIB_FILES))
 
-# The table of this level against the reference, R15 unless ARC_REFERENCE_LEVEL names another level. Both levels'
+# The table of this level against the reference, R16 unless ARC_REFERENCE_LEVEL names another level. Both levels'
 # hand-off views must stand (make handoff for each).
-ARC_REFERENCE_NAME ?= R15
+ARC_REFERENCE_NAME ?= R16
 ARC_LAYOUT_NAME ?= $(LEVEL)
 arc-table: port-arcs
 	$(MAKE) --no-print-directory port-arcs LEVEL=$(ARC_REFERENCE_LEVEL) BUILD=$(ARC_REFERENCE)

@@ -39,9 +39,9 @@ $(W256_BUILD)/synth/$(DESIGN_NAME).v: $(W256_DESIGN)
 	$(MAKE) --no-print-directory synth LEVEL=$(W256_LEVEL)
 endif
 
-# The derivative's port-arc constraints (flow/lib/arc_constraints.py), generated from R15's hand-off views and
-# flat timing arcs (make handoff for dsc first) and committed, since R15 is frozen: a file for each corner. Each
-# target keeps W256_ARC_MARGIN of the arc table's 20 ps back.
+# The derivative's port-arc constraints (flow/lib/arc_constraints.py), generated from the 2:1 block's hand-off views
+# and flat timing arcs (make handoff for dsc first) and committed, since that layout (R16) is frozen: a file for each
+# corner. Each target keeps W256_ARC_MARGIN of the arc table's 20 ps back.
 W256_ARC_MARGIN = 6
 .PHONY: w256-arc-sdc
 w256-arc-sdc:
@@ -49,7 +49,7 @@ w256-arc-sdc:
 	$(MAKE) --no-print-directory port-arcs LEVEL=dsc BUILD=build/dsc
 	for corner in slow fast; do \
 	    $(PYTHON) flow/lib/arc_constraints.py --reference build/dsc/handoff build/dsc/arcs --corner $$corner \
-	        --sdc constraints/dsc_func.sdc --period $(W256_PERIOD) --margin $(W256_ARC_MARGIN) \
+	        --name $(ARC_REFERENCE_NAME) --sdc constraints/dsc_func.sdc --period $(W256_PERIOD) --margin $(W256_ARC_MARGIN) \
 	        --setup-margin $(HOLD_SETUP_MARGIN) --hold-margin $(HOLD_SLACK_MARGIN) \
 	        > constraints/$(W256_LEVEL)_arcs_$$corner.sdc || exit 1; \
 	    sed -n 6p constraints/$(W256_LEVEL)_arcs_$$corner.sdc; done
