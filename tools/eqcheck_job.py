@@ -13,9 +13,11 @@ parser.add_argument("--clocks", default="core_clk fab_clk")
 parser.add_argument("--constants", default="scan_en=0")
 parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE",
                     help="a further key of the job, as eqcheck reads it")
-parser.add_argument("--mode", choices=["replace", "reset"], default="replace")
+parser.add_argument("--mode", choices=["replace", "reset", "strict"], default="replace")
 parser.add_argument("--reset", default="core_rst_n=0 fab_rst_n=0")
 parser.add_argument("--reset-cycles", type=int, default=4)
+parser.add_argument("--cell-golden", action="store_true",
+                    help="the golden is a netlist of library cells, not a reference of word-level cells")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=1200)
 arguments = parser.parse_args()
@@ -35,6 +37,7 @@ lines = [
 # Mode
 # A layout netlist is proved for every power-up. A mutant is judged from the reset, as the testbench
 # sees it, so that a register which differs only where the outputs never read it is no difference.
+# Mode strict pairs the registers by name and compares each one's next state and each output.
 lines.append(f"mode: {arguments.mode}")
 if arguments.mode == "reset":
     levels = dict(pair.split("=") for pair in arguments.reset.split())
@@ -43,9 +46,10 @@ if arguments.mode == "reset":
 
 # An x of the reference is never a don't-care, whatever its findings name: the netlist has to agree
 # for every value of it. The x that gatesyn writes are the open defaults of if/else chains.
+lines.append("golden_x: free")
+if not arguments.cell_golden:
+    lines.append("coarse_cells: true")
 lines += [
-    "golden_x: free",
-    "coarse_cells: true",
     "clock: [" + ", ".join(f"'{clock}'" for clock in arguments.clocks.split()) + "]",
     # Two clocks: glitches and crossings are left to the crossing check.
     "control_rule: off",
