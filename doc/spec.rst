@@ -1090,8 +1090,8 @@ Proofs
 
 The patched RTL is proved to differ from the frozen RTL only in the next state of ``u_regs.rdata_q`` bits 0 and 2
 (``make metal-patch-proof``). Both sides are synthesized with every register kept, the two bits' D inputs are cut to
-new free inputs on both sides, and the equivalence check must then find the two designs equal, every other register
-and output included. Its failing twin, ``make test-metal-patch-proof``, runs the same proof on a copy of the patch that
+new free inputs on both sides, and the equivalence check, with the registers paired by name, must then find the two
+designs equal, the next state of every other register bit and every output included. Its failing twin, ``make test-metal-patch-proof``, runs the same proof on a copy of the patch that
 also changes bit 1 of ``ID`` and must find a difference. The revision's final netlist is proved equal to the patched
 RTL by the sign-off's equivalence checks (``equiv`` against the patched copy's synthesis, ``rtl`` against its RTL). The
 1 GHz bin's proofs that its patch keeps the frozen function don't apply to this revision.

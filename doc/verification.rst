@@ -453,16 +453,21 @@ The figures below are from release run S14 (run E6's trials gave the same), thro
      - 29 of 30 and 19 of 20, survivors 26 and 99, the same two mutations as on the released RTL (``'!replay'``
        stuck at 1 in ``dsc_port`` and ``'fill_grant && !fill_req_answer'`` stuck at 1 in ``dsc_issue``)
    * - Patch proof (``make metal-patch-proof``)
-     - equal, exit 0, about 1 minute
+     - equal register by register, exit 0, under a minute
    * - Its twin (``make test-metal-patch-proof``)
-     - differs, exit 1
+     - differs at the next state of ``u_regs.rdata_q[1]``, exit 1
 
 The patch proof shows that the patch changes nothing but the next state of ``u_regs.rdata_q`` bits 0 and 2. It
-takes the patch's RTL hunks alone and runs the equivalence check in replace mode (from any state, registers paired
-by name) between the patched and the frozen RTL. ``tools/cut_registers.py`` first gives the D input of each of
-the two bits a new free input on both sides (``MUTANT_CUT``), so the check must then find every other register and
-every output equal. The twin runs the same proof on a copy of the patch whose ``ID`` is 0x0D5C0103, which also
-changes bit 1 of the read data, and must find a difference.
+takes the patch's RTL hunks alone, synthesizes the patched and the frozen RTL at the lowest effort with every
+register kept (each synthesis proves its own steps, and the proof fails if its log does not say so), and runs the
+equivalence check between the two netlists with the registers paired by name (strict mode). The patch adds no
+register, so the pairing is one to one. ``tools/cut_registers.py`` first gives the D input of each of the two bits a
+new free input on both sides, so the check must then find the next state of every other register bit and every
+output equal. The twin runs the same proof on a copy of the patch whose ``ID`` is 0x0D5C0103, which also changes
+bit 1 of the read data, and must find a difference at the next state of ``u_regs.rdata_q[1]``. Until release 1.8
+the proof compared the patched RTL with the word-level reference of the frozen RTL in replace mode; after the
+register bridge was mended the twin got no verdict there (exit 2), with or without a named reset, while the real
+patch still passed.
 
 The patched bench was also shown to fail. On the frozen RTL it fails all 12 runs. We then broke each of the eight
 terms of ``idle`` in turn, one hand mutant a term, and each was caught:
