@@ -43,6 +43,10 @@ export GRT_HOLD_MISSED_ONLY = 1
 # that a chain of them opened ret1_data[161]'s rise and fall 117 ps apart, where R15's lie 30 ps apart.
 export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_R
 
+# Scan: R16's fab_clk flops head chain 4, while W8's mean place gave chain 3, so that scan_in[3] and [4] reached
+# flops of the other clock than on R16 and their port-arc targets could not be met (-1,577.5 ps at SS).
+export SCAN_FAB_CHAIN = 4
+
 # Spare-cell pool
 include flow/lib/spares.mk
 export SPARE_CLUSTERS = 71

@@ -361,6 +361,15 @@ foreach inst $fab_flops {
     set fab_x [expr {$fab_x + [lindex [centre $inst] 0]}]
 }
 set fab_chain [expr {[llength $fab_flops] ? min($chain_count - 1, int($fab_x / [llength $fab_flops] * $chain_count / $die_width)) : -1}]
+# A layout that stands in for another keeps the other's fab_clk chain (SCAN_FAB_CHAIN), so that each scan_in pin
+# feeds a head flop of the same clock.
+if {[llength $fab_flops] && [info exists ::env(SCAN_FAB_CHAIN)] && $::env(SCAN_FAB_CHAIN) ne ""} {
+    if {$::env(SCAN_FAB_CHAIN) < 0 || $::env(SCAN_FAB_CHAIN) >= $chain_count} {
+        error "SCAN_FAB_CHAIN $::env(SCAN_FAB_CHAIN) names no chain"
+    }
+    puts "fab_clk chain $::env(SCAN_FAB_CHAIN), where the fab_clk flops' mean place gives $fab_chain"
+    set fab_chain $::env(SCAN_FAB_CHAIN)
+}
 
 set by_x [lmap item [lsort -integer -index 0 [lmap inst $core_flops { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
 set start 0
