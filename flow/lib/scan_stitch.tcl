@@ -65,6 +65,57 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Flops and their clocks
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set domain $inst [clock_source [[$inst findITerm CLK] getNet]]
+    }
+}
+
+# Flops and ports that feed a net, through buffers and inverters and up to one gate of logic
+proc sources_of {net gates} {
+    global domain
+    set port [input_port_of $net]
+    if {$port ne ""} {
+        return [list port $port]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {[dict exists $domain $inst]} {
+        return [list flop $inst]
+    }
+    set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    if {!$buffer && $gates == 0} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[sources_of [$iterm getNet] [expr {$buffer ? $gates : $gates - 1}]]
+        }
+    }
+    return $found
+}
+
+# A flop whose data comes from the other clock or from an asynchronous reset is a first stage.
+proc first_stage {inst} {
+    global domain reset_ports
+    set own [dict get $domain $inst]
+    foreach {kind source} [sources_of [[$inst findITerm D] getNet] 1] {
+        if {$kind eq "port" && $source in $reset_ports} {
+            return 1
+        }
+        if {$kind eq "flop" && [dict get $domain $source] ne $own} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Chains by leaf of the built clock tree
 # Once the tree is built, a shift hop between flops on two leaves carries the skew between them and
 # needed a hold buffer in three cases of five (layout R11), while a hop within a leaf almost never did.
@@ -211,6 +262,19 @@ proc order_chains_by_leaf {} {
                 lappend order $last
             } else {
                 set order [leaf_walk $part $point [[$latch findITerm CLK] getNet]]
+                # The part ends at the lockup latch, which a synchronizer's first stage must not feed (the
+                # sign-off's crossing check): the latest flop that is no first stage goes last instead.
+                if {[first_stage [lindex $order end]]} {
+                    set swap [expr {[llength $order] - 2}]
+                    while {$swap >= 0 && [first_stage [lindex $order $swap]]} {
+                        incr swap -1
+                    }
+                    if {$swap < 0} {
+                        error "scan chain $chain: every flop before the lockup latch is a first stage"
+                    }
+                    puts "scan chain $chain: [[lindex $order $swap] getName] ends the part before the lockup latch in place of [[lindex $order end] getName]"
+                    set order [concat [lreplace $order $swap $swap] [list [lindex $order $swap]]]
+                }
             }
             lappend new_parts $order
 
@@ -272,57 +336,6 @@ proc order_chains_by_leaf {} {
 if {[info exists scan_order] && $scan_order eq "leaf"} {
     order_chains_by_leaf
     return
-}
-
-# Flops and their clocks
-set domain [dict create]
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        dict set domain $inst [clock_source [[$inst findITerm CLK] getNet]]
-    }
-}
-
-# Flops and ports that feed a net, through buffers and inverters and up to one gate of logic
-proc sources_of {net gates} {
-    global domain
-    set port [input_port_of $net]
-    if {$port ne ""} {
-        return [list port $port]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-        return {}
-    }
-    set inst [$driver getInst]
-    if {[dict exists $domain $inst]} {
-        return [list flop $inst]
-    }
-    set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-    if {!$buffer && $gates == 0} {
-        return {}
-    }
-    set found {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-            lappend found {*}[sources_of [$iterm getNet] [expr {$buffer ? $gates : $gates - 1}]]
-        }
-    }
-    return $found
-}
-
-# A flop whose data comes from the other clock or from an asynchronous reset is a first stage.
-proc first_stage {inst} {
-    global domain reset_ports
-    set own [dict get $domain $inst]
-    foreach {kind source} [sources_of [[$inst findITerm D] getNet] 1] {
-        if {$kind eq "port" && $source in $reset_ports} {
-            return 1
-        }
-        if {$kind eq "flop" && [dict get $domain $source] ne $own} {
-            return 1
-        }
-    }
-    return 0
 }
 
 # A chain may end on a flop that is no first stage and drives no port.
