@@ -603,6 +603,23 @@ outside R15's 20 ps in the arc table.
      - +15.2
      - 679 arcs, 393 ports
      - 54,960
+   * - A13
+     - c15a3c3
+     - W8's scripts with targets generated from R16's views (``make w256-arc-sdc``), arcs against R16; the ECO's
+       setup stays at -1,577.5 ps at SS in every round, on ``scan_in[4]``, whose chain has a fab_clk head on R16 and
+       a core_clk head here
+     - +36.6
+     - +7.3 (shift FF)
+     - 821 arcs, 413 ports
+     - 55,302
+   * - A14
+     - 5a2d868
+     - A13 with R16's fab_clk chain (``SCAN_FAB_CHAIN = 4``); the ECO's setup stays at -69.7 ps at SS, on
+       ``scan_out[7]``, whose chain ends 188 ps of buffers and wire from its pin
+     - +38.7
+     - +8.1 (shift FF)
+     - 1,078 arcs, 513 ports
+     - 55,389
 
 Records
 -------
