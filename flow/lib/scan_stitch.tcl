@@ -101,11 +101,12 @@ proc sources_of {net gates} {
     return $found
 }
 
-# A flop whose data comes from the other clock or from an asynchronous reset is a first stage.
-proc first_stage {inst} {
+# A flop whose data comes from the other clock or from an asynchronous reset is a first stage; with gates 0, one
+# whose D takes it through buffers and inverters alone, as a synchronizer's first flop does.
+proc first_stage {inst {gates 1}} {
     global domain reset_ports
     set own [dict get $domain $inst]
-    foreach {kind source} [sources_of [[$inst findITerm D] getNet] 1] {
+    foreach {kind source} [sources_of [[$inst findITerm D] getNet] $gates] {
         if {$kind eq "port" && $source in $reset_ports} {
             return 1
         }
@@ -262,15 +263,15 @@ proc order_chains_by_leaf {} {
                 lappend order $last
             } else {
                 set order [leaf_walk $part $point [[$latch findITerm CLK] getNet]]
-                # The part ends at the lockup latch, which a synchronizer's first stage must not feed (the
-                # sign-off's crossing check): the latest flop that is no first stage goes last instead.
-                if {[first_stage [lindex $order end]]} {
+                # The part ends at the lockup latch, which a synchronizer's first flop must not feed (the
+                # sign-off's crossing check): the latest flop that is none goes last instead.
+                if {[first_stage [lindex $order end] 0]} {
                     set swap [expr {[llength $order] - 2}]
-                    while {$swap >= 0 && [first_stage [lindex $order $swap]]} {
+                    while {$swap >= 0 && [first_stage [lindex $order $swap] 0]} {
                         incr swap -1
                     }
                     if {$swap < 0} {
-                        error "scan chain $chain: every flop before the lockup latch is a first stage"
+                        error "scan chain $chain: every flop before the lockup latch is a synchronizer's first flop"
                     }
                     puts "scan chain $chain: [[lindex $order $swap] getName] ends the part before the lockup latch in place of [[lindex $order end] getName]"
                     set order [concat [lreplace $order $swap $swap] [list [lindex $order $swap]]]
