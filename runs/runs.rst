@@ -620,6 +620,14 @@ outside R15's 20 ps in the arc table.
      - +8.1 (shift FF)
      - 1,078 arcs, 513 ports
      - 55,389
+   * - A15
+     - 98252a4
+     - A14 with the part before chain 4's lockup latch ending on ``u_ahb_slave.wdata_q[12]`` in place of the
+       synchronizer flop ``u_ahb_slave.u_ack_sync.meta``; the ECO's setup ends at -92.8 ps at SS; the same DEF as W9
+     - +28.8
+     - +3.5 (shift FF)
+     - 1,048 arcs, 507 ports
+     - 55,683
 
 Records
 -------
@@ -672,6 +680,21 @@ count (:doc:`s20_signoff`). WNS and hold are at each database's own period, at S
      - R16 +47.8, E8 -149.4, E9 +54.1
      - R16 +9.7, E9 +7.3
      - 49,260 (R16)
+   * - S21
+     - 5a2d868
+     - release run of release 1.9: ``dsc_3x2`` and ``dsc_3x2_metal_eco`` pass (the metal patch proof's twin fails as it
+       must), ``dsc_eco900`` open on its 'tool:' row, ``dsc_eco1000`` open on slack (-149.4 ps); ``dsc``'s routing
+       check lost a process to the kernel and its run was repeated alone and passed; ``dsc_w256`` failed its
+       crossing check on the leaf order, mended in 144ce7d; make exit 2 (:doc:`s21_signoff`)
+     - R16 +47.8, E8 -149.4, E9 +54.1
+     - R16 +9.7, E9 +7.3
+     - 49,260 (R16)
+   * - W9
+     - 144ce7d
+     - the 256-bit derivative's lane again on S21's build: layout W9, the same DEF as trial A15
+     - +32.3
+     - +6.8
+     - 55,683
 
 .. toctree::
 
@@ -705,3 +728,4 @@ count (:doc:`s20_signoff`). WNS and hold are at each database's own period, at S
    s17_signoff
    s18_signoff
    s20_signoff
+   s21_signoff

@@ -90,16 +90,16 @@ dsc_w256,bench_cycles,18404
 dsc_w256,bench_lookups_per_kcycle,4000
 dsc_w256,bench_lookups_per_kcycle_all,1205
 dsc_w256,bench_max_hit_latency,6
-dsc_w256,cell_area_um2,7685.16
+dsc_w256,cell_area_um2,7740.55
 dsc_w256,core_area_um2,39332.6
 dsc_w256,die_area_um2,39712.4
 dsc_w256,excepted_endpoints,170
 dsc_w256,exceptions,10
-dsc_w256,hold_slack_ns,0.009685
+dsc_w256,hold_slack_ns,0.006029
 dsc_w256,max_delays_ns,6.1111
 dsc_w256,period_ns,1.1111
-dsc_w256,power_mw,88.1236
-dsc_w256,setup_slack_ns,0.04129
+dsc_w256,power_mw,88.2096
+dsc_w256,setup_slack_ns,0.032257
 dsc_w256,synth_cells,38162
 dsc_w256,timed_endpoints,42428
-dsc_w256,wire_length_um,765781
+dsc_w256,wire_length_um,767488
