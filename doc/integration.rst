@@ -19,12 +19,12 @@ The 3:2 derivative ``dsc_3x2`` is a fourth database with its own outline and pin
 (`The 3:2 derivative`_). The derivative ``dsc_w256`` with 256-bit data SRAMs is a fifth, which takes R15's outline
 and pins (`The 256-bit derivative`_).
 
-R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10, E9 and W8 keep those of F9,
-E6 and W7. The detailed figures of the sections below (port arcs and timing models, clock insertion and skew by
-group, IR drop maps, power by group, hold cells) were measured on R15, E5, F9, E6 and W7 in release 1.7 and were not
-measured again; where a section names a release 1.8 figure it says so. The sign-off figures of every release 1.8
-database are in the README's table (run record S20), and the hub must take its port timing from the release 1.8
-hand-off views (``make handoff``, ``make eco-handoff``), not from the tables here.
+R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10, E9 and W9 (release 1.9)
+keep those of F9, E6 and W7. The detailed figures of the sections below (port arcs and timing models, clock
+insertion and skew by group, IR drop maps, power by group, hold cells) were measured on R15, E5, F9, E6 and W7 in
+release 1.7 and were not measured again; where a section names a later figure it says so. The sign-off figures of
+every release 1.9 database are in the README's table (run records S20 and S21), and the hub must take its port timing
+from the release 1.9 hand-off views (``make handoff``, ``make eco-handoff``), not from the tables here.
 
 Hub edge
 --------
@@ -664,8 +664,10 @@ the derivative's own, and the chip must time it with them. Since release 1.7 the
 A12: the 256-bit derivative's port arcs against R15's"), which holds the port arcs to R15's far closer than the first
 layout W6 (run record "W1 to W6: the 256-bit derivative's floorplan") and supersedes it; both read the same ``ID``.
 Release run S17 built W7 from commit f551e57 and judged it; release run S18, from commit 3d00fb3, rebuilt the same
-DEF and netlist and gave the same figures, so each figure below marked S17 stands for S18 too. The plan is in :doc:`spec` (section "Derivative with
-256-bit data SRAMs").
+DEF and netlist and gave the same figures, so each figure below marked S17 stands for S18 too. Release 1.8 laid it
+out again as W8 on the mended RTL, and release 1.9 as W9, with R16's ``fab_clk`` scan chain and port-arc targets
+from R16 (run record S21); the picture is W9. The plan is in :doc:`spec` (section "Derivative with 256-bit data
+SRAMs").
 
 .. image:: dsc_w256_layout.png
    :alt: Routed 256-bit derivative without its upper routing layers
@@ -781,49 +783,65 @@ zero slew, the clock uncertainty left out and no OCV derate on clock to output, 
 worse where it is later, or for the earliest clock to output earlier, and fails above 20 ps. ``make signoff`` runs it
 with its twin once both layouts stand.
 
-.. list-table:: Ports whose arcs are more than 20 ps worse than R15's
+.. list-table:: Ports whose arcs are more than 20 ps worse than the 2:1 block's (R15's for W6 and W7, R16's for W9)
    :header-rows: 1
 
    * - Interface
      - Ports with arcs
      - W6 (S16)
      - W7 (S17)
+     - W9 (S21)
    * - Return, ``ret0`` to ``ret3``
      - 1,056
      - 823
      - 275
+     - 311
    * - Lookup, ``lkp0`` to ``lkp3``
      - 168
      - 111
      - 58
+     - 125
    * - Miss
      - 36
      - 27
      - 12
+     - 30
    * - Fill
      - 263
      - 172
      - 32
+     - 0
    * - Notices
      - 22
      - 19
      - 5
+     - 20
    * - Register bus
      - 85
      - 49
      - 4
+     - 10
    * - Scan
      - 16
      - 11 (and ``scan_in[3]``, ``scan_in[4]`` on another clock)
      - 7
+     - 9
    * - Resets
      - 2
      - 0
      - 0
+     - 2
    * - All, and the arcs among them
      - 1,648
      - 1,212, 3,450 arcs
      - 393, 679 arcs
+     - 507, 1,048 arcs
+
+W9 (release 1.9, run record S21) is compared with R16, the 2:1 block's layout since release 1.8, and was repaired
+towards targets generated from R16's views. Its 507 ports fall into the classes that the list below gives for W7:
+inputs whose setup is later (lookup, notices) and return, miss and register-bus outputs. On 124 of them R16's own SS
+model and flat timing differ by more than 20 ps. A hub closed against R16's model must time W9 again with W9's own
+models for those ports, which the release run's ``build/dsc_w256/arcs/arc_table.tsv`` lists.
 
 The worst arc of each interface on W7 in each source, as R15/W7 in ps and how much W7 is worse (S17):
 

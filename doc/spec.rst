@@ -358,8 +358,9 @@ Scan
 
 Every flop is scanned into eight chains, balanced to within 1% and stitched by location after global placement,
 then re-ordered by the clock tree's leaf buffers. The
-fabric-domain flops sit at the head of one chain, followed by a lockup latch. No chain ends on a synchronizer's first
-stage. In ``shift`` both clock pins run at 10 ns in phase from the tester.
+fabric-domain flops sit at the head of one chain, followed by a lockup latch. Neither a chain nor the fabric part
+before the latch ends on a synchronizer's first stage. In ``shift`` both clock pins run at 10 ns in phase from the
+tester.
 
 Budgets at the slow corner
 --------------------------
@@ -1399,7 +1400,8 @@ Scan and spare cells
 
 Each flop is scanned into eight chains as on ``dsc``, balanced to within 1%, stitched by location after global
 placement and re-ordered by the clock tree's leaf buffers, with the ``fab_clk`` flops at the head of one chain
-followed by a lockup latch. The spare pool is that of the 3:2 derivative (`Spare pool`_): clusters of the same
+followed by a lockup latch. That chain is chain 4, as on R16 (``SCAN_FAB_CHAIN``), so that each ``scan_in`` pin
+feeds a head flop of the same clock on both layouts. The spare pool is that of the 3:2 derivative (`Spare pool`_): clusters of the same
 twelve LVT cells on a grid that keeps each row site within 20 um (Manhattan) of a cluster's centre, fixed before
 global placement and dont_touch, with the gate inputs on the cluster's tie net, the outputs open and no flip-flop.
 ``flow/lib/spares.tcl`` places them on the rows of this floorplan. Where a cluster pushed off its aim would leave a
@@ -1441,6 +1443,11 @@ leave late (310 return outputs 500 ps or more after the edge at SS) and the deri
 earlier. And R15's SS model reads its flat clock to output up to 83 ps early on its long output wires, while the
 table compares model with model and flat with flat: for ``scan_out[6]`` no clock to output of a layout whose model
 and flat timing agree lies within 20 ps of both.
+
+Since release 1.8 the 2:1 block's layout is R16, which keeps R15's pins, and the table compares with it. Release 1.9
+generates the targets from R16's views and flat arcs and keeps R16's ``fab_clk`` scan chain; R16's SS model reads
+its flat clock to output more than 20 ps early or late on 124 of the ports that miss on W9, as R15's did. The table still
+fails (README, open items, and run record S21).
 
 Shared with the released block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
