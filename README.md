@@ -11,8 +11,8 @@ ECO from an RTL patch; on the layout of release 1.8 its rounds still fall short 
 M1 to M6 and V1 to V5 only. A second derivative, `dsc_w256`, holds each bank's data in one 256x256 SRAM (eight
 macros in all), drops into the released block's outline with every pin where the 2:1 block has it, and is closed at
 900 MHz without timing ECO; its `ID` reads 0x0D5C0200. Its layout fences each hub interface's registers at their pins
-and is repaired after routing towards the 2:1 block's port arcs, which 1,116 of its 1,648 ports miss by more than 20 ps since the 2:1 block's layout moved to R16. Their pictures and pins are in the
-integration notes.
+and is repaired after routing towards the 2:1 block's port arcs, which 507 of its 1,648 ports still miss by more
+than 20 ps (layout W9). Their pictures and pins are in the integration notes.
 
 ![Routed 900 MHz layout (ECO run E7 on layout R16)](doc/dsc_layout.png)
 
@@ -23,67 +23,79 @@ by `make doc-picture`.
 
 ## Status
 
-All six databases carry the RTL of commit fefa517, which mends three faults at the register bridge and the credit
-link, so each was laid out again or had its ECO run again. Release run S20 (`make signoff` in a fresh clone of
-commit b6d1e1e with an empty build folder) built them and ran every check in 78 minutes; make exited with status
-2, because the 1 GHz bin misses setup, the 256-bit derivative's arc table fails, its sign-off run was ended by the
-kernel for want of memory (repeated alone, below) and the metal revision's patch-proof twin got no verdict (run record
-S20). Every other check passed and every other failing twin failed. CI fails in the metal lane on that twin (open
-items).
+All six databases carry the RTL of commit fefa517 (release 1.8). Release 1.9 mends the metal revision's patch proof,
+whose twin had no verdict, and lays the 256-bit derivative out again as W9, towards port-arc targets generated from
+R16 and with R16's `fab_clk` scan chain. Release run S21 (`make signoff SIGNOFF_FULL_JOBS=4` in a fresh clone of
+commit 5a2d868 with an empty build folder) built all six databases and ran every check in 96 minutes; make exited
+with status 2. R16, E7, E8, F10 and E9 came out byte for byte as in S20, with S20's figures. The kernel ended one
+router process of the 2:1 block's sign-off run for want of memory, so that run was repeated alone on S21's build;
+the 256-bit derivative's scan order fed its lockup latch from a synchronizer's first flop, which the sign-off
+command's crossing check failed, so the leaf order was mended (commits 98252a4 and 144ce7d, which leave R16's and
+F10's clock tree step byte for byte) and the derivative's lane ran again on commit 144ce7d, giving W9 (run record
+S21). The 1 GHz bin misses setup and the derivative's arc table fails; every other check passed and every failing
+twin failed. The clone stood outside the workspace, so the sign-off command's lock check read not applicable there;
+`signoff run --only lock` passed in the workspace for the four levels with locked limits.
 
 - The **870 MHz database** (layout R16: the mended RTL with the layout scripts of R15, but for the port buffer step,
-  commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 28 checks passed, and every own check passed (S19, S20).
-- The **900 MHz database** (the ECO's copy of R16, run E7) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 28 checks passed and one open item, the command's frozen check. No ECO round needed a
-  change, because R16 already meets 1.1111 ns (+30.0 ps at SS in the round's timing). Our touched-cell check stands in
-  for the command's frozen check, which stops when the ECO database equals its start, and every own check passed.
+  commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 27 checks passed (the lock check not applicable in the clone, and passed
+  in the workspace), repeated alone on S21's build, and every own check passed (S19 to S21).
+- The **900 MHz database** (the ECO's copy of R16, run E7) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 27
+  checks passed and one open item, the command's frozen check (S21, tried again with version 1.6d). No ECO round
+  needed a change, because R16 already meets 1.1111 ns (+30.0 ps at SS in the round's timing). Our touched-cell check
+  stands in for the command's frozen check, which stops when the ECO database equals its start, and every own check
+  passed.
 - The **1 GHz database** (run E8: the eleven rounds of runs E3 to E5, written for R15, run as they stand on R16; 1,404
-  cells touched) is **not signed off**: `SIGNOFF FAIL dsc_eco1000` with 28 checks passed and the slack check failed (OPEN with the pending rows added after S20), with setup at SS -149.4 ps on 40 endpoints from the retire notice
-  pins into the epoch counters (our flat timing -151.8 ps). Every other own check passed, the proofs of the patch and
-  of every round included. Its rounds must be tuned for R16 (open items).
+  cells touched) is **not signed off**: `SIGNOFF OPEN dsc_eco1000` with 27 checks passed and the slack check open on
+  its pending row, with setup at SS -149.4 ps on 40 endpoints from the retire notice pins into the epoch counters (our
+  flat timing -151.8 ps). Every other own check passed, the proofs of the patch and of every round included. Its
+  rounds must be tuned for R16 (open items).
 - The **3:2 derivative** (`dsc_3x2`, layout F10: the mended RTL with F9's scripts on 245.160 by 162.000 um, 63
-  clusters of 12 spare cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 28
-  checks passed, and every own check passed.
-- The **256-bit derivative** (`dsc_w256`, layout W8: the patched mended RTL with W7's scripts, one
-  `fakeram7_256x256` a bank, on the 2:1 block's die with its pins, each hub interface's registers fenced at its pins,
-  closed at 1111.1 ps, with a port-arc ECO after routing) is **signed off**: `SIGNOFF PASS dsc_w256` with 28 checks passed (S19, and S20's repeated run), and every own check passed, the
-  pin comparison with R16's final DEF included. Its **port arcs are not held to the 2:1 block's**: the arc table finds 3,286 arcs of 1,116 ports more
-  than 20 ps worse than R16's (W7 against R15: 679 of 393). Its targets were generated from R15's views, and R16's own
-  arcs differ from R15's, so a hub must time the derivative with W8's models (open items).
+  clusters of 12 spare cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 27
+  checks passed (S21), and every own check passed.
+- The **256-bit derivative** (`dsc_w256`, layout W9: the patched mended RTL with W7's scripts, R16's `fab_clk` scan
+  chain and the mended leaf order, one `fakeram7_256x256` a bank, on the 2:1 block's die with its pins, each hub
+  interface's registers fenced at its pins, closed at 1111.1 ps, with a port-arc ECO after routing towards targets
+  from R16) is **signed off**: `SIGNOFF PASS dsc_w256` with 27 checks passed (its lane on commit 144ce7d; lock as
+  above), and every own check passed, the pin comparison with R16's final DEF included. Its **port
+  arcs are not held to the 2:1 block's**: the arc table finds 1,048 arcs of 507 ports more than 20 ps worse than
+  R16's (W8 in S20: 3,286 of 1,116), and on 124 of those ports R16's own SS model and flat timing differ by more than
+  20 ps, so a hub must time the derivative with W9's models (open items).
 - The **metal-only revision** (`dsc_3x2_metal_eco`, run E9: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
   through 92 spares of F10, 36 of them as taps, with no cell moved, resized or added) is **signed off**:
-  `SIGNOFF PASS dsc_3x2_metal_eco` with 29 checks passed, its frozen check included (base layers, pins, outline,
-  clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, and every own check passed but the patch proof's twin (open items).
+  `SIGNOFF PASS dsc_3x2_metal_eco` with 28 checks passed (S21), its frozen check included (base layers, pins,
+  outline, clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, the patch proof
+  passed and its twin failed at the changed bit, and every own check passed.
 
 RTL freeze holds the RTL of commit 36d7050. It changed after the freeze for review case S3, and in release 1.8 for
 the bridge and credit faults (commits 2cfe4bd and fefa517); the 1 GHz bin, the metal revision and the 256-bit
 derivative carry their RTL changes as patches in `eco/` and `variants/`. The outline is frozen at 282.852 by 140.400 um (39,712
 um2), which 52% utilization gave from the trial layout's routed area; the derivation is in the specification
 (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv). All figures below are from S20 (the same as S19 for R16, E8, F10 and W8) unless
-named otherwise.
+[runs/signoff.csv](runs/signoff.csv). All figures below are from S21 (for R16, E7, E8, F10 and E9 the same as in S19
+and S20, on the same databases; for W9 from its lane on commit 144ce7d) unless named otherwise.
 
-| Target | Limit | 870 MHz (R16) | 900 MHz (E7) | 1 GHz (E8) | 3:2 derivative (F10) | Metal revision (E9) | 256-bit derivative (W8) |
+| Target | Limit | 870 MHz (R16) | 900 MHz (E7) | 1 GHz (E8) | 3:2 derivative (F10) | Metal revision (E9) | 256-bit derivative (W9) |
 |---|---|---|---|---|---|---|---|
 | Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
 | Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
 | Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 |
 | core_clk period | per level | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | 1.1111 ns | 1.1111 ns |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +47.8 / +174.9 / +241.5 ps | +31.6 / +158.7 / +225.4 ps | **-149.4** / +10.9 / +94.8 ps | +54.5 / +175.2 / +236.9 ps | +54.1 / +175.1 / +236.1 ps | +41.3 / +165.8 / +232.1 ps |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.9 / +9.4 ps | +25.4 / +14.9 / +7.9 ps | +25.2 / +15.0 / +7.3 ps | +21.0 / +11.9 / +9.7 ps |
-| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 23.5 ps | 23.5 ps | 23.2 ps | 18.1 ps | 18.1 ps | 30.7 ps |
-| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 297.6 / 314.1 ps | 297.6 / 314.1 ps | 297.7 / 314.1 ps | 288.3 / 304.7 ps | 288.3 / 304.7 ps | 288.3 / 283.7 ps |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +47.8 / +174.9 / +241.5 ps | +31.6 / +158.7 / +225.4 ps | **-149.4** / +10.9 / +94.8 ps | +54.5 / +175.2 / +236.9 ps | +54.1 / +175.1 / +236.1 ps | +32.3 / +166.3 / +232.4 ps |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.9 / +9.4 ps | +25.4 / +14.9 / +7.9 ps | +25.2 / +15.0 / +7.3 ps | +7.5 / +6.0 / +6.8 ps |
+| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 23.5 ps | 23.5 ps | 23.2 ps | 18.1 ps | 18.1 ps | 20.5 ps |
+| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 297.6 / 314.1 ps | 297.6 / 314.1 ps | 297.7 / 314.1 ps | 288.3 / 304.7 ps | 288.3 / 304.7 ps | 261.0 / 271.6 ps |
 | DRC, LVS, routing | no error beyond a stock block's | pass | pass | pass | pass | pass | pass |
-| Cells | about 48,000 | 49,260 routed (38,001 synthesized) | 49,260, 0 touched | 49,541 (38,111 synthesized) | 48,741 routed, 756 of them spares (38,451 synthesized) | 48,741, 92 spares in use (38,163 synthesized from the patched RTL) | 54,875 routed, 852 of them spares (38,162 synthesized from the patched RTL) |
-| ECO instances touched | at most 4% (1,970) | | 0 | 1,404 | no ECO | 0 moved, resized, added or removed; 239 nets changed | no timing ECO; the port-arc ECO step added 3,180 cells |
-| SLVT share (our check) | at most 35% of cells | 14.0% | 14.0% | 13.9% | 11.0% | 11.0% | 9.8% |
-| Utilization (our check) | 52% +- 2, fixing the outline | 51.2% | 51.2% | 51.3% | 51.0% with the pool, 50.8% without | 52.5%, 52.3% (core from the DEF's rows) | 51.8% with the pool, 51.5% without |
+| Cells | about 48,000 | 49,260 routed (38,001 synthesized) | 49,260, 0 touched | 49,541 (38,111 synthesized) | 48,741 routed, 756 of them spares (38,451 synthesized) | 48,741, 92 spares in use (38,163 synthesized from the patched RTL) | 55,683 routed, 852 of them spares (38,162 synthesized from the patched RTL) |
+| ECO instances touched | at most 4% (1,970) | | 0 | 1,404 | no ECO | 0 moved, resized, added or removed; 239 nets changed | no timing ECO; the port-arc ECO step added 4,246 cells |
+| SLVT share (our check) | at most 35% of cells | 14.0% | 14.0% | 13.9% | 11.0% | 11.0% | 8.6% |
+| Utilization (our check) | 52% +- 2, fixing the outline | 51.2% | 51.2% | 51.3% | 51.0% with the pool, 50.8% without | 52.5%, 52.3% (core from the DEF's rows) | 51.9% with the pool, 51.7% without |
 | Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | the same | 282.852 by 140.4 um (width 282.85 to 282.86 um, height 140.39 to 140.41 um), 39,712.4 um2 |
 | Static IR drop, VDD / VSS | at most 3% | 1.39% / 1.97% | 1.41% / 2.00% | 1.49% / 2.10% | 1.88% / 1.82% | 1.88% / 1.82% | 1.24% / 1.89% |
-| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.9 / 86.1 mW | 98.2 / 87.0 mW | 102.7 / 90.3 mW | 98.0 / 87.0 mW | 98.1 / 87.0 mW | 88.1 / 76.5 mW |
+| Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.9 / 86.1 mW | 98.2 / 87.0 mW | 102.7 / 90.3 mW | 98.0 / 87.0 mW | 98.1 / 87.0 mW | 88.2 / 76.5 mW |
 | Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 (patched RTL) |
 | Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | 100% / 100% (patched RTL) | 100% / 100% (patched RTL) |
 | Masks changed against the base | metal and via layers only | | | | | M1 to M6, V1 to V5 (V6 to M9 kept) | |
-| Port arcs against the 2:1 block's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 1,116 of 1,648 ports miss (3,286 arcs, worst 257.7 ps) against R16; W7 against R15: 393 |
+| Port arcs against the 2:1 block's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 507 of 1,648 ports miss (1,048 arcs, worst 102.5 ps) against R16; W8 in S20: 1,116 |
 
 Open items, with their cause:
 
@@ -93,44 +105,48 @@ Open items, with their cause:
   failing paths of that class, stop at -154.1 ps. The failing paths run from the retire notice pins through the
   copied cone into the epoch counters, as on R15 before round 7. The rounds must be tuned for R16 (the port tap and
   the copied cells' places of round 6 first); the bin stands in `signoff/pending` (run record S20).
-- The metal revision's patch proof passes, but its twin (the patch with `ID` bit 1 set as well) gets no verdict
-  from the equivalence check (exit 2, "no relation between the registers was found") in S20 and in CI, where it
-  must fail, so `make test` fails in the metal lane. The swapped-gate twin on `ahb_hresp` gets no verdict either,
-  while the one on `ret1_tag[0]` is found. The cause seems to be the mended AHB-Lite slave: its state register no
-  longer has a constant reset value (in reset a transfer still moves it to ERROR), so the check can't reach a
-  register access from the reset. A state register with a constant reset and the refused transfer kept apart would
-  mend it, and needs a new release run.
-- The 256-bit derivative's arc table fails on 3,286 arcs of 1,116 ports, worst 257.7 ps
-  (`ret1_data[115]` latest clock to output, SS model). W8 was repaired towards targets generated from R15's views
-  (`constraints/dsc_w256_arcs_*.sdc`), and the table compares it with the 2:1 block in `build/dsc`, which is R16,
-  whose own arcs differ from R15's (the notice inputs' setup at SS is -93.4 ps on R16). The port-arc ECO also left
-  its setup targets at -1,510.7 ps in every round, against W7's -37.9 ps, which was not looked into, and `scan_in[3]`
-  and `[4]` reach chains of the other clock on the two sides. Generating the targets again from R16 (`make
-  w256-arc-sdc`) and laying W8 out again is the next work; until then the hub must time the derivative with W8's
-  models (run record S20).
-- In S20 the kernel ended the 256-bit derivative's sign-off run for want of memory, while the 900 MHz and 1 GHz
-  bins' checks and sign-off runs shared the machine, and the run was repeated alone at four jobs on the same
-  database (run record S20). `make signoff` used up to 46.6 GB of the machine's 47 GB in S19, so it must run alone,
-  and even then its lanes can exceed the memory. S17 lost a router process the same way.
-- Every database reads the same `ID` as the layout it supersedes (R16 as R15, F10 as F9 and F6, E9 as E6, W8 as W7
-  and W6), so software can't tell whether the bridge and credit mends of release 1.8 are in, or which layout of a
+- The equivalence check in replace mode did not show a difference that needs a register access through the
+  AHB-Lite slave after the bridge was mended: the metal revision's patch-proof twin got no verdict that way in S20
+  and in CI, even with the reset named and the AHB select held low in it, and a swapped gate on `ahb_hresp` got none
+  in S20, while one on `ret1_tag[0]` is found. The metal proof now compares the netlists of the frozen and the
+  patched RTL with registers paired by name (commit 23d7beb), and its twin fails at `u_regs.rdata_q[1]` (run record
+  S21). The proofs of layout netlists keep replace mode, since synthesis and the router may merge, copy or move
+  registers, so a fault that only a register access from reset shows may end there as no verdict (exit 2), which
+  fails those proofs but does not name the fault.
+- The 256-bit derivative's arc table fails on 1,048 arcs of 507 ports against R16 (S21), worst 102.5 ps
+  (`ret1_data[131]` latest clock to output, SS model). The targets now come from R16's views (commit a1d788e) and the
+  fab_clk chain is R16's (commit 5a2d868; before, `scan_in[3]` and `[4]` fed the other clock's chain and held the
+  port-arc ECO's setup at -1,577.5 ps). Two causes remain (run record S21). On 124 of the ports R16's own SS model
+  and flat timing differ by more than 20 ps (`ret1_data[131]`: 594.1 against 662.7 ps latest), so no clock to output
+  fits the window that both sources give. And inputs that reach two port registers carry the functional mode's hold
+  padding ahead of the fork, so their setup is up to 103 ps later than R16's while their hold is better; the ECO pads
+  and sizes but does not take padding out. The ECO's worst setup target is `scan_out[7]`, whose chain ends 188 ps
+  from its pin. A hub must time the derivative with W9's own models.
+- `make signoff` can exceed the machine's 47 GB: in S20 the kernel ended the 256-bit derivative's sign-off run, and
+  in S21, at four sign-off jobs a run in place of six, one router process of the 2:1 block's routing check (run
+  records S20 and S21). Each was repeated alone on the same build. S19 peaked at 46.6 GB, and S17 lost a router
+  process the same way. The lanes' sign-off runs overlap, and nothing bounds how many run at once.
+- Every database reads the same `ID` as the layout it supersedes (R16 as R15, F10 as F9 and F6, E9 as E6, W9 as W8,
+  W7 and W6), so software can't tell whether the bridge and credit mends of release 1.8 are in, or which layout of a
   derivative it talks to.
 - SLVT cells are 14.0% of R16 against 9.6% of R15, well under the 35% cap; the cause was not looked into.
 - The tests of release 1.8 leave three points open (verification page): a write answered ERROR that lands at the
   first core edge after a core reset can't be seen at the pins in a counter, a count one low between the load of
   `miss_valid` and the request leaving shows in `STATUS` only if a read falls in that cycle, and the extra credit
   pulse is placed by a measured lead from lookup to request.
-- CI runs the turn probe in three lanes since commit 75ea846, one for each RTL copy. In a clean clone of commit
-  4333180 with an empty HOME it ended in 604 s, failing the metal lane (the twin above) and the three flow lanes,
-  whose swapped-gate twin found no AND2 on an output; commits 30dde67 and 9b9dc23 mend the latter, and the 2:1 block's
-  twin then passes. CI was not run again after them.
-- The port-arc ECO added 3,180 cells of padding (HB1xp67 and buffers), so W8 has 54,875 cells at 51.8% utilization.
+- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit 144ce7d with an empty HOME in 718 s, all
+  nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global placement.
+- The port-arc ECO added 4,246 cells of padding (HB1xp67 and buffers), so W9 has 55,683 cells at 51.9% utilization
+  (W8: 3,180 and 54,875).
 - The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
   layers.
 - The metal revision touches M6 on old nets whose base wiring reached M6: the router routes a net with wire above
   the stage's top layer anew. So the masks to make again are M1 to M6 and V1 to V5, not M1 to M5 (runs E6 and E9).
 - The metal revision uses 92 spares, 36 of them as taps, against E6's 50 on F9, and its hold at FF is +7.3 ps by the
-  sign-off command, the least of the six databases. The chip must re-time with the revision's own models.
+  sign-off command. W9's hold is the least of the six databases (+6.0 ps at TT, +6.8 ps at FF, against W8's +9.7 ps
+  at FF). Its hold repair keeps 15 ps before routing, but after detailed routing the flow's timing reads 3.3 ps in
+  shift mode at FF already, before the port-arc ECO; the cause was not looked into. The chip must re-time both with
+  their own models.
 - The pool has 63 clusters of 12 cells (756) where the plan estimated about 55 and 650, because the 20 um reach is
   held per zone of rows.
 - The derivative's global route leaves a few gcell edges one track over the adjusted capacity after the step's
@@ -178,15 +194,39 @@ configuration `signoff/dsc_3x2_metal_eco.toml` freezes the base's layers, pins, 
 
 The 256-bit derivative's database is built by make from the patched copy that `make w256-patch` writes to
 `build/dsc_w256/source` from `variants/dsc_w256.patch`, and its own layout scripts in `flow/dsc_w256`
-(`make gds LEVEL=dsc_w256`), at 1111.1 ps and without timing ECO. Its layout is W8, W7's scripts on the mended RTL
-(DEF bc79d4e0..., netlist d370d7e7... in S19 and S20), with the spare pool, port bands, kept x4 output drivers and the
-port-arc ECO step. Every pin is taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`), which R16 keeps
-pin for pin, and its port-arc targets are the ones generated from R15's views (`constraints/dsc_w256_arcs_*.sdc`),
-so the arc table compares it with R16. Its configuration is `signoff/dsc_w256.toml` with the locked
+(`make gds LEVEL=dsc_w256`), at 1111.1 ps and without timing ECO. Its layout is W9, W7's scripts on the mended RTL
+with R16's `fab_clk` scan chain (`SCAN_FAB_CHAIN = 4`) and the mended leaf order (DEF 29d58891..., netlist
+18ed3b9f... on commit 144ce7d, the same as trial A15), with the spare pool, port bands, kept x4 output drivers and
+the port-arc ECO step. Every pin is taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`), which R16
+keeps pin for pin, and its port-arc targets are generated from R16's views (`constraints/dsc_w256_arcs_*.sdc`, `make
+w256-arc-sdc`), so the arc table compares it with R16. Its configuration is `signoff/dsc_w256.toml` with the locked
 `signoff/dsc_w256.limits.toml`.
 
 No ECO script or patch fell out of use with the new layouts: every round, the logic ECO and the metal revision's
 stage ran on the new databases in S20.
+
+## Release 1.9
+
+Release 1.9 is @RELCOMMIT@. Its RTL, patches, layout scripts and sign-off configurations are those of commit 144ce7d.
+Release run S21 built all six databases from commit 5a2d868 in a fresh clone with an empty build folder in 96
+minutes and ran every check; make exited with status 2. The 2:1 block's sign-off run, whose routing check lost a
+process to the kernel, was repeated alone on S21's build, and the 256-bit derivative's lane ran again on commit
+144ce7d on S21's build, after the leaf order was mended for the crossing check it had failed (run record S21). R16,
+E7, E8, F10 and E9 kept their checksums (c6f69be7..., bfbd5268..., f6e85e54..., dee16a57...). Release 1.9 is signed
+off for the 870 MHz database, the 3:2 derivative and its metal revision, and the 256-bit derivative W9 (whose arc table still fails), but not for the 900 MHz bin (its
+'tool:' row) or the 1 GHz bin. What changed since release 1.8:
+
+- The metal revision's patch proof synthesizes the frozen and the patched RTL alike and compares the two netlists
+  register by register (commit 23d7beb). Its twin, the patch with `ID` bit 1 set as well, now fails at
+  `u_regs.rdata_q[1]`, where the replace-mode proof against the word-level reference had no verdict in S20 and CI.
+- The 256-bit derivative is laid out again as W9: its port-arc targets are generated from R16's views (commit
+  a1d788e; the arc table's reference is named R16), the `fab_clk` flops head chain 4 as on R16 (`SCAN_FAB_CHAIN`,
+  commit 5a2d868), and the leaf order ends no part before a lockup latch on a synchronizer's first flop (commits
+  98252a4 and 144ce7d). The arc table fails on 507 ports against S20's 1,116 (trials A13 to A15).
+- The commits after release 1.8's that its section lists: the swapped-gate twin's inverter and the metal plan's
+  taps in one step, which S21 ran.
+- Documents: the specification's scan rules and the derivative's reference, the integration notes' arc table for
+  W9, and the verification page's patch proof.
 
 ## Release 1.8
 
