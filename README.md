@@ -37,8 +37,8 @@ twin failed. The clone stood outside the workspace, so the sign-off command's lo
 `signoff run --only lock` passed in the workspace for the four levels with locked limits.
 
 - The **870 MHz database** (layout R16: the mended RTL with the layout scripts of R15, but for the port buffer step,
-  commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 27 checks passed (the lock check not applicable in the clone, and passed
-  in the workspace), repeated alone on S21's build, and every own check passed (S19 to S21).
+  commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 27 checks passed (the lock check not applicable in the
+  clone, and passed in the workspace), repeated alone on S21's build, and every own check passed (S19 to S21).
 - The **900 MHz database** (the ECO's copy of R16, run E7) is **not signed off**: `SIGNOFF OPEN dsc_eco900` with 27
   checks passed and one open item, the command's frozen check (S21, tried again with version 1.6d). No ECO round
   needed a change, because R16 already meets 1.1111 ns (+30.0 ps at SS in the round's timing). Our touched-cell check
@@ -207,14 +207,14 @@ stage ran on the new databases in S20.
 
 ## Release 1.9
 
-Release 1.9 is @RELCOMMIT@. Its RTL, patches, layout scripts and sign-off configurations are those of commit 144ce7d.
-Release run S21 built all six databases from commit 5a2d868 in a fresh clone with an empty build folder in 96
-minutes and ran every check; make exited with status 2. The 2:1 block's sign-off run, whose routing check lost a
+Release 1.9 is commit 901b8d8. Its RTL, patches, layout scripts and sign-off configurations are those of commit
+144ce7d. Release run S21 built all six databases from commit 5a2d868 in a fresh clone with an empty build folder in
+96 minutes and ran every check; make exited with status 2. The 2:1 block's sign-off run, whose routing check lost a
 process to the kernel, was repeated alone on S21's build, and the 256-bit derivative's lane ran again on commit
 144ce7d on S21's build, after the leaf order was mended for the crossing check it had failed (run record S21). R16,
 E7, E8, F10 and E9 kept their checksums (c6f69be7..., bfbd5268..., f6e85e54..., dee16a57...). Release 1.9 is signed
-off for the 870 MHz database, the 3:2 derivative and its metal revision, and the 256-bit derivative W9 (whose arc table still fails), but not for the 900 MHz bin (its
-'tool:' row) or the 1 GHz bin. What changed since release 1.8:
+off for the 870 MHz database, the 3:2 derivative and its metal revision, and the 256-bit derivative W9 (whose arc
+table still fails), but not for the 900 MHz bin (its 'tool:' row) or the 1 GHz bin. What changed since release 1.8:
 
 - The metal revision's patch proof synthesizes the frozen and the patched RTL alike and compares the two netlists
   register by register (commit 23d7beb). Its twin, the patch with `ID` bit 1 set as well, now fails at
