@@ -32,8 +32,8 @@ The metal revision's patch proof
 
 Until commit 23d7beb the proof compared the patched RTL, synthesized with every register kept, with the word-level
 reference of the frozen RTL in replace mode. After the register bridge was mended in release 1.8 its twin, the patch
-with ``ID`` bit 1 set as well, got no verdict (exit 2, "no relation between the registers was found") in S20 and in
-CI. Tries on the same inputs:
+with ``ID`` bit 1 set as well, got no verdict (exit 2: no relation between the two designs' registers was found) in
+S20 and in CI. Tries on the same inputs:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ CI. Tries on the same inputs:
      - no verdict, exit 2
    * - strict mode against the frozen RTL's netlist, both synthesized alike (commit 23d7beb)
      - equal, exit 0, in seconds
-     - differs, exit 1, at ``u_regs.rdata_q[1]$_DFFE_PP_:data``
+     - differs, exit 1, at the D input of ``u_regs.rdata_q[1]``
 
 The patch adds no register, so both netlists have the same registers under the same names, and the strict mode
 compares each register bit's next state and each output from the first frame. The frozen RTL's and the patched RTL's
@@ -61,8 +61,10 @@ lines::
 
     the patched RTL is equal register by register
     the patched RTL differs from the frozen RTL only in the next state of u_regs.rdata_q[0] u_regs.rdata_q[2]
-    [info] [eqcheck] Found difference for PO: u_regs.rdata_q[1]$_DFFE_PP_:data (index 0)
+    the patched RTL differs register by register
     the proof finds the change of ID bit 1, as expected
+
+The twin's log names the D input of ``u_regs.rdata_q[1]`` as the one point that differs.
 
 The 256-bit derivative
 ----------------------
