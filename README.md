@@ -134,8 +134,9 @@ Open items, with their cause:
   first core edge after a core reset can't be seen at the pins in a counter, a count one low between the load of
   `miss_valid` and the request leaving shows in `STATUS` only if a read falls in that cycle, and the extra credit
   pulse is placed by a measured lead from lookup to request.
-- CI (`.ci/run`, which runs `make test`) passed in a clean clone of commit 144ce7d with an empty HOME in 718 s, all
-  nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global placement.
+- CI (`.ci/run`, which runs `make test`) passed in clean clones of commits 144ce7d and 1255840 with an empty HOME in
+  718 s and 695 s, all nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global
+  placement.
 - The port-arc ECO added 4,246 cells of padding (HB1xp67 and buffers), so W9 has 55,683 cells at 51.9% utilization
   (W8: 3,180 and 54,875).
 - The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
