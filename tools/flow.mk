@@ -347,24 +347,43 @@ MUTANT_JOB_OPTIONS ?=
 # out of the comparison
 MUTANT_CUT ?=
 # The proof's mode: reset (from the reset, as the testbench sees it) or replace (from any state, registers paired by
-# name), which the 1 GHz bin's RTL patch takes.
+# name), which the 1 GHz bin's RTL patch takes, or strict (registers paired one to one by name, each one's next state
+# and each output compared), which needs MUTANT_GOLDEN = netlist.
 MUTANT_MODE ?= reset
+# The golden: reference (gatesyn's word-level reference of the RTL) or netlist (the RTL synthesized as the mutant is,
+# so that both sides hold the same registers under the same names; both synthesis logs must show their self-proof)
+MUTANT_GOLDEN ?= reference
 MUTANT_DIR = $(EQ_DIR)_mutant_$(basename $(notdir $(MUTANT_PATCH)))_$(MUTANT_TOP)
+# The mutant's synthesis, and under MUTANT_GOLDEN = netlist the golden's: lowest effort, every register kept
+MUTANT_SYNTH = $(SYNTH) --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) \
+    $(if $(MUTANT_BOXES),--boxes-by-parameters) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS)
+# The line of a synthesis log that says it proved each of its steps
+MUTANT_SELF_PROOF = PROOF-001.* proved, each step
 mutant-eqcheck:
 	test -f "$(MUTANT_PATCH)" || (echo "MUTANT_PATCH names no patch file"; exit 1)
 	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/in/stages $(MUTANT_DIR)/source
 	cp --parents $(RTL_FILES) $(MUTANT_DIR)/source/
 	patch -d $(MUTANT_DIR)/source -p1 --no-backup-if-mismatch < $(MUTANT_PATCH)
+ifeq ($(MUTANT_GOLDEN),netlist)
+	mkdir -p $(MUTANT_DIR)/golden && cp --parents $(RTL_FILES) $(MUTANT_DIR)/golden/
+	cd $(MUTANT_DIR)/golden && $(MUTANT_SYNTH) -o ../in/ref.v $(RTL_FILES) > ../ref.log 2>&1 || (tail -20 ../ref.log; exit 1)
+	grep -q '$(MUTANT_SELF_PROOF)' $(MUTANT_DIR)/ref.log || (echo "the golden's synthesis did not prove its steps"; exit 1)
+else
 	$(SYNTH) ref --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) $(if $(MUTANT_BOXES),--boxes-by-parameters) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
 	    -o $(MUTANT_DIR)/in/ref.v --findings $(MUTANT_DIR)/findings.txt $(RTL_FILES) > $(MUTANT_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(MUTANT_DIR)/ref.log; exit 1)
-	cd $(MUTANT_DIR)/source && $(SYNTH) --top $(MUTANT_TOP) $(MUTANT_PARAMS) $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) $(if $(MUTANT_BOXES),--boxes-by-parameters) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-	    --effort 0 --registers keep --keep-power-up --threads $(EQ_THREADS) --stages ../in/stages \
+endif
+	cd $(MUTANT_DIR)/source && $(MUTANT_SYNTH) --stages ../in/stages \
 	    -o ../in/net.v $(RTL_FILES) > ../synth.log 2>&1 || (tail -20 ../synth.log; exit 1)
+ifeq ($(MUTANT_GOLDEN),netlist)
+	grep -q '$(MUTANT_SELF_PROOF)' $(MUTANT_DIR)/synth.log || (echo "the mutant's synthesis did not prove its steps"; exit 1)
+endif
 	$(if $(MUTANT_CUT),$(PYTHON) tools/cut_registers.py $(MUTANT_DIR)/in/ref.v $(MUTANT_DIR)/in/ref.v $(MUTANT_CUT))
 	$(if $(MUTANT_CUT),$(PYTHON) tools/cut_registers.py $(MUTANT_DIR)/in/net.v $(MUTANT_DIR)/in/net.v $(MUTANT_CUT))
 	boxes=$$(test -e $(MUTANT_DIR)/in/ref.v.boxes || echo '--boxes='); \
 	$(PYTHON) tools/eqcheck_job.py --mode $(MUTANT_MODE) --top $(MUTANT_TOP) --clocks "$(MUTANT_CLOCKS)" $$boxes \
+	    $(if $(filter netlist,$(MUTANT_GOLDEN)),--cell-golden) \
 	    --reset "$(MUTANT_RESET)" --constants "$(MUTANT_CONSTANTS)" --threads $(EQ_THREADS) \
 	    --budget $(MUTANT_BUDGET) $(MUTANT_JOB_OPTIONS) > $(MUTANT_DIR)/job.yaml
 	($(call eq_run,$(MUTANT_DIR))); status=$$?; \

@@ -39,11 +39,12 @@ endif
 
 metal-patch-synth: $(METAL_BUILD)/synth/$(DESIGN_NAME).v
 
-# The patched RTL against the frozen RTL, register by register. Both are synthesized at the lowest effort with every
-# register kept (the synthesis proves each of its steps, and the proof fails if its log does not say so), the two
-# bits' D is cut to a free input on both sides, and the check pairs the registers by name and compares the next state
-# of every other register bit and every output (mode strict). A pass shows that the patch changes nothing else; a
-# difference is named at the register bit or output where it lies. The RTL hunks of the patch alone are applied.
+# The patched RTL against the frozen RTL, register by register, by the mutant proof of flow.mk: the frozen RTL's
+# golden is synthesized as the patched copy is (MUTANT_GOLDEN = netlist), so both sides hold the same registers under
+# the same names, since the patch adds none. The two bits' D is cut to a free input on both sides, and mode strict
+# compares the next state of every other register bit and every output: a pass shows that the patch changes nothing
+# else, and a difference is named at the register bit or output where it lies. $(1) the patch, whose RTL hunks alone
+# are applied; the verdict goes to the proof's log.
 # The hunks of patch $(1) that change rtl/, into $(2), which must not be empty; the bench's hunks stay out of a
 # proof of the RTL.
 define rtl_hunks
@@ -54,59 +55,28 @@ test -s $(2)
 endef
 
 METAL_PROOF_DIR = $(METAL_BUILD)/patch
-METAL_PROOF_FROZEN = $(METAL_PROOF_DIR)/frozen
-
-# Netlist of the sources in $(1)/source into $(1)/in/$(2), with the cut bits taking their D from new inputs
-define metal_proof_netlist
-cd $(1)/source && $(SYNTH) --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) --effort 0 \
-    --registers keep --keep-power-up --threads $(EQ_THREADS) -o ../in/$(2) $(RTL_FILES) > ../synth.log 2>&1 \
-    || (tail -20 ../synth.log; exit 1)
-grep -q 'PROOF-001.* proved, each step' $(1)/synth.log \
-    || (echo "the synthesis in $(1) did not prove its steps"; exit 1)
-$(PYTHON) tools/cut_registers.py $(1)/in/$(2) $(1)/in/$(2) $(METAL_CUT)
-endef
-
-$(METAL_PROOF_FROZEN)/in/gold.v: $(RTL_FILES) tools/cut_registers.py
-	rm -rf $(METAL_PROOF_FROZEN) && mkdir -p $(METAL_PROOF_FROZEN)/source $(METAL_PROOF_FROZEN)/in
-	cp --parents $(RTL_FILES) $(METAL_PROOF_FROZEN)/source/
-	$(call metal_proof_netlist,$(METAL_PROOF_FROZEN),gold.v)
-
-# The proof of patch $(1) in $(METAL_PROOF_DIR)/NAME, NAME the patch's; its verdict goes to NAME.log.
 define metal_patch_proof
 @mkdir -p $(METAL_PROOF_DIR)
 $(call rtl_hunks,$(1),$(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch)
-rm -rf $(METAL_PROOF_DIR)/$(basename $(notdir $(1))) \
-    && mkdir -p $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))/source $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))/in
-cp --parents $(RTL_FILES) $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))/source/
-patch -d $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))/source -p1 --no-backup-if-mismatch \
-    < $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch
-$(call metal_proof_netlist,$(METAL_PROOF_DIR)/$(basename $(notdir $(1))),net.v)
-cp $(METAL_PROOF_FROZEN)/in/gold.v $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))/in/gold.v
-$(PYTHON) tools/eqcheck_job.py --mode strict --cell-golden --golden in/gold.v --boxes= --hints= \
-    --clocks "core_clk fab_clk" --constants "scan_en=0" --threads $(EQ_THREADS) --budget $(MUTANT_BUDGET) \
-    > $(METAL_PROOF_DIR)/$(basename $(notdir $(1)))/job.yaml
-log=$(METAL_PROOF_DIR)/$(basename $(notdir $(1))).log; \
-    ($(call eq_run,$(METAL_PROOF_DIR)/$(basename $(notdir $(1))))) > $$log 2>&1; status=$$?; \
-    if [ $$status -eq 0 ]; then echo "the patched RTL is equal register by register" >> $$log; \
-    elif [ $$status -eq 1 ]; then echo "the patched RTL differs register by register" >> $$log; \
-    else echo "no verdict on the patched RTL (eqcheck exit $$status)" >> $$log; fi; \
-    cat $$log; [ $$status -le 1 ]
+$(MAKE) --no-print-directory mutant-eqcheck MUTANT_PATCH=$(METAL_PROOF_DIR)/$(basename $(notdir $(1)))_rtl.patch \
+    MUTANT_MODE=strict MUTANT_GOLDEN=netlist MUTANT_CUT="$(METAL_CUT)" EQ_DIR=$(METAL_PROOF_DIR)/eqcheck \
+    > $(METAL_PROOF_DIR)/$(basename $(notdir $(1))).log 2>&1; \
+    status=$$?; tail -4 $(METAL_PROOF_DIR)/$(basename $(notdir $(1))).log; exit $$status
 endef
 
-metal-patch-proof: $(METAL_PROOF_FROZEN)/in/gold.v
+metal-patch-proof:
 	$(call metal_patch_proof,$(METAL_PATCH))
-	grep -qx 'the patched RTL is equal register by register' \
-	    $(METAL_PROOF_DIR)/$(basename $(notdir $(METAL_PATCH))).log
+	grep -qx 'the mutant is equal to the RTL' $(METAL_PROOF_DIR)/$(basename $(notdir $(METAL_PATCH))).log
 	@echo "the patched RTL differs from the frozen RTL only in the next state of $(METAL_CUT)"
 
 # A copy of the patch that also sets ID bit 1 must fail the proof (exit 1).
-test-metal-patch-proof: $(METAL_PROOF_FROZEN)/in/gold.v
+test-metal-patch-proof:
 	@mkdir -p $(METAL_PROOF_DIR)
 	sed "s/32'h0D5C_0101/32'h0D5C_0103/" $(METAL_PATCH) > $(METAL_PROOF_DIR)/id_bit1.patch
 	! cmp -s $(METAL_PATCH) $(METAL_PROOF_DIR)/id_bit1.patch
 	$(call metal_patch_proof,$(METAL_PROOF_DIR)/id_bit1.patch)
-	grep -qx 'the patched RTL differs register by register' $(METAL_PROOF_DIR)/id_bit1.log \
+	grep -qx 'the mutant differs from the RTL' $(METAL_PROOF_DIR)/id_bit1.log \
 	    || (echo "the proof found no difference with ID bit 1 changed too"; exit 1)
-	grep -qF 'Found difference for PO: u_regs.rdata_q[1]$$' $(METAL_PROOF_DIR)/id_bit1/eqcheck.log \
+	grep -qF 'Found difference for PO: u_regs.rdata_q[1]$$' $(METAL_PROOF_DIR)/eqcheck_mutant_id_bit1_rtl_$(DESIGN_NAME)/eqcheck.log \
 	    || (echo "the proof found no difference at the next state of u_regs.rdata_q[1]"; exit 1)
 	@echo "the proof finds the change of ID bit 1, as expected"
