@@ -64,7 +64,9 @@ lines::
     the patched RTL differs register by register
     the proof finds the change of ID bit 1, as expected
 
-The twin's log names the D input of ``u_regs.rdata_q[1]`` as the one point that differs.
+The twin's log names the D input of ``u_regs.rdata_q[1]`` as the one point that differs. After S21, commit a1f8966
+made this proof an option of the mutant proof (``MUTANT_GOLDEN=netlist``, ``MUTANT_MODE=strict``) instead of a copy
+of its steps; run on S21's inputs it gave the same two verdicts.
 
 The 256-bit derivative
 ----------------------

@@ -134,8 +134,8 @@ Open items, with their cause:
   first core edge after a core reset can't be seen at the pins in a counter, a count one low between the load of
   `miss_valid` and the request leaving shows in `STATUS` only if a read falls in that cycle, and the extra credit
   pulse is placed by a measured lead from lookup to request.
-- CI (`.ci/run`, which runs `make test`) passed in clean clones of commits 144ce7d and 1255840 with an empty HOME in
-  718 s and 695 s, all nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global
+- CI (`.ci/run`, which runs `make test`) passed in clean clones of commits 144ce7d, 1255840 and a1f8966 with an empty
+  HOME in 718 s, 695 s and 629 s, all nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global
   placement.
 - The port-arc ECO added 4,246 cells of padding (HB1xp67 and buffers), so W9 has 55,683 cells at 51.9% utilization
   (W8: 3,180 and 54,875).
@@ -228,6 +228,11 @@ table still fails), but not for the 900 MHz bin (its 'tool:' row) or the 1 GHz b
   taps in one step, which S21 ran.
 - Documents: the specification's scan rules and the derivative's reference, the integration notes' arc table for
   W9, and the verification page's patch proof.
+
+After the release commit, commit a1f8966 makes the metal revision's register-by-register proof an option of the
+mutant proof (`MUTANT_GOLDEN=netlist` with `MUTANT_MODE=strict`) in place of its own copy of those steps; the patch
+is proved equal and the twin differs at `u_regs.rdata_q[1]`, as before, and CI passed in a clean clone of it with an empty HOME in 629 s (the 1 GHz and
+256-bit proofs, which keep the word-level reference, with their verdicts as before).
 
 ## Release 1.8
 
