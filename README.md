@@ -231,8 +231,9 @@ table still fails), but not for the 900 MHz bin (its 'tool:' row) or the 1 GHz b
 
 After the release commit, commit a1f8966 makes the metal revision's register-by-register proof an option of the
 mutant proof (`MUTANT_GOLDEN=netlist` with `MUTANT_MODE=strict`) in place of its own copy of those steps; the patch
-is proved equal and the twin differs at `u_regs.rdata_q[1]`, as before, and CI passed in a clean clone of it with an empty HOME in 629 s (the 1 GHz and
-256-bit proofs, which keep the word-level reference, with their verdicts as before).
+is proved equal and the twin differs at `u_regs.rdata_q[1]`, as before, and CI passed in a clean clone of it with an
+empty HOME in 629 s (the 1 GHz and 256-bit proofs, which keep the word-level reference, with their verdicts as
+before).
 
 ## Release 1.8
 
