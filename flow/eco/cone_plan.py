@@ -21,7 +21,9 @@ Lines of the plan:
     near CELL NAME                a new cell to place beside a database cell
     remove NAME                   a database cell that the new cone leaves without loads
 A port that the database carries in the needed polarity only on the port's own buffer reaches the new cells
-through a new buffer beside that one (a port tap), so that the fixed port buffer gains one load, not many.
+through a new buffer beside that one (a port tap), so that the fixed port buffer gains one load, not many. A
+database net that registers alone drive and that would gain NET_TAP_LOADS or more loads reaches them through a
+buffer of its own among them (a net tap).
 where REF is new:NET (a net of the copied cells), db:NET (a database net), port:NAME, reg:INSTANCE:PIN or
 const:0 / const:1. The last line gives the counts. The plan fails on a netlist that it cannot read in full.
 """
@@ -30,9 +32,14 @@ import random
 import re
 import sys
 
-PATTERNS = 4096
+# On R16 a slot's begin load (begin valid with the command's slot) came out 0 on all of 4,096 patterns, so it
+# told nothing and its chain was copied; 16,384 patterns make it true often enough to be found.
+PATTERNS = 16384
 # Buffer between a port's fixed buffer and the new cells that read the port
 PORT_TAP = "BUFx4f_ASAP7_75t_SL"
+# Buffer between a heavily loaded register-driven net and the new cells, placed among its loads
+NET_TAP = "BUFx6f_ASAP7_75t_SL"
+NET_TAP_LOADS = 16
 
 
 def liberty_cells(files):
@@ -430,6 +437,31 @@ def main():
                     stack.append(driver)
     removed = sorted(dead - revived)
 
+    # A database net that registers alone drive and that gains many loads (the core reset reaches every bit of
+    # the counters) feeds them through a tap of its own, so that the paths it already carries keep their delay.
+    port_driven = {}
+
+    def from_port(net):
+        if net not in port_driven:
+            leaf = database.leaf(net)
+            if leaf is not None:
+                port_driven[net] = leaf.startswith("port:")
+            else:
+                port_driven[net] = False
+                master, pins = database.cells[database.drivers[net][0]]
+                port_driven[net] = any(from_port(input_net) for pin, input_net in pins.items()
+                                       if pin not in functions[master] and input_net)
+        return port_driven[net]
+
+    gained = {}
+    for cell in copied:
+        master, pins = new.cells[cell]
+        for pin, net in pins.items():
+            if pin not in functions[master] and net and ref_of(net).startswith("db:"):
+                gained[ref_of(net)[3:]] = gained.get(ref_of(net)[3:], 0) + 1
+    net_taps = {net: "eco_net_tap_" + re.sub(r"\W", "_", net) for net, count in sorted(gained.items())
+                if count >= NET_TAP_LOADS and not from_port(net)}
+
     lines = []
     for cell in copied:
         master, pins = new.cells[cell]
@@ -438,12 +470,17 @@ def main():
             net = pins[pin]
             if not net:
                 continue
-            lines.append(f"pin {cell} {pin} {'new:' + net if pin in functions[master] else ref_of(net)}")
+            ref = "new:" + net if pin in functions[master] else ref_of(net)
+            if ref.startswith("db:") and ref[3:] in net_taps:
+                ref = "new:" + net_taps[ref[3:]]
+            lines.append(f"pin {cell} {pin} {ref}")
     for tap, source, beside in taps:
         lines += [f"cell {tap} {PORT_TAP}", f"pin {tap} A db:{source}", f"pin {tap} Y new:{tap}", f"near {tap} {beside}"]
+    for source, tap in net_taps.items():
+        lines += [f"cell {tap} {NET_TAP}", f"pin {tap} A db:{source}", f"pin {tap} Y new:{tap}"]
     lines += end_lines
     lines += [f"remove {cell}" for cell in removed]
-    lines.append(f"copied {len(copied)} port_taps {len(taps)} removed {len(removed)} ends {len(ends)} new_cone {len(new_order)} "
+    lines.append(f"copied {len(copied)} port_taps {len(taps)} net_taps {len(net_taps)} removed {len(removed)} ends {len(ends)} new_cone {len(new_order)} "
                  f"old_cone {len(old_order)} old_only {len(dead)} taken {len(taken)} revived {len(revived)}")
     print("\n".join(lines))
 
