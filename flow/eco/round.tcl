@@ -2,6 +2,10 @@
 
 set here [file dirname [info script]]
 set ::clock_tree_built 1
+# Functional mode as sign-off times it, with scan_en held low, since shift mode has scenes of its own. Left
+# free, scan_en's paths into the scan enables of the fab_clk registers were the worst ends on R16 at 1000 ps,
+# and the resizer gave up on them before it reached the paths that sign-off does time.
+set ::SIGNOFF_MODE func
 source $here/../lib/setup.tcl
 set start_time [clock seconds]
 set round $::env(ECO_ROUND)
