@@ -3,8 +3,11 @@
 From the reference's arc table sources (its SS or FF timing model and flat timing, flow/lib/port_arcs.tcl) each
 port arc gets a target inside the arc table's tolerance, less a margin: the smaller of the two sources plus
 (tolerance - margin) for setup, hold and the latest clock to output, the larger less (tolerance - margin) for the
-earliest clock to output. The SDC states the targets as port delays against the clock edge at the clock port,
-added to the functional SDC's own budgets (-add_delay), so that repair meets both:
+earliest clock to output. Where an output's two targets lie closer than the spread that its padded path will have
+between earliest and latest (--spread, a share of the clock to output), both are set that spread apart around the
+middle of the reference's window, so that the latest and the earliest miss by the same. The SDC states the targets
+as port delays against the clock edge at the clock port, added to the functional SDC's own budgets (-add_delay), so
+that repair meets both:
 
   input setup  S: set_input_delay  -max  T - Us - S        input hold   H: set_input_delay  -min  H + Uh
   output latest X: set_output_delay -max T - Us - Dl * X   output earliest Y: set_output_delay -min -(De * Y - Uh)
@@ -68,6 +71,9 @@ def main():
                         help="setup slack that the flow's hold repair keeps (HOLD_SETUP_MARGIN)")
     parser.add_argument("--hold-margin", type=float, default=0.0,
                         help="hold slack that the flow's hold repair adds (HOLD_SLACK_MARGIN)")
+    parser.add_argument("--spread", type=float,
+                        help="earliest to latest clock to output of a padded output path, as a share of its earliest;"
+                             " 0.10 at the slow corner and 0.07 at the fast one unless given")
     parser.add_argument("--design", default="dsc")
     parser.add_argument("--name", default="R16", help="the reference's name, for the file's header")
     options = parser.parse_args()
@@ -78,9 +84,11 @@ def main():
     model = read_model(os.path.join(handoff, "%s_%s.lib" % (options.design, options.corner)), loads)
     flat, clocks, _ = read_flat(os.path.join(arcs_dir, "flat_%s.txt" % options.corner), max_delays)
     allowance = options.tolerance - options.margin
+    spread = options.spread if options.spread is not None else {"slow": 0.10, "fast": 0.07}[options.corner]
 
     lines = []
     counts = {}
+    balanced = 0
     for port in sorted(set(model) | set(flat)):
         if port in clocks or port.endswith("_rst_n"):
             continue
@@ -97,6 +105,15 @@ def main():
                 targets[kind] = min(values) + allowance
         if not targets:
             continue
+        # Padded outputs open their rise and fall apart: on W9, 9% of the clock to output at SS and 7% at FF.
+        if "clock_to_out_max" in targets and "clock_to_out_min" in targets:
+            latest, earliest = targets["clock_to_out_max"], targets["clock_to_out_min"]
+            width = spread * earliest
+            if latest - earliest < width:
+                middle = (latest - allowance + earliest + allowance) / 2.0
+                targets["clock_to_out_max"] = middle + width / 2.0
+                targets["clock_to_out_min"] = middle - width / 2.0
+                balanced += 1
         # The clock of the port's arcs in the model
         if len(model[port]["clocks"]) != 1 or model[port]["clocks"][0] not in settings:
             sys.exit("port %s: its arcs in the model relate to %s, not to one known clock"
@@ -137,6 +154,8 @@ def main():
     print("# Bounds eased by the flow's margins: %.0f ps of setup kept by hold repair, %.0f ps of hold added by it."
           % (options.setup_margin, options.hold_margin))
     print("# Arcs: %s" % ", ".join("%d %s" % (counts[kind], kind) for kind in sorted(counts)))
+    print("# Outputs whose targets lie the spread apart around the middle of %s's window (%.2f of the clock to"
+          " output): %d" % (options.name, spread, balanced))
     print("# The arc table times the functional mode as the sign-off command does, with scan_en held low.")
     print("set_case_analysis 0 [get_ports scan_en]")
     print("\n".join(lines))

@@ -38,6 +38,151 @@ proc cell_state {block} {
     return $cells
 }
 
+# Timing pin of a database pin
+proc timing_pin {iterm} {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Padding that a late end does not need
+# The flow's hold repair pads an input that reaches two registers ahead of the fork when both branches miss hold,
+# and the branch that needed less then misses its setup target; a hold cell of a whole HB1xp67 also overshoots the
+# earliest target of an output by up to 30 ps at SS. A hold cell whose loads all miss their setup target takes the
+# next faster cell of the list, and loads that still miss move to the cell's input net, for as long as hold keeps the
+# margin in every scene. Cells left without a load are taken out. Returns the cells whose pins moved.
+proc trim_padding {block setup_margin hold_margin faster} {
+    set rewired {}
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]] || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set late [lmap iterm $loads {
+            expr {[get_property [timing_pin $iterm] slack_max] < $setup_margin ? $iterm : [continue]}
+        }]
+        if {![llength $late]} continue
+
+        # Faster cell
+        set pin [timing_pin [$inst findITerm Y]]
+        if {[llength $late] == [llength $loads]} {
+            foreach name $faster {
+                set master [$inst getMaster]
+                set slack [get_property $pin slack_max]
+                $inst swapMaster [[ord::get_db] findMaster $name]
+                if {[get_property $pin slack_min] < $hold_margin || [get_property $pin slack_max] <= $slack} {
+                    $inst swapMaster $master
+                    continue
+                }
+                incr swapped
+                if {[get_property $pin slack_max] >= $setup_margin} break
+            }
+            set late [lmap iterm $loads {
+                expr {[get_property [timing_pin $iterm] slack_max] < $setup_margin ? $iterm : [continue]}
+            }]
+            if {![llength $late]} continue
+        }
+
+        # Loads past the cell
+        # The registers and the kept output drivers are dont_touch for the repairs, but their inputs may move to
+        # another net.
+        set touch {}
+        foreach iterm $late {
+            lappend touch [$iterm getInst] [[$iterm getInst] isDoNotTouch]
+            [$iterm getInst] setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+        }
+        set holds [lmap iterm $late {get_property [timing_pin $iterm] slack_min}]
+        if {[tcl::mathfunc::min {*}$holds] < $hold_margin} {
+            foreach iterm $late {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        } else {
+            foreach iterm [concat [$input getITerms] [$output getITerms]] {
+                dict set rewired [[$iterm getInst] getName] 1
+            }
+        }
+        foreach {load state} $touch {
+            $load setDoNotTouch $state
+        }
+    }
+
+    # Hold cells left without a load
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ![llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+            lappend unloaded $inst
+        }
+    }
+    foreach inst $unloaded {
+        set output [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL"} {
+            foreach iterm [$input getITerms] {
+                dict set rewired [[$iterm getInst] getName] 1
+            }
+        }
+        dict unset rewired [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+    }
+    puts "padding trimmed: $swapped cells made faster, [dict size $rewired] cells rewired, [llength $unloaded] hold cells taken out"
+    return $rewired
+}
+
+# Fine padding at the output drivers
+# The resizer pads with a whole HB1xp67, 30 to 45 ps at SS, and leaves an output early where that would make it late
+# (ahb_hrdata[20] on trial B3, 6 ps early with 28 ps to spare at its latest). Such an output takes buffers of the
+# list, the slowest that keeps the setup margin first, before its kept driver. Returns how many it added.
+proc pad_finely {block setup_margin hold_margin buffers} {
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        if {$input eq "" || [llength [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} continue
+        set pin [timing_pin $input]
+        set state [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        for {set count 0} {$count < 3} {incr count} {
+            if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $setup_margin} break
+            set kept 0
+            foreach cell $buffers {
+                set upstream [$input getNet]
+                set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_fine]]
+                if {[get_property $pin slack_max] >= $setup_margin} {
+                    set kept 1
+                    incr added
+                    break
+                }
+                # Undone by hand: the buffer's net ends at a dont_touch driver.
+                set output [$input getNet]
+                $input disconnect
+                $input connect $upstream
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+            }
+            if {!$kept} break
+        }
+        $inst setDoNotTouch $state
+    }
+    puts "fine padding: $added buffers added before output drivers"
+    return $added
+}
+
+# Faster cells for padding that a late end does not need, from the slowest
+set faster_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set fine_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
 set summary [open $reports/5_3_arc_eco.rounds.rpt w]
 for {set round 1} {$round <= $::env(ARC_ECO_ROUNDS)} {incr round} {
     source $here/modes.tcl
@@ -79,11 +224,17 @@ for {set round 1} {$round <= $::env(ARC_ECO_ROUNDS)} {incr round} {
     set before [cell_state $block]
     global_route -start_incremental
 
+    set rewired [trim_padding $block $setup_margin $hold_margin $faster_cells]
+
     repair_setup_in_place $setup_margin
     set delay_cells [get_lib_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : "*/HB*xp67_ASAP7_75t_R"}]]
     unset_dont_use $delay_cells
     repair_hold_misses $hold_margin -setup_margin $setup_margin {*}$::in_place_repair_options
     set_dont_use $delay_cells
+    dict for {name moved} [trim_padding $block $setup_margin $hold_margin $faster_cells] {
+        dict set rewired $name $moved
+    }
+    pad_finely $block $setup_margin $hold_margin $fine_cells
 
     # Only new and resized cells move in legalization.
     set locked {}
@@ -107,7 +258,7 @@ for {set round 1} {$round <= $::env(ARC_ECO_ROUNDS)} {incr round} {
     set added 0
     set nets [dict create]
     dict for {name entry} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $entry && ![dict exists $rewired $name]} continue
         incr touched
         if {![dict exists $before $name]} {
             incr added
