@@ -56,19 +56,19 @@ dsc_eco1000,bench_cycles,18339
 dsc_eco1000,bench_lookups_per_kcycle,4000
 dsc_eco1000,bench_lookups_per_kcycle_all,1205
 dsc_eco1000,bench_max_hit_latency,6
-dsc_eco1000,cell_area_um2,7387.16
+dsc_eco1000,cell_area_um2,7376.15
 dsc_eco1000,core_area_um2,39332.6
 dsc_eco1000,die_area_um2,39712.4
 dsc_eco1000,excepted_endpoints,170
 dsc_eco1000,exceptions,10
-dsc_eco1000,hold_slack_ns,0.009438
+dsc_eco1000,hold_slack_ns,0.00946
 dsc_eco1000,max_delays_ns,6
 dsc_eco1000,period_ns,1
-dsc_eco1000,power_mw,102.684
-dsc_eco1000,setup_slack_ns,-0.14943
+dsc_eco1000,power_mw,102.682
+dsc_eco1000,setup_slack_ns,0.004279
 dsc_eco1000,synth_cells,38111
 dsc_eco1000,timed_endpoints,42508
-dsc_eco1000,wire_length_um,756162
+dsc_eco1000,wire_length_um,755032
 dsc_eco900,bench_cycles,18339
 dsc_eco900,bench_lookups_per_kcycle,4000
 dsc_eco900,bench_lookups_per_kcycle_all,1205
