@@ -1,30 +1,31 @@
 Integration notes
 =================
 
-``dsc`` is one flat block of 282.852 by 140.4 um with its 12 SRAMs in a row along the north edge. The chip gets it
-as databases of one layout. Since release 1.8 the 870 MHz database is layout R16, built from the RTL of commit
-fefa517, which mends the register bridge's reset window and the credit count, with R15's layout scripts and one
-change to the port buffer step, with ``core_clk`` at 1149.4 ps. The 900 MHz database is made from a copy of it by
-``make eco`` and is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R16 itself (run E7). The
-1 GHz database is made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,404 cells; it is
-timed with ``core_clk`` at 1000 ps and misses it by 149.4 ps at SS on R16 (run E8), so it is not signed off. A timing ECO may only resize cells, swap
-their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of the epoch counters'
-next state that keeps their function, whose cells round 6 copies into the database in place of the old ones.
-Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers, clock tree
-and the grid on M8 and M9 are those of R15 in every database, and so is the logic but in that one cone of the
-1 GHz database. Its round 11 gave two of the retire notice's port buffers the SLVT cell of their size, so the
-port pins see a buffer of the same size in every database, at another threshold on those two pins of the 1 GHz
-one. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart.
+``dsc`` is one flat block of 282.852 by 140.4 um with its 12 SRAMs in a row along the north edge. The chip gets it as
+databases of one layout. Since release 1.8 the 870 MHz database is layout R16, built from the RTL of commit fefa517,
+which mends the register bridge's reset window and the credit count, with R15's layout scripts and one change to the
+port buffer step, with ``core_clk`` at 1149.4 ps. The 900 MHz database is made from a copy of it by ``make eco`` and
+is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R16 itself (run E7). The 1 GHz database is
+made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,404 cells; it is timed with
+``core_clk`` at 1000 ps and misses it by 149.4 ps at SS on R16 (run E8), so it is not signed off. A timing ECO may
+only resize cells, swap their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of
+the epoch counters' next state that keeps their function, whose cells round 6 copies into the database in place of the
+old ones. Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers,
+clock tree and the grid on M8 and M9 are those of R16 in every 2:1 database, and so is the logic but in that one cone
+of the 1 GHz database. Its round 11 gives the retire notice's port buffers on failing paths the SLVT cell of their
+size. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart.
 The 3:2 derivative ``dsc_3x2`` is a fourth database with its own outline and pins, described in its own section
-(`The 3:2 derivative`_). The derivative ``dsc_w256`` with 256-bit data SRAMs is a fifth, which takes R15's outline
-and pins (`The 256-bit derivative`_).
+(`The 3:2 derivative`_). The derivative ``dsc_w256`` with 256-bit data SRAMs is a fifth, which takes the 2:1 block's
+outline and pins (`The 256-bit derivative`_).
 
-R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10, E9 and W9 (release 1.9)
-keep those of F9, E6 and W7. The detailed figures of the sections below (port arcs and timing models, clock
-insertion and skew by group, IR drop maps, power by group, hold cells) were measured on R15, E5, F9, E6 and W7 in
-release 1.7 and were not measured again; where a section names a later figure it says so. The sign-off figures of
-every release 1.9 database are in the README's table (run records S20 and S21), and the hub must take its port timing
-from the release 1.9 hand-off views (``make handoff``, ``make eco-handoff``), not from the tables here.
+R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10, E9 and W9 (release 1.9) keep
+those of F9, E6 and W7. The figures of the sections on R16, E7, F10 and E9 were measured on release run S21's build of
+those databases with the flow's targets of commit 144ce7d. Their final DEFs are c6f69be7... for R16 and E7,
+bfbd5268... for F10 and f6e85e54... for E9. The sign-off figures of every release 1.9 database are in the README's
+table (run records S20 and S21). The 1 GHz database (E8) and the 256-bit derivative (W9) are to be laid out again, so
+the detailed figures of their sections were not brought up to date. Where such a figure names no later run, it is
+still that of E5 on R15 or of W7 (release 1.7). The hub must take its port timing from the release 1.9 hand-off views
+(``make handoff``, ``make eco-handoff``), not from the tables here.
 
 Hub edge
 --------
@@ -48,12 +49,12 @@ Clocks
 ------
 
 The chip's clock plan can count on at most 350 ps of insertion delay from the ``core_clk`` and ``fab_clk`` pins to
-our registers and SRAM clock pins at SS, and on at most 40 ps of skew among them. ``core_clk`` reaches 9,196 clock
-pins, 12 of them SRAMs, and ``fab_clk`` 85 registers. The figures below come from flat timing of the hand-off
-netlist with its SPEF in functional mode. Shift mode gives the same figures. Skew is the spread between the earliest
-and the latest arrival.
+our registers and SRAM clock pins at SS, and on at most 40 ps of skew among them. ``core_clk`` reaches 9,197 clock
+pins, 12 of them SRAMs, and ``fab_clk`` 85 registers. The figures below come from flat timing of R16's hand-off
+netlist with its SPEF in functional mode (``make flat-timing``). Shift mode gives the same figures. Skew is the
+spread between the earliest and the latest arrival.
 
-.. list-table:: Clock insertion delay and skew, layout R15 (commit 4678177)
+.. list-table:: Clock insertion delay and skew, layout R16 (S21's build, commit 144ce7d)
    :header-rows: 1
 
    * - Clock
@@ -63,42 +64,42 @@ and the latest arrival.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 244.8
-     - 269.2
-     - 24.4
+     - 274.2
+     - 297.6
+     - 23.5
    * - ``core_clk``
      - TT
-     - 178.1
-     - 198.5
-     - 20.4
+     - 199.5
+     - 220.8
+     - 21.3
    * - ``core_clk``
      - FF
-     - 139.3
-     - 166.4
-     - 27.1
+     - 157.0
+     - 177.7
+     - 20.7
    * - ``fab_clk``
      - SS
-     - 271.1
-     - 275.8
-     - 4.7
+     - 304.6
+     - 314.1
+     - 9.5
    * - ``fab_clk``
      - TT
-     - 197.0
-     - 200.6
-     - 3.6
+     - 220.8
+     - 230.0
+     - 9.2
    * - ``fab_clk``
      - FF
-     - 153.3
-     - 156.3
-     - 3.0
+     - 171.8
+     - 180.4
+     - 8.6
 
-A clean checkout of the same RTL and layout scripts rebuilt R15 line for line (sign-off runs S8 and S10), and its
-flat timing gave the same figures. The 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps
-gives them too (E1 and S8). The 1 GHz database keeps the tree as well; its flat timing at 1000 ps (S11 before round
-11, E5 and S12 after it, with the same figures) differs by 0.2 ps at most, since the ECO changed cells beside the
-tree's leaves but none of the tree's own: at SS ``core_clk``
-arrives from 244.9 to 269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.8 ps (20.7 ps), at FF from 139.4 to
-166.7 ps (27.3 ps), and ``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
+S19, S20 and S21 built R16 with the same final DEF, and our own checks in S20 and S21 gave the same figures at SS. The
+900 MHz database has the same clock tree, and its flat timing at 1111.1 ps gives the same figures at every corner (E7,
+S21's build). The 1 GHz database keeps the tree as well. Its clock figures are not given for E8. On R15 its flat
+timing differed from R15's by 0.2 ps at most (S11 before round 11, E5 and S12 after it, with the same figures), since
+the ECO changed cells beside the tree's leaves but none of the tree's own: at SS ``core_clk`` arrived from 244.9 to
+269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.8 ps (20.7 ps), at FF from 139.4 to 166.7 ps (27.3 ps), and
+``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
 
 Port timing
 -----------
@@ -141,85 +142,122 @@ input reaches our pin, or after an output leaves it. Every input is driven by a 
      - 1250 ps
      - 8 fF
 
-At 1000 ps the retire notices are the tightest inputs: the paths from ``ntc_done_draw`` and ``ntc_done_valid``
-into the epoch counters (``u_epoch.count_q``) met setup at SS by +7.8 ps in the sign-off command's timing and by
-+9.6 ps in flat timing of the 1 GHz database on R15 (E5 and S12); on R16 they miss by 149.4 ps (E8, S20). Release 1.1's database (E3) missed by 25.0 ps there
-(S10); the logic ECO of release 1.2 took the counters' next state to one gate (-1.8 ps, S11), and round 11 of
-release 1.3 gave the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT ``BUFx2``. The 55%
-outside share therefore holds at 1000 ps with the margin above, and not much more.
+At 1000 ps the retire notices are the tightest inputs: the paths from ``ntc_done_draw`` and ``ntc_done_valid`` into
+the epoch counters (``u_epoch.count_q``) met setup at SS by +7.8 ps in the sign-off command's timing and by +9.6 ps in
+flat timing of the 1 GHz database on R15 (E5 and S12); on R16 they miss by 149.4 ps (E8, S20). Release 1.1's database
+(E3) missed by 25.0 ps there (S10); the logic ECO of release 1.2 took the counters' next state to one gate (-1.8 ps,
+S11), and round 11 of release 1.3 gave the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT
+``BUFx2``. The 55% outside share therefore holds at 1000 ps with the margin above, and not much more.
 
-The notice pins' setup in the slow models, against ``core_clk`` at the block's pin, and flat timing of the same
-netlist and SPEF (``make handoff-arcs`` and ``make eco-handoff-arcs ECO_BIN=1000`` with
-``HANDOFF_ARCS="ntc_done_valid:setup ntc_done_draw[0]:setup ..."``; E5's build, and R15 as in S11):
+The notice pins' setup in R16's slow model, against ``core_clk`` at the block's pin, and flat timing of the same
+netlist and SPEF (``make handoff-arcs`` with ``HANDOFF_ARCS="ntc_done_valid:setup ntc_done_draw[0]:setup ..."``
+on S21's build). E7's model gives the same figures at 1111.1 ps. The edge is the one that flat timing finds worst.
 
-.. list-table:: Setup of the retire notice pins in the SS models (worst edge, fall)
+.. list-table:: Setup of the retire notice pins in R16's SS model
    :header-rows: 1
 
    * - Pin
-     - 870 MHz model (ps)
-     - flat timing (ps)
-     - 1 GHz model (ps)
-     - flat timing (ps)
+     - Edge
+     - Model (ps)
+     - Flat timing (ps)
    * - ``ntc_done_valid``
-     - 146.5
-     - 142.4
+     - fall
+     - 102.8
+     - 102.7
+   * - ``ntc_done_draw[0]``
+     - rise
+     - 96.3
+     - 96.3
+   * - ``ntc_done_draw[1]``
+     - fall
+     - 92.7
+     - 92.7
+   * - ``ntc_done_draw[2]``
+     - fall
+     - 92.0
+     - 92.0
+   * - ``ntc_done_draw[3]``
+     - rise
+     - 94.2
+     - 94.0
+
+The model is within 0.2 ps of flat timing on every notice pin. The 1 GHz database's notice arcs are not given for E8.
+On R15 (``make eco-handoff-arcs ECO_BIN=1000`` with the same arcs on E5's build) they were about 30 ps shorter than
+that layout's 870 MHz model's, because the logic ECO and round 11 made the paths behind the pins faster, and the model
+read ``ntc_done_valid`` 6.0 ps pessimistic against flat timing:
+
+.. list-table:: Setup of the retire notice pins in the 1 GHz SS model of E5 on R15 (falling edge)
+   :header-rows: 1
+
+   * - Pin
+     - Model (ps)
+     - Flat timing (ps)
+   * - ``ntc_done_valid``
      - 116.2
      - 110.2
    * - ``ntc_done_draw[0]``
-     - 142.1
-     - 141.9
      - 113.9
      - 113.4
    * - ``ntc_done_draw[1]``
-     - 140.9
-     - 140.7
      - 106.8
      - 106.7
    * - ``ntc_done_draw[2]``
-     - 140.0
-     - 140.0
      - 113.0
      - 113.0
    * - ``ntc_done_draw[3]``
-     - 94.7
-     - 94.7
      - 61.9
      - 61.9
 
-The 1 GHz model's setup times are about 30 ps shorter than the 870 MHz model's, because the logic ECO and round 11
-made the paths behind the pins faster. The model reads ``ntc_done_valid`` 6.0 ps pessimistic against flat timing.
+The notice pins' input capacitance in R16's hand-off models (``make notice-pin-caps``, its 870 MHz column, on S21's
+build; E7's models give the same figures) is mostly the wire from the pin to its first cell. That cell is the port
+buffer ``BUFx2`` at RVT on three pins, whose own pin is 0.507 fF in the kit's SS library. Placement had already put
+a ``BUFx6f`` at SLVT on ``ntc_done_draw[2]`` and ``[3]`` (1.201 fF), and the port buffer step keeps such a net.
 
-The notice pins' input capacitance in the hand-off models (``make notice-pin-caps``; E5's build, R15 as in S11)
-is mostly the wire from the pin to its port buffer; the buffer's own pin is 0.507 fF at RVT and 0.533 fF at SLVT in
-the kit's SS library. Round 11 routed the nets of ``ntc_done_draw[1]`` and ``ntc_done_valid`` again, and earlier
-rounds rerouted nets beside the others, so every pin's figure moves a little:
-
-.. list-table:: Input capacitance of the retire notice pins, hand-off models at SS (TT and FF within 0.4 fF)
+.. list-table:: Input capacitance of the retire notice pins in R16's SS model (TT and FF within 0.3 fF)
    :header-rows: 1
 
    * - Pin
-     - Port buffer, 1 GHz database
-     - 870 MHz model (fF)
-     - 1 GHz model (fF)
+     - First cell
+     - Capacitance (fF)
+   * - ``ntc_done_valid``
+     - ``BUFx2`` RVT
+     - 7.682
+   * - ``ntc_done_draw[0]``
+     - ``BUFx2`` RVT
+     - 6.092
+   * - ``ntc_done_draw[1]``
+     - ``BUFx2`` RVT
+     - 6.049
+   * - ``ntc_done_draw[2]``
+     - ``BUFx6f`` SLVT
+     - 7.388
+   * - ``ntc_done_draw[3]``
+     - ``BUFx6f`` SLVT
+     - 7.100
+
+The 1 GHz column is not given for E8. In E5's models on R15 round 11 had routed the nets of ``ntc_done_valid`` and
+``ntc_done_draw[1]`` again and given their port buffers the SLVT ``BUFx2`` (0.533 fF):
+
+.. list-table:: Input capacitance of the retire notice pins in the 1 GHz SS model of E5 on R15
+   :header-rows: 1
+
+   * - Pin
+     - Port buffer
+     - Capacitance (fF)
    * - ``ntc_done_valid``
      - ``BUFx2`` SLVT
-     - 6.118
      - 6.182
    * - ``ntc_done_draw[0]``
      - ``BUFx2`` RVT
-     - 5.984
      - 5.963
    * - ``ntc_done_draw[1]``
      - ``BUFx2`` SLVT
-     - 7.044
      - 6.976
    * - ``ntc_done_draw[2]``
      - ``BUFx2`` RVT
-     - 6.101
      - 6.163
    * - ``ntc_done_draw[3]``
      - ``BUFx2`` RVT
-     - 8.073
      - 8.264
 
 Inside the block, setup and hold are checked with the clock uncertainty below and 5% OCV on cells and wires. The
@@ -250,14 +288,47 @@ uncertainty and derate when it times the model.
 
 ``make handoff-arcs`` (and ``make eco-handoff-arcs``, with ``ECO_BIN=1000`` for the 1 GHz database) sets six port
 arcs of the SS model beside flat timing of the same netlist and SPEF. The 870 and 900 MHz databases give the same
-table, since their layout is the same and the arcs don't depend on the period (run S8). The 1 GHz database's model
-differs from its flat timing by the same amounts (S10 on E3, S11 on the database after its logic ECO and E5 after
-round 11, with the same six arcs to 0.1 ps): +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps, its arcs within
-0.3 ps of R15's but for ``lkp0_valid`` setup (115.4 ps against 146.9 ps): the ECO resized cells on its path into
-``lkp_ready``, whose flat timing went from 142.9 ps (R15, at either period) to 111.6 ps. R15's model differs from
-flat timing by +4.1, 0.0, 0.0, 0.0, -3.3 and -7.1 ps on the six arcs. It reads the clock-to-output of
-``miss_valid`` 7.1 ps early, so a hold check at the chip against the model has 7 ps in hand. R15's six arcs stand
-beside those of the 256-bit derivative in `Port arcs of the 256-bit derivative`_.
+table, since their layout is the same and the arcs don't depend on the period (R16 and E7 on S21's build):
+
+.. list-table:: Port arcs of R16's slow model and flat timing
+   :header-rows: 1
+
+   * - Arc
+     - Model (ps)
+     - Flat timing (ps)
+     - Difference (ps)
+   * - ``lkp0_valid`` setup, rise
+     - 89.5
+     - 88.8
+     - +0.7
+   * - ``lkp1_req[39]`` hold, fall
+     - 152.8
+     - 152.8
+     - 0.0
+   * - ``fill_data[0]`` setup, fall
+     - -6.8
+     - -6.8
+     - 0.0
+   * - ``fill_valid`` hold, fall
+     - 141.7
+     - 141.7
+     - 0.0
+   * - ``ret0_valid`` clock to output, max, rise
+     - 455.9
+     - 458.9
+     - -3.0
+   * - ``miss_valid`` clock to output, min, fall
+     - 448.1
+     - 454.7
+     - -6.6
+
+The model reads the earliest clock to output of ``miss_valid`` 6.6 ps early, so a hold check at the chip against the
+model has 6.6 ps in hand. It reads the latest clock to output of ``ret0_valid`` 3.0 ps early, which a setup check at
+the chip against the model does not see. The 1 GHz database's six arcs are not given for E8. On R15 its model differed
+from its flat timing by +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps (S10 on E3, S11 on the database after its logic ECO and
+E5 after round 11, with the same six arcs to 0.1 ps), its arcs within 0.3 ps of R15's but for ``lkp0_valid`` setup
+(115.4 ps against 146.9 ps): the ECO resized cells on its path into ``lkp_ready``, whose flat timing went from
+142.9 ps (R15, at either period) to 111.6 ps.
 
 Power
 -----
@@ -267,33 +338,55 @@ the block's south-west corner in both directions, and the VSS grid is offset fro
 directions. The static drop inside the block is signed off against 3% with that feed, so a bump map that lies
 otherwise must be checked again.
 
-.. list-table:: Static IR drop inside the block in the workload at TT, against 3% of 0.7 V
+.. list-table:: Static IR drop inside the block in the workload at TT, against 3% of 0.7 V (sign-off runs of S21)
    :header-rows: 1
 
-   * - Rail
+   * - Database
+     - Rail
      - Worst drop in the block
      - Left for the chip
-     - Run
-   * - VDD
-     - 1.38% (9.66 mV)
-     - 1.62% (11.3 mV)
-     - S8, layout R15
-   * - VSS
-     - 1.96% (13.7 mV)
-     - 1.04% (7.3 mV)
-     - S8, layout R15
+   * - 870 MHz (R16)
+     - VDD
+     - 1.39% (9.70 mV)
+     - 1.61% (11.3 mV)
+   * - 870 MHz (R16)
+     - VSS
+     - 1.97% (13.8 mV)
+     - 1.03% (7.2 mV)
+   * - 900 MHz (E7)
+     - VDD
+     - 1.41% (9.86 mV)
+     - 1.59% (11.1 mV)
+   * - 900 MHz (E7)
+     - VSS
+     - 2.00% (14.0 mV)
+     - 1.00% (7.0 mV)
 
 The drops of the chip's grid and of ours add up, so the chip's grid and package may drop at most what the table
-leaves at our bumps. The worst drops lie at the tag SRAMs of banks 1 (VDD) and 0 (VSS), which draw the most current
-for their area.
+leaves at our bumps. The worst drops lie at the tag SRAMs of banks 1 (VDD) and 0 (VSS) in both databases, which
+draw the most current for their area. E7 is R16's layout, and it drops more only because the workload runs at its
+shorter period.
 
-In the workload of the testbench (``test=workload``, functional mode, TT, ``core_clk`` at 1.15 ns), the block draws
-96.8 mW, and 86.1 mW of that is in the SRAMs (S8, layout R15). Both figures are estimates, because the SRAMs'
-power comes from their typical view alone. At 1111.1 ps the same workload draws 98.1 mW, 87.1 mW
-of it in the SRAMs, and the drop is 1.40% on VDD (9.82 mV) and 1.99% on VSS (13.9 mV), which leaves the chip 1.60%
-and 1.01% (S9 and S11, the 900 MHz database). At 1000 ps it draws 102.6 mW, 90.4 mW of it in the SRAMs, and the
-drop is 1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV), which leaves the chip 1.52% and 0.91% (the 1 GHz
-database after round 11, E5's sign-off run and S12; S10 gave the same figures for E3 and S11 after the logic ECO).
+.. list-table:: Power in the workload of the testbench (``test=workload``, functional mode, TT; sign-off runs of S21)
+   :header-rows: 1
+
+   * - Database
+     - ``core_clk`` in the workload
+     - Power
+     - Of it in the SRAMs
+   * - 870 MHz (R16)
+     - 1.15 ns
+     - 96.9 mW
+     - 86.1 mW
+   * - 900 MHz (E7)
+     - 1.112 ns
+     - 98.2 mW
+     - 87.0 mW
+
+Both figures are estimates, because the SRAMs' power comes from their typical view alone. S20 gave the same figures.
+The 1 GHz database's drop and power are in the README's table (S20). Its figures from E5's sign-off run on R15 (and
+S12) were 102.6 mW, 90.4 mW of it in the SRAMs, and a drop of 1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV),
+which left the chip 1.52% and 0.91% (S10 gave the same figures for E3 and S11 after the logic ECO).
 
 The 1 GHz database
 ------------------
@@ -401,15 +494,15 @@ The 3:2 derivative
 
 ``dsc_3x2`` is the same RTL laid out again for a slot of about 3:2, closed at 1111.1 ps (900 MHz) without ECO. It is
 a database of its own, with its own pins, timing models and sign-off (``signoff/dsc_3x2.toml``). Ports, their order,
-modes and port shares are those of ``dsc``, so the chip's RTL and constraints serve both. The layout is trial F9 of
-the runs table, rebuilt by release run S14. It carries a pool of 756 spare cells (`Spare cells and metal-only
-revisions`_) and supersedes release 1.4's layout, trial F6. The plan and its derivation are in :doc:`spec` (section "Derivative in
-the 3:2 outline").
+modes and port shares are those of ``dsc``, so the chip's RTL and constraints serve both. The layout is F10, the
+scripts of trial F9 on the RTL of release 1.8 (final DEF bfbd5268..., the same in S19, S20 and S21). It carries a
+pool of 756 spare cells (`Spare cells and metal-only revisions`_) and supersedes F9 and release 1.4's layout, trial
+F6. The plan and its derivation are in :doc:`spec` (section "Derivative in the 3:2 outline").
 
 .. image:: dsc_3x2_layout.png
    :alt: Routed 3:2 derivative without its upper routing layers
 
-The die is 245.160 by 162.000 um (39,715.9 um2, aspect 1.51). The four tag SRAMs stand flush on the north edge,
+F10's die is 245.160 by 162.000 um (39,715.9 um2, aspect 1.51). The four tag SRAMs stand flush on the north edge,
 each over its bank's data SRAM B, and the eight data SRAMs stand side by side 2.16 um under the tag row. The strip
 under the data SRAMs holds the ports, the crossbar, the miss and fill logic and each port's return registers, which
 stand in a fence right over the port's return pins. The rows within 4.32 um of the south edge are left empty.
@@ -417,11 +510,11 @@ stand in a fence right over the port's return pins. The rows within 4.32 um of t
 Hub edge of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south edge carries the same 1,523 pins in the hub's order as ``dsc`` (`Hub edge`_), on a pitch of 0.1597 um
+The south edge carries the same 1,523 pins in the hub's order as ``dsc`` (`Hub edge`_), on a mean pitch of 0.1597 um
 from x = 1.068 um, turning through M5, M3 and M7 (the first pin on M5). Pins on one layer are 0.479 um apart. The
 hub's ports for this slot must be placed to these positions; they differ from the 2:1 block's after the first pin.
 
-.. list-table:: Pin segments on the south edge (x of the first and last pin centre, um)
+.. list-table:: Pin segments on the south edge (x of the first and last pin centre, um, F10's final DEF)
    :header-rows: 1
 
    * - Segment
@@ -457,10 +550,11 @@ On the north edge, ``core_clk`` enters at x = 122.576 um, the middle of the edge
 Clocks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the hand-off netlist with its SPEF, functional mode, at 1111.1 ps (shift mode gives the same figures).
-The limits are the same as for ``dsc``: at most 350 ps of insertion delay and 40 ps of skew at SS.
+Flat timing of F10's hand-off netlist with its SPEF, functional mode, at 1111.1 ps (``make flat-timing
+LEVEL=dsc_3x2``; shift mode gives the same figures). The limits are the same as for ``dsc``: at most 350 ps of
+insertion delay and 40 ps of skew at SS.
 
-.. list-table:: Clock insertion delay and skew of dsc_3x2 (release run S14, the same figures as trial F9)
+.. list-table:: Clock insertion delay and skew of dsc_3x2 (layout F10, S21's build)
    :header-rows: 1
 
    * - Clock
@@ -470,39 +564,39 @@ The limits are the same as for ``dsc``: at most 350 ps of insertion delay and 40
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 257.4
-     - 280.0
-     - 22.6
+     - 270.2
+     - 288.3
+     - 18.1
    * - ``core_clk``
      - TT
-     - 188.2
-     - 209.9
-     - 21.8
+     - 197.6
+     - 215.9
+     - 18.3
    * - ``core_clk``
      - FF
-     - 147.7
-     - 172.4
-     - 24.8
+     - 155.2
+     - 175.3
+     - 20.1
    * - ``fab_clk``
      - SS
-     - 299.9
-     - 302.0
-     - 2.1
+     - 302.8
+     - 304.7
+     - 1.9
    * - ``fab_clk``
      - TT
-     - 217.4
-     - 219.4
-     - 2.0
+     - 219.6
+     - 221.1
+     - 1.5
    * - ``fab_clk``
      - FF
-     - 168.8
-     - 170.7
-     - 1.8
+     - 170.6
+     - 171.8
+     - 1.2
 
-The insertion delay is about 11 ps longer than on the 2:1 block. The block is 21.6 um taller, and the return
-registers stand in their fences along the south edge, about 160 um from the clock pin. The fences moved the
-registers' mean arrival from 278.1 to 290.5 ps at the tree step together with the notice trim (trials F3 and F4, placement parasitics). ``fab_clk`` runs behind ``core_clk`` by design: the chain at
-its root holds its mean arrival no earlier than ``core_clk``'s at both corners, for shift mode.
+The latest arrival of ``core_clk`` at SS is 9.3 ps earlier than on R16 (288.3 against 297.6 ps), and the skew 5.4 ps
+smaller, although the block is 21.6 um taller and the return registers stand in their fences along the south edge.
+``fab_clk`` runs behind ``core_clk`` by design: the chain at its root holds its mean arrival no earlier than
+``core_clk``'s at both corners, for shift mode.
 
 Port timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,42 +604,45 @@ Port timing of the derivative
 The port shares and loads are those of `Port timing`_ at 1111.1 ps. The slow timing model against flat timing of the
 same netlist and SPEF (``make handoff-arcs LEVEL=dsc_3x2``):
 
-.. list-table:: Port arcs of the slow model and flat timing at 1111.1 ps (trial F9, the database of S14)
+.. list-table:: Port arcs of the slow model and flat timing at 1111.1 ps (layout F10, S21's build)
    :header-rows: 1
 
    * - Arc
      - Model (ps)
      - Flat timing (ps)
      - Difference (ps)
-   * - ``lkp0_valid`` setup
-     - 50.0
-     - 49.5
-     - +0.5
-   * - ``lkp1_req[39]`` hold
-     - 173.6
-     - 173.6
+   * - ``lkp0_valid`` setup, rise
+     - 36.6
+     - 36.6
      - 0.0
-   * - ``fill_data[0]`` setup
-     - -85.0
-     - -85.0
+   * - ``lkp1_req[39]`` hold, fall
+     - 189.9
+     - 189.9
      - 0.0
-   * - ``fill_valid`` hold
-     - 136.6
-     - 136.6
+   * - ``fill_data[0]`` setup, fall
+     - -92.3
+     - -92.3
      - 0.0
-   * - ``ret0_valid`` clock to output, max
-     - 390.6
-     - 399.3
-     - -8.7
-   * - ``miss_valid`` clock to output, min
-     - 396.8
-     - 402.4
-     - -5.7
+   * - ``fill_valid`` hold, fall
+     - 183.9
+     - 183.9
+     - 0.0
+   * - ``ret0_valid`` clock to output, max, rise
+     - 428.7
+     - 449.3
+     - -20.7
+   * - ``miss_valid`` clock to output, min, fall
+     - 447.9
+     - 472.0
+     - -24.1
 
 As for ``dsc``, the model leaves out the clock uncertainty and the derate on clock to output, which the chip applies
-to it. Flat timing gives setup +47.0, +164.3 and +225.2 ps and hold +19.1, +14.1 and +5.1 ps at SS, TT and FF, the
-worse of the two modes (S14). The sign-off command gives setup +53.0, +167.6 and +227.4 ps and hold +21.9, +13.4 and
-+4.5 ps (S14). The metal revision's own arcs and timing are in `Spare cells and metal-only revisions`_.
+to it. The model reads both clock-to-output arcs more than 20 ps early. A hold check at the chip against the model has
+24.1 ps in hand on ``miss_valid``, but a setup check on ``ret0_valid`` is 20.7 ps optimistic. Flat timing gives setup
++51.4, +173.6 and +233.5 ps and hold +22.6, +14.7 and +6.1 ps at SS, TT and FF, the worse of the two modes
+(``make flat-timing LEVEL=dsc_3x2``, S21's build). The sign-off command gives setup +54.5, +175.2 and +236.9 ps and
+hold +25.4, +14.9 and +7.9 ps (S20 and S21). The metal revision's own arcs and timing are in
+`Spare cells and metal-only revisions`_.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,31 +659,32 @@ pad ends about 20 um to its west.
      - Left for the chip
      - Run
    * - VDD
-     - 1.88% (13.1 mV)
-     - 1.12% (7.9 mV)
-     - S14
+     - 1.88% (13.2 mV)
+     - 1.12% (7.8 mV)
+     - S21, layout F10
    * - VSS
      - 1.82% (12.7 mV)
      - 1.18% (8.3 mV)
-     - S14
+     - S21, layout F10
 
-In the workload at 1111.1 ps (functional mode, TT) the derivative draws 98.0 mW, 87.1 mW of it in the SRAMs (S14),
-within 0.1 mW of the 2:1 block's 900 MHz database. Both figures are estimates, as for ``dsc``.
+In the workload at 1111.1 ps (functional mode, TT) the derivative draws 98.0 mW, 87.0 mW of it in the SRAMs (S21's
+sign-off run on F10, the same as S20), 0.2 mW less than the 2:1 block's 900 MHz database. Both figures are
+estimates, as for ``dsc``.
 
 Spare cells and metal-only revisions
 ------------------------------------
 
 The derivative's base layers hold a pool of spare gates, so that a small functional change can later be made in new
-metal and via masks alone. The base was laid out again with the pool (trial F9) under the same name, and it
-replaces release 1.4's layout (trial F6). The plan is in :doc:`spec` (section "Metal-only revision of the
+metal and via masks alone. The base has carried the pool since trial F9, which replaced release 1.4's layout
+(trial F6), and F10 keeps F9's scripts. The plan is in :doc:`spec` (section "Metal-only revision of the
 derivative").
 
-The pool has 63 clusters of 12 cells, 756 spares in all (1.6% of the block's cells, 90.9 um2). Each cluster is two
+The pool has 63 clusters of 12 cells, 756 spares in all (1.6% of F10's 48,741 cells, 90.9 um2). Each cluster is two
 rows high and holds an inverter, a buffer, a NAND2, NOR2, AND2, OR2, AOI22, OAI22, XOR2, NOR4 and NAND4, all LVT, and
-a tie-low cell. The clusters stand on a grid of about 20 um (``SPARE_PITCH``), and every row site lies within
-19.8 um of a cluster's centre (trials F8 and F9). The spares are named ``spare_cNN_TYPE`` and are placed and fixed
-before global placement. The pool has no flip-flops, so no spare is in a scan chain, and no cluster stands in the
-rows kept out under the hub's pins. Every input is tied to its cluster's tie cell and every output is open. The 2:1
+a tie-low cell. The clusters stand on a grid of about 20 um (``SPARE_PITCH``), and every row site lies within 19.8 um
+of a cluster's centre (F10's floorplan check in S21). The spares are named ``spare_cNN_TYPE`` and are placed and fixed
+before global placement. The pool has no flip-flops, so no spare is in a scan chain, and no cluster stands in the rows
+kept out under the hub's pins. Every input is tied to its cluster's tie cell and every output is open. The 2:1
 databases (``dsc``, ``dsc_eco900`` and ``dsc_eco1000``) carry no spares, so any functional change to them needs all
 layers.
 
@@ -598,50 +696,58 @@ spares near the spot, or a different cell size is an all-layer ECO.
 The first revision
 ~~~~~~~~~~~~~~~~~~
 
-Level ``dsc_3x2_metal_eco`` is made on a copy of the routed base (run E6). It rewires the next state of
-``u_regs.rdata_q[0]`` and ``u_regs.rdata_q[2]``, so that ``ID`` reads 0x0D5C0101 and ``STATUS[2]`` is the new
-``idle`` bit. The pins, outline, clock tree and base layers are the base's, and the chip's constraints, floorplan and
-hub placement serve both. Its netlist, parasitics and timing models differ from the base's, and the chip must time
-the revision with its own models.
+Level ``dsc_3x2_metal_eco`` is made by ``make metal-eco`` on a copy of the routed base. The current database is run
+E9 on F10 (final DEF f6e85e54...), made with the stage of run E6 and the taps of release 1.8. It rewires the next
+state of ``u_regs.rdata_q[0]`` and ``u_regs.rdata_q[2]``, so that ``ID`` reads 0x0D5C0101 and ``STATUS[2]`` is the
+new ``idle`` bit. The pins, outline, clock tree and base layers are the base's, and the chip's constraints,
+floorplan and hub placement serve both. Its netlist, parasitics and timing models differ from the base's, and the
+chip must time the revision with its own models.
 
-.. list-table:: The first metal-only revision, base figures in brackets (release run S14's build of run E6)
+.. list-table:: The first metal-only revision, base figures in brackets (run E9 on F10, S21's build)
    :header-rows: 1
 
    * - Figure
      - ``dsc_3x2_metal_eco``
    * - Spares in use
-     - 50 in 32 clusters: ``NAND4xp75`` 28, ``NOR4xp75`` 7, ``AND2x2`` 4, ``OR2x2`` 4, ``NOR2x1`` 3,
-       ``NAND2x1`` 2 and ``BUFx4f`` 2
+     - 92 in 29 clusters: ``NAND4xp75`` 28, ``OR2x2`` 22, ``AND2x2`` 16, ``BUFx4f`` 14, ``NOR4xp75`` 7,
+       ``NOR2x1`` 3 and ``NAND2x1`` 2
+   * - Spares used as taps
+     - 44: ``OR2x2`` 18, ``BUFx4f`` 14 and ``AND2x2`` 12
    * - Registers rewired and registers read
-     - 2 and 105
+     - 2 and 116
    * - Nets changed
-     - 200 (50 new, 116 gained pins, 34 lost a pin)
+     - 239 (92 new, 116 gained pins, 31 lost a pin)
    * - Layers changed, the new masks
      - M1 to M6 and V1 to V5
    * - Layers kept
      - V6, M7, V7, M8, V8 and M9
    * - Setup at SS and hold at FF, flat timing
-     - +23.5 and +5.9 ps (+47.0 and +5.1 ps)
+     - +51.3 and +7.5 ps (+51.4 and +6.1 ps)
    * - Setup at SS, TT and FF, sign-off command
-     - +40.7, +168.6 and +228.3 ps (+53.0, +167.6 and +227.4 ps)
+     - +54.1, +175.1 and +236.1 ps (+54.5, +175.2 and +236.9 ps)
+   * - Hold at SS, TT and FF, sign-off command
+     - +25.2, +15.0 and +7.3 ps (+25.4, +14.9 and +7.9 ps)
    * - New paths, setup at SS and hold at FF, flow timing
-     - +51.1 ps (``word_q[1]`` to ``rdata_q[2]``) and +56.5 ps
+     - +85.0 ps (``word_q[1]`` to ``rdata_q[2]``) and +54.7 ps
 
-The two ``BUFx4f`` are taps for source registers more than 60 um from the spare that reads them. M1 and V1 change
-because the new vias land on the spares' M1 pins, and M6 and V5 because three old nets whose wiring reached M6 were
-routed again on M2 to M5. The revision's setup at SS is lower than the base's because the registers that the new
-logic reads now drive one more pin over a longer wire, which slows their other loads. Its worst path therefore lies
-in the base's logic. Hold closes with no new delay cells.
+The cone reads 116 registers: the 105 of ``idle``, ``busy_q`` and the ten bits of ``word_q`` that select ``ID`` and
+``STATUS``. A register farther than 45 um from the spare that reads it, or a gate farther than that from a load,
+drives the long wire through a tap, which is a ``BUFx4f`` or an ``AND2x2`` or ``OR2x2`` with both inputs on the net.
+E9 taps 25 registers and 19 gates. M1 and V1 change because the new vias land on the spares' M1 pins, and M6 and V5
+because two old nets whose wiring reached M6 were routed again on M2 to M5. The revision's setup at SS is within
+0.4 ps of the base's by the sign-off command and within 0.1 ps in flat timing, and its worst path lies in the base's
+logic. Hold closes with no new delay cells.
 
 The slow model of the revision against flat timing (``make -f Makefile -f tools/metal_eco.mk handoff-arcs
-LEVEL=dsc_3x2 BUILD=build/dsc_3x2_metal_eco`` on S14's views) gives the base's arcs within 0.6 ps, except the clock
-to output of ``ret0_valid``: 479.7 ps in the model and 491.4 ps in flat timing (falling edge), against 390.6 and
-399.3 ps (rising edge) on the base. Its register now also drives a spare of ``idle`` over a long wire. The output
-still keeps its share at 1111.1 ps, and the sign-off command's output setup at SS is +204.5 ps on the worst output.
+LEVEL=dsc_3x2 BUILD=build/dsc_3x2_metal_eco`` on S21's views) gives the base's arcs within 1.0 ps, except the latest
+clock to output of ``ret0_valid``: 443.9 ps in the model and 465.1 ps in flat timing, against 428.7 and 449.3 ps on
+the base (rising edge on both). Its register's output net now also drives an input of ``spare_c10_nand4`` in the
+tree of ``idle``. The output still keeps its share at 1111.1 ps, and the sign-off command's output setup at SS is
++220.5 ps on the worst output (``miss_req[25]``, +220.1 ps on the base).
 
 ``ID``'s low byte is the metal revision, so software can tell the revision (0x0D5C0101) from the base. It can't
-tell the new base (F9) from release 1.4's layout (F6), because both read the released ``ID``. ``STATUS[2]`` reads 0
-on the base layers, so software must check ``ID`` before it waits on ``idle``.
+tell the base F10 from the earlier bases F9 and F6, because all of them read the released ``ID``. ``STATUS[2]``
+reads 0 on the base layers, so software must check ``ID`` before it waits on ``idle``.
 
 Stopping the cache
 ~~~~~~~~~~~~~~~~~~
@@ -970,15 +1076,15 @@ processor and its consumers:
 The 900 MHz ECO
 ---------------
 
-The ECO works in rounds on a copy of R15, each round starting from the one before. A round times both modes at SS
+The ECO works in rounds on a copy of R16, each round starting from the one before. A round times both modes at SS
 and FF with ``core_clk`` at 1111.1 ps and repairs only what misses there, by resizing cells, swapping their
 threshold, moving them or adding buffers. All rounds together may touch at most 4% of the frozen database's standard
-cells, counted without taps, fillers, decaps and SRAMs, which is 1,947 of R15's 48,691. A cell touched in several
+cells, counted without taps, fillers, decaps and SRAMs, which is 1,970 of R16's 49,260. A cell touched in several
 rounds counts once, and the SLVT share must stay under 35%.
 
-R15 already meets the raised clock, so neither round of run E1 found anything to repair:
+R16 already meets the raised clock, so neither round of run E7 found anything to repair:
 
-.. list-table:: ECO rounds of E1 on R15 (commit 4678177)
+.. list-table:: ECO rounds of E7 on R16 (S21's build)
    :header-rows: 1
 
    * - Round
@@ -988,22 +1094,22 @@ R15 already meets the raised clock, so neither round of run E1 found anything to
      - Cells in all rounds
      - SLVT share
    * - 1
-     - +24.4 ps
-     - +10.4 ps
+     - +30.0 ps
+     - +9.7 ps
      - 0
-     - 0 of 1,947
-     - 9.6%
+     - 0 of 1,970
+     - 14.0%
    * - 2
-     - +24.4 ps
-     - +10.4 ps
+     - +30.0 ps
+     - +9.7 ps
      - 0
-     - 0 of 1,947
-     - 9.6%
+     - 0 of 1,970
+     - 14.0%
 
-The 900 MHz database is therefore the layout of R15 line for line, and only its constraints and hand-off views
-differ. Flat timing of its hand-off netlist and SPEF at 1111.1 ps gives +26.3, +157.8 and +223.9 ps of setup and
-+29.6, +18.4 and +10.4 ps of hold at SS, TT and FF (E1). The slack before each round is the flow's extracted
-timing, and flat timing of the hand-off views differs from it by a few ps.
+The 900 MHz database is therefore the layout of R16 line for line (final DEF c6f69be7...), and only its constraints
+and hand-off views differ. Flat timing of its hand-off netlist and SPEF at 1111.1 ps gives +30.1, +160.9 and
++227.1 ps of setup and +24.7, +18.5 and +9.7 ps of hold at SS, TT and FF (S21's build). The slack before each round
+is the flow's extracted timing, from which flat timing of the hand-off views differs by 0.5 ps at most here.
 
 Figures that are estimates
 --------------------------
