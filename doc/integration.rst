@@ -6,26 +6,27 @@ databases of one layout. Since release 1.8 the 870 MHz database is layout R16, b
 which mends the register bridge's reset window and the credit count, with R15's layout scripts and one change to the
 port buffer step, with ``core_clk`` at 1149.4 ps. The 900 MHz database is made from a copy of it by ``make eco`` and
 is timed with ``core_clk`` at 1111.1 ps; no cell needed a change, so it is R16 itself (run E7). The 1 GHz database is
-made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,404 cells; it is timed with
-``core_clk`` at 1000 ps and misses it by 149.4 ps at SS on R16 (run E8), so it is not signed off. A timing ECO may
-only resize cells, swap their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of
-the epoch counters' next state that keeps their function, whose cells round 6 copies into the database in place of the
-old ones. Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers,
-clock tree and the grid on M8 and M9 are those of R16 in every 2:1 database, and so is the logic but in that one cone
-of the 1 GHz database. Its round 11 gives the retire notice's port buffers on failing paths the SLVT cell of their
-size. ``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart.
-The 3:2 derivative ``dsc_3x2`` is a fourth database with its own outline and pins, described in its own section
+made from another copy by ``make eco ECO_BIN=1000``, whose eleven rounds touched 1,256 cells. It is timed with
+``core_clk`` at 1000 ps, meets it at SS by 4.3 ps and is signed off (run E10). A timing ECO may only resize cells,
+swap their threshold, move them or add buffers. The 1 GHz bin also has a logic ECO: an RTL patch of the epoch
+counters' next state that keeps their function, whose cells round 6 copies into the database in place of the old ones.
+Registers keep their names, places, clocks and scan connections, so the ports, pins, outline, registers, clock tree
+and the grid on M8 and M9 are those of R16 in every 2:1 database, and so is the logic but in that one cone of the
+1 GHz database. Its round 11 gives the retire notice's port buffers on failing paths the SLVT cell of their size.
+``fab_clk`` runs at 2500 ps in all three. What follows holds for all of them unless a table tells them apart. The 3:2
+derivative ``dsc_3x2`` is a fourth database with its own outline and pins, described in its own section
 (`The 3:2 derivative`_). The derivative ``dsc_w256`` with 256-bit data SRAMs is a fifth, which takes the 2:1 block's
 outline and pins (`The 256-bit derivative`_).
 
-R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10, E9 and W9 (release 1.9) keep
-those of F9, E6 and W7. The figures of the sections on R16, E7, F10 and E9 were measured on release run S21's build of
+R16 keeps R15's outline, pins, SRAM places, grid and clock structure, and likewise F10 and E9 (release 1.9) keep
+those of F9 and E6. The figures of the sections on R16, E7, F10 and E9 were measured on release run S21's build of
 those databases with the flow's targets of commit 144ce7d. Their final DEFs are c6f69be7... for R16 and E7,
-bfbd5268... for F10 and f6e85e54... for E9. The sign-off figures of every release 1.9 database are in the README's
-table (run records S20 and S21). The 1 GHz database (E8) and the 256-bit derivative (W9) are to be laid out again, so
-the detailed figures of their sections were not brought up to date. Where such a figure names no later run, it is
-still that of E5 on R15 or of W7 (release 1.7). The hub must take its port timing from the release 1.9 hand-off views
-(``make handoff``, ``make eco-handoff``), not from the tables here.
+bfbd5268... for F10 and f6e85e54... for E9, and their sign-off figures are in the README's table (run records S20
+and S21). The 1 GHz database is run E10, built in a fresh clone of commit 2aae93c (final DEF 65c18605...), and the
+256-bit derivative is layout W10, built in the same clone on commit 373e88c (final DEF 2b83dd48...). R16 came out of
+that clone byte for byte as in S21. Every figure of E10 and W10 below, their sign-off figures included, was measured
+on that build. The hub must take its port timing from the hand-off views of these databases (``make handoff``,
+``make eco-handoff``, ``make handoff LEVEL=dsc_w256``), not from the tables here.
 
 Hub edge
 --------
@@ -95,11 +96,10 @@ spread between the earliest and the latest arrival.
 
 S19, S20 and S21 built R16 with the same final DEF, and our own checks in S20 and S21 gave the same figures at SS. The
 900 MHz database has the same clock tree, and its flat timing at 1111.1 ps gives the same figures at every corner (E7,
-S21's build). The 1 GHz database keeps the tree as well. Its clock figures are not given for E8. On R15 its flat
-timing differed from R15's by 0.2 ps at most (S11 before round 11, E5 and S12 after it, with the same figures), since
-the ECO changed cells beside the tree's leaves but none of the tree's own: at SS ``core_clk`` arrived from 244.9 to
-269.3 ps (24.4 ps of skew), at TT from 178.2 to 198.8 ps (20.7 ps), at FF from 139.4 to 166.7 ps (27.3 ps), and
-``fab_clk`` from 270.9 to 275.6, 196.9 to 200.4 and 153.2 to 156.2 ps.
+S21's build). The 1 GHz database keeps the tree as well, since its rounds leave the clock tree as it is (the sign-off
+command's frozen check on E10). Its flat timing at 1000 ps differs from R16's by 0.3 ps at most (E10). At SS
+``core_clk`` arrives from 274.5 to 297.7 ps (23.2 ps of skew), at TT from 199.4 to 220.9 ps (21.5 ps) and at FF from
+156.9 to 177.7 ps (20.8 ps), and ``fab_clk`` arrives as on R16 at every corner.
 
 Port timing
 -----------
@@ -142,12 +142,13 @@ input reaches our pin, or after an output leaves it. Every input is driven by a 
      - 1250 ps
      - 8 fF
 
-At 1000 ps the retire notices are the tightest inputs: the paths from ``ntc_done_draw`` and ``ntc_done_valid`` into
-the epoch counters (``u_epoch.count_q``) met setup at SS by +7.8 ps in the sign-off command's timing and by +9.6 ps in
-flat timing of the 1 GHz database on R15 (E5 and S12); on R16 they miss by 149.4 ps (E8, S20). Release 1.1's database
-(E3) missed by 25.0 ps there (S10); the logic ECO of release 1.2 took the counters' next state to one gate (-1.8 ps,
-S11), and round 11 of release 1.3 gave the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT
-``BUFx2``. The 55% outside share therefore holds at 1000 ps with the margin above, and not much more.
+At 1000 ps the retire notices are the tightest inputs. On the 1 GHz database (E10) the worst path at SS runs from
+``ntc_done_draw[3]`` through the generation table's logic into ``u_gen_table.cmd_full_q``. It meets setup by +4.3 ps
+in the sign-off command's timing and by +2.7 ps in flat timing. The paths into the epoch counters
+(``u_epoch.count_q``), whose next state round 6 rebuilds from the RTL patch, keep +31.2 ps in the rounds' own timing
+after round 11 (``u_epoch.count_q[76]``). Round 11 gives the port buffers of ``ntc_done_valid``, ``ntc_done_draw[0]``
+and ``ntc_done_draw[1]`` the SLVT ``BUFx2``. The 55% outside share therefore holds at 1000 ps with the margin above,
+and not much more.
 
 The notice pins' setup in R16's slow model, against ``core_clk`` at the block's pin, and flat timing of the same
 netlist and SPEF (``make handoff-arcs`` with ``HANDOFF_ARCS="ntc_done_valid:setup ntc_done_draw[0]:setup ..."``
@@ -181,32 +182,38 @@ on S21's build). E7's model gives the same figures at 1111.1 ps. The edge is the
      - 94.2
      - 94.0
 
-The model is within 0.2 ps of flat timing on every notice pin. The 1 GHz database's notice arcs are not given for E8.
-On R15 (``make eco-handoff-arcs ECO_BIN=1000`` with the same arcs on E5's build) they were about 30 ps shorter than
-that layout's 870 MHz model's, because the logic ECO and round 11 made the paths behind the pins faster, and the model
-read ``ntc_done_valid`` 6.0 ps pessimistic against flat timing:
+The model is within 0.2 ps of flat timing on every notice pin. The 1 GHz database's model (``make handoff-arcs``
+with the bin's build folder, period and design file and the same arcs, on E10's build) gives setup 6.5 to 22.9 ps
+shorter, because its rounds made the paths behind the pins faster. It is within 0.1 ps of flat timing, and the worst
+end is ``u_gen_table.cmd_full_q`` on every pin in both databases.
 
-.. list-table:: Setup of the retire notice pins in the 1 GHz SS model of E5 on R15 (falling edge)
+.. list-table:: Setup of the retire notice pins in the 1 GHz SS model (run E10)
    :header-rows: 1
 
    * - Pin
+     - Edge
      - Model (ps)
      - Flat timing (ps)
    * - ``ntc_done_valid``
-     - 116.2
-     - 110.2
+     - fall
+     - 79.9
+     - 79.8
    * - ``ntc_done_draw[0]``
-     - 113.9
-     - 113.4
+     - fall
+     - 87.3
+     - 87.3
    * - ``ntc_done_draw[1]``
-     - 106.8
-     - 106.7
+     - rise
+     - 77.2
+     - 77.2
    * - ``ntc_done_draw[2]``
-     - 113.0
-     - 113.0
+     - fall
+     - 84.9
+     - 84.9
    * - ``ntc_done_draw[3]``
-     - 61.9
-     - 61.9
+     - rise
+     - 87.7
+     - 87.6
 
 The notice pins' input capacitance in R16's hand-off models (``make notice-pin-caps``, its 870 MHz column, on S21's
 build; E7's models give the same figures) is mostly the wire from the pin to its first cell. That cell is the port
@@ -235,30 +242,32 @@ a ``BUFx6f`` at SLVT on ``ntc_done_draw[2]`` and ``[3]`` (1.201 fF), and the por
      - ``BUFx6f`` SLVT
      - 7.100
 
-The 1 GHz column is not given for E8. In E5's models on R15 round 11 had routed the nets of ``ntc_done_valid`` and
-``ntc_done_draw[1]`` again and given their port buffers the SLVT ``BUFx2`` (0.533 fF):
+In E10's models (the 1 GHz column of the same target, on E10's build) round 11 has given the port buffers of
+``ntc_done_valid``, ``ntc_done_draw[0]`` and ``ntc_done_draw[1]`` the SLVT ``BUFx2`` (0.533 fF), and the router has
+routed their nets again. ``ntc_done_draw[2]`` and ``[3]`` keep placement's ``BUFx6f``. The pins of ``ntc_done_valid``
+and ``ntc_done_draw[1]`` carry 1.0 and 1.4 fF more than on R16.
 
-.. list-table:: Input capacitance of the retire notice pins in the 1 GHz SS model of E5 on R15
+.. list-table:: Input capacitance of the retire notice pins in the 1 GHz SS model of E10 (TT and FF within 0.3 fF)
    :header-rows: 1
 
    * - Pin
-     - Port buffer
+     - First cell
      - Capacitance (fF)
    * - ``ntc_done_valid``
      - ``BUFx2`` SLVT
-     - 6.182
+     - 8.705
    * - ``ntc_done_draw[0]``
-     - ``BUFx2`` RVT
-     - 5.963
+     - ``BUFx2`` SLVT
+     - 6.112
    * - ``ntc_done_draw[1]``
      - ``BUFx2`` SLVT
-     - 6.976
+     - 7.431
    * - ``ntc_done_draw[2]``
-     - ``BUFx2`` RVT
-     - 6.163
+     - ``BUFx6f`` SLVT
+     - 7.302
    * - ``ntc_done_draw[3]``
-     - ``BUFx2`` RVT
-     - 8.264
+     - ``BUFx6f`` SLVT
+     - 7.199
 
 Inside the block, setup and hold are checked with the clock uncertainty below and 5% OCV on cells and wires. The
 SRAMs carry 10% because they have a typical view only.
@@ -324,11 +333,8 @@ table, since their layout is the same and the arcs don't depend on the period (R
 
 The model reads the earliest clock to output of ``miss_valid`` 6.6 ps early, so a hold check at the chip against the
 model has 6.6 ps in hand. It reads the latest clock to output of ``ret0_valid`` 3.0 ps early, which a setup check at
-the chip against the model does not see. The 1 GHz database's six arcs are not given for E8. On R15 its model differed
-from its flat timing by +3.8, 0.0, 0.0, 0.0, -3.3 and -7.1 ps (S10 on E3, S11 on the database after its logic ECO and
-E5 after round 11, with the same six arcs to 0.1 ps), its arcs within 0.3 ps of R15's but for ``lkp0_valid`` setup
-(115.4 ps against 146.9 ps): the ECO resized cells on its path into ``lkp_ready``, whose flat timing went from
-142.9 ps (R15, at either period) to 111.6 ps.
+the chip against the model does not see. The 1 GHz database's model and flat timing give the same six arcs within
+0.1 ps of R16's (run E10, the same target with the bin's build folder, period and design file).
 
 Power
 -----
@@ -338,7 +344,7 @@ the block's south-west corner in both directions, and the VSS grid is offset fro
 directions. The static drop inside the block is signed off against 3% with that feed, so a bump map that lies
 otherwise must be checked again.
 
-.. list-table:: Static IR drop inside the block in the workload at TT, against 3% of 0.7 V (sign-off runs of S21)
+.. list-table:: Static IR drop inside the block in the workload at TT, against 3% of 0.7 V (sign-off runs)
    :header-rows: 1
 
    * - Database
@@ -361,13 +367,21 @@ otherwise must be checked again.
      - VSS
      - 2.00% (14.0 mV)
      - 1.00% (7.0 mV)
+   * - 1 GHz (E10)
+     - VDD
+     - 1.49% (10.4 mV)
+     - 1.51% (10.6 mV)
+   * - 1 GHz (E10)
+     - VSS
+     - 2.10% (14.7 mV)
+     - 0.90% (6.3 mV)
 
 The drops of the chip's grid and of ours add up, so the chip's grid and package may drop at most what the table
-leaves at our bumps. The worst drops lie at the tag SRAMs of banks 1 (VDD) and 0 (VSS) in both databases, which
+leaves at our bumps. The worst drops lie at the tag SRAMs of banks 1 (VDD) and 0 (VSS) in all three databases, which
 draw the most current for their area. E7 is R16's layout, and it drops more only because the workload runs at its
-shorter period.
+shorter period. E10 runs the workload at 1000 ps and drops more again.
 
-.. list-table:: Power in the workload of the testbench (``test=workload``, functional mode, TT; sign-off runs of S21)
+.. list-table:: Power in the workload of the testbench (``test=workload``, functional mode, TT, sign-off runs)
    :header-rows: 1
 
    * - Database
@@ -382,112 +396,139 @@ shorter period.
      - 1.112 ns
      - 98.2 mW
      - 87.0 mW
+   * - 1 GHz (E10)
+     - 1.0 ns
+     - 102.7 mW
+     - 90.3 mW
 
-Both figures are estimates, because the SRAMs' power comes from their typical view alone. S20 gave the same figures.
-The 1 GHz database's drop and power are in the README's table (S20). Its figures from E5's sign-off run on R15 (and
-S12) were 102.6 mW, 90.4 mW of it in the SRAMs, and a drop of 1.48% on VDD (10.4 mV) and 2.09% on VSS (14.6 mV),
-which left the chip 1.52% and 0.91% (S10 gave the same figures for E3 and S11 after the logic ECO).
+The figures of R16 and E7 in both tables come from the sign-off runs of S21, and S20 gave the same. Those of E10
+come from its own sign-off run. All of them are estimates, because the SRAMs' power comes from their typical view
+alone.
 
 The 1 GHz database
 ------------------
 
-Eleven ECO rounds on a copy of R15 touched 1,612 of the 1,947 cells that the bin allows (E5's build; release run
-S12 rebuilt them from a fresh clone). Rounds 1 to 5 (run E3) resized cells: the tag SRAM inputs' hold delay cells
-and their pin drivers, register-to-register logic, port paths, the data SRAM inputs and the tag SRAM paths' logic.
-Round 6 is the logic ECO: it copies the next state of the patched ``dsc_epoch`` (``eco/dsc_epoch.patch``) into the
-database, adding 596 cells (one of them a buffer beside the ``ntc_done_draw[1]`` port buffer), removing 568, and
-rewiring the data pins of the 128 counter registers. Rounds 7 to 10 size the new logic and the paths in front of it
-(run E4). Round 11 gives the port buffers of ``ntc_done_draw[1]`` and ``ntc_done_valid`` the SLVT ``BUFx2`` in
-place (run E5). A cell touched in several rounds counts once. Pins, outline, SRAMs, registers, clock tree and the
-grid above M7 are R15's; the block has 48,860 standard cells against R15's 48,691, 10.1% of them SLVT.
+Run E10 took a copy of R16 through eleven ECO rounds at 1000 ps, which touched 1,256 of the 1,970 cells that the bin
+allows (4% of R16's 49,260). Its rounds run with the scripts of commit 2aae93c, which fit the logic ECO's plan and the
+rounds' timing to R16 (run record "E10: the 1 GHz bin's rounds fitted to R16"). Rounds 1 to 5 resize cells or swap
+their threshold on the tag SRAM inputs, register-to-register logic, port paths, the data SRAM inputs and the tag SRAM
+paths' logic. Round 6 is the logic ECO. It copies the next state of the patched ``dsc_epoch``
+(``eco/dsc_epoch.patch``) into the database as 585 cells, adds a tap beside the port buffer of ``ntc_done_valid`` and
+two taps on register-driven nets that would gain 16 or more loads, removes 504 cells and rewires the data pins of the
+128 counter registers. Rounds 7 to 10 size the new logic and the paths in front of it, and round 10 found nothing left
+to change. Round 11 gives the port buffers of ``ntc_done_valid``, ``ntc_done_draw[0]`` and ``ntc_done_draw[1]`` the
+SLVT ``BUFx2`` in place. Every round times the functional mode with ``scan_en`` held low, as sign-off does, and a cell
+touched in several rounds counts once. Pins, outline, SRAMs, registers, clock tree and the grid above M7 are R16's.
+The block has 49,454 standard cells against R16's 49,260, 14.0% of them SLVT.
 
-.. list-table:: ECO rounds of the 1 GHz bin, round timing at SS and FF after routing, 1000 ps (E3, E4, E5)
+Before round 1 the copy missed 1000 ps by 21.1 ps at SS in the rounds' timing. Hold stayed at +24.7 ps at SS and
++9.7 ps at FF after every round, so no round repaired hold.
+
+.. list-table:: ECO rounds of the 1 GHz bin, round timing at SS after routing, 1000 ps (run E10)
    :header-rows: 1
 
    * - Round
      - Fix
      - Cells this round
      - Touched in all rounds
-     - Setup WNS at SS
-     - Hold WNS at SS, FF
+     - Setup WNS at SS after the round
    * - 1
      - tag SRAM inputs
-     - 115 (111 resized, 4 threshold)
-     - 115
-     - -43.6 ps
-     - +29.6, +10.4 ps
+     - 19 (18 resized, 1 threshold)
+     - 19
+     - -16.6 ps
    * - 2
      - register paths
-     - 111 (50 resized, 61 threshold)
-     - 226
-     - -21.6 ps
-     - +29.5, +10.4 ps
+     - 17 (8 resized, 9 threshold)
+     - 36
+     - -16.6 ps
    * - 3
      - port paths
-     - 37 (22 resized, 15 threshold)
-     - 263
-     - -21.8 ps
-     - +29.5, +10.4 ps
+     - 5 (resized)
+     - 41
+     - -11.8 ps
    * - 4
      - data SRAM inputs
-     - 7 (6 resized, 1 threshold)
-     - 270
-     - -22.4 ps
-     - +29.5, +10.4 ps
+     - 6 (4 resized, 2 threshold)
+     - 47
+     - -11.8 ps
    * - 5
      - tag SRAM paths' logic
-     - 28 (19 resized, 9 threshold)
-     - 296
-     - -22.4 ps
-     - +29.5, +10.4 ps
+     - 6 (3 resized, 3 threshold)
+     - 52
+     - -11.8 ps
    * - 6
      - logic ECO of the RTL patch
-     - 1,164 (596 added, 568 removed)
-     - 1,433
-     - -246.7 ps
-     - +29.5, +10.4 ps
+     - 1,092 (588 added, 504 removed)
+     - 1,141
+     - -197.0 ps
    * - 7
      - sizing of the copied logic
-     - 468 (121 added, 55 resized, 286 threshold, 6 moved)
-     - 1,580
-     - -14.9 ps
-     - +29.5, +10.4 ps
+     - 425 (102 added, 17 resized, 306 threshold)
+     - 1,244
+     - -7.7 ps
    * - 8
      - sizing of the copied logic
-     - 51 (20 added, 25 resized, 5 threshold, 1 moved)
-     - 1,603
-     - -12.7 ps
-     - +29.5, +10.4 ps
+     - 4 (resized)
+     - 1,245
+     - -9.9 ps
    * - 9
      - sizing of the copied logic
-     - 15 (14 resized, 1 threshold)
-     - 1,610
-     - -7.9 ps
-     - +29.5, +10.4 ps
+     - 14 (8 added, 1 resized, 5 threshold)
+     - 1,253
+     - -10.3 ps
    * - 10
      - sizing of the copied logic
-     - 4 (resized)
-     - 1,611
-     - -1.1 ps
-     - +29.5, +10.4 ps
+     - 0
+     - 1,253
+     - -10.3 ps
    * - 11
      - the notice's port buffers to SLVT
-     - 2 (threshold)
-     - 1,612
-     - +3.2 ps
-     - +29.5, +10.4 ps
+     - 3 (threshold)
+     - 1,256
+     - +2.6 ps
 
-The patched ``dsc_epoch`` has the ports, registers and function of the frozen one; the equivalence checker proves
-the two modules equal, every round's netlist from round 6 on equal to the patched RTL, and the final netlist equal
-to the frozen RTL as well. The interface of the 1 GHz database is therefore the frozen design's, cycle for cycle.
+The patched ``dsc_epoch`` has the ports, registers and function of the frozen one. On E10 the equivalence check
+proved the two modules equal, the netlists of rounds 1 to 5 equal to the frozen RTL, those of rounds 6 to 11 equal to
+the patched RTL, and the final netlist equal to the frozen RTL as well. The interface of the 1 GHz database is
+therefore the frozen design's, cycle for cycle.
 
-On R15 it met 1000 ps at every corner and mode; on R16 (E8) setup at SS is -149.4 ps, +10.9 ps at TT and
-+94.8 ps at FF, and hold +24.2, +17.9 and +9.4 ps (S20). On R15 the sign-off command gave setup +7.8, +130.3 and
-+190.3 ps and hold
-+27.7, +18.1 and +10.2 ps at SS, TT and FF (E5's sign-off run and S12); the tightest ends are the retire notice's
-paths into ``u_epoch.count_q`` through the port buffers that stayed RVT. Our flat timing of the hand-off views
-gives setup +5.2 ps at SS (a tag SRAM read into ``u_fill.vict_cur[2]``; the notice's worst is +9.6 ps) and hold
-+29.5, +18.4 and +10.4 ps.
+E10 meets 1000 ps at every corner and mode. The sign-off command gives the figures below and signs the database off
+(``SIGNOFF PASS dsc_eco1000`` with 28 checks passed). Lock, antenna, rebuilt, levels, faults and record were not
+applicable, the lock check because the clone stands outside the workspace. The lane's first sign-off run on E10
+failed only its slack check, because the pending row of the bin's earlier miss had nothing left under it. With the
+miss's two pending rows taken out (the sign-off command's slack row and our flat timing's), the run was repeated on
+the same build and passed.
+
+.. list-table:: Timing of the 1 GHz database (run E10)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, sign-off command
+     - +4.3 ps
+     - +126.0 ps
+     - +184.0 ps
+   * - Hold, sign-off command, both modes
+     - +24.2 ps
+     - +17.8 ps
+     - +9.5 ps
+   * - Setup, our flat timing
+     - +2.7 ps
+     - +126.8 ps
+     - +185.4 ps
+   * - Hold, our flat timing, both modes
+     - +24.7 ps
+     - +18.5 ps
+     - +9.7 ps
+
+The tightest setup end at SS and TT is the path from ``ntc_done_draw[3]`` into ``u_gen_table.cmd_full_q``, in both
+timers, and at FF a path from ``ntc_done_draw[0]`` into ``u_gen_table.mask_q[199]``. The margin at SS is thin, since
+the rounds aim at 5 ps and reach +2.6 ps in their own timing. The sign-off command's frozen check counts 698 cells
+added, 504 removed, 54 resized and 23 moved against R16, and finds no change to the ports, pins, pin order, outline,
+clock tree, M8, V8 or M9.
 
 The 3:2 derivative
 ------------------
@@ -762,37 +803,38 @@ The 256-bit derivative
 ----------------------
 
 ``dsc_w256`` is the same RTL with each bank's two 256x128 data SRAMs replaced by one ``fakeram7_256x256``, laid out
-in the outline of R15 and closed at 1111.1 ps (900 MHz) without ECO. It drops into R15's slot. The die of 282.852 by
-140.4 um, the core, every pin with its name, layer and shape, and the pin order are those of R15, and so are the
-ports, modes, port shares, constraints, the eight scan chains and the bump feed points. The chip's floorplan, hub
-placement, bump map and constraints therefore serve both databases. The netlist, parasitics and timing models are
-the derivative's own, and the chip must time it with them. Since release 1.7 the layout is W7 (run record "A1 to
-A12: the 256-bit derivative's port arcs against R15's"), which holds the port arcs to R15's far closer than the first
-layout W6 (run record "W1 to W6: the 256-bit derivative's floorplan") and supersedes it; both read the same ``ID``.
-Release run S17 built W7 from commit f551e57 and judged it; release run S18, from commit 3d00fb3, rebuilt the same
-DEF and netlist and gave the same figures, so each figure below marked S17 stands for S18 too. Release 1.8 laid it
-out again as W8 on the mended RTL, and release 1.9 as W9, with R16's ``fab_clk`` scan chain and port-arc targets
-from R16 (run record S21); the picture is W9. The plan is in :doc:`spec` (section "Derivative with 256-bit data
-SRAMs").
+in the 2:1 block's outline and closed at 1111.1 ps (900 MHz) without timing ECO. It drops into the 2:1 block's slot.
+The die of 282.852 by 140.4 um, the core, every pin with its name, layer and shape, and the pin order are those of
+R16, and so are the ports, modes, port shares, constraints, the eight scan chains and the bump feed points. The
+chip's floorplan, hub placement, bump map and constraints therefore serve both databases. The netlist, parasitics and
+timing models are the derivative's own, and the chip must time it with them.
+
+The layout is W10, built in a fresh clone of commit 373e88c (final DEF 2b83dd48...). It is made by W9's scripts but
+for the port-arc targets and the port-arc ECO step after routing. The targets now balance each output's latest and
+earliest clock to output, and the ECO trims the hold padding that stands ahead of a fork and pads outputs in finer
+steps (run record "A16: port arcs of the 256-bit derivative against R16", trial B4, whose final DEF W10 repeats). W10
+keeps W9's outline, pins, SRAM places and fences, and supersedes W9 and every earlier layout of the derivative, all of
+which read the same ``ID``. The picture is of W9, whose floorplan and placement W10 keeps up to the port-arc step. The
+plan is in :doc:`spec` (section "Derivative with 256-bit data SRAMs").
 
 .. image:: dsc_w256_layout.png
    :alt: Routed 256-bit derivative without its upper routing layers
 
-Each data SRAM stands flush on the north edge in R15's span of its bank and faces a channel of its own, 30.19 um
+Each data SRAM stands flush on the north edge in R16's span of its bank and faces a channel of its own, 30.19 um
 wide, with the bank's tag SRAM at the top of the channel. Banks 0 and 1 have their data SRAM west of the channel and
-banks 2 and 3 are mirrored, so the north pins keep R15's gaps between the banks. Each bank's output register
+banks 2 and 3 are mirrored, so the north pins keep R16's gaps between the banks. Each bank's output register
 (``res_data``) stands in a fence along its data SRAM's read pins. The registers of each hub interface stand in a fence
 at its pins on the south edge (return, lookup skid, miss and fill), and the notice registers with the draw slots'
 consumer counts in one under bank 3's tag SRAM, 24 um below the notice pins (`Port arcs of the 256-bit
 derivative`_). The base layers carry a spare pool of the 3:2 derivative's kind (`Spare cells and metal-only
 revisions`_), 71 clusters of 12 cells.
 
-.. list-table:: What differs from R15
+.. list-table:: What differs from R16
    :header-rows: 1
 
    * - Item
-     - R15 (``dsc``, ``dsc_eco900``)
-     - ``dsc_w256`` (W7)
+     - R16 (``dsc``, ``dsc_eco900``)
+     - ``dsc_w256`` (W10)
    * - ``ID``
      - 0x0D5C0100
      - 0x0D5C0200
@@ -801,10 +843,10 @@ revisions`_), 71 clusters of 12 cells.
      - four ``fakeram7_256x256``, one a bank (``u_bank<b>.u_data.u_macro``)
    * - Tag SRAMs
      - four ``fakeram7_128x64``
-     - the same, at R15's height
+     - the same, at R16's height
    * - Clock pins of ``core_clk``
-     - 9,196, 12 of them SRAMs
-     - 9,192, 8 of them SRAMs
+     - 9,197, 12 of them SRAMs
+     - 9,193, 8 of them SRAMs
    * - Macro power in the IR check
      - 8 x 6 + 4 x 2 = 56 mW
      - 4 x 12 + 4 x 2 = 56 mW
@@ -814,27 +856,26 @@ revisions`_), 71 clusters of 12 cells.
 
 The 256x256's Liberty view has the 256x128's clock to output, setup, hold, pin capacitances and energy per
 transition, and the limits count it at 12 mW, twice a 256x128 for twice the bits. The macros therefore add up to the
-2:1 block's 56 mW in the IR check. Software tells the derivative from R15 by ``ID`` (:doc:`interface`, section "ID
+2:1 block's 56 mW in the IR check. Software tells the derivative from R16 by ``ID`` (:doc:`interface`, section "ID
 values").
 
-``make pin-check LEVEL=dsc_w256`` compares every pin of the final DEF with R15's by name, layer and shape. On W7 it
-found 1,652 pins against 1,652, 0 missing, 0 extra and 0 differing (S17), as on W6 (S16). The pin script reads the
-committed table of R15's pins (``flow/dsc_w256/r15_pins.tsv``, written from R15's DEF by ``flow/lib/def_pins.py``),
-and in ``make signoff`` the check compares them with R15's final DEF, which the same run rebuilds.
-Its twin ``make test-pin-check LEVEL=dsc_w256`` moves ``core_clk`` two tracks and failed on that pin alone, as it
-must.
+``make pin-check LEVEL=dsc_w256`` compares every pin of the final DEF with R16's by name, layer and shape. On W10 it
+found 1,652 pins against 1,652, 0 missing, 0 extra and 0 differing. The pin script reads the committed table of R15's
+pins (``flow/dsc_w256/r15_pins.tsv``, written from R15's DEF by ``flow/lib/def_pins.py``), which R16 keeps, and the
+check compares the final DEF with R16's final DEF of the same build. Its twin ``make test-pin-check LEVEL=dsc_w256``
+moves ``core_clk`` two tracks and failed on that pin alone, as it must.
 
-W7 has 54,960 cells when routed, 9.8% of them SLVT (5,411), about 3,500 more than W6's 51,032 for the padding that
-holds its outputs no earlier than R15's. The cells, taps and SRAMs take 51.8% of the core with the spare pool and
-51.5% without it (S17).
+W10 has 55,944 cells when routed, 8.9% of them SLVT (4,986). The port-arc ECO's three rounds took the routed
+database from 51,437 cells to 55,944. The cells, taps and SRAMs take 52.0% of the core with the spare pool and 51.7%
+without it (floorplan check on the final database).
 
 Clocks of the 256-bit derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limits are those of ``dsc`` (`Clocks`_). Flat timing of W7's hand-off netlist with its SPEF at 1111.1 ps
-(``make flat-timing LEVEL=dsc_w256`` in S17, functional mode, and shift mode gives the same figures):
+The limits are those of ``dsc`` (`Clocks`_). Flat timing of W10's hand-off netlist with its SPEF at 1111.1 ps
+(``make flat-timing LEVEL=dsc_w256``, functional mode, and shift mode gives the same figures):
 
-.. list-table:: Clock insertion delay and skew of dsc_w256 (layout W7, S17)
+.. list-table:: Clock insertion delay and skew of dsc_w256 (layout W10)
    :header-rows: 1
 
    * - Clock
@@ -844,188 +885,200 @@ The limits are those of ``dsc`` (`Clocks`_). Flat timing of W7's hand-off netlis
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 236.8
-     - 267.5
-     - 30.8
+     - 240.5
+     - 261.1
+     - 20.6
    * - ``core_clk``
      - TT
-     - 176.0
-     - 192.7
-     - 16.7
+     - 177.5
+     - 193.0
+     - 15.5
    * - ``core_clk``
      - FF
-     - 137.3
-     - 155.5
-     - 18.2
+     - 139.7
+     - 156.7
+     - 17.0
    * - ``fab_clk``
      - SS
-     - 272.7
-     - 275.3
-     - 2.6
+     - 269.2
+     - 271.6
+     - 2.4
    * - ``fab_clk``
      - TT
-     - 196.8
-     - 199.4
-     - 2.7
+     - 195.0
+     - 197.2
+     - 2.2
    * - ``fab_clk``
      - FF
-     - 152.1
-     - 154.7
-     - 2.6
+     - 151.4
+     - 153.4
+     - 2.0
 
-The latest arrival of ``core_clk`` at SS is 1.7 ps earlier than on R15 (267.5 against 269.2 ps); on W6 it was 12.5 ps
-later (281.7 ps). The spread is wider than W6's 24.6 ps, since the port bands put about 2,100 registers on the south
-edge, farthest from the clock pin, and still within the 40 ps limit. The clock pins of the outer data SRAMs stand
-toward the north corners, away from the tree buffers, so their feeds are searched within 120 um of them. Within
-80 um the spread came to 41.9 ps on W6's placement (trial W3).
+The latest arrival of ``core_clk`` at SS is 36.5 ps earlier than on R16 (261.1 against 297.6 ps), and its spread is
+20.6 ps against R16's 23.5 ps. The clock pins of the outer data SRAMs stand toward the north corners, away from the
+tree buffers, so their feeds are searched within 120 um of them. Searched within 80 um, the spread exceeded the
+40 ps limit on an earlier placement (run record "W1 to W6: the 256-bit derivative's floorplan").
 
 Port arcs of the 256-bit derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan holds every port arc of the derivative to R15's (:doc:`spec`, section "Port arcs"). ``make arc-table
-LEVEL=dsc_w256`` sets each signal port's setup and hold, and earliest and latest clock to output, from the SS and FF
-models and from flat timing of the same netlist and SPEF, beside R15's, with the pins and clock ports switching at
-zero slew, the clock uncertainty left out and no OCV derate on clock to output, as the models are written. An arc is
-worse where it is later, or for the earliest clock to output earlier, and fails above 20 ps. ``make signoff`` runs it
+The plan holds every port arc of the derivative to the 2:1 block's (:doc:`spec`, section "Port arcs"). ``make
+arc-table LEVEL=dsc_w256`` sets each signal port's setup and hold, and earliest and latest clock to output, from the
+SS and FF models and from flat timing of the same netlist and SPEF, beside R16's, with the pins and clock ports
+switching at zero slew, the clock uncertainty left out and no OCV derate on clock to output, as the models are
+written. An arc is worse where it is later, or for the earliest clock to output earlier, and fails above 20 ps. Each
+arc counts once for every source (model or flat timing, SS or FF) in which it fails. ``make signoff`` runs the table
 with its twin once both layouts stand.
 
-.. list-table:: Ports whose arcs are more than 20 ps worse than the 2:1 block's (R15's for W6 and W7, R16's for W9)
+.. list-table:: Ports whose arcs are more than 20 ps worse than R16's (layout W10)
    :header-rows: 1
 
    * - Interface
      - Ports with arcs
-     - W6 (S16)
-     - W7 (S17)
-     - W9 (S21)
+     - Ports that fail
+     - Failing arcs
    * - Return, ``ret0`` to ``ret3``
      - 1,056
-     - 823
-     - 275
-     - 311
+     - 156
+     - 313
    * - Lookup, ``lkp0`` to ``lkp3``
      - 168
-     - 111
-     - 58
-     - 125
+     - 26
+     - 68
    * - Miss
      - 36
-     - 27
-     - 12
-     - 30
+     - 6
+     - 7
    * - Fill
      - 263
-     - 172
-     - 32
+     - 0
      - 0
    * - Notices
      - 22
-     - 19
-     - 5
-     - 20
+     - 14
+     - 36
    * - Register bus
      - 85
-     - 49
-     - 4
-     - 10
+     - 2
+     - 2
    * - Scan
      - 16
-     - 11 (and ``scan_in[3]``, ``scan_in[4]`` on another clock)
-     - 7
-     - 9
+     - 8
+     - 14
    * - Resets
      - 2
-     - 0
-     - 0
      - 2
-   * - All, and the arcs among them
+     - 3
+   * - All
      - 1,648
-     - 1,212, 3,450 arcs
-     - 393, 679 arcs
-     - 507, 1,048 arcs
+     - 214
+     - 443
 
-W9 (release 1.9, run record S21) is compared with R16, the 2:1 block's layout since release 1.8, and was repaired
-towards targets generated from R16's views. Its 507 ports fall into the classes that the list below gives for W7:
-inputs whose setup is later (lookup, notices) and return, miss and register-bus outputs. On 124 of them R16's own SS
-model and flat timing differ by more than 20 ps. A hub closed against R16's model must time W9 again with W9's own
-models for those ports, which the release run's ``build/dsc_w256/arcs/arc_table.tsv`` lists.
+The table fails on W10, worst by 54.3 ps (``ret1_data[130]``, latest clock to output, SS model), so the derivative
+does not meet the plan. Its twin passed R16 against itself and failed on the worsened arc alone, as it must. Three
+causes remain (run record A16). On 89 of the failing ports R16's own SS model and flat timing differ by more than
+20 ps on the failing arc, so no clock to output fits the window that both sources give (``ret1_data[131]``, whose
+latest clock to output R16's model puts at 594.1 ps and R16's flat timing at 662.7 ps). Inputs that reach two port
+registers carry the functional mode's hold padding ahead of the fork, and the ECO trims it only as far as hold at FF
+allows (``lkp0_req[13]``, whose setup is 36.7 ps later than R16's at SS and its hold 4.0 ps better). And W10's
+``core_clk`` reaches its registers sooner than R16's (`Clocks of the 256-bit derivative`_), while the table measures
+from the clock pin, so notice and scan inputs without padding set up later than on R16.
 
-The worst arc of each interface on W7 in each source, as R15/W7 in ps and how much W7 is worse (S17):
+The worst arc of each interface on W10 in each source, as R16/W10 in ps and how much W10 is worse:
 
 .. code-block:: text
 
    interface     SS model                                 SS flat                                  FF model                                 FF flat
-   return        ret1_data[46] latest 401.6/469.2 +67.6   ret1_data[245] latest 643.6/708.5 +64.9  ret1_data[46] latest 212.0/251.2 +39.1   ret1_data[173] earliest 354.1/327.2 +26.9
-   lookup        lkp1_req[38] setup -20.9/37.0 +57.9      lkp1_req[38] setup -20.9/37.0 +57.9      lkp1_req[38] setup -40.7/-13.2 +27.5     lkp1_req[38] setup -40.7/-13.2 +27.5
-   miss          miss_req[10] latest 424.4/462.3 +37.9    miss_req[0] earliest 421.9/395.4 +26.6   miss_req[10] latest 228.2/244.4 +16.3    miss_req[0] earliest 229.7/215.2 +14.4
-   fill          fill_data[148] setup -68.0/-18.5 +49.5   fill_data[148] setup -68.0/-18.5 +49.5   fill_data[148] setup -56.2/-34.2 +22.0   fill_data[148] setup -56.2/-34.2 +22.0
-   notices       ntc_done_draw[3] setup 94.7/139.6 +44.9  ntc_done_draw[3] setup 94.7/139.6 +44.9  ntc_done_draw[3] setup 47.1/80.2 +33.0   ntc_done_draw[3] setup 47.1/80.1 +33.0
-   register bus  ahb_hrdata[10] latest 438.9/467.6 +28.7  ahb_hrdata[18] earliest 421.0/394.5 +26.5 ahb_hrdata[26] latest 285.5/298.9 +13.4  ahb_hrdata[31] earliest 233.2/218.5 +14.8
-   scan          scan_out[6] latest 409.5/457.8 +48.3     scan_in[0] setup -98.2/-51.5 +46.7       scan_out[6] latest 222.6/260.8 +38.2     scan_in[0] setup -66.7/-42.9 +23.8
-   resets        core_rst_n setup -181.2/-168.7 +12.5     core_rst_n setup 41.3/53.0 +11.7         core_rst_n setup -114.5/-98.1 +16.3      core_rst_n setup 21.4/34.8 +13.4
+   return        ret1_data[130] latest 585.9/640.3 +54.3  ret1_data[204] latest 684.7/737.6 +52.9  ret1_data[68] latest 211.6/242.9 +31.2   ret1_data[213] earliest 365.0/338.1 +26.9
+   lookup        lkp0_req[13] setup -65.8/-29.1 +36.7     lkp0_req[13] setup -65.8/-29.1 +36.7     lkp2_req[22] setup -55.5/-33.8 +21.7     lkp2_req[22] setup -55.5/-33.8 +21.7
+   miss          miss_req[22] latest 449.5/474.9 +25.5    miss_req[28] earliest 479.4/456.5 +22.9  miss_req[24] latest 227.9/237.9 +10.0    miss_req[22] earliest 251.9/240.5 +11.4
+   fill          fill_data[25] hold 145.3/158.6 +13.3     fill_data[25] hold 145.3/158.6 +13.3     fill_data[154] setup -50.2/-36.8 +13.5   fill_data[154] setup -50.2/-36.8 +13.5
+   notices       ntc_done_draw[2] setup 92.0/140.6 +48.6  ntc_done_draw[2] setup 92.0/140.6 +48.6  ntc_done_valid setup 49.7/72.3 +22.7    ntc_done_valid setup 49.6/72.3 +22.7
+   register bus  ahb_hrdata[28] latest 495.0/519.8 +24.8  ahb_hwdata[22] setup -71.9/-52.7 +19.2   ahb_haddr[3] setup -64.7/-49.0 +15.6     ahb_haddr[3] setup -64.7/-49.0 +15.6
+   scan          scan_out[7] latest 410.6/464.2 +53.6     scan_in[1] setup -140.7/-105.0 +35.7     scan_out[7] latest 220.5/262.8 +42.3     scan_out[7] earliest 297.1/274.9 +22.2
+   resets        fab_rst_n setup -231.8/-185.5 +46.3      fab_rst_n setup 49.3/59.8 +10.6          fab_rst_n setup -136.8/-111.7 +25.2      fab_rst_n setup 23.6/28.0 +4.4
 
-What the hub must still re-time. The table does not pass, so a hub that was closed against R15's model must time
-the derivative again with the derivative's own models for the 393 ports, which ``build/dsc_w256/arcs/arc_table.tsv``
-lists with every arc of both layouts:
+A hub that was closed against R16's model must time the derivative again with W10's own models for the 214 ports,
+which ``build/dsc_w256/arcs/arc_table.tsv`` lists with every arc of both layouts. They fall into these groups:
 
-- Inputs whose setup is later: 58 lookup ports (up to 57.9 ps at SS), 32 fill ports (49.5 ps), the retire notice
-  (44.9 ps) and the scan inputs (46.7 ps). Each port's data reaches two or more registers, one clock gate apart,
-  and the input's hold cells, which the functional budget needs, stand ahead of the fork, so the register that sets
-  setup is not the one that sets hold. Their hold is within 20 ps of R15's.
-- Return outputs, 275 ports: 133 leave later than R15's latest by more than 20 ps and 148 earlier than R15's
-  earliest by more than 20 ps (at most 28.3 ps), six of them both in different sources. R15's own slow outputs
-  leave up to 703 ps after the edge at SS in flat timing; the derivative pads them, and where the padded path's
-  rise and fall lie further apart than R15's (up to 70.0 ps against a median of 32 ps on both layouts), or R15's
-  model and flat timing disagree, no clock to output fits both ends of the window.
-- Miss, register-bus and scan outputs, a few ports each, by the same two causes.
-- ``scan_out[6]``: R15's SS model reads its own flat clock to output 83 ps early, so no layout whose model and flat
-  timing agree can come within 20 ps of both.
+- Inputs whose setup is later: 26 lookup ports (up to 36.7 ps), 14 notice ports (48.6 ps) and the scan inputs
+  ``scan_in[1]``, ``[2]``, ``[3]`` and ``[6]`` (35.7 ps). No hold arc of an input fails, and no fill port fails.
+- Return outputs, 156 ports. 149 of them leave later than R16's latest by more than 20 ps (up to 54.3 ps) and 73
+  earlier than R16's earliest (up to 40.6 ps), 66 of them both, though not in the same source. On 80 of them R16's
+  model and flat timing disagree by more than 20 ps on the failing arc.
+- Miss outputs (``miss_req[0]``, ``[22]``, ``[24]``, ``[28]``, ``[31]`` and ``[32]``, up to 25.5 ps), the register
+  bus's ``ahb_hrdata[26]`` and ``[28]`` (24.8 ps) and the scan outputs ``scan_out[1]``, ``[5]``, ``[6]`` and ``[7]``,
+  by the same causes.
+- ``core_rst_n`` and ``fab_rst_n``, whose setup in the SS model is 36.1 and 46.3 ps later than R16's. The target
+  generator gives the resets no target.
 
-Where the derivative is better than R15 the table does not count it: the latest clock to output of 52% of the return
-outputs in flat timing at SS, and of the lookup and fill outputs, is earlier than R15's.
+``scan_out[7]`` shows how far R16's own sources can part. R16's SS model puts its latest clock to output at 410.6 ps,
+107.7 ps before R16's flat timing (518.3 ps). W10's model reads 464.2 ps, 53.6 ps later than R16's model, while
+W10's flat timing (496.5 ps) is 21.8 ps earlier than R16's. Where the derivative is better than R16 the table does
+not count it. The latest clock to output of 407 of the 1,056 return outputs in flat timing at SS is earlier than
+R16's.
 
-The models carry no OCV derate on clock to output, on either layout, because the chip applies its own to the model;
-flat timing here leaves it out in the same way. W6's weak output ``ret0_valid`` (582.9 ps in flat timing against
-R15's 389.8 ps, read 38.5 ps early by its model) now leaves at 393.2 ps in flat timing at SS and its model reads
-389.2 ps: its register stands in the return band at its pin and drives it through a kept ``INVx4``.
+The models carry no OCV derate on clock to output, on either layout, because the chip applies its own to the model.
+Flat timing here leaves it out in the same way. ``ret0_valid`` leaves at 461.9 ps in flat timing at SS against R16's
+458.9 ps, and W10's model reads 458.7 ps.
 
 Timing and power of the 256-bit derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block the uncertainties and derates are those of ``dsc`` at 1111.1 ps (`Port timing`_). Flat timing of
-W7 gives setup +31.7, +157.5 and +220.3 ps and hold +34.3, +20.1 and +15.2 ps at SS, TT and FF, the worse of the two
-modes (hold is worst in shift mode at SS and TT), against W6's +55.2 / +170.7 / +229.0 and +21.1 / +11.3 / +8.5 ps.
+Inside the block the uncertainties and derates are those of ``dsc`` at 1111.1 ps (`Port timing`_). W10's sign-off run
+in its lane ended in ``SIGNOFF PASS dsc_w256`` with 27 checks passed. Lock, frozen, antenna, rebuilt, levels, faults
+and record were not applicable, the lock check because the clone stands outside the workspace. Hold is worst in shift
+mode at every corner in both timers.
 
-Release run S17's sign-off run on W7 (``signoff run signoff/dsc_w256.toml -j 6``) ended in ``SIGNOFF PASS``. The
-sign-off command gives setup +36.7, +159.7 and +222.2 ps and hold +34.7, +20.2 and +12.4 ps at SS, TT and FF, the
-worse of the two modes (W6 in S15: +54.1 / +171.1 / +228.9 and +22.4 / +13.8 / +9.5 ps). Its tightest setup ends at
-every corner are the retire notice's paths into ``u_epoch.count_q``, whose registers now stand in the notice band;
-its worst output setup at SS is +142.3 ps (``ret1_data[183]``) and its worst output hold +41.4 ps at FF
-(``ret0_data[29]``).
+.. list-table:: Timing of dsc_w256 (layout W10), hold the worse of the two modes
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, sign-off command
+     - +33.7 ps
+     - +167.0 ps
+     - +229.9 ps
+   * - Hold, sign-off command
+     - +9.2 ps
+     - +7.7 ps
+     - +5.1 ps
+   * - Setup, our flat timing
+     - +28.4 ps
+     - +162.5 ps
+     - +229.6 ps
+   * - Hold, our flat timing
+     - +4.9 ps
+     - +3.5 ps
+     - +4.4 ps
+
+In the functional mode alone our flat timing gives hold of +24.8, +20.2 and +15.3 ps. The sign-off command's tightest
+setup ends are the retire notice's paths into ``u_epoch.count_q``, whose registers stand in the notice band
+(``ntc_done_draw[2]`` at SS, ``ntc_done_valid`` at TT and FF). Its worst output setup at SS is +125.3 ps
+(``ret1_data[204]``) and its worst output hold +57.1 ps at FF (``ret0_data[169]``).
 
 The bumps are those of ``dsc`` (`Power`_), and so are the committed feed points. The worst VDD drop lies at bank
 1's tag SRAM and the worst VSS drop at bank 0's data SRAM, the westmost.
 
-.. list-table:: Static IR drop of dsc_w256 in the workload at TT, against 3% of 0.7 V
+.. list-table:: Static IR drop of dsc_w256 in the workload at TT, against 3% of 0.7 V (layout W10)
    :header-rows: 1
 
    * - Rail
      - Worst drop in the block
      - Left for the chip
-     - Run
    * - VDD
      - 1.24% (8.7 mV)
      - 1.76% (12.3 mV)
-     - S17 (W7; S15 on W6 the same)
    * - VSS
      - 1.89% (13.2 mV)
      - 1.11% (7.8 mV)
-     - S17 (W7; S15 on W6 1.88%)
 
-In the workload at 1111.1 ps (functional mode, TT) the derivative draws 88.1 mW, 76.5 mW of it in the SRAMs (S17 on
-W7; 87.6 mW on W6 in S15).
-The 2:1 block's 900 MHz database draws 98.1 mW, 87.1 mW of it in the SRAMs (S9 and S11). The limits add the same
-56 mW for the macros on both, but four data SRAMs with the 256x128's energy per transition take half the power of
-eight in the Liberty views. Both figures are estimates, as for ``dsc``.
+In the workload at 1111.1 ps (functional mode, TT) the derivative draws 88.2 mW, 76.5 mW of it in the SRAMs (W10's
+sign-off run). The 2:1 block's 900 MHz database draws 98.2 mW, 87.0 mW of it in the SRAMs (E7, S21). The limits add
+the same 56 mW for the macros on both, but four data SRAMs with the 256x128's energy per transition take half the
+power of eight in the Liberty views. Both figures are estimates, as for ``dsc``.
 
 Resets
 ------

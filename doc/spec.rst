@@ -1444,10 +1444,20 @@ earlier. And R15's SS model reads its flat clock to output up to 83 ps early on 
 table compares model with model and flat with flat: for ``scan_out[6]`` no clock to output of a layout whose model
 and flat timing agree lies within 20 ps of both.
 
-Since release 1.8 the 2:1 block's layout is R16, which keeps R15's pins, and the table compares with it. Release 1.9
-generates the targets from R16's views and flat arcs and keeps R16's ``fab_clk`` scan chain; R16's SS model reads
-its flat clock to output more than 20 ps early or late on 124 of the ports that miss on W9, as R15's did. The table still
-fails (README, open items, and run record S21).
+Since release 1.8 the 2:1 block's layout is R16, which keeps R15's pins, and the table compares with it. The
+targets come from R16's views and flat arcs, and the derivative keeps R16's ``fab_clk`` scan chain. R16's SS model
+reads its flat clock to output more than 20 ps early or late on about 120 outputs, as R15's did, so those outputs
+miss whatever the layout does. For them the targets share the miss. Where R16's latest and earliest targets of an
+output lie closer together than a padded path's own spread (10% of its clock to output at SS, 7% at FF), both are
+set that spread apart around the middle of R16's window, so that the latest and the earliest miss by about the same.
+
+Padding follows the same aim. The flow's hold repair before routing can put an input's hold cells ahead of a fork
+that only one branch needs them for, and a whole ``HB1xp67`` (30 to 45 ps at SS) overshoots an output's earliest
+target. The port-arc ECO therefore gives a hold cell whose loads all miss their setup target a faster cell, or moves
+those loads past it, for as long as hold keeps its 15 ps margin in every scene, and pads an output that is still
+early with single ``BUFx2`` cells ahead of its kept driver. Layout W10 misses the 20 ps target on 214 ports, by
+54.3 ps at the worst, where W9 missed on 509 by 102.5 ps (run record "A16: port arcs of the 256-bit derivative
+against R16"). The target is not met, and the README lists it as open.
 
 Shared with the released block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -628,6 +628,35 @@ outside R15's 20 ps in the arc table.
      - +3.5 (shift FF)
      - 1,048 arcs, 507 ports
      - 55,683
+   * - B1
+     - working copy before 373e88c
+     - W9's route, balanced targets where R16's window is narrower than a padded output's spread, and the late loads
+       of an input moved up past its hold cells (:doc:`a16_port_arcs`)
+     - +28.4
+     - +3.5 (shift FF)
+     - 718 arcs, 424 ports
+     - 55,568
+   * - B2
+     - working copy before 373e88c
+     - B1 with the SLVT HB1xp67 as the ECO's delay cell, which the resizer did not use; dropped
+     - +28.3
+     - +3.4 (shift FF)
+     - 1,077 arcs, 567 ports
+     - 55,694
+   * - B3
+     - working copy before 373e88c
+     - B1 with hold cells on late paths made faster or passed by, before the repairs and after hold repair
+     - +28.6
+     - +3.5 (shift FF)
+     - 577 arcs, 326 ports
+     - 55,554
+   * - B4
+     - working copy of 373e88c
+     - B3 with up to three BUFx2 ahead of the kept driver of an output short of its earliest target
+     - +29.1
+     - +3.5 (shift FF)
+     - 443 arcs, 214 ports
+     - 55,944
 
 Records
 -------
@@ -695,6 +724,20 @@ count (:doc:`s20_signoff`). WNS and hold are at each database's own period, at S
      - +32.3
      - +6.8
      - 55,683
+   * - E10
+     - 2aae93c
+     - the 1 GHz bin's rounds fitted to R16, in a fresh clone with R16 and E7 (byte for byte as in S21): ``dsc_eco1000``
+       passes, 1,256 cells touched (:doc:`e10_eco1000_r16`)
+     - +4.3
+     - +9.5
+     - 49,454
+   * - W10
+     - 373e88c
+     - the 256-bit derivative's lane in the same clone: balanced arc targets, trimmed and finer padding, B4's DEF;
+       ``dsc_w256`` passes, the arc table fails on 443 arcs of 214 ports (:doc:`a16_port_arcs`)
+     - +33.7
+     - +5.1
+     - 55,944
 
 .. toctree::
 
@@ -729,3 +772,5 @@ count (:doc:`s20_signoff`). WNS and hold are at each database's own period, at S
    s18_signoff
    s20_signoff
    s21_signoff
+   e10_eco1000_r16
+   a16_port_arcs

@@ -103,7 +103,8 @@ Commit b6d1e1e sets 45 um with the three tap types. E9's report lines (S20)::
     PASS hold fast: worst slack 8.1 ps over all paths
 
 The sign-off command's frozen check found 0 changes on each of its 12 items, so the revision moved, resized and added
-no cell. It uses 92 of the 756 spares against E6's 50, 36 of them as taps.
+no cell. It uses 92 of the 756 spares against E6's 50, 44 of them as taps (the plan's report gives 25 registers and
+19 gates tapped).
 
 The 1 GHz bin, run E8
 ---------------------

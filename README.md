@@ -5,14 +5,14 @@ ways (32 KB of 256-bit descriptors), a 16-entry miss buffer on a credit link to 
 an epoch tracker that decide which heap generations are still readable, and an AHB-Lite register slave on its own
 clock. It is one flat block in ASAP7 with 12 SRAM macros, closed at 870 MHz and taken to 900 MHz by a timing ECO on
 the routed database. A 1 GHz speed bin takes another copy of that database through timing ECO rounds and a logic
-ECO from an RTL patch; on the layout of release 1.8 its rounds still fall short by 149 ps. A derivative,
+ECO from an RTL patch, and is signed off at 1000 ps (run E10). A derivative,
 `dsc_3x2`, lays the same RTL out again for a slot of about 3:2 with a pool of 756 spare cells in its base layers, and is closed at 900 MHz without ECO. Its first metal-only revision,
 `dsc_3x2_metal_eco`, adds an `idle` status bit through 92 of those spares on a copy of the routed base, changing
 M1 to M6 and V1 to V5 only. A second derivative, `dsc_w256`, holds each bank's data in one 256x256 SRAM (eight
 macros in all), drops into the released block's outline with every pin where the 2:1 block has it, and is closed at
 900 MHz without timing ECO; its `ID` reads 0x0D5C0200. Its layout fences each hub interface's registers at their pins
-and is repaired after routing towards the 2:1 block's port arcs, which 507 of its 1,648 ports still miss by more
-than 20 ps (layout W9). Their pictures and pins are in the integration notes.
+and is repaired after routing towards the 2:1 block's port arcs, which 214 of its 1,648 ports still miss by more
+than 20 ps (layout W10). Their pictures and pins are in the integration notes.
 
 ![Routed 900 MHz layout (ECO run E7 on layout R16)](doc/dsc_layout.png)
 
@@ -23,18 +23,15 @@ by `make doc-picture`.
 
 ## Status
 
-All six databases carry the RTL of commit fefa517 (release 1.8). Release 1.9 mends the metal revision's patch proof,
-whose twin had no verdict, and lays the 256-bit derivative out again as W9, towards port-arc targets generated from
-R16 and with R16's `fab_clk` scan chain. Release run S21 (`make signoff SIGNOFF_FULL_JOBS=4` in a fresh clone of
-commit 5a2d868 with an empty build folder) built all six databases and ran every check in 96 minutes; make exited
-with status 2. R16, E7, E8, F10 and E9 came out byte for byte as in S20, with S20's figures. The kernel ended one
-router process of the 2:1 block's sign-off run for want of memory, so that run was repeated alone on S21's build;
-the 256-bit derivative's scan order fed its lockup latch from a synchronizer's first flop, which the sign-off
-command's crossing check failed, so the leaf order was mended (commits 98252a4 and 144ce7d, which leave R16's and
-F10's clock tree step byte for byte) and the derivative's lane ran again on commit 144ce7d, giving W9 (run record
-S21). The 1 GHz bin misses setup and the derivative's arc table fails; every other check passed and every failing
-twin failed. The clone stood outside the workspace, so the sign-off command's lock check read not applicable there;
-`signoff run --only lock` passed in the workspace for the four levels with locked limits.
+All six databases carry the RTL of commit fefa517 (release 1.8). After release 1.9 the 1 GHz bin's rounds were
+fitted to R16 (commits 5b7008d and 2aae93c, run E10) and the 256-bit derivative's port-arc targets and ECO were
+reworked (commit 373e88c, layout W10). Both ran, with R16 and the 900 MHz bin, in a fresh clone with an empty build
+folder, lane by lane (`make gds handoff`, `make eco-signoff ECO_BIN=1000` and `ECO_BIN=900`, `make w256-signoff`
+with the pin check, the arc table and their twins), not as one `make signoff`. R16 and E7 came out byte for
+byte as in S21, E10 and W10 were signed off, and only the arc table failed. F10 and E9, whose scripts did not change,
+keep S21's databases and verdicts. Figures of R16, E7, F10 and E9 are from S21, of E10 and W10 from those lanes (run
+records E10 and A16). The lock check reads not applicable in a clone outside the workspace and was not run again in
+the workspace for these lanes.
 
 - The **870 MHz database** (layout R16: the mended RTL with the layout scripts of R15, but for the port buffer step,
   commit 32fc191) is **signed off**: `SIGNOFF PASS dsc` with 27 checks passed (the lock check not applicable in the
@@ -44,24 +41,22 @@ twin failed. The clone stood outside the workspace, so the sign-off command's lo
   needed a change, because R16 already meets 1.1111 ns (+30.0 ps at SS in the round's timing). Our touched-cell check
   stands in for the command's frozen check, which stops when the ECO database equals its start, and every own check
   passed.
-- The **1 GHz database** (run E8: the eleven rounds of runs E3 to E5, written for R15, run as they stand on R16; 1,404
-  cells touched) is **not signed off**: `SIGNOFF OPEN dsc_eco1000` with 27 checks passed and the slack check open on
-  its pending row, with setup at SS -149.4 ps on 40 endpoints from the retire notice pins into the epoch counters (our
-  flat timing -151.8 ps). Every other own check passed, the proofs of the patch and of every round included. Its
-  rounds must be tuned for R16 (open items).
+- The **1 GHz database** (run E10: the eleven rounds on R16, with the ECO plan taking the database's begin load and
+  tapping the core reset, and the rounds timing the functional mode with `scan_en` held low as sign-off does; 1,256
+  cells touched) is **signed off**: `SIGNOFF PASS dsc_eco1000` with 28 checks passed, its frozen check included,
+  setup at SS +4.3 ps (our flat timing +2.7 ps), every round's netlist proved equal to its RTL, and every own check
+  passed. The margin is thin (open items).
 - The **3:2 derivative** (`dsc_3x2`, layout F10: the mended RTL with F9's scripts on 245.160 by 162.000 um, 63
   clusters of 12 spare cells, closed at 1111.1 ps without ECO) is **signed off**: `SIGNOFF PASS dsc_3x2` with 27
   checks passed (S21), and every own check passed.
-- The **256-bit derivative** (`dsc_w256`, layout W9: the patched mended RTL with W7's scripts, R16's `fab_clk` scan
-  chain and the mended leaf order, one `fakeram7_256x256` a bank, on the 2:1 block's die with its pins, each hub
-  interface's registers fenced at its pins, closed at 1111.1 ps, with a port-arc ECO after routing towards targets
-  from R16) is **signed off**: `SIGNOFF PASS dsc_w256` with 27 checks passed (its lane on commit 144ce7d; lock as
-  above), and every own check passed, the pin comparison with R16's final DEF included. Its **port
-  arcs are not held to the 2:1 block's**: the arc table finds 1,048 arcs of 507 ports more than 20 ps worse than
-  R16's (W8 in S20: 3,286 of 1,116), and on 124 of those ports R16's own SS model and flat timing differ by more than
-  20 ps, so a hub must time the derivative with W9's models (open items).
+- The **256-bit derivative** (`dsc_w256`, layout W10: W9's scripts with balanced port-arc targets and a port-arc ECO
+  that trims hold padding ahead of forks and pads outputs finely, from the same routed database as W9) is **signed
+  off**: `SIGNOFF PASS dsc_w256` with 27 checks passed, the pin check passed (1,652 of 1,652 pins) and its twin
+  failed, and every own check passed. Its **port arcs are not held to the 2:1 block's**: the arc table finds 443 arcs
+  of 214 ports more than 20 ps worse than R16's, worst 54.3 ps (W9: 1,048 arcs of 509 ports, worst 102.5 ps, counted
+  the same way; S21's record gave 507), so a hub must time the derivative with W10's models (open items).
 - The **metal-only revision** (`dsc_3x2_metal_eco`, run E9: `ID` 0x0D5C0101 and the new `STATUS[2]` `idle`, made
-  through 92 spares of F10, 36 of them as taps, with no cell moved, resized or added) is **signed off**:
+  through 92 spares of F10, 44 of them as taps, with no cell moved, resized or added) is **signed off**:
   `SIGNOFF PASS dsc_3x2_metal_eco` with 28 checks passed (S21), its frozen check included (base layers, pins,
   outline, clock tree and V6 to M9 unchanged), the final netlist proved equal to the patched RTL, the patch proof
   passed and its twin failed at the changed bit, and every own check passed.
@@ -71,40 +66,38 @@ the bridge and credit faults (commits 2cfe4bd and fefa517); the 1 GHz bin, the m
 derivative carry their RTL changes as patches in `eco/` and `variants/`. The outline is frozen at 282.852 by 140.400 um (39,712
 um2), which 52% utilization gave from the trial layout's routed area; the derivation is in the specification
 (Floorplan). Runs are recorded in [runs/runs.rst](runs/runs.rst), and the sign-off figures in
-[runs/signoff.csv](runs/signoff.csv). All figures below are from S21 (for R16, E7, E8, F10 and E9 the same as in S19
-and S20, on the same databases; for W9 from its lane on commit 144ce7d) unless named otherwise.
+[runs/signoff.csv](runs/signoff.csv). Figures of R16, E7, F10 and E9 below are from S21 (the same as in S19 and S20, on the same
+databases), and those of E10 and W10 from their lanes on commits 2aae93c and 373e88c, unless named otherwise.
 
-| Target | Limit | 870 MHz (R16) | 900 MHz (E7) | 1 GHz (E8) | 3:2 derivative (F10) | Metal revision (E9) | 256-bit derivative (W9) |
+| Target | Limit | 870 MHz (R16) | 900 MHz (E7) | 1 GHz (E10) | 3:2 derivative (F10) | Metal revision (E9) | 256-bit derivative (W10) |
 |---|---|---|---|---|---|---|---|
 | Lookup rate, four ports in four banks | at least 3,960 per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
 | Hit latency without bank conflicts | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
 | Lookup rate over the whole workload | recorded, no limit | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 | 1,205 |
 | core_clk period | per level | 1.1494 ns | 1.1111 ns | 1.0 ns | 1.1111 ns | 1.1111 ns | 1.1111 ns |
-| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +47.8 / +174.9 / +241.5 ps | +31.6 / +158.7 / +225.4 ps | **-149.4** / +10.9 / +94.8 ps | +54.5 / +175.2 / +236.9 ps | +54.1 / +175.1 / +236.1 ps | +32.3 / +166.3 / +232.4 ps |
-| Hold, SS / TT / FF, both modes | WNS at least 0 | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.9 / +9.4 ps | +25.4 / +14.9 / +7.9 ps | +25.2 / +15.0 / +7.3 ps | +7.5 / +6.0 / +6.8 ps |
-| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 23.5 ps | 23.5 ps | 23.2 ps | 18.1 ps | 18.1 ps | 20.5 ps |
-| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 297.6 / 314.1 ps | 297.6 / 314.1 ps | 297.7 / 314.1 ps | 288.3 / 304.7 ps | 288.3 / 304.7 ps | 261.0 / 271.6 ps |
+| Setup, SS / TT / FF, OCV, extracted | WNS at least 0 | +47.8 / +174.9 / +241.5 ps | +31.6 / +158.7 / +225.4 ps | +4.3 / +126.0 / +184.0 ps | +54.5 / +175.2 / +236.9 ps | +54.1 / +175.1 / +236.1 ps | +33.7 / +167.0 / +229.9 ps |
+| Hold, SS / TT / FF, both modes | WNS at least 0 | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.8 / +9.7 ps | +24.2 / +17.8 / +9.5 ps | +25.4 / +14.9 / +7.9 ps | +25.2 / +15.0 / +7.3 ps | +9.2 / +7.7 / +5.1 ps |
+| core_clk skew over registers and SRAMs, SS (our flat timing) | at most 40 ps | 23.5 ps | 23.5 ps | 23.2 ps | 18.1 ps | 18.1 ps | 20.6 ps |
+| Insertion delay at SS, core_clk / fab_clk (our flat timing) | at most 350 ps | 297.6 / 314.1 ps | 297.6 / 314.1 ps | 297.7 / 314.1 ps | 288.3 / 304.7 ps | 288.3 / 304.7 ps | 261.1 / 271.6 ps |
 | DRC, LVS, routing | no error beyond a stock block's | pass | pass | pass | pass | pass | pass |
-| Cells | about 48,000 | 49,260 routed (38,001 synthesized) | 49,260, 0 touched | 49,541 (38,111 synthesized) | 48,741 routed, 756 of them spares (38,451 synthesized) | 48,741, 92 spares in use (38,163 synthesized from the patched RTL) | 55,683 routed, 852 of them spares (38,162 synthesized from the patched RTL) |
-| ECO instances touched | at most 4% (1,970) | | 0 | 1,404 | no ECO | 0 moved, resized, added or removed; 239 nets changed | no timing ECO; the port-arc ECO step added 4,246 cells |
-| SLVT share (our check) | at most 35% of cells | 14.0% | 14.0% | 13.9% | 11.0% | 11.0% | 8.6% |
-| Utilization (our check) | 52% +- 2, fixing the outline | 51.2% | 51.2% | 51.3% | 51.0% with the pool, 50.8% without | 52.5%, 52.3% (core from the DEF's rows) | 51.9% with the pool, 51.7% without |
+| Cells | about 48,000 | 49,260 routed (38,001 synthesized) | 49,260, 0 touched | 49,454 (38,111 synthesized) | 48,741 routed, 756 of them spares (38,451 synthesized) | 48,741, 92 spares in use (38,163 synthesized from the patched RTL) | 55,944 routed, 852 of them spares (38,162 synthesized from the patched RTL) |
+| ECO instances touched | at most 4% (1,970) | | 0 | 1,256 | no ECO | 0 moved, resized, added or removed; 239 nets changed | no timing ECO; the port-arc ECO step took the routed 51,437 cells to 55,944 |
+| SLVT share (our check) | at most 35% of cells | 14.0% | 14.0% | 14.0% | 11.0% | 11.0% | 8.9% |
+| Utilization (our check) | 52% +- 2, fixing the outline | 51.2% | 51.2% | 51.2% | 51.0% with the pool, 50.8% without | 52.5%, 52.3% (core from the DEF's rows) | 52.0% with the pool, 51.7% without |
 | Die area and aspect of the derivative | 39,700 to 39,725 um2, 1.45 to 1.55 | | | | 39,715.9 um2, 1.513 | the same | 282.852 by 140.4 um (width 282.85 to 282.86 um, height 140.39 to 140.41 um), 39,712.4 um2 |
 | Static IR drop, VDD / VSS | at most 3% | 1.39% / 1.97% | 1.41% / 2.00% | 1.49% / 2.10% | 1.88% / 1.82% | 1.88% / 1.82% | 1.24% / 1.89% |
 | Power in the workload at TT, of it SRAMs | recorded (estimate) | 96.9 / 86.1 mW | 98.2 / 87.0 mW | 102.7 / 90.3 mW | 98.0 / 87.0 mW | 98.1 / 87.0 mW | 88.2 / 76.5 mW |
 | Mutants caught, all / control | at least 26 of 30 and 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 (patched RTL) | 29 of 30 / 19 of 20 (patched RTL) |
 | Line and branch coverage | at least 90% | 100% / 100% | the same RTL | 100% / 100% (patched RTL) | 100% / 100% | 100% / 100% (patched RTL) | 100% / 100% (patched RTL) |
 | Masks changed against the base | metal and via layers only | | | | | M1 to M6, V1 to V5 (V6 to M9 kept) | |
-| Port arcs against the 2:1 block's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 507 of 1,648 ports miss (1,048 arcs, worst 102.5 ps) against R16; W8 in S20: 1,116 |
+| Port arcs against the 2:1 block's, SS and FF, model and flat | none more than 20 ps worse (256-bit derivative) | | | | | | 214 of 1,648 ports miss (443 arcs, worst 54.3 ps) against R16; W9: 509 |
 
 Open items, with their cause:
 
-- The 1 GHz bin misses setup at SS by 149.4 ps (40 endpoints, our flat timing -151.8 ps), so `make signoff` fails
-  on it. Its eleven rounds were written for R15 (runs E3 to E5) and run as they stand on R16: round 6, the logic ECO
-  of the epoch patch, leaves -389.8 ps, and the sizing rounds, which may change only the copied cells and those on
-  failing paths of that class, stop at -154.1 ps. The failing paths run from the retire notice pins through the
-  copied cone into the epoch counters, as on R15 before round 7. The rounds must be tuned for R16 (the port tap and
-  the copied cells' places of round 6 first); the bin stands in `signoff/pending` (run record S20).
+- The 1 GHz bin meets 1000 ps by a thin margin: +2.6 ps in the rounds' timing, +2.7 ps in our flat timing and +4.3 ps
+  by the sign-off command, all at `u_gen_table.cmd_full_q`, a generation-table path from the notice pins whose cells
+  are all SLVT. The rounds aim at 5 ps and do not reach it, and rounds 8 and 9 lost 2.6 ps after routing against the
+  resizer's own estimate (run record E10).
 - The equivalence check in replace mode did not show a difference that needs a register access through the
   AHB-Lite slave after the bridge was mended: the metal revision's patch-proof twin got no verdict that way in S20
   and in CI, even with the reset named and the AHB select held low in it, and a swapped gate on `ahb_hresp` got none
@@ -113,20 +106,17 @@ Open items, with their cause:
   S21). The proofs of layout netlists keep replace mode, since synthesis and the router may merge, copy or move
   registers, so a fault that only a register access from reset shows may end there as no verdict (exit 2), which
   fails those proofs but does not name the fault.
-- The 256-bit derivative's arc table fails on 1,048 arcs of 507 ports against R16 (S21), worst 102.5 ps
-  (`ret1_data[131]` latest clock to output, SS model). The targets now come from R16's views (commit a1d788e) and the
-  fab_clk chain is R16's (commit 5a2d868; before, `scan_in[3]` and `[4]` fed the other clock's chain and held the
-  port-arc ECO's setup at -1,577.5 ps). Two causes remain (run record S21). On 124 of the ports R16's own SS model
-  and flat timing differ by more than 20 ps (`ret1_data[131]`: 594.1 against 662.7 ps latest), so no clock to output
-  fits the window that both sources give. And inputs that reach two port registers carry the functional mode's hold
-  padding ahead of the fork, so their setup is up to 103 ps later than R16's while their hold is better; the ECO pads
-  and sizes but does not take padding out. The ECO's worst setup target is `scan_out[7]`, whose chain ends 188 ps
-  from its pin. A hub must time the derivative with W9's own models.
+- The 256-bit derivative's arc table fails on 443 arcs of 214 ports against R16, worst 54.3 ps (`ret1_data[130]`
+  latest clock to output, SS model; run record A16). On 89 of those ports R16's own SS model and flat timing differ
+  by more than 20 ps, so no clock to output fits both, and the targets now share the miss between the latest and the
+  earliest. The notice and scan inputs miss on setup because W10's `core_clk` reaches its registers about 37 ps
+  sooner than R16's, which the functional budgets do not see and no change here addresses. The reset inputs miss by
+  36.1 and 46.3 ps in the SS model and get no target. A hub must time the derivative with W10's own models.
 - `make signoff` can exceed the machine's 47 GB: in S20 the kernel ended the 256-bit derivative's sign-off run, and
   in S21, at four sign-off jobs a run in place of six, one router process of the 2:1 block's routing check (run
   records S20 and S21). Each was repeated alone on the same build. S19 peaked at 46.6 GB, and S17 lost a router
   process the same way. The lanes' sign-off runs overlap, and nothing bounds how many run at once.
-- Every database reads the same `ID` as the layout it supersedes (R16 as R15, F10 as F9 and F6, E9 as E6, W9 as W8,
+- Every database reads the same `ID` as the layout it supersedes (R16 as R15, F10 as F9 and F6, E9 as E6, W10 as W9, W8,
   W7 and W6), so software can't tell whether the bridge and credit mends of release 1.8 are in, or which layout of a
   derivative it talks to.
 - SLVT cells are 14.0% of R16 against 9.6% of R15, well under the 35% cap; the cause was not looked into.
@@ -137,15 +127,14 @@ Open items, with their cause:
 - CI (`.ci/run`, which runs `make test`) passed in clean clones of commits 144ce7d, 1255840 and a1f8966 with an empty
   HOME in 718 s, 695 s and 629 s, all nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global
   placement.
-- The port-arc ECO added 4,246 cells of padding (HB1xp67 and buffers), so W9 has 55,683 cells at 51.9% utilization
+- The port-arc ECO takes W10 from 51,437 routed cells to 55,944 with its padding, at 52.0% utilization
   (W8: 3,180 and 54,875).
 - The three 2:1 databases (870 MHz, 900 MHz, 1 GHz) carry no spare cells, so any functional change to them needs all
   layers.
 - The metal revision touches M6 on old nets whose base wiring reached M6: the router routes a net with wire above
   the stage's top layer anew. So the masks to make again are M1 to M6 and V1 to V5, not M1 to M5 (runs E6 and E9).
-- The metal revision uses 92 spares, 36 of them as taps, against E6's 50 on F9, and its hold at FF is +7.3 ps by the
-  sign-off command. W9's hold is the least of the six databases (+6.0 ps at TT, +6.8 ps at FF, against W8's +9.7 ps
-  at FF). Its hold repair keeps 15 ps before routing, but after detailed routing the flow's timing reads 3.3 ps in
+- The metal revision uses 92 spares, 44 of them as taps, against E6's 50 on F9, and its hold at FF is +7.3 ps by the
+  sign-off command. W10's hold is the least of the six databases (+7.7 ps at TT, +5.1 ps at FF by the sign-off command). Its hold repair keeps 15 ps before routing, but after detailed routing the flow's timing reads 3.3 ps in
   shift mode at FF already, before the port-arc ECO; the cause was not looked into. The chip must re-time both with
   their own models.
 - The pool has 63 clusters of 12 cells (756) where the plan estimated about 55 and 650, because the 20 um reach is
@@ -175,12 +164,12 @@ The 870 MHz database is layout R16, built by make from the RTL of commit fefa517
 (commit 4678177) with one change, the port buffer step of commit 32fc191, which keeps the net of every input that
 placement buffered. S19 and S20 gave the same final netlist and DEF (sha256 0afc06a5... and c6f69be7...). The 900 MHz
 database is the ECO's copy of it after its rounds (`make eco`, run E7), which needed no change, so its DEF is R16's.
-The 1 GHz database is another copy after the 1 GHz bin's eleven rounds (`make eco ECO_BIN=1000`, run E8, DEF
-dee16a57... in S19 and S20): five sizing rounds, a logic ECO that copies the next state of the patched `dsc_epoch`
-into the database (686 cells added, 517 removed), four sizing rounds and round 11, which gives the notice port
-buffers on failing paths the SLVT cell of their size. The rounds are the scripts of runs E3 to E5, written for R15;
-on R16 they fall short (Status). The patch lives in `eco/dsc_epoch.patch`; `rtl/` holds the released RTL, and make
-applies the patch to a copy in the bin's build folder with a design file of its own, from which the bin's sign-off
+The 1 GHz database is another copy after the 1 GHz bin's eleven rounds (`make eco ECO_BIN=1000`, run E10, DEF
+65c18605...): five sizing rounds, a logic ECO that copies the next state of the patched `dsc_epoch` into the database
+(585 cells copied with one port tap and two net taps, 504 removed), four sizing rounds and round 11, which gives the
+notice port buffers on failing paths the SLVT cell of their size. E8 (DEF dee16a57...), the same rounds before they
+were fitted to R16, is superseded and rebuilds at commit cc740b2. The patch lives in `eco/dsc_epoch.patch`; `rtl/`
+holds the released RTL, and make applies the patch to a copy in the bin's build folder with a design file of its own, from which the bin's sign-off
 configuration reads the RTL and its synthesized netlist. The RTL changed after RTL freeze for review case S3 (commit
 36d7050) and for the bridge and credit faults of release 1.8 (commits 2cfe4bd and fefa517).
 
@@ -195,7 +184,8 @@ configuration `signoff/dsc_3x2_metal_eco.toml` freezes the base's layers, pins, 
 
 The 256-bit derivative's database is built by make from the patched copy that `make w256-patch` writes to
 `build/dsc_w256/source` from `variants/dsc_w256.patch`, and its own layout scripts in `flow/dsc_w256`
-(`make gds LEVEL=dsc_w256`), at 1111.1 ps and without timing ECO. Its layout is W9, W7's scripts on the mended RTL
+(`make gds LEVEL=dsc_w256`), at 1111.1 ps and without timing ECO. Its layout is W10 (DEF 2b83dd48..., commit
+373e88c), which changes W9's port-arc targets and ECO step only; W9 is W7's scripts on the mended RTL
 with R16's `fab_clk` scan chain (`SCAN_FAB_CHAIN = 4`) and the mended leaf order (DEF 29d58891..., netlist
 18ed3b9f... on commit 144ce7d, the same as trial A15), with the spare pool, port bands, kept x4 output drivers and
 the port-arc ECO step. Every pin is taken from R15's DEF (`flow/dsc_w256/r15_pins.tsv`, `make r15-pins`), which R16
@@ -203,8 +193,9 @@ keeps pin for pin, and its port-arc targets are generated from R16's views (`con
 w256-arc-sdc`), so the arc table compares it with R16. Its configuration is `signoff/dsc_w256.toml` with the locked
 `signoff/dsc_w256.limits.toml`.
 
-No ECO script or patch fell out of use with the new layouts: every round, the logic ECO and the metal revision's
-stage ran on the new databases in S20.
+No ECO script or patch fell out of use with the new databases: E10 runs E8's eleven fixes in the same order, with the
+plan and the rounds' timing changed in place, and W10 runs W9's port-arc ECO step, changed in place. E8 and W9 rebuild
+at commit cc740b2.
 
 ## Release 1.9
 
