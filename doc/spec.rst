@@ -1446,8 +1446,8 @@ and flat timing agree lies within 20 ps of both.
 
 Since release 1.8 the 2:1 block's layout is R16, which keeps R15's pins, and the table compares with it. The
 targets come from R16's views and flat arcs, and the derivative keeps R16's ``fab_clk`` scan chain. R16's SS model
-reads its flat clock to output more than 20 ps early or late on about 120 outputs, as R15's did, so those outputs
-miss whatever the layout does. For them the targets share the miss. Where R16's latest and earliest targets of an
+reads its flat clock to output more than 20 ps early or late on many outputs, as R15's did (124 of the ports that
+miss on W9, 89 on W10), so those outputs miss whatever the layout does. For them the targets share the miss. Where R16's latest and earliest targets of an
 output lie closer together than a padded path's own spread (10% of its clock to output at SS, 7% at FF), both are
 set that spread apart around the middle of R16's window, so that the latest and the earliest miss by about the same.
 
