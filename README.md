@@ -124,8 +124,8 @@ Open items, with their cause:
   first core edge after a core reset can't be seen at the pins in a counter, a count one low between the load of
   `miss_valid` and the request leaving shows in `STATUS` only if a read falls in that cycle, and the extra credit
   pulse is placed by a measured lead from lookup to request.
-- CI (`.ci/run`, which runs `make test`) passed in clean clones of commits 144ce7d, 1255840 and a1f8966 with an empty
-  HOME in 718 s, 695 s and 629 s, all nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global
+- CI (`.ci/run`, which runs `make test`) passed in clean clones of commits 144ce7d, 1255840, a1f8966 and 3bebb87
+  with an empty HOME in 718 s, 695 s, 629 s and 568 s, all nine lanes, the metal lane's patch proof and twin included. It checks no layout beyond global
   placement.
 - The port-arc ECO takes W10 from 51,437 routed cells to 55,944 with its padding, at 52.0% utilization
   (W8: 3,180 and 54,875).
