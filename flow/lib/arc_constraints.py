@@ -110,7 +110,7 @@ def main():
             latest, earliest = targets["clock_to_out_max"], targets["clock_to_out_min"]
             width = spread * earliest
             if latest - earliest < width:
-                middle = (latest - allowance + earliest + allowance) / 2.0
+                middle = (latest + earliest) / 2.0
                 targets["clock_to_out_max"] = middle + width / 2.0
                 targets["clock_to_out_min"] = middle - width / 2.0
                 balanced += 1
