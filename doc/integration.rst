@@ -814,7 +814,8 @@ for the port-arc targets and the port-arc ECO step after routing. The targets no
 earliest clock to output, and the ECO trims the hold padding that stands ahead of a fork and pads outputs in finer
 steps (run record "A16: port arcs of the 256-bit derivative against R16", trial B4, whose final DEF W10 repeats). W10
 keeps W9's outline, pins, SRAM places and fences, and supersedes W9 and every earlier layout of the derivative, all of
-which read the same ``ID``. The picture is W10's (``make w256-picture`` on its build). The plan is in :doc:`spec` (section "Derivative with 256-bit data SRAMs").
+which read the same ``ID``. The picture is W10's (``make w256-picture`` on its build). The plan is in :doc:`spec`
+(section "Derivative with 256-bit data SRAMs").
 
 .. image:: dsc_w256_layout.png
    :alt: Routed 256-bit derivative without its upper routing layers
